@@ -1,0 +1,146 @@
+Atria-PME interface
+===================
+
+This is what the engine shows at its ports and registers. The arithmetic
+behind the results is in the specification (*Atria-PME specification*).
+
+Ports
+-----
+
+=============================  =====  =========  ==============================================
+port                           dir    clock      meaning
+=============================  =====  =========  ==============================================
+core_clk                       in               engine clock, 943 ps
+core_rst_n                     in     async      engine reset, active low
+cfg_clk                        in               register port clock, 4.0 ns
+cfg_rst_n                      in     async      register port reset, active low
+s_axis_ref_tdata[63:0]         in     core_clk   eight reference pixels, pixel i in [8i+7:8i]
+s_axis_ref_tvalid              in     core_clk
+s_axis_ref_tready              out    core_clk
+s_axis_ref_tlast               in     core_clk   last beat of a line
+s_axis_ref_tuser               in     core_clk   first beat of a frame
+s_axis_tgt_tdata[63:0]         in     core_clk   eight target pixels
+s_axis_tgt_tvalid              in     core_clk
+s_axis_tgt_tready              out    core_clk
+s_axis_tgt_tlast               in     core_clk
+s_axis_tgt_tuser               in     core_clk
+s_axis_field_tdata[127:0]      in     core_clk   a pixel's hypothesis in [95:0]; [127:96] unused
+s_axis_field_tvalid            in     core_clk
+s_axis_field_tready            out    core_clk
+s_axis_field_tlast             in     core_clk
+s_axis_field_tuser             in     core_clk
+m_axis_field_tdata[127:0]      out    core_clk   result: hypothesis [95:0], cost [111:96], flags [127:112]
+m_axis_field_tvalid            out    core_clk
+m_axis_field_tready            in     core_clk
+m_axis_field_tlast             out    core_clk   last pixel of a line
+m_axis_field_tuser             out    core_clk   first pixel of a frame
+csr_req                        in     cfg_clk    request, held high until csr_ack
+csr_we                         in     cfg_clk    1 write, 0 read
+csr_addr[7:0]                  in     cfg_clk    word address
+csr_wdata[31:0]                in     cfg_clk
+csr_rdata[31:0]                out    cfg_clk    valid while csr_ack is high after a read
+csr_ack                        out    cfg_clk    acknowledge, held high until csr_req falls
+scan_en                        in     static     scan shift enable
+test_mode                      in     static     test mode: holds the resets released
+scan_in[15:0]                  in     core_clk   scan chain inputs (chain 15 on cfg_clk)
+scan_out[15:0]                 out    core_clk   scan chain outputs
+=============================  =====  =========  ==============================================
+
+The result flags hold the winning candidate's index (0 to 11) in [115:112]
+and zero elsewhere. Result pixels leave in raster order.
+
+Streams
+   The streams follow AXI4-Stream: a beat transfers on a ``core_clk`` edge at
+   which ``tvalid`` and ``tready`` are both high. A source may raise ``tvalid``
+   in any cycle, also in the first cycle after a reset ends, and the engine
+   takes the beat only when ``tready`` is high. ``m_axis_field_tvalid`` stays
+   high and the data stays still until the beat transfers.
+
+Register port
+   A master raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
+   ``csr_wdata`` stable, and holds them until ``csr_ack`` rises. It then
+   drops ``csr_req``, and the engine drops ``csr_ack``. A new request may
+   start once ``csr_ack`` is low. ``csr_rdata`` holds the read word from the
+   rise of ``csr_ack`` until the next access completes.
+
+Registers
+---------
+
+Addresses are word addresses. An address that is not listed reads zero and
+ignores writes.
+
+=========  ===========  ======  ============  ==============================================
+address    name         access  reset         fields
+=========  ===========  ======  ============  ==============================================
+0x00       ID           RO      0x504D4501    engine identifier
+0x01       CTRL         RW      0             [0] ENABLE
+0x02       STATUS       RO      0             [0] BUSY, [1] LINE_ERROR, [31:16] FRAMES
+0x03       MODE         RW      0             [0] 0 stereo, 1 flow
+0x04       WIDTH        RW      1920          [10:0] image width
+0x05       HEIGHT       RW      1080          [10:0] image height
+0x06       THRESHOLD    RW      0xFFF         [11:0] THR, 8.4 format
+0x08-0x0D  MASK0-MASK5  RW      0             [15:0] perturbation mask of term 0 to 5
+0x40-0x7F  WEIGHT0-63   RW      63            [5:0] support weight w/64
+=========  ===========  ======  ============  ==============================================
+
+Unused bits read zero. A configuration register reads the value last
+written, not the active value.
+
+CTRL.ENABLE
+   While ENABLE is clear, no frame starts and the three input streams hold
+   ``tready`` low. Core reset clears it. Clearing it during a frame lets that
+   frame finish.
+
+STATUS
+   BUSY is set from frame start until the frame's last winner has entered the
+   output FIFO. LINE_ERROR is set when a pixel stream's ``tlast`` does not
+   mark the last beat of a line, and is cleared by writing STATUS with bit 1
+   set. FRAMES counts finished frames and wraps.
+
+Frame configuration
+   MODE, WIDTH, HEIGHT, THRESHOLD, the masks and the weight table are copied
+   into the active set when a frame starts, and the datapath uses only the
+   active set. The width used is clamp(WIDTH & ~7, 16, 1920) and the height
+   clamp(HEIGHT, 16, 2047).
+
+Software sequence
+-----------------
+
+After a reset, software writes the configuration, starts the three DMA
+streams (reference, target and field in) at the same frame, and then sets
+ENABLE. The result stream must be taken as it comes. Each later frame starts
+by itself once the previous one has left the pipeline, as long as ENABLE is
+set and the streams deliver it.
+
+Where requests meet
+-------------------
+
+=======================================================  ==============================================================
+case                                                     outcome
+=======================================================  ==============================================================
+register write during a frame                            stored at once, used from the next frame start
+register write in the cycle that a frame starts          the order is free: the frame uses the old or the new value
+weight table write while a frame runs                    as any configuration register: next frame
+read of a configuration register during a frame          the last written value
+write to CTRL.ENABLE during a frame                      takes effect at the next frame start
+core reset during a frame                                the frame is dropped; results already in the output FIFO are lost;
+                                                         every ``tready`` and ``m_axis_field_tvalid`` falls at once
+beat offered in the first cycle after core reset ends     not taken: ``tready`` stays low until ENABLE is set
+beat offered while ENABLE is set but before ``tuser``     taken and dropped
+``tuser`` beat of frame N+1 while frame N still runs      not taken until frame N has left the pipeline
+register access that core reset interrupts               ``csr_ack`` stays low during the reset; the access is performed
+                                                         again after the reset ends while ``csr_req`` is still high
+register access that ``cfg_rst_n`` interrupts            a write is performed once or not at all; ``csr_ack`` stays low
+request raised during ``cfg_rst_n``                      not taken; taken after ``cfg_rst_n`` ends if still high
+request raised in the first ``cfg_clk`` cycle after      taken, then performed once the core is out of reset
+either reset ends
+both resets together                                     as core reset; no access is performed during them
+=======================================================  ==============================================================
+
+Resets
+------
+
+Each reset must stay low for at least 20 ns with both clocks running. A
+reset of one domain alone leaves the other's state as the table above says.
+Core reset clears the configuration registers, so software configures the
+engine again before it sets ENABLE.

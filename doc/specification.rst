@@ -1,0 +1,547 @@
+Atria-PME specification
+=======================
+
+Atria-PME refines a field of per-pixel hypotheses by PatchMatch, for stereo
+depth and for optical flow. For every pixel it forms twelve candidate
+hypotheses, scores each on its own tile against the target image, and keeps
+the cheapest. A pixel starts every five ``core_clk`` cycles, so at 1.06 GHz
+the engine does 212 Mpixel-passes/s. Three passes of 1920 x 1080 at 30
+frames/s need 186.6 M, which leaves 13% for line and frame blanking.
+
+The design has two levels. The tile (``pme_tile``) is hardened once and
+placed twelve times as ``u_tile_0`` to ``u_tile_11``. The top (``pme_top``)
+holds the twelve tiles, all 30 SRAMs and the shared logic along a horizontal
+spine. Ports and registers are listed in the interface document
+(*Atria-PME interface*). This document gives the arithmetic, the schedule and
+the physical plan, exactly enough to write the reference model and the RTL
+from it.
+
+Hypotheses
+----------
+
+A hypothesis is six 16-bit two's complement terms, 96 bits in all.
+
+====  ========  =============================  ========  ======
+term  bits      stereo                         flow      format
+====  ========  =============================  ========  ======
+t0    [15:0]    horizontal offset at the pixel u0        Q9.6
+t1    [31:16]   du/dx                          du/dx     Q1.14
+t2    [47:32]   du/dy                          du/dy     Q1.14
+t3    [63:48]   0                              v0        Q9.6
+t4    [79:64]   0                              dv/dx     Q1.14
+t5    [95:80]   0                              dv/dy     Q1.14
+====  ========  =============================  ========  ======
+
+In stereo mode the generator forces t3 to t5 of every candidate to zero,
+the own hypothesis included, so a stereo sample never moves vertically.
+
+In this document ``>>>`` is an arithmetic shift right (a floor division by a
+power of two), ``sat16(a)`` clamps ``a`` to -32768..32767, and
+``clamp(a, lo, hi)`` limits ``a`` to the closed range.
+
+The cost of one hypothesis
+--------------------------
+
+The 9x9 patch is sampled at stride 2, so a pixel has 25 samples at dx and dy
+in {-4, -2, 0, 2, 4}. Sample k has row index ``b = k div 5`` and column index
+``k mod 5``, with ``dy = 2b - 4`` and ``dx = 2 (k mod 5) - 4``.
+
+Position
+   For pixel (x, y) and hypothesis t, sample (dx, dy) lies at
+
+   ::
+
+      U  = (t0 << 8) + t1 * dx + t2 * dy          (units of 2^-14 pixel)
+      V  = (t3 << 8) + t4 * dx + t5 * dy
+      pu = (dx << 6) + (U >>> 8)                  (units of 1/64 pixel, from x)
+      pv = (dy << 6) + (V >>> 8)                  (from y)
+      ix = pu >>> 6,  fx = pu & 63
+      iy = pv >>> 6,  fy = pv & 63
+
+   The sums are exact (U and V need 25 bits), and the shift by 8 truncates
+   the position toward minus infinity at 1/64 pixel.
+
+Interpolation
+   The 2 x 2 neighbourhood is P00 at (x+ix, y+iy), P01 at (x+ix+1, y+iy),
+   P10 at (x+ix, y+iy+1) and P11 at (x+ix+1, y+iy+1), with weights
+
+   ::
+
+      W00 = (64 - fx) (64 - fy)    W01 = fx (64 - fy)
+      W10 = (64 - fx) fy           W11 = fx fy
+      I   = (W00 P00 + W01 P01 + W10 P10 + W11 P11 + 128) >> 8
+
+   I is the target value in 8.4 format (0 to 4080). A pixel whose weight is
+   zero is not needed, so P01 is needed only when fx is not zero, P10 only
+   when fy is not zero and P11 only when both are not zero.
+
+Difference, threshold and weight
+   ::
+
+      R    = ref(x + dx, y + dy) << 4
+      D    = |I - R|
+      Dt   = min(D, THR)              (THR when the sample is invalid)
+      term = (Dt * w) >> 6
+      cost = min(term_0 + ... + term_24, 65535)
+
+   THR is the 12-bit threshold register in 8.4 format and w is the sample's
+   6-bit support weight. The sum needs 17 bits and saturates once, at the
+   end. The cost is an unsigned 16-bit number.
+
+Image edges
+   Every image read, target or reference, clamps its column to 0..W-1 and its
+   row to 0..H-1, so pixels outside the image read as the nearest edge pixel.
+
+Support weights
+   The weight of sample (dx, dy) is ``WEIGHT[|ref(x+dx, y+dy) - ref(x, y)| >> 2]``
+   from the 64-entry table. The centre sample always takes ``WEIGHT[0]``.
+
+The target window
+-----------------
+
+A tile does not see the target image, only a window of it that follows the
+anchor, which is candidate 0, the pixel's own hypothesis (after stereo
+zeroing). The window is five beats, one per sample row b, each with an
+origin (column offset C_b and row offset R_b relative to the pixel).
+
+Stereo beat
+   One row of 24 pixels: relative row ``R_b = 2b - 4``, columns C_b to
+   C_b + 23, with ``C_b = ((t0 << 8) + t2 (2b - 4)) >>> 14) - 11`` of the
+   anchor.
+
+Flow beat
+   Two rows of 12 pixels: relative rows R_b and R_b + 1, columns C_b to
+   C_b + 11, with
+
+   ::
+
+      r   = clamp(t3 >>> 6, -3, 2)                      (of the anchor)
+      R_b = 2b - 4 + r
+      C_b = (((t0 << 8) + t2 (2b - 4)) >>> 14) - 5
+
+   All five flow beats share the row offset r, so together they hold the ten
+   consecutive rows y - 4 + r to y + 5 + r, all within the fifteen readable
+   target lines y - 7 to y + 7. The columns follow the anchor's du/dy.
+
+A window pixel holds the target value at its position, with edge clamping.
+
+Which pixels a sample may use
+   Sample k of row b may read beats max(0, b-1) to min(4, b+1). A pixel at
+   relative position (c, rr) is *held* when one of those beats contains it
+   (rr is one of the beat's rows and C_b <= c < C_b + width). Every needed
+   pixel of the neighbourhood gets a value as follows:
+
+   1. If it is held, it reads its own value.
+   2. Otherwise, if its vertical partner (P00 with P10, P01 with P11) is held,
+      it reads the partner's value. This is the nearest held row, and serves
+      a sample that reaches one row past the window.
+   3. Otherwise the sample is invalid and its difference is taken as THR.
+
+   Because every beat holds the same image, the value does not depend on
+   which beat holds the pixel. The window loader and the lanes only decide
+   whether the pixel is there.
+
+   The rule does not depend on the number of lanes: any lane in any step can
+   read beats b-1 to b+1 of its own pixel under the schedule below.
+
+Example (flow): anchor v0 = 0.9 (t3 = 58), zero slopes, so r = 0 and the
+window holds rows y-4 to y+5. A candidate with v0 = 1.1 samples row
+dy + 1.1, so for dy = 4 it needs rows y+5 and y+6. Row y+5 is held in beat 4
+and row y+6 in none, so P10 and P11 take the values of P00 and P01, and the
+sample stays valid. For dy = 0 it needs rows y+1 and y+2, which beats 2 and
+3 hold between them.
+
+Candidates
+----------
+
+The twelve candidates of pixel (x, y) are, in tile order:
+
+=====  ===============================================  ===============
+index  candidate                                        move (dxn, dyn)
+=====  ===============================================  ===============
+0      own hypothesis from the field input              none
+1      winner at (x-1, y-1)                             (1, 1)
+2      winner at (x, y-1)                               (0, 1)
+3      winner at (x+1, y-1)                             (-1, 1)
+4      winner at (x-5, y)                               (5, 0)
+5-11   own hypothesis plus perturbation c = index - 5   none
+=====  ===============================================  ===============
+
+A winner is the 96-bit hypothesis that this pass chose for that pixel in the
+same frame. A neighbour outside the image (x-1 < 0, x+1 >= W, y-1 < 0 or
+x-5 < 0) is replaced by the own hypothesis, unmoved.
+
+Move
+   A neighbour's plane is moved to this pixel, so that a slanted plane keeps
+   its place:
+
+   ::
+
+      t0' = sat16(t0 + ((t1 dxn + t2 dyn) >>> 8))
+      t3' = sat16(t3 + ((t4 dxn + t5 dyn) >>> 8))
+
+   Slopes are unchanged.
+
+Perturbation
+   Seven 16-bit Galois LFSRs L_0 to L_6 serve the perturbation candidates.
+   One step is ``s = (s >> 1) ^ (s[0] ? 16'hB400 : 0)`` (the polynomial
+   x^16 + x^14 + x^13 + x^11 + 1). Core reset loads the seeds below, and the
+   LFSRs advance five steps after each issued pixel, never on a bubble, so
+   pixel n of the run since reset sees the seeds advanced 5n steps.
+
+   ========  ======  ========  ======
+   LFSR      seed    LFSR      seed
+   ========  ======  ========  ======
+   L_0       ACE1    L_4       7B89
+   L_1       1D2B    L_5       9DAB
+   L_2       3C4F    L_6       BEEF
+   L_3       5A67
+   ========  ======  ========  ======
+
+   Term i of candidate 5 + c gains
+
+   ::
+
+      f   = rotl16(L_c, (5 i) mod 16) & MASK_i
+      m   = index of the highest set bit of MASK_i
+      p   = f[m] ? f - 2^(m+1) : f            (0 when MASK_i is 0)
+      t_i' = sat16(t_i + p)
+
+   so a mask of 0x003F moves a term by -32 to +31 units. In stereo the
+   perturbed t3 to t5 are zeroed like every other candidate's.
+
+Winner
+   The tile with the lowest cost wins, and a tie goes to the lower index, so
+   the own hypothesis wins a tie. The winner's hypothesis, its cost and its
+   index leave on the field output.
+
+Pixel order
+   Pixels are processed in raster order, row by row, x from 0 to W-1. The
+   result is the same as evaluating the pixels one at a time in that order.
+
+Pixel slot and schedule
+-----------------------
+
+A slot is five cycles. The generator issues at most one pixel per slot, and
+a slot in which no pixel can issue is a bubble, which the tiles ignore. A
+pixel issues when all of these hold:
+
+* its field beat has arrived;
+* the target rows up to min(y+7, H-1) and the reference rows up to
+  min(y+4, H-1) of the frame are written (rows beyond the image read the last
+  row and need nothing more);
+* the output FIFO has room for this pixel and every pixel in flight;
+* the previous issue was at least five cycles earlier.
+
+The cycles below count from the cycle in which the generator's issue
+register holds the pixel's candidate beat 0 (cycle 0). The window and
+reference buses come from the window loader and patch logic in the spine and
+pass one spine register, as the candidates do.
+
+=====  ==========================================================
+cycle  event
+=====  ==========================================================
+-1     issue decision (the ``issue`` strobe), candidates formed
+0      issue register: candidate beat 0 (t0 to t2); window beat 0 leaves the loader
+1      spine register; tile port cycle 0: candidate beat 0, window beat 0
+2      tile port cycle 1: candidate beat 1 (t3 to t5), window beat 1
+3-5    tile port cycles 2 to 4: window beats 2 to 4
+4-8    tile port cycles 3 to 7: reference beats 0 to 4 (samples and weights)
+14     tile port cycle 13: cost and cost valid
+15     spine cost register
+16-17  12-way minimum, two stages
+18     winner register (index, cost, hypothesis formed again)
+19     moved winner register (x-5 move, saturated)
+=====  ==========================================================
+
+The moved winner is ready at cycle 20 for the issue decision of the pixel
+five places on, which is at cycle 24 at the earliest (cycle -1 of that pixel,
+25 cycles later). The loop therefore takes 20 cycles against the 24 allowed,
+and one more spine register each way fits if timing needs it.
+
+Inside the tile
+   Every tile input goes into a register at the port, and the cost leaves
+   from a register. The tile's own schedule for step s (s = 0 to 4), in tile
+   cycles, is:
+
+   =====  ==============================================================
+   cycle  stage
+   =====  ==============================================================
+   s+3    sample positions of step s from the candidate register
+   s+4    window read: the 2 x 2 neighbourhoods and whether they are held
+   s+5    interpolation, first stage (products)
+   s+6    interpolation, second stage (sum and rounding)
+   s+7    difference, threshold and weight, with reference beats
+   s+8    accumulate
+   13     cost register at the port (after step 4's accumulate)
+   =====  ==============================================================
+
+   Window beat b sits in the port register in cycle b+1 and in window slot b
+   from cycle b+2 until the next pixel's beat b replaces it, at cycle b+7 at
+   the earliest. The window read of step s in cycle s+4 can therefore use
+   beats s-2 to s+2 of its own pixel, while the next pixel's beats replace
+   the oldest ones, so the lanes' read muxes span the whole 960-bit window.
+   Reference beat b sits in reference slot b from cycle b+5 until cycle b+9,
+   and the difference stage of step s reads it in cycle s+7. These slots are
+   single-buffered: one more lane stage without a matching delay of the
+   reference beats would pair this pixel's target with the next pixel's
+   reference.
+
+   Sample k goes to lane ``k mod LANES`` in step ``k div LANES``. With five
+   lanes, step s is sample row s. With six, step s holds rows s and s+1 and
+   reads beats s-1 to s+2 and reference slots s and s+1, which the slot
+   lifetimes above allow. The candidate register changes at cycle 7 for the
+   next pixel, so the positions of the later steps come from a working copy.
+
+Frames
+------
+
+A frame runs when the ENABLE bit is set and the previous frame has left the
+pipeline. At that point the engine copies every configuration register
+(mode, width, height, threshold, masks and the weight table) into the active
+set that the datapath uses, and the three input streams open. Software may
+therefore write the next frame's configuration at any time during a frame,
+and it takes effect at the next frame start. Width is taken as
+clamp(WIDTH & ~7, 16, 1920) and height as clamp(HEIGHT, 16, 2047).
+
+Each input stream takes exactly one frame and then closes (``tready`` low)
+until the next frame starts: W/8 beats a line and H lines on each pixel
+stream, and W x H beats on the field stream. Beats that arrive before a
+stream's first beat with ``tuser`` set are taken and dropped, so every stream
+starts its frame at a frame start. Within a frame, ``tuser`` and ``tlast``
+are not used to count beats. A ``tlast`` that is missing from the last beat
+of a line, or present on another beat, sets STATUS.LINE_ERROR.
+
+The frame ends when the last pixel's winner has entered the output FIFO. A
+new frame then starts if ENABLE is still set. Because frames do not overlap,
+the lines of a frame are never mixed with the next frame's, and the next
+frame starts after its first eight target lines are loaded, about 2,000
+cycles at full stream rate.
+
+Memories
+--------
+
+========================  ================  =====  ==================================================  ========================================
+role                      macro             count  contents                                            accesses per slot
+========================  ================  =====  ==================================================  ========================================
+reference lines           fakeram_256x64    10     row r in line r mod 10, 240 words of 8 pixels       one read per 8 pixels on 5 lines
+target lines              fakeram_256x64    16     row r in line r mod 16                              stereo 4 reads on 5 lines, flow 3 on 10
+row store                 fakeram7_256x256  4      previous row's results, two 128-bit pixels a word   one read and one write per two pixels
+========================  ================  =====  ==================================================  ========================================
+
+Pixel i of a line word is bits [8i+7:8i] of word (column div 8). A stream
+writes only a line that no pixel still needs. Target row q may be written
+once the loader has finished row q - 9 (row q - 16 is then free), and
+reference row q once the patch logic has finished row q - 6. Stereo reads
+five distinct lines and flow ten distinct lines, so no line is read more
+than four times in a slot, and the filling line is never read.
+
+The row store keeps the results (hypothesis, cost and flags, 128 bits) of
+the row above. Word a of SRAM s holds columns 2 (256 s + a) and
+2 (256 s + a) + 1. A word is written once both of its pixels have won, which
+is after the last read of that word's previous row (the read for pixel
+2 (256 s + a) + 2, which needs column 2 (256 s + a) + 1 as its upper left
+neighbour). A width of at least 16 keeps that order.
+
+The macros are single-ported and the row store has no write mask. The
+platform's simulation models OR a write into the old word. Every wrapper
+therefore simulates with the project's own model of the macro, in which a
+write replaces the word and a read gives the word one cycle later.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` has a period of 943 ps at SS, 0.63 V, 100 C, with 5% OCV and
+28 ps setup and 8 ps hold uncertainty. ``cfg_clk`` has a period of 4.0 ns
+and is asynchronous to it. Both clocks run at 10 ns in shift mode.
+
+Register port crossing
+   The register port is a four-phase handshake on ``cfg_clk``. A request flop,
+   cleared by the ``cfg_clk`` reset, sets on ``csr_req`` and captures
+   ``csr_we``, ``csr_addr`` and ``csr_wdata`` into holding flops, which have no
+   reset. The request flop enters ``core_clk`` through a two-flop synchronizer,
+   and the core samples only the holding flops, which are stable for the two
+   cycles that the synchronizer takes. The core performs the access, holds the
+   read data, and raises a done flop, which returns through a two-flop
+   ``cfg_clk`` synchronizer. The ``cfg_clk`` side then captures the read data
+   into its own flops, raises ``csr_ack`` and clears the request flop. When
+   the master drops ``csr_req``, ``csr_ack`` falls, the done flop clears, and
+   the next request can start.
+
+   Only ``cfg_rst_n`` clears the ``cfg_clk`` flops asynchronously. Core reset
+   reaches them through a two-flop ``cfg_clk`` synchronizer and clears them
+   synchronously, so ``csr_ack`` changes only after a ``cfg_clk`` edge unless
+   ``cfg_rst_n`` is asserted. While the core is in reset (as that synchronizer
+   sees it) the request flop does not set.
+
+Resets
+   Each reset asserts asynchronously at its domain's reset synchronizer, which
+   releases it after two clock edges. The logic behind it clears on its next
+   clock edge, so both clocks must run during a reset. The stream ``tready``
+   outputs are gated by the synchronized core reset directly, so no stream
+   accepts a transfer from the moment that core reset asserts. The tiles get a
+   registered copy of the core reset, two cycles after the top's.
+
+   ===================  ================================================  ================================================
+   reset                clears                                            effect on the other side
+   ===================  ================================================  ================================================
+   ``core_rst_n``       configuration, frame state, FIFOs, pipeline,      ``csr_ack`` falls and the request flop clears
+                        LFSRs, tiles; SRAM contents are kept but unused   within three ``cfg_clk`` cycles; a request still
+                                                                          high after the reset is performed again
+   ``cfg_rst_n``        request, acknowledge and read data flops          the core finishes an access that it had already
+                                                                          seen, or never sees it; nothing else changes
+   ===================  ================================================  ================================================
+
+   A reset must be held low for at least 20 ns, which is five ``cfg_clk``
+   cycles and 21 ``core_clk`` cycles. That covers the ``cfg_clk`` view of core
+   reset (three cycles), the tiles' registered reset (three ``core_clk``
+   cycles) and the two-flop release of each reset synchronizer.
+
+Modes and scan
+   There are two modes: func (``scan_en`` and ``test_mode`` low) and shift (both
+   high). ``test_mode`` holds both reset synchronizers released, so shift does
+   not disturb the flops. Every flop that has no asynchronous reset is a scan
+   flop, and chains stay in one clock domain. The tile has five chains. The top
+   has sixteen: fifteen core chains of four tile chains and a top segment (60
+   tile chains in all) and one of ``cfg_clk`` flops. No chain ends on a
+   synchronizer's first stage. The scan ports stand in the RTL, with
+   ``scan_out`` tied low, and the chains are stitched after placement. The
+   flops with an asynchronous clear (the reset synchronizers and the register
+   port's ``cfg_clk`` flops) have no scan twin in the library and stay off the
+   chains.
+
+Clock gates
+   Clock gates, each behind the project's wrapper, cover the tile's window,
+   reference, candidate and lane registers. Their test enable is ``scan_en``.
+
+Top-level units
+---------------
+
+===============  ==================================================================
+unit             function
+===============  ==================================================================
+csr              register port, its crossing, configuration, active set and weight table
+stream_in        the two pixel streams into the line buffers, line and frame sequencing
+line_buffer      the 26 line SRAM wrappers and their read and write ports
+window_loader    five window beats a pixel, stereo or flow form, edge clamping
+ref_patch        reference patch (5 rows of 9 pixels), 25 samples and weights a pixel
+hyp_gen          candidates, moves, LFSRs, in-flight state, winner, row store control
+spine_regs       candidate, window, reference, reset and cost registers in the spine
+row_store        four SRAM wrappers for the row above
+min12            12-way minimum
+field_io         field input and output FIFOs
+===============  ==================================================================
+
+The front end (csr, stream_in, line_buffer, window_loader, ref_patch and the
+field input FIFO) hands pixels to the generator on this interface:
+
+=================  =====  ==========================================================
+signal             dir    meaning
+=================  =====  ==========================================================
+px_valid           out    the next pixel in raster order can issue
+px_hyp[95:0]       out    its own hypothesis, as received
+px_x[10:0]         out    its column
+px_y[10:0]         out    its row
+px_last            out    it is the last pixel of the frame
+issue              in     the generator takes the pixel (one cycle, with px_valid)
+win_valid          out    window beat valid, cycles 0 to 4 after the issue strobe's next cycle
+win_beat[2:0]      out    beat index b
+win_data[191:0]    out    beat pixels, pixel i in [8i+7:8i]; flow second row from bit 96
+win_col[10:0]      out    C_b, two's complement
+win_row[3:0]       out    R_b, two's complement
+ref_valid          out    reference beat valid, cycles 3 to 7 after the issue strobe's next cycle
+ref_beat[2:0]      out    beat index b
+ref_data[39:0]     out    ref(x + 2j - 4, y + 2b - 4) in [8j+7:8j]
+ref_weight[29:0]   out    its weight in [6j+5:6j]
+=================  =====  ==========================================================
+
+With the issue strobe in cycle -1, window beat b leaves the front end in cycle
+b and reference beat b in cycle b + 3, so after the spine register they reach
+the tile ports in tile cycles b and b + 3. The generator writes each winner
+to the field output FIFO with ``tuser`` on the frame's first pixel and
+``tlast`` on each line's last, and raises ``frame_done`` with the frame's last
+winner.
+
+Tile ports
+----------
+
+===================  =====  ==================================================
+port                 dir    meaning
+===================  =====  ==================================================
+core_clk             in     clock
+rst_n                in     synchronous reset, registered at the top
+cand_valid           in     candidate beat valid
+cand_beat            in     0: t0 to t2, 1: t3 to t5
+cand_data[47:0]      in     three terms, the lowest in [15:0]
+win_valid            in     window beat valid
+win_beat[2:0]        in     beat index
+win_data[191:0]      in     beat pixels
+win_col[10:0]        in     C_b
+win_row[3:0]         in     R_b
+ref_valid            in     reference beat valid
+ref_beat[2:0]        in     beat index
+ref_data[39:0]       in     five reference samples
+ref_weight[29:0]     in     five weights
+threshold[11:0]      in     THR of the active set
+mode                 in     0 stereo, 1 flow
+cost[15:0]           out    cost of the tile's candidate
+cost_valid           out    one cycle, tile cycle 13
+scan_en              in     scan shift enable
+scan_in[4:0]         in     scan chain inputs
+scan_out[4:0]        out    scan chain outputs
+===================  =====  ==================================================
+
+That is 378 pins. Every input goes straight into a register and every output
+comes straight from one. The tile's first budgets leave half of the period
+(472 ps) outside the tile for each input and output. They are revised from
+the routed top.
+
+Floorplan and clocking
+----------------------
+
+A tile holds about 3,500 scan flops (0.365 um2) and 26,500 other cells
+(about 0.1 um2), about 3,930 um2 of cells, so at 54% utilization it is about
+85 x 85 um. Its pins lie on the edge that faces the spine, on M3 and M5, with
+the clock pin in the middle of that edge. It routes on M1 to M5 and its
+supply pins are M5 straps.
+
+The top has two rows of six tiles with 8 um channels, so it is about
+560 x 311 um (1.8:1) and the spine is about 130 um high. The north row is
+u_tile_0 to u_tile_5 and the south row u_tile_6 to u_tile_11, west to east.
+The south row is mirrored so that its pin edge also faces the spine. All top
+signal pins, about 520, are on the west edge, on M4 and M6. The field FIFOs,
+stream logic and register port sit at the west end of the spine. The 26 line
+SRAMs form two rows of 13 along the middle of the spine, with their pin edges
+toward a central logic strip. The four row store SRAMs sit beside the
+generator. The window loader, patch logic, generator and minimum sit in that
+strip at the middle of the spine's length, so the farthest tile pin is about
+340 um away.
+
+Over the SRAMs only M6 runs along the spine, so the spine's horizontal
+wiring is budgeted. West of the centre about 1,200 signals cross: six
+candidate buses (288), six cost returns (102), the window and reference
+broadcast (262, one trunk branched at each tile pair), the field data (256)
+and control. That is well within M6 over the whole spine and M4 in the
+strip (about 2,800 tracks). The top routes on M1 to M7, with its supply mesh
+on M8 and M9, a macro grid onto the SRAMs' M4 pins and vias down to the
+tiles' M5 pins.
+
+Power is about 93 mW in SRAMs (26 x 2.5 and 4 x 7) and an estimated 100 to
+150 mW of logic, so about 1.4 W/mm2. The 2% static drop is split as 0.5%
+inside a tile and 1.5% at the top.
+
+Every SRAM input needs 50 ps of hold (55 ps with the derate), and every tile
+input is late by the tile's own insertion delay. The top's clock tree clocks
+the SRAMs early by that much where their read paths can afford it, and the
+hold buffers that remain are counted in the top's cells.
+
+Timing and threshold voltage
+----------------------------
+
+The known long paths are the window read and interpolation in the lanes,
+the broadcast into twelve tiles, the cost return and 12-way minimum, the
+x-5 move inside the loop, and SRAM read data (218 ps at typical, plus the
+10% derate for a typical-only view). They are pipelined in the RTL until
+placed timing at SS is within 5% of the period with scan, clock gates, OCV
+and uncertainty in. Synthesis uses LVT first and RVT. SLVT is left to repair
+and held to at most 28% of cells at each level at every stage.
