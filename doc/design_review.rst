@@ -1,0 +1,219 @@
+Atria-PME design review
+=======================
+
+The plan was reviewed before design work by reading the requirements and the
+plan alone and working concrete cases through it. Each finding below has a
+case that fails without its fix. The first table holds the findings of the
+first round (R1 to R14), the second those of a second reading of the plan
+(S1 to S4), and the third those found while the specification was made exact
+(D1). Every serious finding has a test or run. Where a run is named, it is a
+run of the top-level testbench (see the testbench notes) unless said
+otherwise.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A flow anchor with v0 = +4.0 (or -4.0) needs row y+9 (or y-8), which
+       the 16 target lines never hold while row y runs, so the generator
+       waits forever.
+     - serious
+     - The window's row offset is clamped to -3..+2, and samples that reach
+       no held pixel cost the threshold.
+     - run ``flow``: pixels with v0 = +8 and -8 complete and match the model
+   * - R2
+     - The platform's SRAM models OR a write into the old word, so the row
+       store's third row, the 11th reference line and the 17th target line
+       read the OR of two lines.
+     - serious
+     - Every SRAM wrapper simulates with the project's own model, in which a
+       write replaces the word.
+     - runs ``workload`` and ``wide`` (more than 17 rows in total), checked
+       pixel by pixel
+   * - R3
+     - The reference patch and weights are single-buffered. One more lane
+       stage pairs pixel n's target with pixel n+1's reference, with no
+       error flagged.
+     - serious
+     - The specification gives the port cycle of each reference beat and the
+       lane cycle that reads it (section *Inside the tile*).
+     - run ``refchange`` (a reference that changes at every pixel), and the
+       tile testbench, which changes the reference every pixel
+   * - R4
+     - A winner from x-5 on a plane with t1 = 0.25 is tested 1.25 pixels off
+       and loses. An AND-masked LFSR only raises a term, and 0x7FF0 + 0x0020
+       wraps.
+     - serious
+     - Neighbours are moved to this pixel. Perturbations are masked LFSR
+       fields, sign-extended from the mask's top bit, and every sum
+       saturates.
+     - runs ``slanted`` and ``limits``; model unit tests of a move and a
+       perturbation
+   * - R5
+     - A stereo anchor with t0 = 20.5 and t1 = 0.5 has 10 of its 25 samples
+       outside a 10 x 12 window, and half of every stereo beat is unused.
+     - serious
+     - One beat per sample row, following the anchor: stereo one row of 24
+       pixels, flow two rows of 12.
+     - run ``slanted``; model check that the anchor's samples are held for
+       slopes up to 1.5
+   * - R6
+     - cfg_rst_n low and csr_req raised: the core still performs the write. A
+       cfg reset during a request changes address and data while the core
+       samples them.
+     - serious
+     - A request flop cleared by the cfg reset captures we, address and data
+       into holding flops without reset, and only these cross.
+     - run ``cfg_reset``: access during the reset, and the reset in each phase
+       of the handshake
+   * - R7
+     - Core reset just after the acknowledge reached the first cfg_clk
+       synchronizer flop: csr_ack pulses during the core reset with read data
+       already cleared.
+     - serious
+     - Core reset clears the acknowledge path through a cfg_clk synchronizer
+       (see S3), and the read data is held in cfg_clk flops.
+     - run ``core_reset``: core reset in each phase of a read, csr_ack low
+       throughout
+   * - R8
+     - No height is known, so rows 1075 to 1079 wait for lines that never
+       come, and a frame that waits for this one's output hangs.
+     - serious
+     - Width and height registers latched at frame start. Rows at or beyond
+       the height count as present and read the last row.
+     - every run ends with a frame that has none after it; ``workload``
+       checks the last row
+   * - R9
+     - 12 tiles of 4 chains give 48 tile chains, but 15 top chains of three
+       take 45, so about 2,700 flops have no scan port.
+     - serious
+     - Five chains per tile; each of the 15 core chains takes four tile chains
+       and a top segment.
+     - scan shift simulation through all 16 chains, and the chain count of
+       the floorplan and scan check
+   * - R10
+     - West of the spine centre, 1,970 horizontal wires need almost all of
+       M6, the only horizontal layer over the SRAMs.
+     - serious
+     - Candidates in two 48-bit beats, one broadcast trunk branched at each
+       tile pair, the row store beside the generator: about 1,200 wires
+       against about 2,800 tracks.
+     - global-route overflow at that cut, from the first top placement
+   * - R11
+     - The top holds 4,600 to 5,800 candidate flops and 1,400 spine flops
+       that no unit counted, so it comes to 19,000 to 22,000 cells.
+     - serious
+     - The generator keeps per pixel only what forms a candidate again, and
+       the spine registers are a unit.
+     - cell count by unit at the first synthesis, with LANES set from it
+   * - R12
+     - SRAM inputs need 50 ps of hold (55 ps with derate), and tile inputs are
+       late by the tile's insertion delay, so every such pin misses hold at
+       FF without a plan.
+     - minor
+     - The top's tree clocks SRAMs early where reads allow, and hold buffers
+       are counted.
+     - hold at FF after the top's clock tree, and flat hold across the levels
+   * - R13
+     - The farthest tile pin is about 340 um from the spine centre, not 270.
+     - minor
+     - 340 um is used for the broadcast budget.
+     - placed timing of the broadcast into the corner tiles
+   * - R14
+     - An odd width leaves the last row store word unwritten, and a width
+       under 16 lets the row store be written before its old row is read.
+     - minor
+     - Width is a multiple of 8 from 16 to 1,920, and the register value is
+       clamped to that range.
+     - run ``edges`` at width 16
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Flow with zero slopes, own v = 0.9, true v = 1.1. A candidate at 1.1
+       needs rows y+dy+1 and y+dy+2, which no single beat holds, so all its
+       samples cost the threshold and it never wins. In stereo a strict
+       reading rejects every sample, because row y+dy+1 has zero weight but
+       is never loaded.
+     - serious
+     - A sample combines the beats of its own row and the rows next to it, a
+       pixel with zero weight is not needed, and one missing row takes the
+       nearest held row (section *Which pixels a sample may use*).
+     - model unit test of the example; tile testbench cases of partner
+       substitution; run ``flow``
+   * - S2
+     - A core reset alone at row 1075 of frame N, after the pixel streams have
+       already sent the start of frame N+1, leaves the field one frame behind
+       the images, or takes row 1075 as row 0. Nothing holds the streams
+       while software configures the engine again.
+     - serious
+     - CTRL.ENABLE, which core reset clears, holds every input ``tready`` low.
+       Software configures the engine and restarts the three streams at the
+       same frame before setting it, and each stream drops beats until its
+       first ``tuser``.
+     - run ``core_reset``: reset in mid-frame, then a full case that matches
+       the model
+   * - S3
+     - A completed access holds csr_ack high. Core reset asserts alone just
+       before a cfg_clk edge and clears the acknowledge synchronizer
+       asynchronously, so csr_ack falls inside the master's setup window.
+     - serious
+     - Only cfg_rst_n clears the cfg_clk flops asynchronously. Core reset
+       reaches them through a cfg_clk synchronizer as a synchronous clear,
+       and the read data is held in cfg_clk flops.
+     - run ``core_reset`` (csr_ack changes only just after cfg_clk edges,
+       checked by an assertion); crossing check of the sign-off command
+   * - S4
+     - Frame N stereo with 1,080 rows, frame N+1 flow with 540. The target
+       stream can send frame N+1's first beat while the generator is at row
+       1072, and mode, threshold, masks and weights were not latched at all,
+       so a mode write switches the rest of frame N to flow.
+     - serious
+     - Every configuration register is copied into the active set at frame
+       start, and a frame starts only after the previous frame has left the
+       pipeline. The next frame's streams are not taken before that.
+     - run ``frames``: three frames with different configuration, the next
+       frame's configuration written during the current one
+
+Found while making the plan exact
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan's flow beat starts at row y + dy + floor(t3 + t5 dy). With
+       t3 = 0.05 and t5 = -0.1 the beats for dy = 0 and dy = 2 both need row
+       y+1, and with dv/dy near -1 all five beats need the same two rows.
+       One single-ported line then needs six to fifteen reads in a five-cycle
+       slot, so the plan's three reads on each of ten lines do not hold.
+     - serious
+     - All five flow beats share the row offset clamp(floor(t3), -3, 2), so
+       they hold ten consecutive rows, each line is read three times a slot,
+       and the lanes combine beats (S1).
+     - run ``flow``; the line read schedule in the window loader
