@@ -1,0 +1,313 @@
+// Each of the five patch rows keeps a 9-pixel window (columns x-4 to x+4)
+// that slides one column per pixel, fed from a word register that is read
+// again from the line SRAM once its last pixel has gone in, so one read per
+// 8 pixels. A pixel's window stays put until its fifth beat has been formed,
+// 3 to 7 cycles after the issue cycle, and then slides to the next pixel.
+module ref_patch (
+  input  logic         core_clk,
+  input  logic         rst_n,
+
+  input  logic [10:0]  width,
+  input  logic [10:0]  height,
+  input  logic [383:0] weights,
+  input  logic         frame_start,
+
+  input  logic [10:0]  ref_rows_ready,
+  output logic [10:0]  ref_rows_done,
+  output logic [9:0]   ref_read_enable,
+  output logic [7:0]   ref_read_address,
+  input  logic [639:0] ref_read_data,
+
+  input  logic         issue,
+  output logic         ref_ready,
+
+  output logic         ref_valid,
+  output logic [2:0]   ref_beat,
+  output logic [39:0]  ref_data,
+  output logic [29:0]  ref_weight
+);
+
+  logic        running;
+  logic [10:0] frame_width;
+  logic [10:0] frame_height;
+  logic [7:0]  last_word;
+  logic [10:0] last_column;
+  logic [10:0] second_last_column;
+  logic [10:0] last_row;
+
+  // frame constants, a cycle behind the active set
+  always_ff @(posedge core_clk) begin
+    frame_width        <= width;
+    frame_height       <= height;
+    last_word          <= width[10:3] - 8'd1;
+    last_column        <= width - 11'd1;
+    second_last_column <= width - 11'd2;
+    last_row           <= height - 11'd1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (frame_start) begin
+      running <= 1'b1;
+    end
+  end
+
+  // fetch
+
+  logic [10:0] fetch_row;
+  logic [7:0]  fetch_word;
+  logic        fetch_done;
+  logic [3:0]  fetch_line [5];
+  logic [11:0] fetch_need;
+  logic        fetch_go;
+  logic        fetch_row_end;
+  logic        word_full;
+  logic        in_flight;
+  logic        read_valid;
+  logic        read_row_end;
+  logic [3:0]  read_line [5];
+  logic        capture;
+  logic        capture_row_end;
+  logic [3:0]  capture_line [5];
+  logic signed [12:0] next_row [5];
+
+  // rows up to min(row + 4, H - 1) must be in the buffer
+  assign fetch_need    = {1'b0, fetch_row} + 12'd5 < {1'b0, frame_height} ? {1'b0, fetch_row} + 12'd5 : {1'b0, frame_height};
+  assign fetch_row_end = fetch_word == last_word;
+  assign in_flight     = read_valid || capture;
+  assign fetch_go      = running && !fetch_done && {1'b0, ref_rows_ready} >= fetch_need
+                         && !word_full && !in_flight;
+
+  // unclamped rows of the patch for fetch_row + 1
+  always_comb begin
+    for (int b = 0; b < 5; b++) begin
+      next_row[b] = $signed({2'b0, fetch_row}) + 13'(2 * b - 3);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      fetch_row  <= '0;
+      fetch_word <= '0;
+      fetch_done <= 1'b0;
+      // rows -4, -2, 0, 2 and 4 clamp to rows 0, 0, 0, 2 and 4
+      fetch_line <= '{4'd0, 4'd0, 4'd0, 4'd2, 4'd4};
+    end else if (fetch_go) begin
+      if (fetch_row_end) begin
+        fetch_word <= '0;
+        fetch_row  <= fetch_row + 11'd1;
+        if (fetch_row == last_row) begin
+          fetch_done <= 1'b1;
+        end
+        // A patch row moves to the next line unless the new row is clamped.
+        for (int b = 0; b < 5; b++) begin
+          if (next_row[b] >= 13'sd1 && next_row[b] < $signed({2'b0, frame_height})) begin
+            fetch_line[b] <= fetch_line[b] == 4'd9 ? 4'd0 : fetch_line[b] + 4'd1;
+          end
+        end
+      end else begin
+        fetch_word <= fetch_word + 8'd1;
+      end
+    end
+  end
+
+  // read, then capture a cycle later
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      read_valid <= 1'b0;
+      capture    <= 1'b0;
+    end else begin
+      read_valid <= fetch_go;
+      capture    <= read_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fetch_go) begin
+      ref_read_address <= fetch_word;
+      read_row_end     <= fetch_row_end;
+      read_line        <= fetch_line;
+    end
+    capture_row_end <= read_row_end;
+    capture_line    <= read_line;
+  end
+
+  always_comb begin
+    ref_read_enable = '0;
+    for (int b = 0; b < 5; b++) begin
+      ref_read_enable[read_line[b]] = read_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      ref_rows_done <= '0;
+    end else if (capture && capture_row_end) begin
+      ref_rows_done <= ref_rows_done + 11'd1;
+    end
+  end
+
+  // window
+
+  logic [63:0] row_word [5];
+  logic [7:0]  window [5][9];
+  logic [10:0] window_x;
+  logic [10:0] window_y;
+  logic        loaded;
+  logic        last_pixel;
+  logic [2:0]  head;
+  logic        row_start;
+  logic        column_inside;
+  logic        data_ok;
+  logic        more;
+  logic        window_free;
+  logic        slide;
+  logic        pop;
+  logic        window_issued;
+  logic        next_issued;
+  logic [2:0]  window_age;
+  logic [2:0]  next_age;
+
+  assign row_start     = !loaded || window_x == last_column;
+  assign column_inside = {1'b0, window_x} + 12'd5 < {1'b0, frame_width};
+  assign data_ok       = !(row_start || column_inside) || word_full;
+  assign more          = running && !(loaded && last_pixel);
+  assign window_free   = !loaded || (window_issued && window_age >= 3'd6);
+  assign slide         = window_free && data_ok && more;
+  assign pop           = slide && !row_start && column_inside && head == 3'd7;
+
+  // word register, refilled after its pixel 7 has gone in
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      word_full <= 1'b0;
+    end else if (capture) begin
+      word_full <= 1'b1;
+    end else if (pop) begin
+      word_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (capture) begin
+      for (int b = 0; b < 5; b++) begin
+        row_word[b] <= ref_read_data[64*capture_line[b] +: 64];
+      end
+    end
+  end
+
+  // window slide
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      loaded <= 1'b0;
+    end else if (slide) begin
+      loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (slide) begin
+      if (row_start) begin
+        window_x   <= '0;
+        window_y   <= loaded ? window_y + 11'd1 : 11'd0;
+        last_pixel <= 1'b0;
+        head       <= 3'd5;
+        for (int b = 0; b < 5; b++) begin
+          for (int i = 0; i < 9; i++) begin
+            window[b][i] <= row_word[b][8*(i < 4 ? 0 : i - 4) +: 8];
+          end
+        end
+      end else begin
+        window_x   <= window_x + 11'd1;
+        last_pixel <= window_x == second_last_column && window_y == last_row;
+        if (column_inside) begin
+          head <= head + 3'd1;
+        end
+        for (int b = 0; b < 5; b++) begin
+          for (int i = 0; i < 8; i++) begin
+            window[b][i] <= window[b][i + 1];
+          end
+          // past the right edge the last column repeats
+          if (column_inside) begin
+            window[b][8] <= row_word[b][8*head +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  // issue tracking
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      window_issued <= 1'b0;
+      next_issued   <= 1'b0;
+      window_age    <= '0;
+      next_age      <= '0;
+    end else if (slide) begin
+      // The next pixel issues at least five cycles after this one, so its age
+      // is at most one here and its first beat still comes from the new window.
+      window_issued <= next_issued || issue;
+      window_age    <= next_issued ? next_age + 3'd1 : 3'd0;
+      next_issued   <= 1'b0;
+    end else begin
+      if (issue && window_issued) begin
+        next_issued <= 1'b1;
+        next_age    <= '0;
+      end else if (next_age != 3'd7) begin
+        next_age <= next_age + 3'd1;
+      end
+
+      if (issue && !window_issued) begin
+        window_issued <= 1'b1;
+        window_age    <= '0;
+      end else if (window_age != 3'd7) begin
+        window_age <= window_age + 3'd1;
+      end
+    end
+  end
+
+  // A word still in flight lands within two cycles, before the earliest
+  // issue can need the slide.
+  assign ref_ready = running && ((loaded && !window_issued)
+                                 || (window_issued && !next_issued && (data_ok || in_flight) && more));
+
+  // beat output
+
+  logic       beat_due;
+  logic [2:0] beat;
+  logic [7:0] centre;
+  logic [7:0] sample [5];
+  logic [8:0] difference [5];
+  logic [7:0] magnitude [5];
+
+  assign beat_due = window_issued && window_age >= 3'd2 && window_age <= 3'd6;
+  assign beat     = window_age - 3'd2;
+  assign centre   = window[2][4];
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) begin
+      sample[j]     = window[beat][2*j];
+      difference[j] = {1'b0, sample[j]} - {1'b0, centre};
+      magnitude[j]  = difference[j][8] ? 8'(-difference[j]) : difference[j][7:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      ref_valid <= 1'b0;
+    end else begin
+      ref_valid <= beat_due;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (beat_due) begin
+      ref_beat <= beat;
+      for (int j = 0; j < 5; j++) begin
+        ref_data[8*j +: 8]   <= sample[j];
+        ref_weight[6*j +: 6] <= weights[6*magnitude[j][7:2] +: 6];
+      end
+    end
+  end
+
+endmodule
