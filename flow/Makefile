@@ -1,0 +1,119 @@
+# Atria-PME implementation flow: make -f flow/Makefile TARGET
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(ROOT)/tools/tools.mk
+
+FLOW := $(ROOT)/flow
+BUILD := $(ROOT)/build
+TILE := $(BUILD)/pme_tile
+TOP := $(BUILD)/pme_top
+LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+TILE_RTL ?= $(wildcard $(ROOT)/rtl/tile/*.sv) $(ROOT)/rtl/lib/pme_clock_gate.sv
+TOP_RTL ?= $(wildcard $(ROOT)/rtl/top/*.sv) $(wildcard $(ROOT)/rtl/lib/*.sv)
+TILE_SDC := $(ROOT)/constraints/pme_tile.sdc
+TOP_SDC := $(ROOT)/constraints/pme_top.sdc
+TILE_VIEWS := $(TILE)/views/pme_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/pme_tile_$(corner).lib)
+SRAM_LIBS := $(LIB)/fakeram_256x64.lib $(LIB)/fakeram7_256x256.lib
+
+COMMON := $(FLOW)/common/platform.tcl
+TILE_SETUP := $(COMMON) $(FLOW)/pme_tile/setup.tcl
+TOP_SETUP := $(COMMON) $(FLOW)/pme_top/setup.tcl
+
+.PHONY: all tile top tile-synth tile-equiv tile-floorplan tile-place tile-views tile-check \
+	top-synth top-equiv top-floorplan top-place top-check pictures ci clean FORCE
+all: tile top
+tile: tile-views
+top: top-place
+
+# Content stamps
+# A stage reruns only when the content of an input changes, not its date. Its
+# .sum file lists the checksums of the inputs, by paths from the repository,
+# and is rewritten, so that its date moves, only when they differ. A clone in
+# another folder therefore takes the stages built from the same files.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sed 's| $(ROOT)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Tile
+tile-synth: $(TILE)/1_synth.v
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-place: $(TILE)/3_place.odb
+tile-views: $(TILE_VIEWS)
+
+$(TILE)/1_synth.sum: $(TILE_RTL) $(TILE_SDC) $(ROOT)/tools/synth.tcl $(COMMON) FORCE
+	$(stamp)
+$(TILE)/1_synth.v: $(TILE)/1_synth.sum
+	$(call synthesize,pme_tile,$(TILE),$(TILE_SDC),$(TILE_RTL),,rst_n)
+
+tile-equiv: $(TILE)/1_synth.v
+	$(call prove_synthesis,pme_tile,$(TILE),$(TILE_RTL),,core_clk,rst_n)
+
+$(TILE)/2_floorplan.sum: $(TILE)/1_synth.v $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/floorplan.tcl \
+		$(FLOW)/pme_tile/pdn.tcl $(FLOW)/common/scan_swap.tcl $(FLOW)/common/reports.tcl FORCE
+	$(stamp)
+$(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.sum
+	$(call place_and_route,$(FLOW)/pme_tile/floorplan.tcl,$(TILE)/2_floorplan.log)
+
+$(TILE)/3_place.sum: $(TILE)/2_floorplan.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/place.tcl \
+		$(FLOW)/common/reports.tcl FORCE
+	$(stamp)
+$(TILE)/3_place.odb: $(TILE)/3_place.sum
+	$(call place_and_route,$(FLOW)/pme_tile/place.tcl,$(TILE)/3_place.log)
+
+$(TILE)/views.sum: $(TILE)/3_place.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/views.tcl FORCE
+	$(stamp)
+$(TILE_VIEWS) &: $(TILE)/views.sum
+	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_slow.log,VIEW_CORNER=slow)
+	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_typical.log,VIEW_CORNER=typical)
+	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_fast.log,VIEW_CORNER=fast)
+
+tile-check: $(TILE)/3_place.odb
+	$(call place_and_route,$(FLOW)/common/check.tcl,$(TILE)/3_place_check.log,LEVEL=pme_tile STAGE=3_place)
+	@tail -1 $(TILE)/3_place_check.log
+
+# Top
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+
+$(TOP)/1_synth.sum: $(TOP_RTL) $(TOP_SDC) $(TILE)/views/pme_tile_slow.lib $(ROOT)/tools/synth.tcl $(COMMON) FORCE
+	$(stamp)
+$(TOP)/1_synth.v: $(TOP)/1_synth.sum
+	$(call synthesize,pme_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(SRAM_LIBS) $(TILE)/views/pme_tile_slow.lib,core_rst_n cfg_rst_n)
+
+top-equiv: $(TOP)/1_synth.v
+	$(call prove_synthesis,pme_top,$(TOP),$(TOP_RTL),$(SRAM_LIBS) $(TILE)/views/pme_tile_slow.lib,core_clk cfg_clk,core_rst_n cfg_rst_n)
+
+$(TOP)/2_floorplan.sum: $(TOP)/1_synth.v $(TOP_SDC) $(TILE_VIEWS) $(TOP_SETUP) $(FLOW)/pme_top/floorplan.tcl \
+		$(FLOW)/pme_top/pdn.tcl $(FLOW)/common/scan_swap.tcl $(FLOW)/common/reports.tcl FORCE
+	$(stamp)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
+	$(call place_and_route,$(FLOW)/pme_top/floorplan.tcl,$(TOP)/2_floorplan.log)
+
+$(TOP)/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) $(TOP_SETUP) $(FLOW)/pme_top/place.tcl \
+		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/common/reports.tcl FORCE
+	$(stamp)
+$(TOP)/3_place.odb: $(TOP)/3_place.sum
+	$(call place_and_route,$(FLOW)/pme_top/place.tcl,$(TOP)/3_place.log)
+
+top-check: $(TOP)/3_place.odb
+	$(call place_and_route,$(FLOW)/common/check.tcl,$(TOP)/3_place_check.log,LEVEL=pme_top STAGE=3_place)
+	@tail -1 $(TOP)/3_place_check.log
+
+# Pictures
+# openroad draws them from the DEF files.
+PICTURES := $(foreach level,$(TILE) $(TOP),$(foreach stage,2_floorplan 3_place,$(level)/$(stage).png))
+pictures: $(PICTURES)
+%.png: %.odb $(FLOW)/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $(*D)) STAGE=$(notdir $*) PICTURE=$@ \
+	  openroad -exit -no_splash $(FLOW)/common/picture.tcl > $*_picture.log 2>&1
+
+# CI: the tile through placement, with its checks
+ci: tile-check
+
+clean:
+	rm -rf $(TILE) $(TOP)
+
+FORCE:

@@ -1,0 +1,77 @@
+# ASAP7 views and settings shared by both levels
+set platform $::env(FLOW_HOME)/platforms/asap7
+set root [file normalize [file dirname [info script]]/../..]
+
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_low_cell TIELOx1_ASAP7_75t_L
+set lef_flavours {L R SL}
+
+# Library files of one corner (SS, TT or FF)
+proc cell_libraries {tag {thresholds {LVT RVT SLVT}}} {
+    set dir $::platform/lib/NLDM
+    set files {}
+    foreach vt $thresholds {
+        lappend files $dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        lappend files $dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        lappend files $dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        lappend files $dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        lappend files $dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    return $files
+}
+
+# Technology, cells, macros and timing corners
+# corners is a list of {name tag} pairs, such as {slow SS}. macro_views maps a
+# macro name to its LEF and to its Liberty file for each corner tag.
+proc read_views {corners {macro_views {}}} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $::lef_flavours {
+        read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    dict for {macro view} $macro_views {
+        read_lef [dict get $view lef]
+    }
+
+    define_corners {*}[lmap corner $corners {lindex $corner 0}]
+    foreach corner $corners {
+        lassign $corner name tag
+        foreach file [cell_libraries $tag] {
+            read_liberty -corner $name $file
+        }
+        dict for {macro view} $macro_views {
+            read_liberty -corner $name [dict get $view $tag]
+        }
+    }
+}
+
+# Scan twin of a plain flop master, or NULL for any other cell
+# SDFH has only QN, like DFFHQN, so a swapped flop stores the same value.
+proc scan_twin {master} {
+    if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive vt]} {
+        return NULL
+    }
+    [ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt
+}
+
+# Cells that no step may choose
+# Thin and fractional drives crowd the pins, the scan flops and clock gates are
+# put in on purpose only, and DFFHQx4 has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Open a saved stage with its constraints
+# The flow times func, with the test ports of free_test_ports left free, so
+# that repair also sees the shift paths that the sign-off shift mode checks.
+proc open_stage {database} {
+    read_views $::corners $::macro_views
+    read_db $database
+    read_constraints
+}
+
+proc read_constraints {} {
+    set ::env(SIGNOFF_MODE) func
+    read_sdc $::sdc
+    unset_case_analysis [get_ports $::free_test_ports]
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+}

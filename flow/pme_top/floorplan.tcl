@@ -1,0 +1,108 @@
+# pme_top floorplan: tiles, SRAMs, pins, taps, scan flops and power grid
+source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/common/reports.tcl
+
+read_views $corners $macro_views
+read_verilog $results/1_synth.v
+link_design $design
+read_constraints
+
+# Macros go on a grid that keeps their pins on the top's tracks and rows:
+# 0.432 um in x (sites, M3 and M5), and in y 0.27 um (rows) for the tiles,
+# whose pins are on vertical layers, and 2.16 um (rows and M4) for the SRAMs.
+# Rounding up keeps every channel at least as wide as planned.
+proc snap {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Die
+lassign [master_size pme_tile] tile_width tile_height
+set tile_pitch [snap [expr {$tile_width + $channel}] 0.432]
+set south_y [snap $edge_margin 0.27]
+set spine_bottom [expr {$south_y + $tile_height + $channel}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set north_y [snap [expr {$spine_top + $channel}] 0.27]
+set die_width [snap [expr {2 * $edge_margin + 5 * $tile_pitch + $tile_width}] 0.054]
+set die_height [snap [expr {$north_y + $tile_height + $edge_margin}] 0.27]
+puts [format "floorplan: die %.3f x %.3f um, spine %.2f to %.2f um" $die_width $die_height $spine_bottom $spine_top]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0.54 0.54 [expr {$die_width - 0.54}] [expr {$die_height - 0.54}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Tiles
+# North row u_tile_0 to u_tile_5 and south row u_tile_6 to u_tile_11, west
+# to east. The south row is mirrored so that its pin edge faces the spine too.
+proc tile {index} {
+    get_full_name [get_cells -hierarchical -filter "ref_name == pme_tile" *u_tile_$index]
+}
+for {set column 0} {$column < 6} {incr column} {
+    set x [snap [expr {$edge_margin + $column * $tile_pitch}] 0.432]
+    place_macro -macro_name [tile $column] -location [list $x $north_y] -orientation R0
+    place_macro -macro_name [tile [expr {$column + 6}]] -location [list $x $south_y] -orientation MX
+}
+
+# Line SRAMs
+# Two rows of 13 along the middle of the spine. Their pins are on one long
+# edge, so they stand in facing pairs (MY, then R0) around a shared pin
+# channel that opens into the logic strip.
+lassign [master_size fakeram_256x64] line_width line_height
+set lines [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] {get_full_name $inst}]]
+set line_row_width [expr {13 * $line_width + 7 * $pin_channel}]
+set row_store_width [expr {4 * ([lindex [master_size fakeram7_256x256] 0] + $pin_channel)}]
+set line_x0 [expr {($die_width - $line_row_width - $row_store_width) / 2}]
+set rows [list [expr {$spine_top - $sram_clearance - $line_height}] [expr {$spine_bottom + $sram_clearance}]]
+set index 0
+foreach row_y $rows {
+    set x $line_x0
+    for {set slot 0} {$slot < 13} {incr slot} {
+        if {$slot % 2 == 0 && $slot < 12} {
+            set orientation MY
+        } else {
+            set orientation R0
+            set x [expr {$x + $pin_channel}]
+        }
+        set x [snap $x 0.432]
+        place_macro -macro_name [lindex $lines $index] -location [list $x [snap $row_y 2.16]] -orientation $orientation
+        set x [expr {$x + $line_width}]
+        incr index
+    }
+}
+set line_east $x
+
+# Row store SRAMs
+# Beside the generator at the east end of the strip, pins facing west.
+lassign [master_size fakeram7_256x256] store_width store_height
+set stores [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == fakeram7_256x256" *] {get_full_name $inst}]]
+set x $line_east
+set store_y [snap [expr {($spine_bottom + $spine_top - $store_height) / 2}] 2.16]
+foreach store $stores {
+    set x [snap [expr {$x + $pin_channel}] 0.432]
+    place_macro -macro_name $store -location [list $x $store_y] -orientation R0
+    set x [expr {$x + $store_width}]
+}
+
+# Pins
+# Every top port is on the west edge, on M4 and M6, beside the spine.
+set pin_region left:[format %.2f-%.2f $spine_bottom $spine_top]
+set_io_pin_constraint -direction input -region $pin_region
+set_io_pin_constraint -direction output -region $pin_region
+place_pins -hor_layers {M4 M6} -ver_layers M5
+
+# Taps
+# The halo drops the rows in the SRAM pin channels, which are left to routing.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x [expr {$pin_channel / 2}] -halo_width_y $macro_halo
+
+source $root/flow/common/scan_swap.tcl
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def
+report_stage 2_floorplan 0

@@ -1,0 +1,40 @@
+# pme_top settings, by stage
+source [file join [file dirname [info script]] .. common platform.tcl]
+
+set design pme_top
+set results $root/build/pme_top
+set sdc $root/constraints/pme_top.sdc
+set corners {{slow SS} {fast FF}}
+set free_test_ports {scan_en test_mode}
+
+# Macro views
+# The SRAMs have one typical view for every corner. The tile's views are
+# written from its placed database, one corner a session.
+set sram_lib_dir $platform/lib/NLDM
+set tile_views $root/build/pme_tile/views
+set macro_views [dict create]
+foreach sram {fakeram_256x64 fakeram7_256x256} {
+    dict set macro_views $sram [dict create lef $platform/lef/$sram.lef \
+        SS $sram_lib_dir/$sram.lib TT $sram_lib_dir/$sram.lib FF $sram_lib_dir/$sram.lib]
+}
+dict set macro_views pme_tile [dict create lef $tile_views/pme_tile.lef \
+    SS $tile_views/pme_tile_slow.lib TT $tile_views/pme_tile_typical.lib FF $tile_views/pme_tile_fast.lib]
+
+# Floorplan
+# Two rows of six tiles with 8 um channels, and the spine between them. The
+# spine holds two rows of line SRAMs (42 um high each) with 2 um to the
+# channels and a 30 um logic strip between them: 2 + 42 + 30 + 42 + 2 = 118 um.
+set edge_margin 2.0
+set channel 8.0
+set spine_height 118.0
+set sram_clearance 2.0
+# Pin channels in front of the SRAMs' pin edges
+set pin_channel 6.0
+set macro_halo 2.0
+set tap_distance 25
+
+# Global-route cut west of the spine centre
+set cut_offset 10.0
+
+# Placement
+set place_density 0.55

@@ -1,0 +1,22 @@
+include = "signoff/pme_tile.limits.toml"
+design = "designs/pme_tile.json"
+
+[files]
+synth = "build/pme_tile/1_synth.v"
+def = "build/pme_tile/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_tile.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_tile.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after placement"

@@ -1,0 +1,43 @@
+include = "signoff/pme_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/pme_top/1_synth.v"
+def = "build/pme_top/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "pme_tile"
+lef = "build/pme_tile/views/pme_tile.lef"
+gds = "build/pme_tile/pme_tile.gds"
+lib = { slow = "build/pme_tile/views/pme_tile_slow.lib", fast = "build/pme_tile/views/pme_tile_fast.lib", typical = "build/pme_tile/views/pme_tile_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and releases through its own domain's reset synchronizer"
