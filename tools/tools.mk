@@ -1,0 +1,26 @@
+# Team tools as the flow calls them
+# gatesyn synthesizes, laypnr places and routes. Both take THREADS threads.
+THREADS ?= 8
+TOOLS := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# $(call synthesize,DESIGN,RESULTS,SDC,RTL FILES,MACRO LIBERTY FILES,RESETS)
+define synthesize
+	@mkdir -p $(2)
+	@echo "synthesis of $(1)"
+	@DESIGN=$(1) RESULTS_DIR=$(2) SDC_FILE=$(3) RTL_FILES="$(strip $(4))" MACRO_LIBS="$(strip $(5))" RESETS="$(6)" \
+	  THREADS=$(THREADS) gatesyn $(TOOLS)synth.tcl > $(2)/1_synth.log 2>&1 \
+	  || { tail -20 $(2)/1_synth.log; exit 1; }
+endef
+
+# $(call place_and_route,SCRIPT,LOG,ENVIRONMENT)
+define place_and_route
+	@echo "$(notdir $(1)) into $(notdir $(2))"
+	@$(3) laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
+endef
+
+# $(call prove_synthesis,DESIGN,RESULTS,RTL FILES,MACRO LIBERTY FILES,CLOCKS,RESETS)
+define prove_synthesis
+	@echo "equivalence of $(1)"
+	@THREADS=$(THREADS) $(TOOLS)equiv.sh $(1) $(2) "$(strip $(3))" "$(strip $(4))" "$(5)" "$(6)"
+endef
