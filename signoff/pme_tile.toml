@@ -20,3 +20,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after placement"
+
+# Port budgets of the tile, from the specification's tile ports section
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.472]
+output_ns = [0.0, 0.472]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -3,7 +3,7 @@
 // cycles 0 to 7 and land in slots. LANES lanes then take the 25 samples in
 // five steps, one step a cycle from cycle 3, and the cost leaves in cycle 13.
 module pme_tile #(
-  parameter int LANES = 5
+  parameter int LANES = 6
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
