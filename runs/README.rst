@@ -1,0 +1,62 @@
+Runs
+====
+
+One line per run of the flow that reached a stage worth keeping. Slacks are
+at SS with 5% OCV and 28 ps setup uncertainty (hold with 8 ps at SS and FF),
+before the clock tree unless the stage says otherwise. Overflow is the
+global-route overflow at the spine cut west of the centre. The records
+below the table say what each deciding run showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold SS / FF (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - 1
+     - pme_tile, five lanes
+     - 77156f0
+     - placement
+     - 0 (worst +10.7)
+     - 0
+     - +19.7 / +5.0
+     - not run
+     - not run
+     - 21,721
+     - 2,943
+   * - 2
+     - pme_tile, six lanes
+     - 0585777
+     - placement
+     - 0 (worst +1.6)
+     - 0
+     - +19.7 / +5.0
+     - not run
+     - not run
+     - 29,217
+     - 3,805
+   * - 3
+     - pme_top
+     - 77156f0
+     - placement
+     - -1429.3
+     - -730,766
+     - +44.6 / -5.6
+     - 0 (1,939 nets cross)
+     - not run
+     - 91,890
+     - not recorded
+
+Records
+-------
+
+* ``01_lanes.rst``: the first synthesis of the tile and the choice of six lanes
+* ``03_top_first_place.rst``: the first placement of the top and its long paths
