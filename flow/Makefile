@@ -117,3 +117,36 @@ clean:
 	rm -rf $(TILE) $(TOP)
 
 FORCE:
+
+# Floorplan and scan check
+# The top is checked when it has been placed. The bad case is the tile with
+# cost_valid moved to the north edge and one scan flop put back to its plain
+# master, and the check must fail it on both counts.
+FLOORPLAN_CHECK := python3 $(FLOW)/common/floorplan_check.py
+BAD_TILE := $(BUILD)/floorplan_check/pme_tile_bad
+
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check: $(TILE)/3_place.odb floorplan-check-bad
+	$(FLOORPLAN_CHECK) pme_tile $(TILE)/3_place.def
+	@if [ -f $(TOP)/3_place.def ]; then \
+	  echo "$(FLOORPLAN_CHECK) pme_top $(TOP)/3_place.def"; \
+	  $(FLOORPLAN_CHECK) pme_top $(TOP)/3_place.def; \
+	else \
+	  echo "pme_top is not placed, so it is not checked"; \
+	fi
+
+floorplan-check-bad: $(TILE)/3_place.odb
+	@mkdir -p $(dir $(BAD_TILE))
+	@awk '$$1 == "DIEAREA" { top = $$8 } \
+	  $$1 == "-" && $$2 == "cost_valid" { pin = 1 } \
+	  pin && $$2 == "PLACED" { $$5 = top - $$5; $$7 = "S"; pin = 0 } \
+	  !flop && $$1 == "-" && $$3 ~ /^SDFHx1_/ { sub(/^SDFHx1_/, "DFFHQNx1_", $$3); flop = 1 } \
+	  { print }' $(TILE)/3_place.def > $(BAD_TILE).def
+	@echo "floorplan check of a broken tile, which must fail"
+	@if $(FLOORPLAN_CHECK) pme_tile $(BAD_TILE).def > $(BAD_TILE).txt; then \
+	  cat $(BAD_TILE).txt; echo "the floorplan check passed a broken tile"; exit 1; \
+	fi
+	@grep "^FAIL" $(BAD_TILE).txt
+	@grep -q "^FAIL pins: .*cost_valid on the north edge" $(BAD_TILE).txt \
+	  && grep -q "^FAIL flops: .* 1 plain" $(BAD_TILE).txt \
+	  || { echo "the floorplan check missed a fault of the broken tile"; exit 1; }
