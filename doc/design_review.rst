@@ -8,7 +8,8 @@ first round (R1 to R14), the second those of a second reading of the plan
 (S1 to S4), and the third those found while the specification was made exact
 (D1). Every serious finding has a test or run. Where a run is named, it is a
 run of the top-level testbench (see the testbench notes) unless said
-otherwise.
+otherwise. The cases flow, edges, slanted, frames, refchange and limits run
+inside the testbench runs ``cases`` and ``stress``.
 
 First round
 -----------
@@ -29,7 +30,7 @@ First round
      - serious
      - The window's row offset is clamped to -3..+2, and samples that reach
        no held pixel cost the threshold.
-     - run ``flow``: pixels with v0 = +8 and -8 complete and match the model
+     - case ``flow`` (run ``stress``): pixels with v0 = +8 and -8 complete and match the model
    * - R2
      - The platform's SRAM models OR a write into the old word, so the row
        store's third row, the 11th reference line and the 17th target line
@@ -46,8 +47,8 @@ First round
      - serious
      - The specification gives the port cycle of each reference beat and the
        lane cycle that reads it (section *Inside the tile*).
-     - run ``refchange`` (a reference that changes at every pixel), and the
-       tile testbench, which changes the reference every pixel
+     - case ``refchange`` (run ``stress``: a reference that changes at every
+       pixel), and the tile testbench, which changes the reference every pixel
    * - R4
      - A winner from x-5 on a plane with t1 = 0.25 is tested 1.25 pixels off
        and loses. An AND-masked LFSR only raises a term, and 0x7FF0 + 0x0020
@@ -56,7 +57,7 @@ First round
      - Neighbours are moved to this pixel. Perturbations are masked LFSR
        fields, sign-extended from the mask's top bit, and every sum
        saturates.
-     - runs ``slanted`` and ``limits``; model unit tests of a move and a
+     - cases ``slanted`` (run ``cases``) and ``limits`` (run ``stress``); model unit tests of a move and a
        perturbation
    * - R5
      - A stereo anchor with t0 = 20.5 and t1 = 0.5 has 10 of its 25 samples
@@ -64,7 +65,7 @@ First round
      - serious
      - One beat per sample row, following the anchor: stereo one row of 24
        pixels, flow two rows of 12.
-     - run ``slanted``; model check that the anchor's samples are held for
+     - case ``slanted`` (run ``cases``); model check that the anchor's samples are held for
        slopes up to 1.5
    * - R6
      - cfg_rst_n low and csr_req raised: the core still performs the write. A
@@ -73,8 +74,8 @@ First round
      - serious
      - A request flop cleared by the cfg reset captures we, address and data
        into holding flops without reset, and only these cross.
-     - run ``cfg_reset``: access during the reset, and the reset in each phase
-       of the handshake
+     - runs ``cfg_reset`` and ``reset_sweep``: access during the reset, and
+       the reset in each cycle of the handshake
    * - R7
      - Core reset just after the acknowledge reached the first cfg_clk
        synchronizer flop: csr_ack pulses during the core reset with read data
@@ -82,8 +83,9 @@ First round
      - serious
      - Core reset clears the acknowledge path through a cfg_clk synchronizer
        (see S3), and the read data is held in cfg_clk flops.
-     - run ``core_reset``: core reset in each phase of a read, csr_ack low
-       throughout
+     - runs ``core_reset`` and ``reset_sweep``: core reset in each cycle of a
+       read; csr_ack rises only for an access finished before the reset, with
+       the read data from before it
    * - R8
      - No height is known, so rows 1075 to 1079 wait for lines that never
        come, and a frame that waits for this one's output hangs.
@@ -134,7 +136,7 @@ First round
      - minor
      - Width is a multiple of 8 from 16 to 1,920, and the register value is
        clamped to that range.
-     - run ``edges`` at width 16
+     - case ``edges`` at width 16 (run ``cases``)
 
 Second reading
 --------------
@@ -159,7 +161,7 @@ Second reading
        pixel with zero weight is not needed, and one missing row takes the
        nearest held row (section *Which pixels a sample may use*).
      - model unit test of the example; tile testbench cases of partner
-       substitution; run ``flow``
+       substitution; case ``flow`` (run ``stress``)
    * - S2
      - A core reset alone at row 1075 of frame N, after the pixel streams have
        already sent the start of frame N+1, leaves the field one frame behind
@@ -191,7 +193,7 @@ Second reading
      - Every configuration register is copied into the active set at frame
        start, and a frame starts only after the previous frame has left the
        pipeline. The next frame's streams are not taken before that.
-     - run ``frames``: three frames with different configuration, the next
+     - case ``frames`` (run ``cases``): three frames with different configuration, the next
        frame's configuration written during the current one
 
 Found while making the plan exact
@@ -216,4 +218,5 @@ Found while making the plan exact
      - All five flow beats share the row offset clamp(floor(t3), -3, 2), so
        they hold ten consecutive rows, each line is read three times a slot,
        and the lanes combine beats (S1).
-     - run ``flow``; the line read schedule in the window loader
+     - case ``flow`` (run ``stress``); the line read schedule in the window
+       loader

@@ -128,9 +128,16 @@ core reset during a frame                                the frame is dropped; r
 beat offered in the first cycle after core reset ends     not taken: ``tready`` stays low until ENABLE is set
 beat offered while ENABLE is set but before ``tuser``     taken and dropped
 ``tuser`` beat of frame N+1 while frame N still runs      not taken until frame N has left the pipeline
-register access that core reset interrupts               ``csr_ack`` stays low during the reset; the access is performed
-                                                         again after the reset ends while ``csr_req`` is still high
-register access that ``cfg_rst_n`` interrupts            a write is performed once or not at all; ``csr_ack`` stays low
+register access that core reset interrupts               ``cfg_clk`` sees core reset through a two-flop synchronizer, so
+                                                         ``csr_ack`` can still rise at the first three ``cfg_clk`` edges
+                                                         after ``core_rst_n`` falls, for an access that the core finished
+                                                         before the reset (the reset then clears the configuration as
+                                                         usual). From the third edge on, ``csr_ack`` is low until the
+                                                         reset has ended, and a request still high then is performed
+                                                         again
+register access that ``cfg_rst_n`` interrupts            the core performs the write once or not at all before the reset
+                                                         ends, and ``csr_ack`` stays low; a request still high after the
+                                                         reset is taken as a new one, so a write can then land twice
 request raised during ``cfg_rst_n``                      not taken; taken after ``cfg_rst_n`` ends if still high
 request raised in the first ``cfg_clk`` cycle after      taken, then performed once the core is out of reset
 either reset ends

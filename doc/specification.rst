@@ -256,7 +256,8 @@ cycle  event
 
 The moved winner is ready at cycle 20 for the issue decision of the pixel
 five places on, which is at cycle 24 at the earliest (cycle -1 of that pixel,
-25 cycles later). The loop therefore takes 20 cycles against the 24 allowed,
+25 cycles later). The generator keeps the last five moved winners, because
+with bubbles the winners of x-4 to x-1 can all arrive before pixel x issues. The loop therefore takes 20 cycles against the 24 allowed,
 and one more spine register each way fits if timing needs it.
 
 Inside the tile
@@ -292,6 +293,9 @@ Inside the tile
    reads beats s-1 to s+2 and reference slots s and s+1, which the slot
    lifetimes above allow. The candidate register changes at cycle 7 for the
    next pixel, so the positions of the later steps come from a working copy.
+   A pixel whose candidate beat 1 does not arrive in tile cycle 1 is scored
+   with t3 to t5 at zero. The top always sends both beats, so this only
+   fixes what the tile does with a malformed slot.
 
 Frames
 ------
@@ -412,7 +416,10 @@ Modes and scan
 
 Clock gates
    Clock gates, each behind the project's wrapper, cover the tile's window,
-   reference, candidate and lane registers. Their test enable is ``scan_en``.
+   reference, candidate and lane registers, the generator's wide registers
+   (own hypotheses, the row above and the moved winners), the field FIFO
+   entries, the configuration registers and active set, and the reference
+   patch's word and sample registers. Their test enable is ``scan_en``.
 
 Top-level units
 ---------------

@@ -403,9 +403,23 @@ def beat_data(beat):
     return data
 
 
-def tile_record(mode, threshold, candidate, beats, references):
-    cost = m.hypothesis_cost(candidate, beats, references, threshold)
-    head = m.pack_hypothesis(candidate) | (threshold << 96) | (mode << 112) | (cost << 128)
+# How candidate beat 1 reaches the tile: in tile cycle 1, withheld with its data
+# still on the bus, one cycle late, or withheld under an idle bus
+BEAT1_SENT = 0
+BEAT1_HELD = 1
+BEAT1_LATE = 2
+BEAT1_IDLE = 3
+
+
+def scored_candidate(candidate, beat1):
+    # without beat 1 in tile cycle 1 the tile scores t3 to t5 as zero
+    return tuple(candidate) if beat1 == BEAT1_SENT else m.stereo_zero(candidate)
+
+
+def tile_record(mode, threshold, candidate, beats, references, beat1=BEAT1_SENT):
+    cost = m.hypothesis_cost(scored_candidate(candidate, beat1), beats, references, threshold)
+    head = m.pack_hypothesis(candidate) | (threshold << 96) | (mode << 112) | (beat1 << 113)
+    head |= cost << 128
     lines = [head]
     for beat in beats:
         lines.append(beat_data(beat) | ((beat.col & 0x7FF) << 192) | ((beat.row & 0xF) << 208))
@@ -424,10 +438,10 @@ class TileSet:
         self.records = []
         self.costs = []
 
-    def add(self, mode, threshold, candidate, beats, references):
+    def add(self, mode, threshold, candidate, beats, references, beat1=BEAT1_SENT):
         if mode == m.STEREO:
             assert candidate[3:] == (0, 0, 0)
-        lines, cost = tile_record(mode, threshold, candidate, beats, references)
+        lines, cost = tile_record(mode, threshold, candidate, beats, references, beat1)
         self.records.append(lines)
         self.costs.append(cost)
 
@@ -659,6 +673,160 @@ def tile_reset(rng):
     return tiles
 
 
+def tile_partial(rng):
+    tiles = TileSet()
+    width, height = 48, 24
+    forms = (BEAT1_SENT, BEAT1_SENT, BEAT1_HELD, BEAT1_HELD, BEAT1_LATE, BEAT1_IDLE)
+
+    # flow, where a lost t3 to t5 moves the samples
+    motion = Motion(1.2, 0.05, -0.1, -0.7, 0.1, 0.05, centre=(24, 12))
+    masks = [0x00FF, 0x07FF, 0x07FF, 0x00FF, 0x07FF, 0x07FF]
+    reference, target = image_pair(rng, width, height, motion, m.FLOW)
+    weights = falling_weights(10.0)
+    for _ in range(150):
+        x = rng.choice((0, 1, width - 1, rng.randrange(width), rng.randrange(width)))
+        y = rng.choice((0, height - 1, rng.randrange(height), rng.randrange(height)))
+        beat1 = rng.choice(forms)
+        anchor = near(rng, motion.truth(x, y, m.FLOW), m.FLOW, offset=128, slope=3000)
+        beats = m.window_beats(target, x, y, anchor, m.FLOW)
+        references = m.reference_beats(reference, x, y, weights)
+        for _ in range(50):
+            candidate = tile_candidate(rng, anchor, m.FLOW, masks)
+            full = m.hypothesis_cost(candidate, beats, references, 0x300)
+            zeroed = m.hypothesis_cost(m.stereo_zero(candidate), beats, references, 0x300)
+            if beat1 == BEAT1_SENT or full != zeroed:
+                break
+        else:
+            raise AssertionError("no candidate whose cost depends on t3 to t5")
+        tiles.add(m.FLOW, 0x300, candidate, beats, references, beat1)
+
+    # stereo, where the missing beat changes nothing
+    motion = Motion(3.0, 0.15, -0.1, centre=(24, 12), bend=0.001)
+    masks = [0x00FF, 0x07FF, 0x07FF, 0, 0, 0]
+    images = image_pair(rng, width, height, motion, m.STEREO)
+    for _ in range(30):
+        x, y = rng.randrange(width), rng.randrange(height)
+        anchor = near(rng, motion.truth(x, y, m.STEREO), m.STEREO, offset=128, slope=3000)
+        candidate = tile_candidate(rng, anchor, m.STEREO, masks)
+        beats = m.window_beats(images[1], x, y, anchor, m.STEREO)
+        references = m.reference_beats(images[0], x, y, weights)
+        tiles.add(m.STEREO, 0x300, candidate, beats, references, rng.choice(forms))
+    return tiles
+
+
+TILE_LANES = 6
+
+# (I above R, D - THR) of a threshold sample
+COMPARE_CASES = tuple((above, offset) for above in (True, False) for offset in (-1, 0, 1))
+
+
+def interpolation_pair(rng, fraction, value):
+    """P00 and P01 that interpolate to value at fx = fraction and fy = 0."""
+    pairs = []
+    for p00 in range(256):
+        # (64 - fx) P00 + fx P01 must lie in 4 I - 2 .. 4 I + 1
+        low = 4 * value - 2 - (64 - fraction) * p00
+        high = 4 * value + 1 - (64 - fraction) * p00
+        for p01 in range(max(0, -(-low // fraction)), min(255, high // fraction) + 1):
+            pairs.append((p00, p01))
+    return rng.choice(pairs) if pairs else None
+
+
+def compare_thresholds():
+    thresholds = []
+    for low in range(16):
+        high = (37 * low + 11) & 0xFF
+        for top in (high, high ^ 0xFF):
+            threshold = top << 4 | low
+            # D = THR - 1 must be a direction and D = THR + 1 must fit in 8.4
+            if threshold < 2:
+                threshold += 32
+            if threshold > 4079:
+                threshold -= 32
+            # With THR or THR - 1 a multiple of 64, no weight below 64 lets one
+            # unit of D reach the term, so we move such a threshold by 16.
+            if threshold % 64 in (0, 1):
+                threshold += 16
+            thresholds.append(threshold)
+    return thresholds
+
+
+def tile_compare(rng):
+    """Every lane compares D = THR - 1, THR and THR + 1 in both directions."""
+    tiles = TileSet()
+    width, height = 24, 16
+    x, y = 11, 8
+    seen = set()
+    for n, threshold in enumerate(compare_thresholds()):
+        mode = (m.STEREO, m.FLOW)[n % 2]
+        # keep 25 full terms below saturation, so that one unit shows in the cost
+        heaviest = min(63, 60000 * 64 // (25 * (threshold + 1)))
+        for half in range(2):
+            # fx a multiple of 8 reaches only some low bit patterns of I
+            fraction = rng.choice([f for f in range(1, 64) if f % 8])
+            candidate = (fraction, 0, 0, 0, 0, 0)
+            target = [[rng.randrange(256) for _ in range(width)] for _ in range(height)]
+            samples = [[0] * 5 for _ in range(5)]
+            weights = [[0] * 5 for _ in range(5)]
+            planned = []
+            total = 0
+            for k in range(25):
+                lane = k % TILE_LANES
+                above, offset = COMPARE_CASES[(k // TILE_LANES + lane + 4 * half) % 6]
+                difference = threshold + offset
+                for _ in range(100):
+                    if above:
+                        sample = rng.randrange(0, (4080 - difference) // 16 + 1)
+                        value = 16 * sample + difference
+                    else:
+                        sample = rng.randrange(-(-difference // 16), 256)
+                        value = 16 * sample - difference
+                    pair = interpolation_pair(rng, fraction, value)
+                    if pair:
+                        break
+                else:
+                    raise AssertionError(f"no pixel pair for I = {value} at fx = {fraction}")
+                dx, dy = m.SAMPLE_DX[k], m.SAMPLE_DY[k]
+                target[y + dy][x + dx], target[y + dy][x + dx + 1] = pair
+
+                # a wrong comparison clips where it should not, or the reverse
+                right = min(difference, threshold)
+                wrong = difference if offset > 0 else threshold
+                choices = [w for w in range(max(1, heaviest // 2), heaviest + 1)
+                           if offset == 0 or (right * w) >> 6 != (wrong * w) >> 6]
+                weight = rng.choice(choices)
+                samples[k // 5][k % 5] = sample
+                weights[k // 5][k % 5] = weight
+                total += (right * weight) >> 6
+                planned.append((k, value, lane, above, offset, sample))
+
+            beats = m.window_beats(target, x, y, candidate, mode)
+            tiles.add(mode, threshold, candidate, beats, list(zip(samples, weights)))
+            assert tiles.costs[-1] == total < 65535
+            for k, value, lane, above, offset, sample in planned:
+                assert m.sample_value(candidate, k, beats) == value
+                case = (lane, above, offset)
+                seen.add(case + ("low", value & 15))
+                seen.add(case + ("parity", threshold & 1))
+                for bit in range(12):
+                    seen.add(case + ("target", bit, value >> bit & 1))
+                    seen.add(case + ("threshold", bit, threshold >> bit & 1))
+                for bit in range(8):
+                    seen.add(case + ("reference", bit, sample >> bit & 1))
+
+    for lane in range(TILE_LANES):
+        for above, offset in COMPARE_CASES:
+            case = (lane, above, offset)
+            wanted = [case + ("low", low) for low in range(16)]
+            wanted += [case + ("parity", p) for p in (0, 1)]
+            wanted += [case + (kind, bit, v) for kind, bits in (("target", 12), ("threshold", 12),
+                                                                ("reference", 8))
+                       for bit in range(bits) for v in (0, 1)]
+            missing = [w for w in wanted if w not in seen]
+            assert not missing, f"threshold cases not covered: {missing[:4]}"
+    return tiles
+
+
 def write_tile_vectors():
     folder = os.path.join(CASES, "tile")
     os.makedirs(folder, exist_ok=True)
@@ -668,6 +836,8 @@ def write_tile_vectors():
         ("hand", tile_hand(random.Random(13))),
         ("limits", tile_limits(random.Random(14))),
         ("reset", tile_reset(random.Random(15))),
+        ("partial", tile_partial(random.Random(16))),
+        ("compare", tile_compare(random.Random(17))),
     )
     for name, tiles in sets:
         tiles.write(os.path.join(folder, name + ".hex"))

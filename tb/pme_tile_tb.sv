@@ -19,6 +19,11 @@ module pme_tile_tb;
   localparam int MAY = 1;
   localparam int GONE = 2;
 
+  // forms of candidate beat 1 (form 3 leaves the bus idle in tile cycle 1)
+  localparam logic [1:0] BEAT1_SENT = 2'd0;
+  localparam logic [1:0] BEAT1_HELD = 2'd1;
+  localparam logic [1:0] BEAT1_LATE = 2'd2;
+
   logic         core_clk;
   logic         rst_n;
   logic         cand_valid;
@@ -112,6 +117,12 @@ module pme_tile_tb;
     logic [255:0] head;
     head = record_line(pixel, 0);
     return head[112];
+  endfunction
+
+  function automatic logic [1:0] pixel_beat1(int pixel);
+    logic [255:0] head;
+    head = record_line(pixel, 0);
+    return head[114:113];
   endfunction
 
   function automatic logic [15:0] pixel_cost(int pixel);
@@ -210,9 +221,9 @@ module pme_tile_tb;
 
   task automatic describe(int pixel);
     logic [255:0] beat;
-    $display("  %s line %0d: mode %0d threshold 0x%03h candidate t5..t0 %h",
+    $display("  %s line %0d: mode %0d threshold 0x%03h beat 1 form %0d candidate t5..t0 %h",
              vector_file, 2 + RECORD_LINES * pixel, pixel_mode(pixel), pixel_threshold(pixel),
-             pixel_candidate(pixel));
+             pixel_beat1(pixel), pixel_candidate(pixel));
     for (int b = 0; b < 5; b++) begin
       beat = record_line(pixel, 1 + b);
       $display("  window beat %0d: col %0d row %0d", b, $signed(beat[202:192]),
@@ -306,11 +317,17 @@ module pme_tile_tb;
       pixel = flight_pixel[i];
       age = cycle - flight_start[i];
       if (pixel >= 0 && flight_kind[i] == MUST) begin
-        if (age == 0 || age == 1) begin
-          candidate = pixel_candidate(pixel);
+        candidate = pixel_candidate(pixel);
+        if (age == 0) begin
           cand_valid = 1'b1;
-          cand_beat = age[0];
-          cand_data = candidate[48*age +: 48];
+          cand_beat = 1'b0;
+          cand_data = candidate[47:0];
+        end
+        if ((age == 1 && pixel_beat1(pixel) inside {BEAT1_SENT, BEAT1_HELD}) ||
+            (age == 2 && pixel_beat1(pixel) == BEAT1_LATE)) begin
+          cand_valid = pixel_beat1(pixel) != BEAT1_HELD;
+          cand_beat = 1'b1;
+          cand_data = candidate[95:48];
         end
         if (age >= 0 && age <= 4) begin
           beat = record_line(pixel, 1 + age);
