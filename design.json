@@ -75,7 +75,8 @@
   "model": "model/pme_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "pme_tile"
   ],
   "platform": "asap7",
   "flow": {

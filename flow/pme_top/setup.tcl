@@ -5,7 +5,9 @@ set design pme_top
 set results $root/build/pme_top
 set sdc $root/constraints/pme_top.sdc
 set corners {{slow SS} {fast FF}}
-set free_test_ports {scan_en test_mode}
+# test_mode keeps its func value: it only holds the reset synchronizers
+# released, and left free it makes recovery paths that no mode has.
+set free_test_ports {scan_en}
 
 # Macro views
 # The SRAMs have one typical view for every corner. The tile's views are

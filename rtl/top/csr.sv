@@ -8,11 +8,15 @@ module csr (
   input  logic         rst_n,
   input  logic         cfg_clk,
   input  logic         cfg_rst_n,
+  input  logic         scan_en,
 
   input  logic         csr_req,
   input  logic         csr_we,
   input  logic [7:0]   csr_addr,
+  // No register is wider than 16 bits.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]  csr_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]  csr_rdata,
   output logic         csr_ack,
 
@@ -67,9 +71,9 @@ module csr (
       csr_ack   <= 1'b0;
       csr_rdata <= '0;
     end else if (!core_running) begin
+      // csr_rdata keeps the last read word through a core reset.
       request   <= 1'b0;
       csr_ack   <= 1'b0;
-      csr_rdata <= '0;
     end else begin
       if (take) begin
         request <= 1'b1;
@@ -114,7 +118,10 @@ module csr (
     .data_out (request_seen)
   );
 
-  assign access = request_seen && !done;
+  // No access is performed while the core is in reset. The request can stay
+  // visible for a few cycles of a core reset, and an access then would
+  // replace the held read data with reset values.
+  assign access = rst_n && request_seen && !done;
   assign write  = access && hold_we;
 
   always_ff @(posedge core_clk) begin
@@ -145,12 +152,6 @@ module csr (
       width_reg     <= 11'd1920;
       height_reg    <= 11'd1080;
       threshold_reg <= 12'hFFF;
-      for (int i = 0; i < 6; i++) begin
-        mask_reg[i] <= '0;
-      end
-      for (int i = 0; i < 64; i++) begin
-        weight_reg[i] <= 6'd63;
-      end
     end else if (write) begin
       case (hold_addr)
         8'h01: enable_reg    <= hold_wdata[0];
@@ -158,19 +159,53 @@ module csr (
         8'h04: width_reg     <= hold_wdata[10:0];
         8'h05: height_reg    <= hold_wdata[10:0];
         8'h06: threshold_reg <= hold_wdata[11:0];
-        8'h08: mask_reg[0]   <= hold_wdata[15:0];
-        8'h09: mask_reg[1]   <= hold_wdata[15:0];
-        8'h0A: mask_reg[2]   <= hold_wdata[15:0];
-        8'h0B: mask_reg[3]   <= hold_wdata[15:0];
-        8'h0C: mask_reg[4]   <= hold_wdata[15:0];
-        8'h0D: mask_reg[5]   <= hold_wdata[15:0];
-        default: begin
-          if (hold_addr[7:6] == 2'b01) begin
-            weight_reg[hold_addr[5:0]] <= hold_wdata[5:0];
-          end
-        end
+        default: ;
       endcase
     end
+  end
+
+  // Masks and weights have a clock gate each, which also opens in reset, so
+  // all of them share one data bus that carries the reset value in reset.
+  logic [15:0] mask_data;
+  logic [5:0]  weight_data;
+
+  assign mask_data   = rst_n ? hold_wdata : 16'd0;
+  assign weight_data = rst_n ? hold_wdata[5:0] : 6'd63;
+
+  for (genvar i = 0; i < 6; i++) begin : g_mask
+    logic        mask_clk;
+    logic [15:0] value;
+
+    pme_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (!rst_n || (write && hold_addr == 8'h08 + 8'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      value <= mask_data;
+    end
+
+    assign mask_reg[i] = value;
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_weight
+    logic       weight_clk;
+    logic [5:0] value;
+
+    pme_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (!rst_n || (write && hold_addr == 8'h40 + 8'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+      value <= weight_data;
+    end
+
+    assign weight_reg[i] = value;
   end
 
   // status
@@ -233,30 +268,32 @@ module csr (
   logic [10:0] width_aligned;
   logic [10:0] width_clamped;
   logic [10:0] height_clamped;
+  logic        active_clk;
 
   assign width_aligned  = {width_reg[10:3], 3'b000};
   assign width_clamped  = width_aligned < 11'd16 ? 11'd16 : (width_aligned > 11'd1920 ? 11'd1920 : width_aligned);
   assign height_clamped = height_reg < 11'd16 ? 11'd16 : height_reg;
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      mode      <= 1'b0;
-      width     <= 11'd1920;
-      height    <= 11'd1080;
-      threshold <= 12'hFFF;
-      masks     <= '0;
-      weights   <= {64{6'd63}};
-    end else if (frame_start) begin
-      mode      <= mode_reg;
-      width     <= width_clamped;
-      height    <= height_clamped;
-      threshold <= threshold_reg;
-      for (int i = 0; i < 6; i++) begin
-        masks[16*i +: 16] <= mask_reg[i];
-      end
-      for (int i = 0; i < 64; i++) begin
-        weights[6*i +: 6] <= weight_reg[i];
-      end
+  // The active set has no reset of its own. It also copies in every reset
+  // cycle, and the reset synchronizer gives at least two, so it holds the
+  // reset values from the second one on.
+  pme_clock_gate u_active_gate (
+    .clk         (core_clk),
+    .enable      (frame_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    mode      <= mode_reg;
+    width     <= width_clamped;
+    height    <= height_clamped;
+    threshold <= threshold_reg;
+    for (int i = 0; i < 6; i++) begin
+      masks[16*i +: 16] <= mask_reg[i];
+    end
+    for (int i = 0; i < 64; i++) begin
+      weights[6*i +: 6] <= weight_reg[i];
     end
   end
 

@@ -1,11 +1,10 @@
 // Candidate generator of the PatchMatch loop.
-// A pixel issues when the front end offers it, five cycles after the previous
-// issue, once its row-above neighbours are read and the output FIFO has room
-// for it and every pixel in flight. One three-term former builds t0 to t2 of
-// all twelve candidates in the issue cycle and t3 to t5 in the next cycle.
-// Short shift registers keep what each pixel in flight was formed from, so
-// the winner that the minimum picks is formed again, sent to the output FIFO
-// and the row store, and moved by (5, 0) for the pixel five places on.
+// A pixel issues at most every five cycles, and one former builds t0 to t2 of
+// its twelve candidates in the issue cycle and t3 to t5 in the next. While
+// the minimum is found, we form the oldest pixel's best row-above candidate
+// and its best candidate of tiles 4 to 11 again, so that the winner is only a
+// select. The winner goes to the output FIFO and the row store, and is moved
+// by (5, 0) for the pixel five places on.
 module hyp_gen (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -30,6 +29,9 @@ module hyp_gen (
   output logic [575:0] cand_data,
 
   // minimum of the twelve costs
+  input  logic         group_valid,
+  input  logic [11:0]  group_winner,
+  input  logic         high_second,
   input  logic         min_valid,
   input  logic [3:0]   min_index,
   input  logic [15:0]  min_cost,
@@ -44,8 +46,8 @@ module hyp_gen (
 
   // row store
   output logic         row_read,
-  output logic [9:0]   row_read_word,
-  input  logic [191:0] row_read_hyp,
+  output logic [10:0]  row_read_column,
+  input  logic [95:0]  row_read_hyp,
   output logic         row_write,
   output logic [9:0]   row_write_word,
   output logic [255:0] row_write_data
@@ -56,15 +58,11 @@ module hyp_gen (
   };
 
   typedef struct packed {
-    logic        last;
-    logic        first;
-    logic        line_last;
-    logic        left_missing;
-    logic        up_missing;
-    logic        right_missing;
-    logic        back_missing;
-    logic [10:0] x;
-  } pixel_info_t;
+    logic left;
+    logic up;
+    logic right;
+    logic back;
+  } missing_t;
 
   // arithmetic
   function automatic logic [15:0] sat16(input logic [16:0] value);
@@ -121,14 +119,20 @@ module hyp_gen (
     return {terms[47:16], sat16(sum)};
   endfunction
 
+  // a term plus a masked LFSR field, sign-extended from its top bit
+  function automatic logic [15:0] add_field(input logic [15:0] term, input logic [15:0] field,
+                                            input logic sign, input logic [15:0] above);
+    logic [15:0] offset;
+    offset = field | (above & {16{sign}});
+    return sat16({term[15], term} + {offset[15], offset});
+  endfunction
+
   function automatic logic [15:0] perturb(input logic [15:0] term, input logic [15:0] rotated,
                                           input logic [15:0] mask, input logic [15:0] top,
                                           input logic [15:0] above);
     logic [15:0] field;
-    logic [15:0] offset;
     field = rotated & mask;
-    offset = field | (above & {16{|(field & top)}});
-    return sat16({term[15], term} + {offset[15], offset});
+    return add_field(term, field, |(field & top), above);
   endfunction
 
   // mask decode
@@ -148,38 +152,49 @@ module hyp_gen (
     end
   end
 
+  // local copies
+  // The synchronous resets and the last column come from local registers, so
+  // that the top's reset tree and the register port's width do not reach
+  // into the logic here. The width only changes at a frame start.
+  logic        reset_n;
+  logic [10:0] last_column;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+    last_column <= width - 11'd1;
+  end
+
   // state
-  logic [2:0]        gap;
-  logic              second_beat;
-  logic [2:0]        in_flight;
-  logic              draining;
-  logic [6:0][15:0]  lfsr;
-  logic [6:0][15:0]  lfsr_retire;
-  logic [191:0]      above_word;
-  logic              above_valid;
-  logic              read_wait;
-  logic [9:0]        read_word;
-  logic [95:0]       above_next;
-  logic [5:0][95:0]  above_hyp;
-  logic [3:0][95:0]  own_hyp;
-  pixel_info_t [3:0] own_info;
-  logic [4:0][95:0]  moved_hyp;
-  logic              win_valid;
-  logic [95:0]       win_hyp;
-  logic [15:0]       win_cost;
-  logic [3:0]        win_index;
-  logic [10:0]       win_x;
-  logic              win_first;
-  logic              win_line_last;
-  logic              win_last;
-  logic [127:0]      even_result;
+  logic [2:0]       gap;
+  logic             second_beat;
+  logic [2:0]       in_flight;
+  logic             draining;
+  logic [6:0][15:0] lfsr;
+  logic [6:0][15:0] lfsr_retire;
+  logic             above_valid;
+  logic             read_wait;
+  logic [10:0]      read_column;
+  logic [95:0]      above_next;
+  logic [2:0][95:0] above_hyp;
+  logic [2:0][95:0] above_far;
+  logic [2:0]       far_write;
+  logic [3:0][95:0] own_hyp;
+  logic [3:0]       own_write;
+  logic [3:0]       own_read;
+  logic [47:0]      own_upper;
+  missing_t         own_missing;
+  logic [4:0][95:0] moved_hyp;
+  logic [10:0]      tail_x;
+  logic             tail_top;
+  logic             win_valid;
+  logic [95:0]      win_hyp;
 
   // issue decision
   assign issue = px_valid && gap == 3'd0 && above_valid && !draining
               && res_free > {2'b00, in_flight};
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       gap <= 3'd0;
       second_beat <= 1'b0;
       in_flight <= 3'd0;
@@ -207,27 +222,19 @@ module hyp_gen (
     end
   end
 
-  // pixel flags
-  pixel_info_t px_info;
+  missing_t px_missing;
 
-  always_comb begin
-    px_info.x = px_x;
-    px_info.last = px_last;
-    px_info.first = px_x == 11'd0 && px_y == 11'd0;
-    px_info.line_last = px_x == width - 11'd1;
-    px_info.up_missing = px_y == 11'd0;
-    px_info.left_missing = px_x == 11'd0 || px_info.up_missing;
-    px_info.right_missing = px_info.line_last || px_info.up_missing;
-    px_info.back_missing = px_x < 11'd5;
-  end
+  assign px_missing.up = px_y == 11'd0;
+  assign px_missing.left = px_x == 11'd0 || px_missing.up;
+  assign px_missing.right = px_x == last_column || px_missing.up;
+  assign px_missing.back = px_x < 11'd5;
 
   // pixels in flight
-  // Each shift register moves on at issue, so the oldest pixel sits
-  // in_flight - 1 places deep when its winner is formed. After an issue,
-  // above_hyp[0] to [2] hold the row-above neighbours at x+1, x and x-1 of
-  // the newest pixel.
-  assign above_next = px_x[0] ? above_word[95:0] : above_word[191:96];
-
+  // above_hyp moves on at issue, so that after an issue [0] to [2] hold the
+  // row-above neighbours at x+1, x and x-1 of the newest pixel. The columns
+  // that drop out of it and the own hypotheses go to ring buffers. Their
+  // entries load from a shared input, which saves the inverter that each
+  // stage of a shift register needs behind its flop.
   logic issue_clk;
 
   pme_clock_gate u_issue_gate (
@@ -238,28 +245,82 @@ module hyp_gen (
   );
 
   always_ff @(posedge issue_clk) begin
-    own_hyp <= {own_hyp[2:0], px_hyp};
-    own_info <= {own_info[2:0], px_info};
-    above_hyp <= {above_hyp[4:0], above_next};
+    above_hyp <= {above_hyp[1:0], above_next};
+    own_upper <= px_hyp[95:48];
+    own_missing <= px_missing;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_own
+    logic        own_clk;
+    logic [95:0] entry;
+
+    pme_clock_gate u_own_gate (
+      .clk         (core_clk),
+      .enable      (issue && own_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (own_clk)
+    );
+
+    always_ff @(posedge own_clk) begin
+      entry <= px_hyp;
+    end
+
+    assign own_hyp[k] = entry;
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_far
+    logic        far_clk;
+    logic [95:0] entry;
+
+    pme_clock_gate u_far_gate (
+      .clk         (core_clk),
+      .enable      (issue && far_write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (far_clk)
+    );
+
+    always_ff @(posedge far_clk) begin
+      entry <= above_hyp[2];
+    end
+
+    assign above_far[k] = entry;
+  end
+
+  // ring pointers, one-hot
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      own_write <= 4'b0001;
+      own_read <= 4'b0001;
+      far_write <= 3'b001;
+    end else begin
+      if (issue) begin
+        own_write <= {own_write[2:0], own_write[3]};
+        far_write <= {far_write[1:0], far_write[2]};
+      end
+      if (group_valid) begin
+        own_read <= {own_read[2:0], own_read[3]};
+      end
+    end
   end
 
   // candidate sources
   // Beat 0 is formed in the issue cycle from the front end and the row-above
-  // word, beat 1 a cycle later from the registers that the issue loaded.
-  logic [47:0]      form_own;
-  logic [47:0]      form_left;
-  logic [47:0]      form_up;
-  logic [47:0]      form_right;
-  logic [47:0]      form_back;
-  logic             left_missing;
-  logic             up_missing;
-  logic             right_missing;
-  logic             back_missing;
-  logic [2:0]       back_slot;
-  logic [95:0]      back_hyp;
-  logic [2:0][15:0] form_mask;
-  logic [2:0][15:0] form_top;
-  logic [2:0][15:0] form_above;
+  // column, beat 1 a cycle later from the registers that the issue loaded.
+  // In stereo, beat 1 zeroes the own terms and the masks. The other sources
+  // are winners of the same frame, which are already zero there, or stand in
+  // for a missing neighbour with the own hypothesis, so every candidate comes
+  // out zero.
+  logic [47:0]       form_own;
+  logic [47:0]       form_left;
+  logic [47:0]       form_up;
+  logic [47:0]       form_right;
+  logic [47:0]       form_back;
+  missing_t          form_missing;
+  logic [2:0]        back_slot;
+  logic [95:0]       back_hyp;
+  logic [2:0][15:0]  form_mask;
+  logic [2:0][15:0]  form_top;
+  logic [2:0][15:0]  form_above;
   logic [11:0][47:0] formed;
 
   // The moved winner of x-5 is as many places deep as winners have been
@@ -275,67 +336,46 @@ module hyp_gen (
     end
   end
 
-  always_comb begin
-    if (second_beat) begin
-      form_own = own_hyp[0][95:48];
-      form_left = above_hyp[2][95:48];
-      form_up = above_hyp[1][95:48];
-      form_right = above_hyp[0][95:48];
-      form_back = back_hyp[95:48];
-      left_missing = own_info[0].left_missing;
-      up_missing = own_info[0].up_missing;
-      right_missing = own_info[0].right_missing;
-      back_missing = own_info[0].back_missing;
-      form_mask = mask_term[5:3];
-      form_top = mask_top[5:3];
-      form_above = mask_above[5:3];
-    end else begin
-      form_own = px_hyp[47:0];
-      form_left = above_hyp[1][47:0];
-      form_up = above_hyp[0][47:0];
-      form_right = above_next[47:0];
-      form_back = back_hyp[47:0];
-      left_missing = px_info.left_missing;
-      up_missing = px_info.up_missing;
-      right_missing = px_info.right_missing;
-      back_missing = px_info.back_missing;
-      form_mask = mask_term[2:0];
-      form_top = mask_top[2:0];
-      form_above = mask_above[2:0];
-    end
+  // Each source has its own copy of second_beat, because one select would
+  // fan out across the whole issue register. The stereo zeroing is
+  // registered as well, to keep the mode register out of the adders' path.
+  logic [5:0] beat_copy;
+  logic [1:0] zero_copy;
+
+  always_ff @(posedge core_clk) begin
+    beat_copy <= {6{issue}};
+    zero_copy <= {2{issue && !mode}};
   end
 
-  // candidate formation
-  logic [15:0] rotated;
+  assign form_own = zero_copy[0] ? '0 : beat_copy[0] ? own_upper : px_hyp[47:0];
+  assign form_missing = beat_copy[0] ? own_missing : px_missing;
+  assign form_left = beat_copy[1] ? above_hyp[2][95:48] : above_hyp[1][47:0];
+  assign form_up = beat_copy[2] ? above_hyp[1][95:48] : above_hyp[0][47:0];
+  assign form_right = beat_copy[3] ? above_hyp[0][95:48] : above_next[47:0];
+  assign form_back = beat_copy[4] ? back_hyp[95:48] : back_hyp[47:0];
+  assign form_mask = zero_copy[1] ? '0 : beat_copy[5] ? mask_term[5:3] : mask_term[2:0];
+  assign form_top = beat_copy[5] ? mask_top[5:3] : mask_top[2:0];
+  assign form_above = beat_copy[5] ? mask_above[5:3] : mask_above[2:0];
 
+  // candidate formation
   always_comb begin
     formed[0] = form_own;
-    formed[1] = left_missing ? form_own : move_down(form_left, 1'b1, 1'b0);
-    formed[2] = up_missing ? form_own : move_down(form_up, 1'b0, 1'b0);
-    formed[3] = right_missing ? form_own : move_down(form_right, 1'b0, 1'b1);
-    formed[4] = back_missing ? form_own : form_back;
+    formed[1] = form_missing.left ? form_own : move_down(form_left, 1'b1, 1'b0);
+    formed[2] = form_missing.up ? form_own : move_down(form_up, 1'b0, 1'b0);
+    formed[3] = form_missing.right ? form_own : move_down(form_right, 1'b0, 1'b1);
+    formed[4] = form_missing.back ? form_own : form_back;
 
     for (int c = 0; c < 7; c++) begin
       for (int i = 0; i < 3; i++) begin
-        if (second_beat) begin
-          rotated = rotl16(lfsr[c], (5 * (i + 3)) % 16);
-        end else begin
-          rotated = rotl16(lfsr[c], 5 * i);
-        end
-        formed[5+c][16*i +: 16] = perturb(form_own[16*i +: 16], rotated, form_mask[i],
-                                          form_top[i], form_above[i]);
+        formed[5+c][16*i +: 16] = perturb(form_own[16*i +: 16], rotl16(lfsr[c], 5 * i),
+                                          form_mask[i], form_top[i], form_above[i]);
       end
-    end
-
-    // stereo
-    if (second_beat && !mode) begin
-      formed = '0;
     end
   end
 
   // issue register
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cand_valid <= 1'b0;
       cand_beat <= 1'b0;
     end else begin
@@ -359,125 +399,265 @@ module hyp_gen (
 
   // LFSRs
   // The issue copy steps after beat 1 of every issued pixel. The retire copy
-  // steps with every winner, so it always holds the state of the oldest pixel
-  // in flight and no state needs to be kept per pixel.
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+  // steps with every winner, so it holds the state of the oldest pixel in
+  // flight and no state is kept per pixel. Beat 1 rotates terms 3 to 5 by
+  // 15, 4 and 9, one less than beat 0 rotates terms 0 to 2, so the issue copy
+  // is held turned right by one bit during beat 1 and the former keeps the
+  // rotations of beat 0.
+  logic lfsr_clk;
+  logic retire_clk;
+
+  pme_clock_gate u_lfsr_gate (
+    .clk         (core_clk),
+    .enable      (issue || second_beat || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (lfsr_clk)
+  );
+
+  pme_clock_gate u_retire_gate (
+    .clk         (core_clk),
+    .enable      (min_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge lfsr_clk) begin
+    if (!reset_n) begin
       lfsr <= SEEDS;
+    end else if (second_beat) begin
+      for (int c = 0; c < 7; c++) begin
+        lfsr[c] <= lfsr_advance({lfsr[c][14:0], lfsr[c][15]});
+      end
+    end else begin
+      for (int c = 0; c < 7; c++) begin
+        lfsr[c] <= {lfsr[c][0], lfsr[c][15:1]};
+      end
+    end
+  end
+
+  always_ff @(posedge retire_clk) begin
+    if (!reset_n) begin
       lfsr_retire <= SEEDS;
     end else begin
       for (int c = 0; c < 7; c++) begin
-        if (second_beat) begin
-          lfsr[c] <= lfsr_advance(lfsr[c]);
-        end
-        if (min_valid) begin
-          lfsr_retire[c] <= lfsr_advance(lfsr_retire[c]);
-        end
+        lfsr_retire[c] <= lfsr_advance(lfsr_retire[c]);
       end
     end
   end
 
-  // winner formed again
-  logic [1:0]   retire_slot;
-  logic [95:0]  retire_own;
-  pixel_info_t  retire_info;
-  logic [95:0]  retire_left;
-  logic [95:0]  retire_up;
-  logic [95:0]  retire_right;
-  logic [95:0]  neighbour;
-  logic         neighbour_missing;
-  logic         add_t1;
-  logic         sub_t1;
-  logic [95:0]  neighbour_moved;
-  logic [15:0]  retire_state;
-  logic [95:0]  perturbed;
-  logic [95:0]  winner;
+  // oldest pixel in flight
+  // Its column and row-0 flag count winners from the frame start. The flags
+  // are registered a cycle after the count moves, which is in time because
+  // winners are at least five cycles apart.
+  logic [1:0] tail_slot;
+  logic       tail_line_last;
+  logic       tail_first;
+  missing_t   tail_missing;
 
-  assign retire_slot = 2'(in_flight - 3'd1);
+  assign tail_slot = 2'(in_flight - 3'd1);
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      tail_x <= 11'd0;
+      tail_top <= 1'b1;
+    end else if (frame_done) begin
+      tail_x <= 11'd0;
+      tail_top <= 1'b1;
+    end else if (win_valid) begin
+      if (tail_line_last) begin
+        tail_x <= 11'd0;
+        tail_top <= 1'b0;
+      end else begin
+        tail_x <= tail_x + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    tail_line_last <= tail_x == last_column;
+    tail_first <= tail_x == 11'd0 && tail_top;
+    tail_missing.up <= tail_top;
+    tail_missing.left <= tail_x == 11'd0 || tail_top;
+    tail_missing.right <= tail_x == last_column || tail_top;
+    tail_missing.back <= tail_x < 11'd5;
+  end
+
+  // winner sources
+  // Between the two stages of the minimum we take the oldest pixel's own
+  // hypothesis, the row-above winner that tiles 0 to 3 picked and the
+  // perturbation fields of the best of tiles 4 to 11. Beside the last
+  // comparison they become the candidate of each side. low_hyp and high_hyp
+  // hold the sources first and the two candidates after, so together they
+  // are the winner register, and a registered flag picks the winner.
+  logic [5:0][95:0] column;
+  logic [3:0]       low_index;
+  logic [3:0]       mid_index;
+  logic [3:0]       top_index;
+  logic [95:0]      neighbour_next;
+  logic [95:0]      own_next;
+  logic [15:0]      mid_state;
+  logic [15:0]      top_state;
+  logic [15:0]      high_state;
+  logic [95:0]      low_hyp;
+  logic [95:0]      high_hyp;
+  logic             neighbour_add;
+  logic             neighbour_sub;
+  logic [5:0][15:0] high_field;
+  logic [5:0]       high_sign;
+  logic             high_back;
+  logic             take_high;
+
+  assign low_index = group_winner[3:0];
+  assign mid_index = group_winner[7:4];
+  assign top_index = group_winner[11:8];
+
+  // row-above columns by position, above_far's newest entry at 3
+  always_comb begin
+    column[2:0] = above_hyp;
+    column[5:3] = {above_far[0], above_far[1], above_far[2]};
+    for (int k = 1; k < 3; k++) begin
+      if (far_write[k]) begin
+        column[3] = above_far[(k + 2) % 3];
+        column[4] = above_far[(k + 1) % 3];
+        column[5] = above_far[k];
+      end
+    end
+
+    neighbour_next = column[1];
+    for (int k = 0; k < 4; k++) begin
+      if (tail_slot == 2'(k)) begin
+        case (low_index)
+          4'd1: neighbour_next = column[k+2];
+          4'd3: neighbour_next = column[k];
+          default: neighbour_next = column[k+1];
+        endcase
+      end
+    end
+
+    own_next = own_hyp[0];
+    for (int k = 1; k < 4; k++) begin
+      if (own_read[k]) begin
+        own_next = own_hyp[k];
+      end
+    end
+
+    // Both group winners pick their state before the comparison between
+    // them is known.
+    mid_state = lfsr_retire[0];
+    for (int c = 1; c < 3; c++) begin
+      if (mid_index == 4'(c + 5)) begin
+        mid_state = lfsr_retire[c];
+      end
+    end
+    top_state = lfsr_retire[3];
+    for (int c = 4; c < 7; c++) begin
+      if (top_index == 4'(c + 5)) begin
+        top_state = lfsr_retire[c];
+      end
+    end
+    high_state = high_second ? top_state : mid_state;
+  end
+
+  // candidates of the two sides
+  logic [95:0] neighbour_moved;
+  logic [95:0] perturbed;
+  logic        take_neighbour;
 
   always_comb begin
-    retire_own = own_hyp[retire_slot];
-    retire_info = own_info[retire_slot];
-    retire_left = above_hyp[{1'b0, retire_slot} + 3'd2];
-    retire_up = above_hyp[{1'b0, retire_slot} + 3'd1];
-    retire_right = above_hyp[{1'b0, retire_slot}];
-
-    // row above
-    case (min_index)
-      4'd1: begin
-        neighbour = retire_left;
-        neighbour_missing = retire_info.left_missing;
-        add_t1 = 1'b1;
-        sub_t1 = 1'b0;
-      end
-      4'd2: begin
-        neighbour = retire_up;
-        neighbour_missing = retire_info.up_missing;
-        add_t1 = 1'b0;
-        sub_t1 = 1'b0;
-      end
-      default: begin
-        neighbour = retire_right;
-        neighbour_missing = retire_info.right_missing;
-        add_t1 = 1'b0;
-        sub_t1 = 1'b1;
-      end
-    endcase
-    neighbour_moved = {move_down(neighbour[95:48], add_t1, sub_t1),
-                       move_down(neighbour[47:0], add_t1, sub_t1)};
-
-    // perturbation
-    retire_state = lfsr_retire[0];
-    for (int c = 1; c < 7; c++) begin
-      if (min_index == 4'(c + 5)) begin
-        retire_state = lfsr_retire[c];
-      end
-    end
+    neighbour_moved = {move_down(low_hyp[95:48], neighbour_add, neighbour_sub),
+                       move_down(low_hyp[47:0], neighbour_add, neighbour_sub)};
     for (int i = 0; i < 6; i++) begin
-      perturbed[16*i +: 16] = perturb(retire_own[16*i +: 16], rotl16(retire_state, (5 * i) % 16),
-                                      mask_term[i], mask_top[i], mask_above[i]);
+      perturbed[16*i +: 16] = add_field(high_hyp[16*i +: 16], high_field[i], high_sign[i],
+                                        mask_above[i]);
     end
 
     case (min_index)
-      4'd1, 4'd2, 4'd3: winner = neighbour_missing ? retire_own : neighbour_moved;
-      4'd4: winner = retire_info.back_missing ? retire_own : moved_hyp[4];
-      4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11: winner = perturbed;
-      default: winner = retire_own;
+      4'd1: take_neighbour = !tail_missing.left;
+      4'd2: take_neighbour = !tail_missing.up;
+      4'd3: take_neighbour = !tail_missing.right;
+      default: take_neighbour = 1'b0;
     endcase
+  end
 
-    // stereo
+  logic field_clk;
+  logic source_clk;
+
+  pme_clock_gate u_field_gate (
+    .clk         (core_clk),
+    .enable      (group_valid),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  pme_clock_gate u_source_gate (
+    .clk         (core_clk),
+    .enable      (group_valid || min_valid),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  // In stereo the own terms t3 to t5 and their fields are taken as zero, so
+  // every candidate formed from them is zero there. The row-above and moved
+  // winners are zero there already.
+  always_ff @(posedge field_clk) begin
+    neighbour_add <= low_index == 4'd1;
+    neighbour_sub <= low_index == 4'd3;
+    for (int i = 0; i < 6; i++) begin
+      high_field[i] <= rotl16(high_state, (5 * i) % 16) & mask_term[i];
+      high_sign[i] <= |(rotl16(high_state, (5 * i) % 16) & mask_top[i]);
+    end
     if (!mode) begin
-      winner[95:48] = '0;
+      high_field[5:3] <= '0;
+      high_sign[5:3] <= '0;
+    end
+    high_back <= !high_second && mid_index == 4'd4;
+  end
+
+  // forming is min_valid, in one copy for each half of low_hyp and high_hyp
+  // because it selects their inputs. The own hypothesis goes to low_hyp when
+  // neither side's candidate wins, as for index 0 or a missing neighbour.
+  logic [3:0]  forming;
+  logic [95:0] low_next;
+  logic [95:0] high_next;
+
+  always_ff @(posedge core_clk) begin
+    forming <= {4{group_valid}};
+  end
+
+  always_comb begin
+    low_next = take_neighbour ? neighbour_moved : high_hyp;
+    high_next = high_back ? moved_hyp[4] : perturbed;
+  end
+
+  always_ff @(posedge source_clk) begin
+    low_hyp[47:0] <= forming[0] ? low_next[47:0] : neighbour_next[47:0];
+    low_hyp[95:48] <= forming[1] ? low_next[95:48] : neighbour_next[95:48];
+    high_hyp[47:0] <= forming[2] ? high_next[47:0] : own_next[47:0];
+    high_hyp[95:48] <= forming[3] ? high_next[95:48] : mode ? own_next[95:48] : '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (min_valid) begin
+      take_high <= min_index > 4'd4 || (min_index == 4'd4 && !tail_missing.back);
     end
   end
 
-  // winner register
+  // winner
+  // The minimum holds its index and cost until the next pixel's, and the
+  // tail flags move only at the end of this cycle. The last pixel of a frame
+  // is the only one in flight when it wins, because nothing issues after it.
+  logic win_last;
+
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       win_valid <= 1'b0;
     end else begin
       win_valid <= min_valid;
     end
   end
 
-  logic win_clk;
-
-  pme_clock_gate u_win_gate (
-    .clk         (core_clk),
-    .enable      (min_valid),
-    .test_enable (scan_en),
-    .gated_clk   (win_clk)
-  );
-
-  always_ff @(posedge win_clk) begin
-    win_hyp <= winner;
-    win_cost <= min_cost;
-    win_index <= min_index;
-    win_x <= retire_info.x;
-    win_first <= retire_info.first;
-    win_line_last <= retire_info.line_last;
-    win_last <= retire_info.last;
-  end
+  assign win_hyp = take_high ? high_hyp : low_hyp;
+  assign win_last = draining && in_flight == 3'd1;
 
   // moved winners, newest first
   logic moved_clk;
@@ -495,56 +675,70 @@ module hyp_gen (
 
   // result
   assign res_valid = win_valid;
-  assign res_data = {12'd0, win_index, win_cost, win_hyp};
-  assign res_first = win_first;
-  assign res_line_last = win_line_last;
+  assign res_data = {12'd0, min_index, min_cost, win_hyp};
+  assign res_first = tail_first;
+  assign res_line_last = tail_line_last;
   assign frame_done = win_valid && win_last;
 
   // row store writes
-  // A word is written when its odd pixel wins, with the even pixel's result
-  // from the cycle it won.
-  assign row_write = win_valid && win_x[0];
-  assign row_write_word = win_x[10:1];
-  assign row_write_data = {res_data, even_result};
+  // A word is written when its odd pixel wins. The even pixel's slopes are
+  // still in moved_hyp[0] then, because the move changes only t0 and t3, so
+  // only those two terms, its cost and its index are kept.
+  logic [15:0]  even_t0;
+  logic [15:0]  even_t3;
+  logic [15:0]  even_cost;
+  logic [3:0]   even_index;
+  logic [127:0] even_result;
 
   logic even_clk;
 
   pme_clock_gate u_even_gate (
     .clk         (core_clk),
-    .enable      (win_valid && !win_x[0]),
+    .enable      (win_valid && !tail_x[0]),
     .test_enable (scan_en),
     .gated_clk   (even_clk)
   );
 
   always_ff @(posedge even_clk) begin
-    even_result <= res_data;
+    even_t0 <= win_hyp[15:0];
+    even_t3 <= win_hyp[63:48];
+    even_cost <= min_cost;
+    even_index <= min_index;
   end
 
+  assign even_result = {12'd0, even_index, even_cost, moved_hyp[0][95:64], even_t3,
+                        moved_hyp[0][47:16], even_t0};
+  assign row_write = win_valid && tail_x[0];
+  assign row_write_word = tail_x[10:1];
+  assign row_write_data = {res_data, even_result};
+
   // row store reads
-  // Words are read in raster order, one word ahead of the issue and in a
-  // cycle without a write. The read address wraps at the end of each row, and
-  // the words read for the first row of a frame are never used.
+  // After each issue the column right of the next pixel is read, in a cycle
+  // without a write. The column wraps at the end of a row, so the read for
+  // the row's last pixel returns column 0 of its own row, which is the up
+  // neighbour of the next row's first pixel. The reads for the first row of
+  // a frame are never used.
   assign row_read = !above_valid && !read_wait && !row_write;
-  assign row_read_word = read_word;
+  assign row_read_column = read_column;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       above_valid <= 1'b0;
       read_wait <= 1'b0;
-      read_word <= 10'd0;
+      read_column <= 11'd1;
     end else begin
       read_wait <= row_read;
       if (frame_done) begin
         above_valid <= 1'b0;
-        read_word <= 10'd0;
+        read_column <= 11'd1;
       end else if (read_wait) begin
         above_valid <= 1'b1;
-        if (read_word == width[10:1] - 10'd1) begin
-          read_word <= 10'd0;
+        if (read_column == last_column) begin
+          read_column <= 11'd0;
         end else begin
-          read_word <= read_word + 10'd1;
+          read_column <= read_column + 11'd1;
         end
-      end else if (issue && !px_x[0]) begin
+      end else if (issue) begin
         above_valid <= 1'b0;
       end
     end
@@ -560,7 +754,7 @@ module hyp_gen (
   );
 
   always_ff @(posedge above_clk) begin
-    above_word <= row_read_hyp;
+    above_next <= row_read_hyp;
   end
 
 endmodule

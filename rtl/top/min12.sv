@@ -1,30 +1,40 @@
-// Twelve-way minimum in two stages, ties to the lower index
+// Twelve-way minimum in two stages, ties to the lower index.
+// Stage 1 reduces each group of four tiles (0 to 3, 4 to 7, 8 to 11) to its
+// cheapest, and stage 2 compares the three group winners side by side. The
+// generator reads the group winners and the comparison of groups 1 and 2 in
+// the cycle between the stages, so that it can form its candidates before
+// the winner is known.
 module min12 (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         cost_valid,
   input  logic [191:0] cost,
+  output logic         group_valid,
+  output logic [11:0]  group_winner,
+  output logic         high_second,
   output logic         min_valid,
   output logic [3:0]   min_index,
   output logic [15:0]  min_cost
 );
 
-  logic             group_valid;
   logic [2:0][3:0]  group_index;
   logic [2:0][15:0] group_cost;
   logic [2:0][3:0]  group_index_next;
   logic [2:0][15:0] group_cost_next;
-  logic [3:0]       final_index;
-  logic [15:0]      final_cost;
+  logic             two_under_one;
+  logic             one_under_zero;
+  logic             two_under_zero;
+  logic [3:0]       min_index_next;
+  logic [15:0]      min_cost_next;
 
-  // The later candidate wins only when it is strictly cheaper.
+  // The later operand wins only when it is strictly cheaper.
   always_comb begin
     logic [1:0][3:0]  pair_index;
     logic [1:0][15:0] pair_cost;
     int               first;
     int               second;
 
-    // stage 1: tiles 4g to 4g+3
+    // stage 1
     for (int g = 0; g < 3; g++) begin
       for (int p = 0; p < 2; p++) begin
         first = 4 * g + 2 * p;
@@ -46,14 +56,19 @@ module min12 (
       end
     end
 
-    // stage 2: three groups
-    final_index = group_index[0];
-    final_cost = group_cost[0];
-    for (int g = 1; g < 3; g++) begin
-      if (group_cost[g] < final_cost) begin
-        final_index = group_index[g];
-        final_cost = group_cost[g];
-      end
+    // stage 2, its three comparisons side by side
+    two_under_one = group_cost[2] < group_cost[1];
+    one_under_zero = group_cost[1] < group_cost[0];
+    two_under_zero = group_cost[2] < group_cost[0];
+    if (two_under_one && two_under_zero) begin
+      min_index_next = group_index[2];
+      min_cost_next = group_cost[2];
+    end else if (!two_under_one && one_under_zero) begin
+      min_index_next = group_index[1];
+      min_cost_next = group_cost[1];
+    end else begin
+      min_index_next = group_index[0];
+      min_cost_next = group_cost[0];
     end
   end
 
@@ -67,15 +82,19 @@ module min12 (
     end
   end
 
+  // The group winners are read only with group_valid, so they load every
+  // cycle. The result holds until the next pixel's, because the generator
+  // reads it again a cycle after min_valid.
   always_ff @(posedge core_clk) begin
-    if (cost_valid) begin
-      group_index <= group_index_next;
-      group_cost <= group_cost_next;
-    end
+    group_index <= group_index_next;
+    group_cost <= group_cost_next;
     if (group_valid) begin
-      min_index <= final_index;
-      min_cost <= final_cost;
+      min_index <= min_index_next;
+      min_cost <= min_cost_next;
     end
   end
+
+  assign group_winner = group_index;
+  assign high_second = two_under_one;
 
 endmodule

@@ -83,6 +83,7 @@ module pme_top (
     .rst_n       (rst_n),
     .cfg_clk     (cfg_clk),
     .cfg_rst_n   (cfg_reset_n),
+    .scan_en     (scan_en),
     .csr_req     (csr_req),
     .csr_we      (csr_we),
     .csr_addr    (csr_addr),
@@ -152,13 +153,15 @@ module pme_top (
 
   logic [15:0]   tgt_read_enable;
   logic [127:0]  tgt_read_address;
-  logic [1023:0] tgt_read_data;
+  logic          tgt_read_step;
+  logic [1023:0] tgt_read_data_n;
   logic [9:0]    ref_read_enable;
   logic [7:0]    ref_read_address;
   logic [639:0]  ref_read_data;
 
   line_buffer u_line_buffer (
     .core_clk          (core_clk),
+    .scan_en           (scan_en),
     .tgt_write         (tgt_write),
     .tgt_write_line    (tgt_write_line),
     .tgt_write_address (tgt_write_address),
@@ -169,7 +172,8 @@ module pme_top (
     .ref_write_data    (ref_write_data),
     .tgt_read_enable   (tgt_read_enable),
     .tgt_read_address  (tgt_read_address),
-    .tgt_read_data     (tgt_read_data),
+    .tgt_read_step     (tgt_read_step),
+    .tgt_read_data_n   (tgt_read_data_n),
     .ref_read_enable   (ref_read_enable),
     .ref_read_address  (ref_read_address),
     .ref_read_data     (ref_read_data)
@@ -188,6 +192,7 @@ module pme_top (
   field_io u_field_io (
     .core_clk            (core_clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .width               (width),
     .height              (height),
     .frame_start         (frame_start),
@@ -222,6 +227,7 @@ module pme_top (
   ref_patch u_ref_patch (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .width            (width),
     .height           (height),
     .weights          (weights),
@@ -253,6 +259,7 @@ module pme_top (
   window_loader u_window_loader (
     .core_clk         (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .mode             (mode),
     .width            (width),
     .height           (height),
@@ -264,7 +271,8 @@ module pme_top (
     .tgt_rows_done    (tgt_rows_done),
     .tgt_read_enable  (tgt_read_enable),
     .tgt_read_address (tgt_read_address),
-    .tgt_read_data    (tgt_read_data),
+    .tgt_read_step    (tgt_read_step),
+    .tgt_read_data_n  (tgt_read_data_n),
     .ref_ready        (ref_ready),
     .px_valid         (px_valid),
     .px_hyp           (px_hyp),
@@ -283,70 +291,79 @@ module pme_top (
   logic         cand_valid;
   logic         cand_beat;
   logic [575:0] cand_data;
+  logic         group_valid;
+  logic [11:0]  group_winner;
+  logic         high_second;
   logic         min_valid;
   logic [3:0]   min_index;
   logic [15:0]  min_cost;
   logic         row_read;
-  logic [9:0]   row_read_word;
-  logic [191:0] row_read_hyp;
+  logic [10:0]  row_read_column;
+  logic [95:0]  row_read_hyp;
   logic         row_write;
   logic [9:0]   row_write_word;
   logic [255:0] row_write_data;
 
   hyp_gen u_hyp_gen (
-    .core_clk       (core_clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .mode           (mode),
-    .width          (width),
-    .masks          (masks),
-    .px_valid       (px_valid),
-    .px_hyp         (px_hyp),
-    .px_x           (px_x),
-    .px_y           (px_y),
-    .px_last        (px_last),
-    .issue          (issue),
-    .cand_valid     (cand_valid),
-    .cand_beat      (cand_beat),
-    .cand_data      (cand_data),
-    .min_valid      (min_valid),
-    .min_index      (min_index),
-    .min_cost       (min_cost),
-    .res_free       (res_free),
-    .res_valid      (res_valid),
-    .res_data       (res_data),
-    .res_first      (res_first),
-    .res_line_last  (res_line_last),
-    .frame_done     (frame_done),
-    .row_read       (row_read),
-    .row_read_word  (row_read_word),
-    .row_read_hyp   (row_read_hyp),
-    .row_write      (row_write),
-    .row_write_word (row_write_word),
-    .row_write_data (row_write_data)
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .mode            (mode),
+    .width           (width),
+    .masks           (masks),
+    .px_valid        (px_valid),
+    .px_hyp          (px_hyp),
+    .px_x            (px_x),
+    .px_y            (px_y),
+    .px_last         (px_last),
+    .issue           (issue),
+    .cand_valid      (cand_valid),
+    .cand_beat       (cand_beat),
+    .cand_data       (cand_data),
+    .group_valid     (group_valid),
+    .group_winner    (group_winner),
+    .high_second     (high_second),
+    .min_valid       (min_valid),
+    .min_index       (min_index),
+    .min_cost        (min_cost),
+    .res_free        (res_free),
+    .res_valid       (res_valid),
+    .res_data        (res_data),
+    .res_first       (res_first),
+    .res_line_last   (res_line_last),
+    .frame_done      (frame_done),
+    .row_read        (row_read),
+    .row_read_column (row_read_column),
+    .row_read_hyp    (row_read_hyp),
+    .row_write       (row_write),
+    .row_write_word  (row_write_word),
+    .row_write_data  (row_write_data)
   );
 
   row_store u_row_store (
-    .core_clk   (core_clk),
-    .read       (row_read),
-    .read_word  (row_read_word),
-    .read_hyp   (row_read_hyp),
-    .write      (row_write),
-    .write_word (row_write_word),
-    .write_data (row_write_data)
+    .core_clk    (core_clk),
+    .read        (row_read),
+    .read_column (row_read_column),
+    .read_hyp    (row_read_hyp),
+    .write       (row_write),
+    .write_word  (row_write_word),
+    .write_data  (row_write_data)
   );
 
   logic         cost_valid;
   logic [191:0] cost;
 
   min12 u_min12 (
-    .core_clk   (core_clk),
-    .rst_n      (rst_n),
-    .cost_valid (cost_valid),
-    .cost       (cost),
-    .min_valid  (min_valid),
-    .min_index  (min_index),
-    .min_cost   (min_cost)
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .cost_valid   (cost_valid),
+    .cost         (cost),
+    .group_valid  (group_valid),
+    .group_winner (group_winner),
+    .high_second  (high_second),
+    .min_valid    (min_valid),
+    .min_index    (min_index),
+    .min_cost     (min_cost)
   );
 
   // spine

@@ -3,9 +3,13 @@
 // again from the line SRAM once its last pixel has gone in, so one read per
 // 8 pixels. A pixel's window stays put until its fifth beat has been formed,
 // 3 to 7 cycles after the issue cycle, and then slides to the next pixel.
+// The five rows sit in slots by line pair, row r in slot (r mod 10) div 2. A
+// slot then loads from one of its two lines unless its row is clamped, and
+// each beat finds its slot from the rotation of the row.
 module ref_patch (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [10:0]  width,
   input  logic [10:0]  height,
@@ -68,14 +72,37 @@ module ref_patch (
   logic        read_row_end;
   logic [3:0]  read_line [5];
   logic        capture;
+  logic        read_wait;
+  logic        wait_row_end;
+  logic [3:0]  wait_line [5];
+  logic        wait_parity;
+  logic [4:0]  wait_natural;
+  logic [4:0]  wait_top;
   logic        capture_row_end;
   logic [3:0]  capture_line [5];
   logic signed [12:0] next_row [5];
+  logic [2:0]  fetch_rotation;
+  logic [3:0]  slot_line [5];
+  logic [4:0]  fetch_natural;
+  logic [4:0]  fetch_top;
+  logic        read_parity;
+  logic [4:0]  read_natural;
+  logic [4:0]  read_top;
+  logic        capture_parity;
+  logic [4:0]  capture_natural;
+  logic [4:0]  capture_top;
+
+  // slot of patch row b for a rotation
+  function automatic logic [2:0] slot_of(input logic [2:0] rotation, input logic [2:0] row);
+    logic [3:0] sum;
+    sum = {1'b0, rotation} + {1'b0, row};
+    return sum >= 4'd5 ? 3'(sum - 4'd5) : sum[2:0];
+  endfunction
 
   // rows up to min(row + 4, H - 1) must be in the buffer
   assign fetch_need    = {1'b0, fetch_row} + 12'd5 < {1'b0, frame_height} ? {1'b0, fetch_row} + 12'd5 : {1'b0, frame_height};
   assign fetch_row_end = fetch_word == last_word;
-  assign in_flight     = read_valid || capture;
+  assign in_flight     = read_valid || read_wait || capture;
   assign fetch_go      = running && !fetch_done && {1'b0, ref_rows_ready} >= fetch_need
                          && !word_full && !in_flight;
 
@@ -92,11 +119,15 @@ module ref_patch (
       fetch_word <= '0;
       fetch_done <= 1'b0;
       // rows -4, -2, 0, 2 and 4 clamp to rows 0, 0, 0, 2 and 4
-      fetch_line <= '{4'd0, 4'd0, 4'd0, 4'd2, 4'd4};
+      fetch_line     <= '{4'd0, 4'd0, 4'd0, 4'd2, 4'd4};
+      fetch_rotation <= 3'd3;
     end else if (fetch_go) begin
       if (fetch_row_end) begin
         fetch_word <= '0;
         fetch_row  <= fetch_row + 11'd1;
+        if (fetch_row[0]) begin
+          fetch_rotation <= slot_of(fetch_rotation, 3'd1);
+        end
         if (fetch_row == last_row) begin
           fetch_done <= 1'b1;
         end
@@ -112,14 +143,32 @@ module ref_patch (
     end
   end
 
+  // Slot k holds line 2k or 2k+1 by the parity of the row. A row clamped at
+  // the top reads line 0 (slots 3 and 4 only), and one clamped at the bottom
+  // the line of row H - 1, which patch row 4 then also reads.
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      slot_line[k] = fetch_line[0];
+      for (int b = 1; b < 5; b++) begin
+        if (slot_of(fetch_rotation, 3'(b)) == 3'(k)) begin
+          slot_line[k] = fetch_line[b];
+        end
+      end
+      fetch_natural[k] = slot_line[k] == 4'(2 * k) + {3'd0, fetch_row[0]};
+      fetch_top[k]     = slot_line[k] == 4'd0;
+    end
+  end
+
   // read, then capture a cycle later
   always_ff @(posedge core_clk) begin
     if (!rst_n || frame_start) begin
       read_valid <= 1'b0;
+      read_wait  <= 1'b0;
       capture    <= 1'b0;
     end else begin
       read_valid <= fetch_go;
-      capture    <= read_valid;
+      read_wait  <= read_valid;
+      capture    <= read_wait;
     end
   end
 
@@ -128,9 +177,20 @@ module ref_patch (
       ref_read_address <= fetch_word;
       read_row_end     <= fetch_row_end;
       read_line        <= fetch_line;
+      read_parity      <= fetch_row[0];
+      read_natural     <= fetch_natural;
+      read_top         <= fetch_top;
     end
-    capture_row_end <= read_row_end;
-    capture_line    <= read_line;
+    wait_row_end    <= read_row_end;
+    wait_line       <= read_line;
+    wait_parity     <= read_parity;
+    wait_natural    <= read_natural;
+    wait_top        <= read_top;
+    capture_row_end <= wait_row_end;
+    capture_line    <= wait_line;
+    capture_parity  <= wait_parity;
+    capture_natural <= wait_natural;
+    capture_top     <= wait_top;
   end
 
   always_comb begin
@@ -168,6 +228,7 @@ module ref_patch (
   logic        next_issued;
   logic [2:0]  window_age;
   logic [2:0]  next_age;
+  logic [2:0]  window_rotation;
 
   assign row_start     = !loaded || window_x == last_column;
   assign column_inside = {1'b0, window_x} + 12'd5 < {1'b0, frame_width};
@@ -188,10 +249,34 @@ module ref_patch (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (capture) begin
-      for (int b = 0; b < 5; b++) begin
-        row_word[b] <= ref_read_data[64*capture_line[b] +: 64];
+  logic word_clk;
+
+  pme_clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  logic [63:0] bottom_word;
+
+  always_comb begin
+    bottom_word = ref_read_data[63:0];
+    for (int line = 1; line < 10; line++) begin
+      if (capture_line[4] == 4'(line)) begin
+        bottom_word = ref_read_data[64*line +: 64];
+      end
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    for (int k = 0; k < 5; k++) begin
+      if (capture_natural[k]) begin
+        row_word[k] <= ref_read_data[64*(2*k + int'(capture_parity)) +: 64];
+      end else if (k >= 3 && capture_top[k]) begin
+        row_word[k] <= ref_read_data[63:0];
+      end else begin
+        row_word[k] <= bottom_word;
       end
     end
   end
@@ -205,32 +290,44 @@ module ref_patch (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (slide) begin
-      if (row_start) begin
-        window_x   <= '0;
-        window_y   <= loaded ? window_y + 11'd1 : 11'd0;
-        last_pixel <= 1'b0;
-        head       <= 3'd5;
-        for (int b = 0; b < 5; b++) begin
-          for (int i = 0; i < 9; i++) begin
-            window[b][i] <= row_word[b][8*(i < 4 ? 0 : i - 4) +: 8];
-          end
+  logic window_clk;
+
+  pme_clock_gate u_window_gate (
+    .clk         (core_clk),
+    .enable      (slide),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (row_start) begin
+      window_x   <= '0;
+      window_y   <= loaded ? window_y + 11'd1 : 11'd0;
+      last_pixel <= 1'b0;
+      head       <= 3'd5;
+      if (!loaded) begin
+        window_rotation <= 3'd3;
+      end else if (window_y[0]) begin
+        window_rotation <= slot_of(window_rotation, 3'd1);
+      end
+      for (int k = 0; k < 5; k++) begin
+        for (int i = 0; i < 9; i++) begin
+          window[k][i] <= row_word[k][8*(i < 4 ? 0 : i - 4) +: 8];
         end
-      end else begin
-        window_x   <= window_x + 11'd1;
-        last_pixel <= window_x == second_last_column && window_y == last_row;
+      end
+    end else begin
+      window_x   <= window_x + 11'd1;
+      last_pixel <= window_x == second_last_column && window_y == last_row;
+      if (column_inside) begin
+        head <= head + 3'd1;
+      end
+      for (int k = 0; k < 5; k++) begin
+        for (int i = 0; i < 8; i++) begin
+          window[k][i] <= window[k][i + 1];
+        end
+        // past the right edge the last column repeats
         if (column_inside) begin
-          head <= head + 3'd1;
-        end
-        for (int b = 0; b < 5; b++) begin
-          for (int i = 0; i < 8; i++) begin
-            window[b][i] <= window[b][i + 1];
-          end
-          // past the right edge the last column repeats
-          if (column_inside) begin
-            window[b][8] <= row_word[b][8*head +: 8];
-          end
+          window[k][8] <= row_word[k][8*head +: 8];
         end
       end
     end
@@ -280,13 +377,28 @@ module ref_patch (
   logic [8:0] difference [5];
   logic [7:0] magnitude [5];
 
-  assign beat_due = window_issued && window_age >= 3'd2 && window_age <= 3'd6;
-  assign beat     = window_age - 3'd2;
-  assign centre   = window[2][4];
+  logic [2:0] beat_slot;
+  logic [2:0] centre_slot;
+
+  assign beat_due    = window_issued && window_age >= 3'd2 && window_age <= 3'd6;
+  assign beat        = window_age - 3'd2;
+  assign beat_slot   = slot_of(window_rotation, beat);
+  assign centre_slot = slot_of(window_rotation, 3'd2);
 
   always_comb begin
+    centre = window[0][4];
+    for (int k = 1; k < 5; k++) begin
+      if (centre_slot == 3'(k)) begin
+        centre = window[k][4];
+      end
+    end
     for (int j = 0; j < 5; j++) begin
-      sample[j]     = window[beat][2*j];
+      sample[j] = window[0][2*j];
+      for (int k = 1; k < 5; k++) begin
+        if (beat_slot == 3'(k)) begin
+          sample[j] = window[k][2*j];
+        end
+      end
       difference[j] = {1'b0, sample[j]} - {1'b0, centre};
       magnitude[j]  = difference[j][8] ? 8'(-difference[j]) : difference[j][7:0];
     end
@@ -300,13 +412,20 @@ module ref_patch (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (beat_due) begin
-      ref_beat <= beat;
-      for (int j = 0; j < 5; j++) begin
-        ref_data[8*j +: 8]   <= sample[j];
-        ref_weight[6*j +: 6] <= weights[6*magnitude[j][7:2] +: 6];
-      end
+  logic beat_clk;
+
+  pme_clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (beat_due),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    ref_beat <= beat;
+    for (int j = 0; j < 5; j++) begin
+      ref_data[8*j +: 8]   <= sample[j];
+      ref_weight[6*j +: 6] <= weights[6*magnitude[j][7:2] +: 6];
     end
   end
 

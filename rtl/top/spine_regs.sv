@@ -43,8 +43,9 @@ module spine_regs (
   output logic [191:0]  cost
 );
 
-  logic        reset_delay;
-  logic [11:0] cost_valid_q;
+  logic         reset_delay;
+  logic [11:0]  return_valid;
+  logic [191:0] return_cost;
 
   // tile reset, two cycles behind the top
   always_ff @(posedge core_clk) begin
@@ -58,12 +59,10 @@ module spine_regs (
       tile_cand_valid <= 1'b0;
       tile_win_valid <= 1'b0;
       tile_ref_valid <= 1'b0;
-      cost_valid_q <= '0;
     end else begin
       tile_cand_valid <= cand_valid;
       tile_win_valid <= win_valid;
       tile_ref_valid <= ref_valid;
-      cost_valid_q <= tile_cost_valid;
     end
   end
 
@@ -82,12 +81,23 @@ module spine_regs (
     tile_mode <= mode;
   end
 
-  // cost registers
+  // cost return
+  // The costs cross the die in a cycle of their own: the first stage sits at
+  // the tiles and the second beside the minimum. The tiles run in step, so
+  // any one valid stands for all twelve. The first stage needs no reset,
+  // because the tiles hold cost_valid low from two cycles into a reset.
   always_ff @(posedge core_clk) begin
-    cost <= tile_cost;
+    if (!rst_n) begin
+      cost_valid <= 1'b0;
+    end else begin
+      cost_valid <= |return_valid;
+    end
   end
 
-  // The tiles run in step, so any one valid stands for all twelve.
-  assign cost_valid = |cost_valid_q;
+  always_ff @(posedge core_clk) begin
+    return_valid <= tile_cost_valid;
+    return_cost <= tile_cost;
+    cost <= return_cost;
+  end
 
 endmodule

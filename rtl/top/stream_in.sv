@@ -4,7 +4,10 @@ module stream_in (
   input  logic        rst_n,
 
   input  logic        enable,
+  // Widths are multiples of 8.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0] width,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [10:0] height,
   input  logic        frame_done,
   output logic        frame_start,
@@ -165,19 +168,16 @@ module stream_in (
     end
   end
 
+  // These load in every cycle, because they are used only with write.
   always_ff @(posedge core_clk) begin
-    if (store[0]) begin
-      tgt_write_line    <= line[0];
-      tgt_write_address <= beat[0];
-      tgt_write_data    <= tdata[0];
-      write_row_end[0]  <= line_end[0];
-    end
-    if (store[1]) begin
-      ref_write_line    <= line[1];
-      ref_write_address <= beat[1];
-      ref_write_data    <= tdata[1];
-      write_row_end[1]  <= line_end[1];
-    end
+    tgt_write_line    <= line[0];
+    tgt_write_address <= beat[0];
+    tgt_write_data    <= tdata[0];
+    write_row_end[0]  <= line_end[0];
+    ref_write_line    <= line[1];
+    ref_write_address <= beat[1];
+    ref_write_data    <= tdata[1];
+    write_row_end[1]  <= line_end[1];
   end
 
   assign tgt_write = write[0];
