@@ -220,3 +220,13 @@ Found while making the plan exact
        and the lanes combine beats (S1).
      - case ``flow`` (run ``stress``); the line read schedule in the window
        loader
+   * - D2
+     - Rows that clamp at the top or bottom image edge put several stereo
+       beats on one line: pixel (100, 0) with t2 = 0x7FFF needs row 0 at
+       columns 81, 85 and 89 for beats 0, 1 and 2, twelve reads of one line
+       in a slot under a per-beat read scheme. The loader stalled, and the
+       64 x 24 workload ran at 5.87 cycles per pixel.
+     - minor
+     - Each line is read once per slot over the union of its beats' words
+       (at most five), and every beat takes its pixels from that read.
+     - run ``workload``: FIGURE cycles_per_pixel 5.000

@@ -10,9 +10,9 @@ Ports
 =============================  =====  =========  ==============================================
 port                           dir    clock      meaning
 =============================  =====  =========  ==============================================
-core_clk                       in               engine clock, 943 ps
+core_clk                       in     -          engine clock, 943 ps
 core_rst_n                     in     async      engine reset, active low
-cfg_clk                        in               register port clock, 4.0 ns
+cfg_clk                        in     -          register port clock, 4.0 ns
 cfg_rst_n                      in     async      register port reset, active low
 s_axis_ref_tdata[63:0]         in     core_clk   eight reference pixels, pixel i in [8i+7:8i]
 s_axis_ref_tvalid              in     core_clk

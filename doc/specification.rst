@@ -21,16 +21,16 @@ Hypotheses
 
 A hypothesis is six 16-bit two's complement terms, 96 bits in all.
 
-====  ========  =============================  ========  ======
-term  bits      stereo                         flow      format
-====  ========  =============================  ========  ======
-t0    [15:0]    horizontal offset at the pixel u0        Q9.6
-t1    [31:16]   du/dx                          du/dx     Q1.14
-t2    [47:32]   du/dy                          du/dy     Q1.14
-t3    [63:48]   0                              v0        Q9.6
-t4    [79:64]   0                              dv/dx     Q1.14
-t5    [95:80]   0                              dv/dy     Q1.14
-====  ========  =============================  ========  ======
+====  ========  ===============================  ========  ======
+term  bits      stereo                           flow      format
+====  ========  ===============================  ========  ======
+t0    [15:0]    horizontal offset at the pixel   u0        Q9.6
+t1    [31:16]   du/dx                            du/dx     Q1.14
+t2    [47:32]   du/dy                            du/dy     Q1.14
+t3    [63:48]   0                                v0        Q9.6
+t4    [79:64]   0                                dv/dx     Q1.14
+t5    [95:80]   0                                dv/dy     Q1.14
+====  ========  ===============================  ========  ======
 
 In stereo mode the generator forces t3 to t5 of every candidate to zero,
 the own hypothesis included, so a stereo sample never moves vertically.
@@ -248,17 +248,21 @@ cycle  event
 3-5    tile port cycles 2 to 4: window beats 2 to 4
 4-8    tile port cycles 3 to 7: reference beats 0 to 4 (samples and weights)
 14     tile port cycle 13: cost and cost valid
-15     spine cost register
-16-17  12-way minimum, two stages
-18     winner register (index, cost, hypothesis formed again)
-19     moved winner register (x-5 move, saturated)
+15     spine cost register beside the tiles
+16     spine cost register beside the minimum
+17     12-way minimum, first stage (three group winners); the generator takes
+       the winner's sources (own hypothesis, row-above winner, perturbation)
+18     12-way minimum, second stage; both remaining candidates formed
+19     winner register (select of the two); result to the FIFO and row store
+20     moved winner register (x-5 move, saturated)
 =====  ==========================================================
 
-The moved winner is ready at cycle 20 for the issue decision of the pixel
-five places on, which is at cycle 24 at the earliest (cycle -1 of that pixel,
-25 cycles later). The generator keeps the last five moved winners, because
-with bubbles the winners of x-4 to x-1 can all arrive before pixel x issues. The loop therefore takes 20 cycles against the 24 allowed,
-and one more spine register each way fits if timing needs it.
+The moved winner holds from cycle 20 and is used by the issue decision of
+the pixel five places on, which is at cycle 24 at the earliest (cycle -1 of
+that pixel, 25 cycles later). The loop therefore takes 21 cycles against
+the 24 allowed, and one more spine register on the candidate side still
+fits. The generator keeps the last five moved winners, because with bubbles
+the winners of x-4 to x-1 can all arrive before pixel x issues.
 
 Inside the tile
    Every tile input goes into a register at the port, and the cost leaves
@@ -330,15 +334,26 @@ role                      macro             count  contents                     
 ========================  ================  =====  ==================================================  ========================================
 reference lines           fakeram_256x64    10     row r in line r mod 10, 240 words of 8 pixels       one read per 8 pixels on 5 lines
 target lines              fakeram_256x64    16     row r in line r mod 16                              stereo 4 reads on 5 lines, flow 3 on 10
-row store                 fakeram7_256x256  4      previous row's results, two 128-bit pixels a word   one read and one write per two pixels
+row store                 fakeram7_256x256  4      previous row's results, two 128-bit pixels a word   one read a pixel, one write per two pixels
 ========================  ================  =====  ==================================================  ========================================
 
 Pixel i of a line word is bits [8i+7:8i] of word (column div 8). A stream
 writes only a line that no pixel still needs. Target row q may be written
 once the loader has finished row q - 9 (row q - 16 is then free), and
-reference row q once the patch logic has finished row q - 6. Stereo reads
-five distinct lines and flow ten distinct lines, so no line is read more
-than four times in a slot, and the filling line is never read.
+reference row q once the patch logic has finished row q - 6. The filling
+line is never read.
+
+Stereo beats lie on five distinct rows and flow beats on ten, but rows that
+clamp at the top or bottom of the image put several beats on one line. For
+example, pixel (100, 0) with t2 = 0x7FFF has beats 0, 1 and 2 on row 0 at
+columns 81, 85 and 89. The loader therefore reads each line once per slot,
+over the union of the words that the pixel's beats need from it, and every
+beat takes its pixels from that shared read. The column origins of beats on
+one line differ by at most 4 times the magnitude of t2, so the union is at most five words, one
+read per cycle of the slot. Line read data is registered beside the SRAMs,
+so a read has two cycles of latency. In flow, a jump of the row offset r
+between neighbouring pixels still costs one or two idle cycles, because the
+two pixels' reads of one line then overlap in time.
 
 The row store keeps the results (hypothesis, cost and flags, 128 bits) of
 the row above. Word a of SRAM s holds columns 2 (256 s + a) and
@@ -418,8 +433,9 @@ Clock gates
    Clock gates, each behind the project's wrapper, cover the tile's window,
    reference, candidate and lane registers, the generator's wide registers
    (own hypotheses, the row above and the moved winners), the field FIFO
-   entries, the configuration registers and active set, and the reference
-   patch's word and sample registers. Their test enable is ``scan_en``.
+   entries, the configuration registers and active set, the reference
+   patch's word and sample registers, the window loader's pipeline and the
+   line buffer's read data registers. Their test enable is ``scan_en``.
 
 Top-level units
 ---------------
