@@ -60,8 +60,9 @@ proc scan_twin {master} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # Open a saved stage with its constraints
-# The flow times func, with the test ports of free_test_ports left free, so
+# The flow times func. The test ports of free_test_ports are left free, so
 # that repair also sees the shift paths that the sign-off shift mode checks.
+# A level whose shift paths are closed on their own leaves the list empty.
 proc open_stage {database} {
     read_views $::corners $::macro_views
     read_db $database
@@ -71,7 +72,9 @@ proc open_stage {database} {
 proc read_constraints {} {
     set ::env(SIGNOFF_MODE) func
     read_sdc $::sdc
-    unset_case_analysis [get_ports $::free_test_ports]
+    if {[llength $::free_test_ports]} {
+        unset_case_analysis [get_ports $::free_test_ports]
+    }
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
 }

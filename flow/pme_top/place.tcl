@@ -7,12 +7,107 @@ open_stage $results/2_floorplan.odb
 # Port buffers
 buffer_ports -inputs -outputs
 
+# Regions
+# Synthesis keeps module names on registers only, so the regions hold the
+# registers and the logic between them follows. They are inclusive, so that
+# buffers and other cells may still use the free rows inside them.
+set block [ord::get_db_block]
+proc macro_boxes {master_name} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    return $boxes
+}
+proc extent {boxes} {
+    set x0 [lmap box $boxes {$box xMin}]
+    set y0 [lmap box $boxes {$box yMin}]
+    set x1 [lmap box $boxes {$box xMax}]
+    set y1 [lmap box $boxes {$box yMax}]
+    list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::min {*}$y0] \
+        [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]
+}
+proc fence {name boxes patterns} {
+    set region [odb::dbRegion_create $::block $name]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box {expr {round($value)}}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$::block getInsts] {
+        set inst_name [$inst getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts "region $name: $count cells"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($macro_halo * $dbu)}]
+set core [$block getCoreArea]
+lassign [extent [macro_boxes fakeram_256x64]] line_x0 line_y0 line_x1 line_y1
+lassign [extent [macro_boxes fakeram7_256x256]] store_x0 store_y0 store_x1 store_y1
+set south_tiles {}
+set north_tiles {}
+foreach box [macro_boxes pme_tile] {
+    if {[$box yMin] < $line_y0} {
+        lappend south_tiles $box
+    } else {
+        lappend north_tiles $box
+    }
+}
+set spine_y0 [lindex [extent $south_tiles] 3]
+set spine_y1 [lindex [extent $north_tiles] 1]
+
+# The logic strip lies between the two rows of line SRAMs.
+set strip_y0 $spine_y1
+set strip_y1 $spine_y1
+foreach box [macro_boxes fakeram_256x64] {
+    if {[$box yMin] < ($line_y0 + $line_y1) / 2} {
+        set strip_y0 [expr {min($strip_y0, [$box yMax])}]
+    } else {
+        set strip_y1 [expr {min($strip_y1, [$box yMin])}]
+    }
+}
+
+# Stream, field and register port logic at the west end, beside the pins.
+# Registers that feed the strip are left free: the mask and weight tables,
+# the active configuration, the head of the field input FIFO, and the line
+# write registers, which feed SRAMs along the whole spine.
+fence west [list [list [expr {[$core xMin] + $margin}] [expr {$spine_y0 + $margin}] \
+        [expr {$line_x0 - $margin}] [expr {$spine_y1 - $margin}]]] \
+    {u_csr.csr_* u_csr.done* u_csr.enable_reg* u_csr.frames*
+     u_csr.height_reg* u_csr.hold_* u_csr.line_error* u_csr.mode_reg* u_csr.read_data*
+     u_csr.request* u_csr.threshold_reg* u_csr.width_reg* u_csr.u_*
+     u_field_io.g_out_entry* u_field_io.in_column* u_field_io.in_count* u_field_io.in_open*
+     u_field_io.in_ready* u_field_io.in_row* u_field_io.in_seeking* u_field_io.in_tail*
+     u_field_io.out_* u_field_io.res_free* u_field_io.u_*
+     u_stream_in.beat* u_stream_in.line* u_stream_in.row* u_stream_in.open* u_stream_in.ready*
+     u_stream_in.seeking* u_stream_in.frame* u_stream_in.*rows_ready* u_stream_in.write
+     u_stream_in.write_row_end*}
+
+# Generator, minimum and the minimum's cost stage in the east end of the
+# strip between the two rows of line SRAMs, beside the row stores. One box
+# keeps the generator whole, where boxes on both sides of the stores split it.
+set loop_length 110.0
+set loop [list [expr {$store_x0 - round($loop_length * $dbu)}] [expr {$strip_y0 + $margin}] \
+    [expr {$store_x0 - $margin}] [expr {$strip_y1 - $margin}]]
+fence loop [list $loop] {u_hyp_gen.* u_min12.* u_spine_regs.cost*}
+
 # Global placement
 global_placement -timing_driven -density $place_density
 
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -5,9 +5,11 @@ set design pme_top
 set results $root/build/pme_top
 set sdc $root/constraints/pme_top.sdc
 set corners {{slow SS} {fast FF}}
-# test_mode keeps its func value: it only holds the reset synchronizers
-# released, and left free it makes recovery paths that no mode has.
-set free_test_ports {scan_en}
+# scan_en and test_mode keep their func values. test_mode left free makes
+# recovery paths that no mode has. scan_en left free makes about 520 shift
+# paths fail at the func period, which shift runs at 10 ns. Its buffer tree
+# and the hold of the shift paths are closed in shift mode instead.
+set free_test_ports {}
 
 # Macro views
 # The SRAMs have one typical view for every corner. The tile's views are
