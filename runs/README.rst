@@ -54,9 +54,21 @@ below the table say what each deciding run showed.
      - not run
      - 91,890
      - not recorded
+   * - 4
+     - pme_top, regions and repair
+     - f239ebe
+     - placement
+     - -307.2
+     - -108,312
+     - +19.6 / +4.9
+     - 0 (3,146 nets cross)
+     - not run
+     - 87,228
+     - 124,657 (75%)
 
 Records
 -------
 
 * ``01_lanes.rst``: the first synthesis of the tile and the choice of six lanes
 * ``03_top_first_place.rst``: the first placement of the top and its long paths
+* ``04_top_regions.rst``: regions for the loop, repair at placement, and what is left
