@@ -416,9 +416,17 @@ module pme_tb;
 
   // Only cfg_rst_n may move csr_ack between cfg_clk edges
   realtime cfg_edge_time = 0.0;
+  int      cfg_edges = 0;
+  int      cfg_release_edge = 0;
+  int      ack_rise_edge = 0;
 
   always @(posedge cfg_clk) begin
     cfg_edge_time = $realtime;
+    cfg_edges++;
+  end
+
+  always @(posedge csr_ack) begin
+    ack_rise_edge = cfg_edges;
   end
 
   always @(csr_ack) begin
@@ -629,6 +637,7 @@ module pme_tb;
     end
     if ((kind & ResetCfg) != 0) begin
       cfg_rst_n = 1'b1;
+      cfg_release_edge = cfg_edges;
     end
   endtask
 
@@ -1068,6 +1077,36 @@ module pme_tb;
     csr_expect(AddrMask, core_reset ? 32'h0 : guard, "MASK0 after the reset");
   endtask
 
+  // Request held through cfg_rst_n
+  //
+  // The port's reset synchronizer releases at the second cfg_clk edge after
+  // cfg_rst_n rises, and its view of core reset, cleared with it, at the
+  // fourth. The request flop then sets at edge 5 and csr_ack rises at edge 8,
+  // after the done flop's own two-flop return. That is exact only while four
+  // core_clk cycles fit into one cfg_clk cycle, and a slower core_clk can
+  // only make csr_ack later.
+  localparam int CfgReleaseAckEdge = 8;
+
+  task automatic request_across_cfg_reset(input real release_phase_ns);
+    logic [31:0] value;
+    logic [31:0] unused;
+    int          outcome;
+    int          edges;
+    value = $urandom & 32'hFFFF;
+    @(posedge cfg_clk);
+    #(release_phase_ns);
+    fork
+      pulse_reset(ResetCfg, 5.0 * cfg_period_ns);
+      csr_access(1'b1, AddrMask + 8'd3, value, unused, outcome);
+    join
+    edges = ack_rise_edge - cfg_release_edge;
+    if (edges < CfgReleaseAckEdge || core_period_ns * 4.0 < cfg_period_ns && edges != CfgReleaseAckEdge) begin
+      fail($sformatf("request held through cfg_rst_n: csr_ack at cfg_clk edge %0d after the release, expected %0d",
+                     edges, CfgReleaseAckEdge));
+    end
+    csr_expect(AddrMask + 8'd3, value, "write held through cfg_rst_n");
+  endtask
+
   // Runs
   task automatic test_workload();
     real per_pixel;
@@ -1187,6 +1226,11 @@ module pme_tb;
     pulse_reset(ResetCfg, 20.0);
     csr_write(AddrMask + 8'd1, value);
     csr_expect(AddrMask + 8'd1, value, "write just after cfg_rst_n");
+
+    // A request raised during cfg_rst_n, at four release phases
+    for (int phase = 0; phase < 4; phase++) begin
+      request_across_cfg_reset(0.2 + phase * 0.9 + $urandom_range(500) / 1000.0);
+    end
 
     // cfg_rst_n with a read in flight leaves the frame running
     fork

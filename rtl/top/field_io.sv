@@ -1,5 +1,6 @@
 // Field input and output FIFOs
-// The input side holds two field beats for the window loader. The output side
+// The input side holds two field beats for the window loader, counting the
+// one in its input register. The output side
 // is a seven-entry FIFO behind an output register, so every m_axis_field
 // output comes straight from a flop at the west edge. res_free counts both.
 module field_io (
@@ -48,6 +49,8 @@ module field_io (
   logic [10:0] in_row;
   logic        in_take;
   logic        in_store;
+  logic        in_pending;
+  logic [95:0] in_data;
   logic        in_frame_end;
   logic [95:0] in_head;
   logic [95:0] in_tail;
@@ -59,7 +62,7 @@ module field_io (
   assign in_store     = in_take && !(in_seeking && !s_axis_field_tuser);
   assign in_frame_end = in_column == width - 11'd1 && in_row == height - 11'd1;
 
-  assign in_count_next = in_count + 2'(in_store) - 2'(field_pop);
+  assign in_count_next = in_count + 2'(in_pending) - 2'(field_pop);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -79,7 +82,7 @@ module field_io (
       if (in_store && in_frame_end) begin
         in_open <= 1'b0;
       end
-      in_ready <= in_open && !(in_store && in_frame_end) && in_count_next != 2'd2;
+      in_ready <= in_open && !(in_store && in_frame_end) && 3'(in_count_next) + 3'(in_store) < 3'd2;
       in_count <= in_count_next;
     end
   end
@@ -99,9 +102,33 @@ module field_io (
     end
   end
 
+  // input register
+  // A taken beat waits here for a cycle before it goes into the FIFO, so the
+  // stream's data meets no logic before a flop.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      in_pending <= 1'b0;
+    end else begin
+      in_pending <= in_store;
+    end
+  end
+
+  logic in_data_clk;
+
+  pme_clock_gate u_in_data_gate (
+    .clk         (core_clk),
+    .enable      (in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (in_data_clk)
+  );
+
+  always_ff @(posedge in_data_clk) begin
+    in_data <= s_axis_field_tdata[95:0];
+  end
+
   // two entries, the head and the tail
-  assign in_load[0] = field_pop || (in_store && in_count == 2'd0);
-  assign in_load[1] = in_store;
+  assign in_load[0] = field_pop || (in_pending && in_count == 2'd0);
+  assign in_load[1] = in_pending;
 
   logic in_head_clk;
   logic in_tail_clk;
@@ -121,11 +148,11 @@ module field_io (
   );
 
   always_ff @(posedge in_head_clk) begin
-    in_head <= field_pop && !(in_store && in_count == 2'd1) ? in_tail : s_axis_field_tdata[95:0];
+    in_head <= field_pop && !(in_pending && in_count == 2'd1) ? in_tail : in_data;
   end
 
   always_ff @(posedge in_tail_clk) begin
-    in_tail <= s_axis_field_tdata[95:0];
+    in_tail <= in_data;
   end
 
   assign s_axis_field_tready = in_ready && rst_n;

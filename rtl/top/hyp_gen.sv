@@ -34,6 +34,7 @@ module hyp_gen (
   input  logic         high_second,
   input  logic         min_valid,
   input  logic [3:0]   min_index,
+  input  logic         min_low,
   input  logic [15:0]  min_cost,
 
   // field output FIFO
@@ -127,29 +128,40 @@ module hyp_gen (
     return sat16({term[15], term} + {offset[15], offset});
   endfunction
 
-  function automatic logic [15:0] perturb(input logic [15:0] term, input logic [15:0] rotated,
-                                          input logic [15:0] mask, input logic [15:0] top,
-                                          input logic [15:0] above);
+  // a masked LFSR field, sign-extended from the top bit of its mask
+  function automatic logic [15:0] field_offset(input logic [15:0] rotated, input logic [15:0] mask,
+                                               input logic [15:0] top, input logic [15:0] above);
     logic [15:0] field;
     field = rotated & mask;
-    return add_field(term, field, |(field & top), above);
+    return field | (above & {16{|(field & top)}});
   endfunction
 
   // mask decode
   // The top bit of each mask is the sign of its field, and the bits above it
-  // are the sign extension. The masks hold still through a frame.
+  // are the sign extension. The active set only changes at a frame start,
+  // when no pixel is in flight, so the mode and the decoded masks are kept in
+  // local registers and the register port's wires end here.
   logic [5:0][15:0] mask_term;
   logic [5:0][15:0] mask_top;
   logic [5:0][15:0] mask_above;
+  logic [5:0][15:0] mask_top_next;
+  logic [5:0][15:0] mask_above_next;
+  logic             flow_mode;
 
   always_comb begin
     for (int i = 0; i < 6; i++) begin
-      mask_term[i] = masks[16*i +: 16];
       for (int k = 0; k < 16; k++) begin
-        mask_above[i][k] = (mask_term[i] >> k) == 16'd0;
+        mask_above_next[i][k] = (masks[16*i +: 16] >> k) == 16'd0;
       end
-      mask_top[i] = mask_term[i] & {1'b1, mask_above[i][15:1]};
+      mask_top_next[i] = masks[16*i +: 16] & {1'b1, mask_above_next[i][15:1]};
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    mask_term <= masks;
+    mask_top <= mask_top_next;
+    mask_above <= mask_above_next;
+    flow_mode <= mode;
   end
 
   // local copies
@@ -246,7 +258,7 @@ module hyp_gen (
 
   always_ff @(posedge issue_clk) begin
     above_hyp <= {above_hyp[1:0], above_next};
-    own_upper <= px_hyp[95:48];
+    own_upper <= flow_mode ? px_hyp[95:48] : '0;
     own_missing <= px_missing;
   end
 
@@ -306,7 +318,7 @@ module hyp_gen (
   // candidate sources
   // Beat 0 is formed in the issue cycle from the front end and the row-above
   // column, beat 1 a cycle later from the registers that the issue loaded.
-  // In stereo, beat 1 zeroes the own terms and the masks. The other sources
+  // In stereo, beat 1 zeroes the own terms and the offsets. The other sources
   // are winners of the same frame, which are already zero there, or stand in
   // for a missing neighbour with the own hypothesis, so every candidate comes
   // out zero.
@@ -318,9 +330,6 @@ module hyp_gen (
   missing_t          form_missing;
   logic [2:0]        back_slot;
   logic [95:0]       back_hyp;
-  logic [2:0][15:0]  form_mask;
-  logic [2:0][15:0]  form_top;
-  logic [2:0][15:0]  form_above;
   logic [11:0][47:0] formed;
 
   // The moved winner of x-5 is as many places deep as winners have been
@@ -337,25 +346,54 @@ module hyp_gen (
   end
 
   // Each source has its own copy of second_beat, because one select would
-  // fan out across the whole issue register. The stereo zeroing is
-  // registered as well, to keep the mode register out of the adders' path.
-  logic [5:0] beat_copy;
-  logic [1:0] zero_copy;
+  // fan out across the whole issue register. The stereo zeroing of t3 to t5
+  // is done where the issue loads them, to keep it out of the adders' path.
+  logic [4:0] beat_copy;
 
   always_ff @(posedge core_clk) begin
-    beat_copy <= {6{issue}};
-    zero_copy <= {2{issue && !mode}};
+    beat_copy <= {5{issue}};
   end
 
-  assign form_own = zero_copy[0] ? '0 : beat_copy[0] ? own_upper : px_hyp[47:0];
+  assign form_own = beat_copy[0] ? own_upper : px_hyp[47:0];
   assign form_missing = beat_copy[0] ? own_missing : px_missing;
   assign form_left = beat_copy[1] ? above_hyp[2][95:48] : above_hyp[1][47:0];
   assign form_up = beat_copy[2] ? above_hyp[1][95:48] : above_hyp[0][47:0];
   assign form_right = beat_copy[3] ? above_hyp[0][95:48] : above_next[47:0];
   assign form_back = beat_copy[4] ? back_hyp[95:48] : back_hyp[47:0];
-  assign form_mask = zero_copy[1] ? '0 : beat_copy[5] ? mask_term[5:3] : mask_term[2:0];
-  assign form_top = beat_copy[5] ? mask_top[5:3] : mask_top[2:0];
-  assign form_above = beat_copy[5] ? mask_above[5:3] : mask_above[2:0];
+
+  // perturbation offsets
+  // The fields do not depend on the winners, so we register them a cycle
+  // ahead from the LFSR state that the former would see. Between pixels that
+  // state holds still, and in the issue cycle the beat 1 state is the issue
+  // state turned right by one. In stereo the beat 1 offsets are zero.
+  logic [6:0][2:0][15:0] offset_early;
+  logic [6:0][2:0][15:0] offset_late;
+  logic [6:0][2:0][15:0] form_offset;
+  logic [6:0][2:0]       offset_beat;
+
+  always_ff @(posedge core_clk) begin
+    offset_beat <= {21{issue}};
+    for (int c = 0; c < 7; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        offset_early[c][i] <= field_offset(rotl16(lfsr[c], 5 * i), mask_term[i], mask_top[i],
+                                           mask_above[i]);
+        if (flow_mode) begin
+          offset_late[c][i] <= field_offset(rotl16({lfsr[c][0], lfsr[c][15:1]}, 5 * i),
+                                            mask_term[3+i], mask_top[3+i], mask_above[3+i]);
+        end else begin
+          offset_late[c][i] <= '0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 7; c++) begin
+      for (int i = 0; i < 3; i++) begin
+        form_offset[c][i] = offset_beat[c][i] ? offset_late[c][i] : offset_early[c][i];
+      end
+    end
+  end
 
   // candidate formation
   always_comb begin
@@ -367,8 +405,8 @@ module hyp_gen (
 
     for (int c = 0; c < 7; c++) begin
       for (int i = 0; i < 3; i++) begin
-        formed[5+c][16*i +: 16] = perturb(form_own[16*i +: 16], rotl16(lfsr[c], 5 * i),
-                                          form_mask[i], form_top[i], form_above[i]);
+        formed[5+c][16*i +: 16] = sat16({form_own[16*i+15], form_own[16*i +: 16]}
+                                        + {form_offset[c][i][15], form_offset[c][i]});
       end
     end
   end
@@ -562,6 +600,7 @@ module hyp_gen (
   logic [95:0] neighbour_moved;
   logic [95:0] perturbed;
   logic        take_neighbour;
+  logic        low_neighbour;
 
   always_comb begin
     neighbour_moved = {move_down(low_hyp[95:48], neighbour_add, neighbour_sub),
@@ -571,12 +610,7 @@ module hyp_gen (
                                         mask_above[i]);
     end
 
-    case (min_index)
-      4'd1: take_neighbour = !tail_missing.left;
-      4'd2: take_neighbour = !tail_missing.up;
-      4'd3: take_neighbour = !tail_missing.right;
-      default: take_neighbour = 1'b0;
-    endcase
+    take_neighbour = min_low && low_neighbour;
   end
 
   logic field_clk;
@@ -596,6 +630,18 @@ module hyp_gen (
     .gated_clk   (source_clk)
   );
 
+  // Whether the low group's winner is a present row-above neighbour is
+  // decided here, and the minimum only says whether that group won, to keep
+  // min_index off the select of low_hyp.
+  always_ff @(posedge field_clk) begin
+    case (low_index)
+      4'd1: low_neighbour <= !tail_missing.left;
+      4'd2: low_neighbour <= !tail_missing.up;
+      4'd3: low_neighbour <= !tail_missing.right;
+      default: low_neighbour <= 1'b0;
+    endcase
+  end
+
   // In stereo the own terms t3 to t5 and their fields are taken as zero, so
   // every candidate formed from them is zero there. The row-above and moved
   // winners are zero there already.
@@ -606,7 +652,7 @@ module hyp_gen (
       high_field[i] <= rotl16(high_state, (5 * i) % 16) & mask_term[i];
       high_sign[i] <= |(rotl16(high_state, (5 * i) % 16) & mask_top[i]);
     end
-    if (!mode) begin
+    if (!flow_mode) begin
       high_field[5:3] <= '0;
       high_sign[5:3] <= '0;
     end
@@ -633,12 +679,16 @@ module hyp_gen (
     low_hyp[47:0] <= forming[0] ? low_next[47:0] : neighbour_next[47:0];
     low_hyp[95:48] <= forming[1] ? low_next[95:48] : neighbour_next[95:48];
     high_hyp[47:0] <= forming[2] ? high_next[47:0] : own_next[47:0];
-    high_hyp[95:48] <= forming[3] ? high_next[95:48] : mode ? own_next[95:48] : '0;
+    high_hyp[95:48] <= forming[3] ? high_next[95:48] : flow_mode ? own_next[95:48] : '0;
   end
+
+  // The moves of both sides use their own copy of the select.
+  logic [1:0] move_high;
 
   always_ff @(posedge core_clk) begin
     if (min_valid) begin
       take_high <= min_index > 4'd4 || (min_index == 4'd4 && !tail_missing.back);
+      move_high <= {2{min_index > 4'd4 || (min_index == 4'd4 && !tail_missing.back)}};
     end
   end
 
@@ -660,7 +710,17 @@ module hyp_gen (
   assign win_last = draining && in_flight == 3'd1;
 
   // moved winners, newest first
-  logic moved_clk;
+  // Both sides are moved before the select, so that the adders do not wait
+  // for take_high.
+  logic        moved_clk;
+  logic [95:0] low_moved;
+  logic [95:0] high_moved;
+  logic [95:0] win_moved;
+
+  assign low_moved = {move_right(low_hyp[95:48]), move_right(low_hyp[47:0])};
+  assign high_moved = {move_right(high_hyp[95:48]), move_right(high_hyp[47:0])};
+  assign win_moved[47:0] = move_high[0] ? high_moved[47:0] : low_moved[47:0];
+  assign win_moved[95:48] = move_high[1] ? high_moved[95:48] : low_moved[95:48];
 
   pme_clock_gate u_moved_gate (
     .clk         (core_clk),
@@ -670,7 +730,7 @@ module hyp_gen (
   );
 
   always_ff @(posedge moved_clk) begin
-    moved_hyp <= {moved_hyp[3:0], move_right(win_hyp[95:48]), move_right(win_hyp[47:0])};
+    moved_hyp <= {moved_hyp[3:0], win_moved};
   end
 
   // result

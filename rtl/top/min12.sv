@@ -1,5 +1,6 @@
 // Twelve-way minimum in two stages, ties to the lower index.
-// Stage 1 reduces each group of four tiles (0 to 3, 4 to 7, 8 to 11) to its
+// The costs arrive as the cheaper tile of each pair (0/1 to 10/11). Stage 1
+// reduces each group of two pairs (tiles 0 to 3, 4 to 7, 8 to 11) to its
 // cheapest, and stage 2 compares the three group winners side by side. The
 // generator reads the group winners and the comparison of groups 1 and 2 in
 // the cycle between the stages, so that it can form its candidates before
@@ -8,12 +9,14 @@ module min12 (
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         cost_valid,
-  input  logic [191:0] cost,
+  input  logic [95:0]  cost,
+  input  logic [5:0]   cost_odd,
   output logic         group_valid,
   output logic [11:0]  group_winner,
   output logic         high_second,
   output logic         min_valid,
   output logic [3:0]   min_index,
+  output logic         min_low,
   output logic [15:0]  min_cost
 );
 
@@ -25,34 +28,24 @@ module min12 (
   logic             one_under_zero;
   logic             two_under_zero;
   logic [3:0]       min_index_next;
+  logic             min_low_next;
   logic [15:0]      min_cost_next;
 
   // The later operand wins only when it is strictly cheaper.
   always_comb begin
-    logic [1:0][3:0]  pair_index;
-    logic [1:0][15:0] pair_cost;
-    int               first;
-    int               second;
+    logic [3:0] first_index;
+    logic [3:0] second_index;
 
     // stage 1
     for (int g = 0; g < 3; g++) begin
-      for (int p = 0; p < 2; p++) begin
-        first = 4 * g + 2 * p;
-        second = first + 1;
-        if (cost[16*second +: 16] < cost[16*first +: 16]) begin
-          pair_index[p] = 4'(second);
-          pair_cost[p] = cost[16*second +: 16];
-        end else begin
-          pair_index[p] = 4'(first);
-          pair_cost[p] = cost[16*first +: 16];
-        end
-      end
-      if (pair_cost[1] < pair_cost[0]) begin
-        group_index_next[g] = pair_index[1];
-        group_cost_next[g] = pair_cost[1];
+      first_index = 4'(4 * g + cost_odd[2*g]);
+      second_index = 4'(4 * g + 2 + cost_odd[2*g+1]);
+      if (cost[32*g+16 +: 16] < cost[32*g +: 16]) begin
+        group_index_next[g] = second_index;
+        group_cost_next[g] = cost[32*g+16 +: 16];
       end else begin
-        group_index_next[g] = pair_index[0];
-        group_cost_next[g] = pair_cost[0];
+        group_index_next[g] = first_index;
+        group_cost_next[g] = cost[32*g +: 16];
       end
     end
 
@@ -60,6 +53,7 @@ module min12 (
     two_under_one = group_cost[2] < group_cost[1];
     one_under_zero = group_cost[1] < group_cost[0];
     two_under_zero = group_cost[2] < group_cost[0];
+    min_low_next = 1'b0;
     if (two_under_one && two_under_zero) begin
       min_index_next = group_index[2];
       min_cost_next = group_cost[2];
@@ -67,6 +61,7 @@ module min12 (
       min_index_next = group_index[1];
       min_cost_next = group_cost[1];
     end else begin
+      min_low_next = 1'b1;
       min_index_next = group_index[0];
       min_cost_next = group_cost[0];
     end
@@ -90,6 +85,7 @@ module min12 (
     group_cost <= group_cost_next;
     if (group_valid) begin
       min_index <= min_index_next;
+      min_low <= min_low_next;
       min_cost <= min_cost_next;
     end
   end

@@ -296,6 +296,7 @@ module pme_top (
   logic         high_second;
   logic         min_valid;
   logic [3:0]   min_index;
+  logic         min_low;
   logic [15:0]  min_cost;
   logic         row_read;
   logic [10:0]  row_read_column;
@@ -325,6 +326,7 @@ module pme_top (
     .high_second     (high_second),
     .min_valid       (min_valid),
     .min_index       (min_index),
+    .min_low         (min_low),
     .min_cost        (min_cost),
     .res_free        (res_free),
     .res_valid       (res_valid),
@@ -351,18 +353,21 @@ module pme_top (
   );
 
   logic         cost_valid;
-  logic [191:0] cost;
+  logic [95:0]  cost;
+  logic [5:0]   cost_odd;
 
   min12 u_min12 (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
     .cost_valid   (cost_valid),
     .cost         (cost),
+    .cost_odd     (cost_odd),
     .group_valid  (group_valid),
     .group_winner (group_winner),
     .high_second  (high_second),
     .min_valid    (min_valid),
     .min_index    (min_index),
+    .min_low      (min_low),
     .min_cost     (min_cost)
   );
 
@@ -420,7 +425,8 @@ module pme_top (
     .tile_cost_valid (tile_cost_valid),
     .tile_cost       (tile_cost),
     .cost_valid      (cost_valid),
-    .cost            (cost)
+    .cost            (cost),
+    .cost_odd        (cost_odd)
   );
 
   // tiles, north row 0 to 5 and south row 6 to 11

@@ -1,8 +1,9 @@
 // Each of the five patch rows keeps a 9-pixel window (columns x-4 to x+4)
 // that slides one column per pixel, fed from a word register that is read
 // again from the line SRAM once its last pixel has gone in, so one read per
-// 8 pixels. A pixel's window stays put until its fifth beat has been formed,
-// 3 to 7 cycles after the issue cycle, and then slides to the next pixel.
+// 8 pixels. A pixel's beats are formed from its window 2 to 6 cycles after
+// the issue cycle and sent a cycle later with their weights, so the window
+// slides on once the fifth beat has been formed.
 // The five rows sit in slots by line pair, row r in slot (r mod 10) div 2. A
 // slot then loads from one of its two lines unless its row is clamped, and
 // each beat finds its slot from the rotation of the row.
@@ -234,7 +235,7 @@ module ref_patch (
   assign column_inside = {1'b0, window_x} + 12'd5 < {1'b0, frame_width};
   assign data_ok       = !(row_start || column_inside) || word_full;
   assign more          = running && !(loaded && last_pixel);
-  assign window_free   = !loaded || (window_issued && window_age >= 3'd6);
+  assign window_free   = !loaded || (window_issued && window_age >= 3'd5);
   assign slide         = window_free && data_ok && more;
   assign pop           = slide && !row_start && column_inside && head == 3'd7;
 
@@ -342,7 +343,7 @@ module ref_patch (
       next_age      <= '0;
     end else if (slide) begin
       // The next pixel issues at least five cycles after this one, so its age
-      // is at most one here and its first beat still comes from the new window.
+      // is zero here and its first beat is still formed from the new window.
       window_issued <= next_issued || issue;
       window_age    <= next_issued ? next_age + 3'd1 : 3'd0;
       next_issued   <= 1'b0;
@@ -363,26 +364,28 @@ module ref_patch (
     end
   end
 
-  // A word still in flight lands within two cycles, before the earliest
-  // issue can need the slide.
+  // A word in read_wait or capture is in the word register before the slide
+  // that the earliest issue needs. One still in read_valid would be a cycle
+  // late, so it does not count.
   assign ref_ready = running && ((loaded && !window_issued)
-                                 || (window_issued && !next_issued && (data_ok || in_flight) && more));
+                                 || (window_issued && !next_issued && (data_ok || read_wait || capture) && more));
 
-  // beat output
+  // beat forming
+  // A beat is formed a cycle ahead of its output register, so that the weight
+  // lookup has a cycle of its own.
 
-  logic       beat_due;
-  logic [2:0] beat;
+  logic       form_due;
+  logic [2:0] form_beat;
+  logic [2:0] form_slot;
+  logic [2:0] centre_slot;
   logic [7:0] centre;
   logic [7:0] sample [5];
   logic [8:0] difference [5];
   logic [7:0] magnitude [5];
 
-  logic [2:0] beat_slot;
-  logic [2:0] centre_slot;
-
-  assign beat_due    = window_issued && window_age >= 3'd2 && window_age <= 3'd6;
-  assign beat        = window_age - 3'd2;
-  assign beat_slot   = slot_of(window_rotation, beat);
+  assign form_due    = window_issued && window_age >= 3'd1 && window_age <= 3'd5;
+  assign form_beat   = window_age - 3'd1;
+  assign form_slot   = slot_of(window_rotation, form_beat);
   assign centre_slot = slot_of(window_rotation, 3'd2);
 
   always_comb begin
@@ -395,7 +398,7 @@ module ref_patch (
     for (int j = 0; j < 5; j++) begin
       sample[j] = window[0][2*j];
       for (int k = 1; k < 5; k++) begin
-        if (beat_slot == 3'(k)) begin
+        if (form_slot == 3'(k)) begin
           sample[j] = window[k][2*j];
         end
       end
@@ -404,11 +407,42 @@ module ref_patch (
     end
   end
 
+  logic       formed;
+  logic [2:0] formed_beat;
+  logic [7:0] formed_sample [5];
+  logic [5:0] formed_index [5];
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      formed <= 1'b0;
+    end else begin
+      formed <= form_due;
+    end
+  end
+
+  logic form_clk;
+
+  pme_clock_gate u_form_gate (
+    .clk         (core_clk),
+    .enable      (form_due),
+    .test_enable (scan_en),
+    .gated_clk   (form_clk)
+  );
+
+  always_ff @(posedge form_clk) begin
+    formed_beat <= form_beat;
+    for (int j = 0; j < 5; j++) begin
+      formed_sample[j] <= sample[j];
+      formed_index[j]  <= magnitude[j][7:2];
+    end
+  end
+
+  // beat output
   always_ff @(posedge core_clk) begin
     if (!rst_n || frame_start) begin
       ref_valid <= 1'b0;
     end else begin
-      ref_valid <= beat_due;
+      ref_valid <= formed;
     end
   end
 
@@ -416,16 +450,16 @@ module ref_patch (
 
   pme_clock_gate u_beat_gate (
     .clk         (core_clk),
-    .enable      (beat_due),
+    .enable      (formed),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    ref_beat <= beat;
+    ref_beat <= formed_beat;
     for (int j = 0; j < 5; j++) begin
-      ref_data[8*j +: 8]   <= sample[j];
-      ref_weight[6*j +: 6] <= weights[6*magnitude[j][7:2] +: 6];
+      ref_data[8*j +: 8]   <= formed_sample[j];
+      ref_weight[6*j +: 6] <= weights[6*formed_index[j] +: 6];
     end
   end
 

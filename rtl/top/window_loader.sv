@@ -913,7 +913,10 @@ module window_loader (
 
   // beat forming
 
+  // The forming step takes its shape fields from registers of its own.
+  /* verilator lint_off UNUSEDSIGNAL */
   shape_t       shape;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         shape_valid;
   logic [63:0]  ring [5];
   logic [191:0] run [2];
@@ -928,53 +931,49 @@ module window_loader (
   assign shape       = flow ? shape_stage[6] : shape_stage[7];
   assign shape_valid = flow ? stage_valid[6] : stage_valid[7];
 
+  // The shape's part of the forming (run words, shifts and edge columns) is
+  // worked out a step ahead from the beat in the stage before, so that only
+  // the word selection and the shift are left in the forming step.
+  // Only the fields of the forming are used here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  shape_t      next_shape;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]  next_index [2][3];
+  logic [3:0]  next_shift [2];
+  logic [23:0] next_left;
+  logic [23:0] next_right;
+  logic        ring_used [2];
+  logic [2:0]  ring_index [2][3];
+  logic [3:0]  shift_held [2];
+  logic [23:0] left_held;
+  logic [23:0] right_held;
+
+  assign next_shape = flow ? shape_stage[5] : shape_stage[6];
+
   // Ring entry 0 holds the word before entry 1 or the word after entry 4, so
   // a beat's words are entries ring_start on, modulo 5.
-  function automatic logic [191:0] ring_run(input logic [2:0] first, input logic [63:0] words [5]);
-    logic [191:0] value;
-    logic [2:0]   index;
-    index = first;
-    for (int k = 0; k < 3; k++) begin
-      value[64*k +: 64] = words[index];
-      index = index == 3'd4 ? 3'd0 : index + 3'd1;
-    end
-    return value;
-  endfunction
-
-  // Each half of a beat is 12 pixels taken from a run of three words: stereo
-  // words 0 to 2 and 1 to 3, or the three words of each flow row.
   always_comb begin
-    logic [191:0] chain0;
-    logic [191:0] chain1;
     logic signed [12:0] start;
     logic signed [13:0] right_distance;
-
-    if (!flow) begin
-      chain0   = {~delay2_n, ~delay1[1], ~delay0[2]};
-      chain1   = {capture_word[3], ~delay2_n, ~delay1[1]};
-      shift[0] = {1'b0, shape.start[2:0]};
-      shift[1] = {1'b0, shape.start[2:0]} + 4'd4;
-    end else begin
-      chain0   = {capture_word[3], ~delay2_n, delay0[1]};
-      chain1   = {capture_word[5], ~delay4_n, ~delay1[1]};
-      shift[0] = {shape.plus0, shape.start[2:0]};
-      shift[1] = {shape.plus1, shape.start[2:0]};
-    end
-    run[0] = shape.ring0 ? ring_run({1'b0, shape.ring_start}, ring) : chain0;
-    run[1] = shape.ring1 ? ring_run({1'b0, shape.ring_start} + 3'(!flow), ring) : chain1;
+    logic [2:0]         index;
 
     for (int h = 0; h < 2; h++) begin
-      piece[h]       = 96'(run[h] >> (8 * shift[h]));
-      left_value[h]  = run[h][7:0];
-      right_value[h] = shift[h] >= 4'd5 ? run[h][8*23 +: 8] : run[h][8*15 +: 8];
+      index = {1'b0, next_shape.ring_start} + 3'(h == 1 && !flow);
+      for (int k = 0; k < 3; k++) begin
+        next_index[h][k] = index;
+        index = index == 3'd4 ? 3'd0 : index + 3'd1;
+      end
     end
     if (!flow) begin
-      left_value[1]  = left_value[0];
-      right_value[0] = right_value[1];
+      next_shift[0] = {1'b0, next_shape.start[2:0]};
+      next_shift[1] = {1'b0, next_shape.start[2:0]} + 4'd4;
+    end else begin
+      next_shift[0] = {next_shape.plus0, next_shape.start[2:0]};
+      next_shift[1] = {next_shape.plus1, next_shape.start[2:0]};
     end
 
     // columns before 0 and from W on take the edge pixels
-    start = $signed(shape.start);
+    start = $signed(next_shape.start);
     if (start >= 13'sd0) begin
       left_count = '0;
     end else if (start <= -13'sd24) begin
@@ -990,16 +989,57 @@ module window_loader (
     end else begin
       right_begin = right_distance[4:0];
     end
+    for (int i = 0; i < 24; i++) begin
+      logic [4:0] column;
+      column        = flow ? 5'(i % 12) : 5'(i);
+      next_left[i]  = column < left_count;
+      next_right[i] = !next_left[i] && column >= right_begin;
+    end
+  end
+
+  always_ff @(posedge step_clk) begin
+    ring_used[0] <= next_shape.ring0;
+    ring_used[1] <= next_shape.ring1;
+    ring_index   <= next_index;
+    shift_held   <= next_shift;
+    left_held    <= next_left;
+    right_held   <= next_right;
+  end
+
+  // Each half of a beat is 12 pixels taken from a run of three words: stereo
+  // words 0 to 2 and 1 to 3, or the three words of each flow row.
+  always_comb begin
+    logic [191:0] chain [2];
+
+    if (!flow) begin
+      chain[0] = {~delay2_n, ~delay1[1], ~delay0[2]};
+      chain[1] = {capture_word[3], ~delay2_n, ~delay1[1]};
+    end else begin
+      chain[0] = {capture_word[3], ~delay2_n, delay0[1]};
+      chain[1] = {capture_word[5], ~delay4_n, ~delay1[1]};
+    end
+
+    for (int h = 0; h < 2; h++) begin
+      shift[h] = shift_held[h];
+      for (int k = 0; k < 3; k++) begin
+        run[h][64*k +: 64] = ring_used[h] ? ring[ring_index[h][k]] : chain[h][64*k +: 64];
+      end
+      piece[h]       = 96'(run[h] >> (8 * shift[h]));
+      left_value[h]  = run[h][7:0];
+      right_value[h] = shift[h] >= 4'd5 ? run[h][8*23 +: 8] : run[h][8*15 +: 8];
+    end
+    if (!flow) begin
+      left_value[1]  = left_value[0];
+      right_value[0] = right_value[1];
+    end
 
     for (int i = 0; i < 24; i++) begin
-      logic       h;
-      logic [4:0] column;
-      logic       left;
-      logic       right;
-      h      = i >= 12;
-      column = flow ? 5'(i % 12) : 5'(i);
-      left   = column < left_count;
-      right  = !left && column >= right_begin;
+      logic h;
+      logic left;
+      logic right;
+      h     = i >= 12;
+      left  = left_held[i];
+      right = right_held[i];
       formed[8*i +: 8] = {8{left}} & left_value[h] | {8{right}} & right_value[h]
                          | {8{!left && !right}} & piece[h][8*(i % 12) +: 8];
     end
