@@ -235,34 +235,38 @@ pixel issues when all of these hold:
 
 The cycles below count from the cycle in which the generator's issue
 register holds the pixel's candidate beat 0 (cycle 0). The window and
-reference buses come from the window loader and patch logic in the spine and
-pass one spine register, as the candidates do.
+reference buses come from the window loader and patch logic in the spine
+and pass two spine registers, as the candidates do, one beside the
+generator and one on the way to the tiles.
 
 =====  ==========================================================
 cycle  event
 =====  ==========================================================
+-2     perturbation offsets of the next pixel registered
 -1     issue decision (the ``issue`` strobe), candidates formed
 0      issue register: candidate beat 0 (t0 to t2); window beat 0 leaves the loader
-1      spine register; tile port cycle 0: candidate beat 0, window beat 0
-2      tile port cycle 1: candidate beat 1 (t3 to t5), window beat 1
-3-5    tile port cycles 2 to 4: window beats 2 to 4
-4-8    tile port cycles 3 to 7: reference beats 0 to 4 (samples and weights)
-14     tile port cycle 13: cost and cost valid
-15     spine cost register beside the tiles
-16     spine cost register beside the minimum
-17     12-way minimum, first stage (three group winners); the generator takes
-       the winner's sources (own hypothesis, row-above winner, perturbation)
-18     12-way minimum, second stage; both remaining candidates formed
-19     winner register (select of the two); result to the FIFO and row store
-20     moved winner register (x-5 move, saturated)
+1      first spine register, beside the generator
+2      second spine register; tile port cycle 0: candidate beat 0, window beat 0
+3      tile port cycle 1: candidate beat 1 (t3 to t5), window beat 1
+4-6    tile port cycles 2 to 4: window beats 2 to 4
+5-9    tile port cycles 3 to 7: reference beats 0 to 4 (samples and weights)
+15     tile port cycle 13: cost and cost valid
+16     spine cost register beside the tiles, keeping the cheaper tile of each pair
+17     spine cost register beside the minimum
+18     12-way minimum, first stage (from the six pair winners); the generator
+       takes the winner's sources (own hypothesis, row-above winner, perturbation)
+19     12-way minimum, second stage; both remaining candidates formed and moved
+20     winner register (select of the two); result to the FIFO and row store
+21     moved winner register (x-5 move, saturated)
 =====  ==========================================================
 
-The moved winner holds from cycle 20 and is used by the issue decision of
+The moved winner holds from cycle 21 and is used by the issue decision of
 the pixel five places on, which is at cycle 24 at the earliest (cycle -1 of
-that pixel, 25 cycles later). The loop therefore takes 21 cycles against
-the 24 allowed, and one more spine register on the candidate side still
-fits. The generator keeps the last five moved winners, because with bubbles
-the winners of x-4 to x-1 can all arrive before pixel x issues.
+that pixel, 25 cycles later). The loop therefore takes 22 cycles against
+the 24 allowed. The generator keeps the last five moved winners, because
+with bubbles the winners of x-4 to x-1 can all arrive before pixel x issues.
+A tie between the two tiles of a pair goes to the even one, so the 12-way
+minimum still gives every tie to the lower index.
 
 Inside the tile
    Every tile input goes into a register at the port, and the cost leaves
@@ -399,7 +403,7 @@ Resets
    clock edge, so both clocks must run during a reset. The stream ``tready``
    outputs are gated by the synchronized core reset directly, so no stream
    accepts a transfer from the moment that core reset asserts. The tiles get a
-   registered copy of the core reset, two cycles after the top's.
+   registered copy of the core reset, three cycles after the top's.
 
    ===================  ================================================  ================================================
    reset                clears                                            effect on the other side
@@ -413,7 +417,7 @@ Resets
 
    A reset must be held low for at least 20 ns, which is five ``cfg_clk``
    cycles and 21 ``core_clk`` cycles. That covers the ``cfg_clk`` view of core
-   reset (three cycles), the tiles' registered reset (three ``core_clk``
+   reset (three cycles), the tiles' registered reset (four ``core_clk``
    cycles) and the two-flop release of each reset synchronizer.
 
 Modes and scan
@@ -479,8 +483,8 @@ ref_weight[29:0]   out    its weight in [6j+5:6j]
 =================  =====  ==========================================================
 
 With the issue strobe in cycle -1, window beat b leaves the front end in cycle
-b and reference beat b in cycle b + 3, so after the spine register they reach
-the tile ports in tile cycles b and b + 3. The generator writes each winner
+b and reference beat b in cycle b + 3, so after the two spine registers they
+reach the tile ports in tile cycles b and b + 3. The generator writes each winner
 to the field output FIFO with ``tuser`` on the frame's first pixel and
 ``tlast`` on each line's last, and raises ``frame_done`` with the frame's last
 winner.

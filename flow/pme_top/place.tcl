@@ -93,13 +93,15 @@ fence west [list [list [expr {[$core xMin] + $margin}] [expr {$spine_y0 + $margi
      u_stream_in.seeking* u_stream_in.frame* u_stream_in.*rows_ready* u_stream_in.write
      u_stream_in.write_row_end*}
 
-# Generator, minimum and the minimum's cost stage in the east end of the
-# strip between the two rows of line SRAMs, beside the row stores. One box
-# keeps the generator whole, where boxes on both sides of the stores split it.
+# Generator, minimum, the minimum's cost stage and the generator-side
+# candidate register in the east end of the strip between the two rows of
+# line SRAMs, beside the row stores. One box keeps the generator whole, where
+# boxes on both sides of the stores split it. The tile-side spine registers
+# stay free, so each sits between the generator and its tile.
 set loop_length 110.0
 set loop [list [expr {$store_x0 - round($loop_length * $dbu)}] [expr {$strip_y0 + $margin}] \
     [expr {$store_x0 - $margin}] [expr {$strip_y1 - $margin}]]
-fence loop [list $loop] {u_hyp_gen.* u_min12.* u_spine_regs.cost*}
+fence loop [list $loop] {u_hyp_gen.* u_min12.* u_spine_regs.cost* u_spine_regs.spine_cand*}
 
 # Global placement
 global_placement -timing_driven -density $place_density
