@@ -65,6 +65,28 @@ below the table say what each deciding run showed.
      - not run
      - 87,228
      - 124,657 (75%)
+   * - 5
+     - pme_top, pipelined RTL
+     - be1a571
+     - placement
+     - -202.6
+     - -22,324
+     - +19.5 / +0.7
+     - 0 (2,954 nets cross)
+     - not run
+     - 90,443
+     - 125,316 (76%)
+   * - 6
+     - pme_top, candidate register in the loop region
+     - 7fa85d1
+     - placement
+     - -190.7
+     - -7,173
+     - +19.3 / +1.4
+     - 0 (3,118 nets cross)
+     - not run
+     - 89,258
+     - 125,355 (76%)
 
 Records
 -------
@@ -72,3 +94,4 @@ Records
 * ``01_lanes.rst``: the first synthesis of the tile and the choice of six lanes
 * ``03_top_first_place.rst``: the first placement of the top and its long paths
 * ``04_top_regions.rst``: regions for the loop, repair at placement, and what is left
+* ``05_top_pipelined.rst``: the second round of RTL pipelining and where the top stands
