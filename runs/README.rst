@@ -95,3 +95,4 @@ Records
 * ``03_top_first_place.rst``: the first placement of the top and its long paths
 * ``04_top_regions.rst``: regions for the loop, repair at placement, and what is left
 * ``05_top_pipelined.rst``: the second round of RTL pipelining and where the top stands
+* ``signoff_excerpts.rst``: the sign-off command's lines from the CI sequence

@@ -19,7 +19,8 @@ and of the loop.
 ## Targets and measured results
 
 Figures come from the runs in runs/README.rst, named in the last column,
-and from the testbench and sign-off runs of commit 7fa85d1. Slacks are at SS
+and from the testbench and sign-off runs of `make test` on commit 09ce353
+(excerpts in runs/signoff_excerpts.rst). Slacks are at SS
 with 5% OCV and 28 ps setup uncertainty, at placement, before any clock tree.
 
 | target | requirement | measured | source |
