@@ -48,14 +48,12 @@ for {set column 0} {$column < 6} {incr column} {
 }
 
 # Line SRAMs
-# Two rows of 13 along the middle of the spine. Their pins are on one long
-# edge, so they stand in facing pairs (MY, then R0) around a shared pin
-# channel that opens into the logic strip.
+# Two rows of 13 from the west logic to the loop, around the logic strip.
+# Their pins are on one long edge, so they stand in facing pairs (MY, then
+# R0) around a shared pin channel that opens into the strip.
 lassign [master_size fakeram_256x64] line_width line_height
 set lines [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] {get_full_name $inst}]]
-set line_row_width [expr {13 * $line_width + 7 * $pin_channel}]
-set row_store_width [expr {4 * ([lindex [master_size fakeram7_256x256] 0] + $pin_channel)}]
-set line_x0 [expr {($die_width - $line_row_width - $row_store_width) / 2}]
+set line_x0 [snap $west_logic 0.432]
 set rows [list [expr {$spine_top - $sram_clearance - $line_height}] [expr {$spine_bottom + $sram_clearance}]]
 set index 0
 foreach row_y $rows {
@@ -76,11 +74,15 @@ foreach row_y $rows {
 set line_east $x
 
 # Row store SRAMs
-# Beside the generator at the east end of the strip, pins facing west.
+# In a row at the east end of the spine, pins facing west. The spine between
+# the line SRAMs and the row stores is left whole for the loop: the
+# generator, the minimum and their spine registers, beside the row stores
+# and at the middle of the tile rows.
 lassign [master_size fakeram7_256x256] store_width store_height
 set stores [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == fakeram7_256x256" *] {get_full_name $inst}]]
-set x $line_east
+set x [expr {$die_width - $edge_margin - 4 * ($store_width + $pin_channel)}]
 set store_y [snap [expr {($spine_bottom + $spine_top - $store_height) / 2}] 2.16]
+puts [format "floorplan: loop gap %.2f to %.2f um" $line_east $x]
 foreach store $stores {
     set x [snap [expr {$x + $pin_channel}] 0.432]
     place_macro -macro_name $store -location [list $x $store_y] -orientation R0

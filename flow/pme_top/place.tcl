@@ -66,17 +66,6 @@ foreach box [macro_boxes pme_tile] {
 set spine_y0 [lindex [extent $south_tiles] 3]
 set spine_y1 [lindex [extent $north_tiles] 1]
 
-# The logic strip lies between the two rows of line SRAMs.
-set strip_y0 $spine_y1
-set strip_y1 $spine_y1
-foreach box [macro_boxes fakeram_256x64] {
-    if {[$box yMin] < ($line_y0 + $line_y1) / 2} {
-        set strip_y0 [expr {min($strip_y0, [$box yMax])}]
-    } else {
-        set strip_y1 [expr {min($strip_y1, [$box yMin])}]
-    }
-}
-
 # Stream, field and register port logic at the west end, beside the pins.
 # Registers that feed the strip are left free: the mask and weight tables,
 # the active configuration, the head of the field input FIFO, and the line
@@ -94,14 +83,17 @@ fence west [list [list [expr {[$core xMin] + $margin}] [expr {$spine_y0 + $margi
      u_stream_in.write_row_end*}
 
 # Generator, minimum, the minimum's cost stage and the generator-side
-# candidate register in the east end of the strip between the two rows of
-# line SRAMs, beside the row stores. One box keeps the generator whole, where
-# boxes on both sides of the stores split it. The tile-side spine registers
-# stay free, so each sits between the generator and its tile.
-set loop_length 110.0
-set loop [list [expr {$store_x0 - round($loop_length * $dbu)}] [expr {$strip_y0 + $margin}] \
-    [expr {$store_x0 - $margin}] [expr {$strip_y1 - $margin}]]
-fence loop [list $loop] {u_hyp_gen.* u_min12.* u_spine_regs.cost* u_spine_regs.spine_cand*}
+# candidate register in the spine between the line SRAMs and the row stores,
+# whole spine high, so that the loop is compact. The first row store's pin
+# channel is left to routing. The tile-side spine registers stay free, so
+# each sits between the generator and its tile. The reference patch logic
+# shares the box: it is beside the east reference lines there, and at the
+# middle of the broadcast that it feeds. Left free, it drifted over the row
+# stores, where its weight lookup went round them.
+set loop [list [expr {$line_x1 + $margin}] [expr {$spine_y0 + $margin}] \
+    [expr {$store_x0 - round($pin_channel * $dbu)}] [expr {$spine_y1 - $margin}]]
+fence loop [list $loop] {u_hyp_gen.* u_min12.* u_spine_regs.cost* u_spine_regs.spine_cand*
+    u_ref_patch.*}
 
 # Global placement
 global_placement -timing_driven -density $place_density

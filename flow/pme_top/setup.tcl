@@ -34,6 +34,8 @@ set spine_height 118.0
 set sram_clearance 2.0
 # Pin channels in front of the SRAMs' pin edges
 set pin_channel 6.0
+# Width at the west end for the stream, field and register port logic
+set west_logic 62.0
 set macro_halo 2.0
 set tap_distance 25
 
