@@ -202,8 +202,22 @@ module hyp_gen (
   logic [95:0]      win_hyp;
 
   // issue decision
+  // The output FIFO's free count comes from the west end of the spine, too
+  // far for this cycle, so it is registered here and is a cycle old. A
+  // result written in the last cycle is not out of that count yet, while
+  // the pixel has already left in_flight, so it is counted once more. A
+  // FIFO read in the last cycle is not seen yet, which only holds an issue
+  // back by a cycle when the FIFO is nearly full.
+  logic [4:0] res_free_seen;
+  logic       res_written;
+
+  always_ff @(posedge core_clk) begin
+    res_free_seen <= res_free;
+    res_written <= win_valid;
+  end
+
   assign issue = px_valid && gap == 3'd0 && above_valid && !draining
-              && res_free > {2'b00, in_flight};
+              && res_free_seen > {2'b00, in_flight} + {4'b0000, res_written};
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
