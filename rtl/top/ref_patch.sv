@@ -100,11 +100,25 @@ module ref_patch (
     return sum >= 4'd5 ? 3'(sum - 4'd5) : sum[2:0];
   endfunction
 
+  // The count of written rows comes from the stream logic at the west end
+  // of the spine, so it is registered here and is a cycle old, which never
+  // claims a row too early. It clears with the frame start, as the count
+  // does a cycle later, so the last frame's count is never seen.
+  logic [10:0] rows_seen;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || frame_start) begin
+      rows_seen <= '0;
+    end else begin
+      rows_seen <= ref_rows_ready;
+    end
+  end
+
   // rows up to min(row + 4, H - 1) must be in the buffer
   assign fetch_need    = {1'b0, fetch_row} + 12'd5 < {1'b0, frame_height} ? {1'b0, fetch_row} + 12'd5 : {1'b0, frame_height};
   assign fetch_row_end = fetch_word == last_word;
   assign in_flight     = read_valid || read_wait || capture;
-  assign fetch_go      = running && !fetch_done && {1'b0, ref_rows_ready} >= fetch_need
+  assign fetch_go      = running && !fetch_done && {1'b0, rows_seen} >= fetch_need
                          && !word_full && !in_flight;
 
   // unclamped rows of the patch for fetch_row + 1
