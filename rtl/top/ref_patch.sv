@@ -75,12 +75,12 @@ module ref_patch (
   logic        capture;
   logic        read_wait;
   logic        wait_row_end;
-  logic [3:0]  wait_line [5];
+  logic [3:0]  wait_bottom;
   logic        wait_parity;
   logic [4:0]  wait_natural;
   logic [4:0]  wait_top;
   logic        capture_row_end;
-  logic [3:0]  capture_line [5];
+  logic [9:0]  capture_bottom;
   logic signed [12:0] next_row [5];
   logic [2:0]  fetch_rotation;
   logic [3:0]  slot_line [5];
@@ -197,12 +197,14 @@ module ref_patch (
       read_top         <= fetch_top;
     end
     wait_row_end    <= read_row_end;
-    wait_line       <= read_line;
+    wait_bottom     <= read_line[4];
     wait_parity     <= read_parity;
     wait_natural    <= read_natural;
     wait_top        <= read_top;
     capture_row_end <= wait_row_end;
-    capture_line    <= wait_line;
+    for (int line = 0; line < 10; line++) begin
+      capture_bottom[line] <= wait_bottom == 4'(line);
+    end
     capture_parity  <= wait_parity;
     capture_natural <= wait_natural;
     capture_top     <= wait_top;
@@ -275,12 +277,12 @@ module ref_patch (
 
   logic [63:0] bottom_word;
 
+  // The bottom row's line comes decoded from the cycle before, so that the
+  // select of the 64-bit word is one gate deep. Only one bit is set.
   always_comb begin
-    bottom_word = ref_read_data[63:0];
-    for (int line = 1; line < 10; line++) begin
-      if (capture_line[4] == 4'(line)) begin
-        bottom_word = ref_read_data[64*line +: 64];
-      end
+    bottom_word = '0;
+    for (int line = 0; line < 10; line++) begin
+      bottom_word = bottom_word | (ref_read_data[64*line +: 64] & {64{capture_bottom[line]}});
     end
   end
 
