@@ -106,6 +106,11 @@ top-check: $(TOP)/3_place.odb
 # openroad draws them from the DEF files.
 PICTURES := $(foreach level,$(TILE) $(TOP),$(foreach stage,2_floorplan 3_place,$(level)/$(stage).png))
 pictures: $(PICTURES)
+
+# The README's picture: the placed top, 800 pixels wide (ImageMagick)
+.PHONY: doc-picture
+doc-picture: $(TOP)/3_place.png
+	convert $< -resize 800x -colors 256 $(ROOT)/doc/images/pme_top_place.png
 %.png: %.odb $(FLOW)/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $(*D)) STAGE=$(notdir $*) PICTURE=$@ \
 	  openroad -exit -no_splash $(FLOW)/common/picture.tcl > $*_picture.log 2>&1
