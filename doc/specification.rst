@@ -230,7 +230,9 @@ pixel issues when all of these hold:
 * the target rows up to min(y+7, H-1) and the reference rows up to
   min(y+4, H-1) of the frame are written (rows beyond the image read the last
   row and need nothing more);
-* the output FIFO has room for this pixel and every pixel in flight;
+* the output FIFO has room for this pixel and every pixel in flight, by a
+  count of free entries a cycle old, less a result written in the last
+  cycle;
 * the previous issue was at least five cycles earlier.
 
 The cycles below count from the cycle in which the generator's issue
@@ -532,17 +534,24 @@ A tile holds about 3,500 scan flops (0.365 um2) and 26,500 other cells
 the clock pin in the middle of that edge. It routes on M1 to M5 and its
 supply pins are M5 straps.
 
-The top has two rows of six tiles with 8 um channels, so it is about
-560 x 311 um (1.8:1) and the spine is about 130 um high. The north row is
-u_tile_0 to u_tile_5 and the south row u_tile_6 to u_tile_11, west to east.
-The south row is mirrored so that its pin edge also faces the spine. All top
-signal pins, about 520, are on the west edge, on M4 and M6. The field FIFOs,
-stream logic and register port sit at the west end of the spine. The 26 line
-SRAMs form two rows of 13 along the middle of the spine, with their pin edges
-toward a central logic strip. The four row store SRAMs sit beside the
-generator. The window loader, patch logic, generator and minimum sit in that
-strip at the middle of the spine's length, so the farthest tile pin is about
-340 um away.
+The top has two rows of six tiles with 8 um channels, so it is about 560 x
+311 um (1.8:1) and the spine is about 130 um high. The north row is u_tile_0
+to u_tile_5 and the south row u_tile_6 to u_tile_11, west to east. The south
+row is mirrored so that its pin edge also faces the spine. All top signal
+pins, about 520, are on the west edge, on M4 and M6. The field FIFOs, stream
+logic and register port sit at the west end of the spine, in its first 62
+um. The 26 line SRAMs follow in two rows of 13, with their pin edges toward
+a logic strip between the rows, where the window loader and the line read
+registers sit. The four row store SRAMs stand in a row at the east end of
+the spine, pins toward the west. Between the line SRAMs and the row stores
+the spine is free over its whole height, about 63 x 118 um, and holds the
+loop: the generator, the minimum, their spine registers and the reference
+patch logic, beside the row stores and about 80 um east of the die's centre,
+so the farthest tile pin, at the west end of u_tile_0, is about 350 um west
+of the loop's centre, two spine registers away. Signals that come to the
+loop from the west end (the output FIFO's free count, the written row count)
+are registered on arrival and used a cycle old, in the direction that never
+claims room or rows too early.
 
 Over the SRAMs only M6 runs along the spine, so the spine's horizontal
 wiring is budgeted. West of the centre about 1,200 signals cross: six

@@ -87,6 +87,61 @@ below the table say what each deciding run showed.
      - not run
      - 89,258
      - 125,355 (76%)
+   * - 7
+     - pme_top, loop in the gap between line SRAMs and row stores
+     - 1e16973 (without the patch logic's region)
+     - placement
+     - -393.6
+     - -1,364
+     - +19.4 / -6.0
+     - 0 (1,741 nets cross)
+     - not run
+     - 85,436
+     - 124,898 (75%)
+   * - 8
+     - pme_top, patch logic in the loop region
+     - 1e16973
+     - placement
+     - -72.5
+     - -820
+     - +19.4 / -9.2
+     - 0 (1,777 nets cross)
+     - not run
+     - 87,633
+     - 125,092 (75%)
+   * - 9
+     - pme_top, FIFO count registered in the generator
+     - 0315177
+     - placement
+     - -161.7
+     - -5,278
+     - -5.2 / -9.3
+     - 0 (1,802 nets cross)
+     - not run
+     - 85,751
+     - 124,890 (75%)
+   * - 10
+     - pme_top, row count registered in the patch logic
+     - 7be98d4
+     - placement
+     - -70.0
+     - -70
+     - -5.3 / -7.1
+     - 0 (1,828 nets cross)
+     - not run
+     - 87,874
+     - 124,985 (75%)
+   * - 11
+     - pme_top, bottom line decoded a cycle early
+     - cb9a89b
+     - placement
+     - -16.2
+     - -96
+     - +19.3 / -8.9
+     - 0 (1,821 nets cross)
+     - not run
+     - 86,704
+     - 124,998 (75%)
 
 Records
 -------
@@ -95,4 +150,5 @@ Records
 * ``03_top_first_place.rst``: the first placement of the top and its long paths
 * ``04_top_regions.rst``: regions for the loop, repair at placement, and what is left
 * ``05_top_pipelined.rst``: the second round of RTL pipelining and where the top stands
+* ``06_top_loop_gap.rst``: the loop given the spine's whole height, three RTL fixes, and the top within the target
 * ``signoff_excerpts.rst``: the sign-off command's lines from the CI sequence

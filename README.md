@@ -11,36 +11,37 @@ horizontal spine.
 ![Placed top level](doc/images/pme_top_place.png)
 
 The picture is the placed top (two rows of six tiles, the line SRAMs in
-facing pairs along the spine, the row store SRAMs at its east end), drawn by
-`make -f flow/Makefile pictures` from run 6 of the run table (commit
-7fa85d1); the darker boxes are the placement regions of the west-end logic
-and of the loop.
+facing pairs from the west-end logic, the row store SRAMs at the east end of
+the spine and the loop between them), drawn by `make -f flow/Makefile
+doc-picture` from run 11 of the run table (commit cb9a89b); the darker
+boxes are the placement regions of the west-end logic and of the loop.
 
 ## Targets and measured results
 
 Figures come from the runs in runs/README.rst, named in the last column,
-and from the testbench and sign-off runs of `make test` on commit 09ce353
+and from the testbench and sign-off runs of `make test` on commit dfda7c5
 (excerpts in runs/signoff_excerpts.rst). Slacks are at SS
 with 5% OCV and 28 ps setup uncertainty, at placement, before any clock tree.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | core_clk at SS, tile | 943 ps, WNS within about -47 ps at placement | WNS 0 (worst slack +1.6 ps), TNS 0 | run 2 |
-| core_clk at SS, top | 943 ps, WNS within about -47 ps at placement | WNS -190.7 ps, TNS -7,173 ps: **open** | run 6 |
-| hold at SS / FF | met | tile +19.7 / +5.0 ps, top +19.3 / +1.4 ps (no clock tree yet) | runs 2 and 6 |
+| core_clk at SS, top | 943 ps, WNS within about -47 ps at placement | WNS -16.2 ps, TNS -95.6 ps (8 endpoints) | run 11 |
+| hold at SS / FF | met | tile +19.7 / +5.0 ps; top +19.3 / -8.9 ps, **open** at FF (no clock tree and no hold repair yet) | runs 2 and 11 |
 | throughput | 5.0 cycles per pixel | 5.000 (`FIGURE cycles_per_pixel`, workload run) | top testbench |
 | tile cells | about 30,000 | 25,909 from synthesis, 29,217 placed (2,944 of them scan-input ties) | runs 1 and 2 |
-| top cells of its own | about 16,000 | 45,133 from synthesis: **over** | synthesis of commit be1a571 |
+| top cells of its own | about 16,000 | 45,037 from synthesis: **over** | synthesis of commit cb9a89b (run 11) |
 | lanes per tile | 5 or 6, nearer 30,000 cells | 6 | run 1 |
 | tile utilization | 54% at RTL freeze | 57.4% at placement | floorplan check |
 | tile outline | near square | 83.48 x 83.70 um | floorplan check |
 | top outline | about 1.8:1 | 545.5 x 305.9 um (1.78:1) | floorplan check |
 | channels between tiles | at most 10 um | 8.1 um | floorplan check |
 | pins | tile on the spine edge, top on the west edge | tile 378 on the south edge (M3, M5); top 513 on the west edge (M4, M6) | floorplan check |
-| SLVT share | at most 28% at every stage | tile 3.0%, top 10.9% | runs 2 and 6 |
-| spine cut west of the centre | overflow reported | 0 tracks of overflow, 3,118 nets cross; route guides exceed the tracks on M4 and M6 | run 6 |
+| SLVT share | at most 28% at every stage | tile 3.0%, top 7.1% | runs 2 and 11 |
+| spine cut west of the centre | overflow reported | 0 tracks of overflow, 1,821 nets cross; route guides under the tracks on M2, M4 and M6 | run 11 |
+| routability of the top | no overflow before detailed routing | global route over the tracks in about a fifth of the die, worst 476% at the row stores' pin edge: **open** | run 11 |
 | testbench | passes | all 9 runs of the top and 11 of the tile pass | sign-off bench check |
-| mutants | 26 of 30 and 14 of 20 | tile: none survive; top: 29 of 30 and 19 of 20 (two survivors, see tb/README.rst) | sign-off mutation check |
+| mutants | 26 of 30 and 14 of 20 | tile: none survive; top: 29 of 30 and 18 of 20 (three survivors, see tb/README.rst) | sign-off mutation check |
 | equivalence, tile netlist to RTL | proved | EQUIVALENT | `make equiv` |
 | static IR drop, RVT share after ECO, DRC, LVS | see requirements | not run yet | |
 
@@ -50,17 +51,18 @@ Closed: the specification, interface, review table and integration notes;
 the reference model and its vectors; the full RTL at six lanes; the tile's
 and the top's testbenches, which pass with mutants in CI; the constraints of
 both levels in func and shift; the flow through placement with its checks;
-the tile placed at 943 ps; the sustained rate of 5.0 cycles per pixel.
+both levels placed at 943 ps within the -47 ps target at SS (tile run 2, top
+run 11); the spine cut's overflow, reported at 0; the sustained rate of 5.0
+cycles per pixel.
 
 Open (each is a row of signoff/pending):
 
-* the top's placed timing, WNS -190.7 ps against -47 ps (runs/05_top_pipelined.rst
-  gives the paths: the wire from the generator at the east end of the spine
-  to the far west tiles, and candidate forming);
-* the route guides at the spine cut exceed the M4 and M6 tracks although the
-  reported overflow is 0;
+* the top's routability: the global route at placement is over the tracks
+  in about a fifth of the die, worst at the row stores' pin edge
+  (runs/06_top_loop_gap.rst); detailed routing has not been tried;
 * the top's own cell count, about 45,000 against the plan's 16,000;
 * the locked `cells` of both levels is twice the requirement's estimates;
+* hold at FF on the top (-8.9 ps before any clock tree or hold repair);
 * scan stitching and the scan shift simulation, the four-state reset
   simulation, flat timing, clock trees, routing, GDS, IR drop, the leakage
   ECO and a whole sign-off run, none of which has run yet. Nothing is signed
