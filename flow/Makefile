@@ -12,7 +12,9 @@ TILE_RTL ?= $(wildcard $(ROOT)/rtl/tile/*.sv) $(ROOT)/rtl/lib/pme_clock_gate.sv
 TOP_RTL ?= $(wildcard $(ROOT)/rtl/top/*.sv) $(wildcard $(ROOT)/rtl/lib/*.sv)
 TILE_SDC := $(ROOT)/constraints/pme_tile.sdc
 TOP_SDC := $(ROOT)/constraints/pme_top.sdc
-TILE_VIEWS := $(TILE)/views/pme_tile.lef $(foreach corner,slow typical fast,$(TILE)/views/pme_tile_$(corner).lib)
+VIEW_FILES := pme_tile.lef $(foreach corner,slow typical fast,pme_tile_$(corner).lib)
+TILE_PLACE_VIEWS := $(addprefix $(TILE)/views_place/,$(VIEW_FILES))
+TILE_VIEWS := $(addprefix $(TILE)/views/,$(VIEW_FILES))
 SRAM_LIBS := $(LIB)/fakeram_256x64.lib $(LIB)/fakeram7_256x256.lib
 
 COMMON := $(FLOW)/common/platform.tcl
@@ -20,10 +22,13 @@ TILE_SETUP := $(COMMON) $(FLOW)/pme_tile/setup.tcl
 TOP_SETUP := $(COMMON) $(FLOW)/pme_top/setup.tcl
 
 .PHONY: all tile top tile-synth tile-equiv tile-floorplan tile-place tile-views tile-check \
-	top-synth top-equiv top-floorplan top-place top-check pictures ci clean FORCE
+	tile-cts tile-route tile-final tile-gds top-synth top-equiv top-floorplan top-place top-check \
+	top-cts top-route top-final top-gds pictures ci clean FORCE
+# Stage files are never removed as intermediates.
+.SECONDARY:
 all: tile top
-tile: tile-views
-top: top-place
+tile: tile-views $(TILE)/pme_tile.gds
+top: $(TOP)/pme_top.gds
 
 # Content stamps
 # A stage reruns only when the content of an input changes, not its date. Its
@@ -41,6 +46,10 @@ tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-place: $(TILE)/3_place.odb
 tile-views: $(TILE_VIEWS)
+tile-cts: $(TILE)/4_cts.odb
+tile-route: $(TILE)/5_route.odb
+tile-final: $(TILE)/6_final.odb
+tile-gds: $(TILE)/pme_tile.gds
 
 $(TILE)/1_synth.sum: $(TILE_RTL) $(TILE_SDC) $(ROOT)/tools/synth.tcl $(COMMON) FORCE
 	$(stamp)
@@ -62,12 +71,21 @@ $(TILE)/3_place.sum: $(TILE)/2_floorplan.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/p
 $(TILE)/3_place.odb: $(TILE)/3_place.sum
 	$(call place_and_route,$(FLOW)/pme_tile/place.tcl,$(TILE)/3_place.log)
 
-$(TILE)/views.sum: $(TILE)/3_place.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/views.tcl FORCE
+# Views of the placed tile serve the top's synthesis, and those of the routed
+# tile its layout.
+$(TILE)/views_place.sum: $(TILE)/3_place.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/views.tcl FORCE
+	$(stamp)
+$(TILE_PLACE_VIEWS) &: $(TILE)/views_place.sum
+	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_place_slow.log,VIEW_STAGE=3_place VIEW_CORNER=slow)
+	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_place_typical.log,VIEW_STAGE=3_place VIEW_CORNER=typical)
+	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_place_fast.log,VIEW_STAGE=3_place VIEW_CORNER=fast)
+
+$(TILE)/views.sum: $(TILE)/6_final.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/views.tcl FORCE
 	$(stamp)
 $(TILE_VIEWS) &: $(TILE)/views.sum
-	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_slow.log,VIEW_CORNER=slow)
-	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_typical.log,VIEW_CORNER=typical)
-	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_fast.log,VIEW_CORNER=fast)
+	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_slow.log,VIEW_STAGE=6_final VIEW_CORNER=slow)
+	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_typical.log,VIEW_STAGE=6_final VIEW_CORNER=typical)
+	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_fast.log,VIEW_STAGE=6_final VIEW_CORNER=fast)
 
 tile-check: $(TILE)/3_place.odb
 	$(call place_and_route,$(FLOW)/common/check.tcl,$(TILE)/3_place_check.log,LEVEL=pme_tile STAGE=3_place)
@@ -77,14 +95,18 @@ tile-check: $(TILE)/3_place.odb
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/pme_top.gds
 
-$(TOP)/1_synth.sum: $(TOP_RTL) $(TOP_SDC) $(TILE)/views/pme_tile_slow.lib $(ROOT)/tools/synth.tcl $(COMMON) FORCE
+$(TOP)/1_synth.sum: $(TOP_RTL) $(TOP_SDC) $(TILE)/views_place/pme_tile_slow.lib $(ROOT)/tools/synth.tcl $(COMMON) FORCE
 	$(stamp)
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
-	$(call synthesize,pme_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(SRAM_LIBS) $(TILE)/views/pme_tile_slow.lib,core_rst_n cfg_rst_n)
+	$(call synthesize,pme_top,$(TOP),$(TOP_SDC),$(TOP_RTL),$(SRAM_LIBS) $(TILE)/views_place/pme_tile_slow.lib,core_rst_n cfg_rst_n)
 
 top-equiv: $(TOP)/1_synth.v
-	$(call prove_synthesis,pme_top,$(TOP),$(TOP_RTL),$(SRAM_LIBS) $(TILE)/views/pme_tile_slow.lib,core_clk cfg_clk,core_rst_n cfg_rst_n)
+	$(call prove_synthesis,pme_top,$(TOP),$(TOP_RTL),$(SRAM_LIBS) $(TILE)/views_place/pme_tile_slow.lib,core_clk cfg_clk,core_rst_n cfg_rst_n)
 
 $(TOP)/2_floorplan.sum: $(TOP)/1_synth.v $(TOP_SDC) $(TILE_VIEWS) $(TOP_SETUP) $(FLOW)/pme_top/floorplan.tcl \
 		$(FLOW)/pme_top/pdn.tcl $(FLOW)/common/scan_swap.tcl $(FLOW)/common/reports.tcl FORCE
@@ -101,6 +123,49 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sum
 top-check: $(TOP)/3_place.odb
 	$(call place_and_route,$(FLOW)/common/check.tcl,$(TOP)/3_place_check.log,LEVEL=pme_top STAGE=3_place)
 	@tail -1 $(TOP)/3_place_check.log
+
+# Clock tree, routing, fill and GDS of either level
+# The stage scripts are shared and take the level from LEVEL.
+STAGE_INPUTS = $(ROOT)/constraints/%.sdc $(FLOW)/%/setup.tcl $(COMMON) $(FLOW)/common/reports.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+$(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb $(FLOW)/common/cts.tcl $(STAGE_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
+	$(call place_and_route,$(FLOW)/common/cts.tcl,$(@D)/4_cts.log,LEVEL=$*)
+
+$(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb $(FLOW)/common/route.tcl $(STAGE_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
+	$(call place_and_route,$(FLOW)/common/route.tcl,$(@D)/5_route.log,LEVEL=$*)
+
+$(BUILD)/%/6_final.sum: $(BUILD)/%/5_route.odb $(FLOW)/common/final.tcl $(STAGE_INPUTS) FORCE
+	$(stamp)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sum
+	$(call place_and_route,$(FLOW)/common/final.tcl,$(@D)/6_final.log,LEVEL=$*)
+
+# The merge is KLayout's. The top takes the tile's GDS as a block.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_LAYOUTS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS := $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_256x256.lef
+
+# $(call merge_gds,LEVEL,LEF FILES,LAYOUT FILES)
+define merge_gds
+	@echo "GDS of $(1)"
+	@klayout -zz -r $(FLOW)/common/gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs='$(strip $(2))' -rd layouts='$(strip $(3))' -rd def_file=$(BUILD)/$(1)/6_final.def \
+	  -rd out=$@ -rd allow_empty='^fakeram' > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+endef
+
+$(TILE)/gds.sum: $(TILE)/6_final.odb $(FLOW)/common/gds.py FORCE
+	$(stamp)
+$(TILE)/pme_tile.gds: $(TILE)/gds.sum
+	$(call merge_gds,pme_tile,$(CELL_LEFS),$(CELL_LAYOUTS))
+
+$(TOP)/gds.sum: $(TOP)/6_final.odb $(TILE)/pme_tile.gds $(FLOW)/common/gds.py FORCE
+	$(stamp)
+$(TOP)/pme_top.gds: $(TOP)/gds.sum
+	$(call merge_gds,pme_top,$(CELL_LEFS) $(SRAM_LEFS) $(TILE)/views/pme_tile.lef,$(CELL_LAYOUTS) $(TILE)/pme_tile.gds)
 
 # Pictures
 # openroad draws them from the DEF files.

@@ -63,18 +63,35 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 # The flow times func. The test ports of free_test_ports are left free, so
 # that repair also sees the shift paths that the sign-off shift mode checks.
 # A level whose shift paths are closed on their own leaves the list empty.
-proc open_stage {database} {
+# Stages from the clock tree on read the constraints with the tree built, so
+# that the port delays count from the registers' mean clock arrival.
+proc open_stage {database {clocks ideal}} {
     read_views $::corners $::macro_views
     read_db $database
+    if {$clocks eq "propagated"} {
+        set ::clock_tree_built 1
+    }
     read_constraints
 }
 
 proc read_constraints {} {
     set ::env(SIGNOFF_MODE) func
     read_sdc $::sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     if {[llength $::free_test_ports]} {
         unset_case_analysis [get_ports $::free_test_ports]
     }
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
+}
+
+# Hooks of the team's tools
+# A stage sources FLOW_HOOKS/NAME.tcl where the make include names such a
+# folder. It holds the steps that OpenROAD's own commands do not cover.
+proc hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
 }

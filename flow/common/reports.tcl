@@ -18,7 +18,7 @@ proc report_stage {stage {timing 1}} {
             incr macros
             continue
         }
-        if {[string match CORE_WELLTAP* [$master getType]]} {
+        if {[string match CORE_WELLTAP* [$master getType]] || [string match CORE_SPACER* [$master getType]]} {
             continue
         }
         incr cells
@@ -62,4 +62,74 @@ proc report_stage {stage {timing 1}} {
         report_checks -path_delay max -corner slow -group_path_count 5 >> $::results/$stage.rpt
         report_checks -path_delay min -corner fast -group_path_count 5 >> $::results/$stage.rpt
     }
+}
+
+# Clock arrival at the port registers, written to results/STAGE_clocks.rpt
+# Port registers are those that an input reaches or that drive an output,
+# scan and test ports aside. Clock gates count only among port registers. Late arrivals are the slow corner's, early ones
+# the fast corner's, both from the clock source with the tree propagated.
+proc report_clocks {stage} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_en|test_mode|scan_in)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![regexp {^scan_out} [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set registers {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        dict set registers [get_name [get_property $pin instance]] 1
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set registers [get_name [get_property $pin instance]] 1
+    }
+
+    set lines [list "stage $stage"]
+    foreach {group names} [list "port registers" [dict keys $registers] "all flops" {}] {
+        if {$group eq "all flops"} {
+            set pins {}
+            foreach pin [get_pins -quiet -hierarchical */CLK] {
+                if {[regexp {^(DFF|SDF)} [get_property [get_property $pin instance] ref_name]]} {
+                    lappend pins $pin
+                }
+            }
+        } else {
+            set pins {}
+            foreach name $names {
+                set clock_pin [get_pins -quiet $name/CLK]
+                if {[llength $clock_pin]} {
+                    lappend pins $clock_pin
+                }
+            }
+        }
+        if {![llength $pins]} {
+            error "report_clocks: no $group found"
+        }
+        set late {}
+        set early {}
+        foreach pin $pins {
+            lappend late [get_property $pin arrival_max_rise]
+            lappend early [get_property $pin arrival_min_rise]
+        }
+        set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+        lappend lines [format "%s: %d, late arrival at SS %.1f to %.1f ps (mean %.1f, skew %.1f), early at FF %.1f to %.1f ps (skew %.1f)" \
+            $group [llength $pins] [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $late_mean \
+            [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+            [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+            [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+    }
+    set file [open $::results/${stage}_clocks.rpt w]
+    foreach line $lines {
+        puts $line
+        puts $file $line
+    }
+    close $file
 }

@@ -44,3 +44,20 @@ set cut_offset 10.0
 
 # Placement
 set place_density 0.55
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 30
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set hold_margin 5
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M2-M7
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set route_iterations 64
+
+# Fill
+set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -1,0 +1,33 @@
+# Clock tree, hold and setup repair of the level that LEVEL names
+source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
+source $root/flow/common/reports.tcl
+
+open_stage $results/3_place.odb
+hook pre_cts
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree mostly runs, in place of the
+# platform's average of all layers.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter
+hook post_cts
+
+# Constraints with the tree built
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+estimate_parasitics -placement
+report_stage 4_cts
+report_clocks 4_cts
