@@ -12,10 +12,13 @@ define synthesize
 	  || { tail -20 $(2)/1_synth.log; exit 1; }
 endef
 
+# Steps of laypnr's own that the stage scripts call by name (hook NAME)
+FLOW_HOOKS := $(abspath $(TOOLS)hooks)
+
 # $(call place_and_route,SCRIPT,LOG,ENVIRONMENT)
 define place_and_route
 	@echo "$(notdir $(1)) into $(notdir $(2))"
-	@$(3) laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
+	@$(3) FLOW_HOOKS=$(FLOW_HOOKS) laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 \
 	  || { tail -20 $(2); exit 1; }
 endef
 
