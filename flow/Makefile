@@ -155,3 +155,6 @@ floorplan-check-bad: $(TILE)/3_place.odb
 	@grep -q "^FAIL pins: .*cost_valid on the north edge" $(BAD_TILE).txt \
 	  && grep -q "^FAIL flops: .* 1 plain" $(BAD_TILE).txt \
 	  || { echo "the floorplan check missed a fault of the broken tile"; exit 1; }
+
+# The flow's own checks
+include $(FLOW)/checks.mk
