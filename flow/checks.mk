@@ -5,12 +5,12 @@ CHECKS := $(FLOW)/checks
 CHECKS_OUT := $(BUILD)/checks
 TILE_LEF := $(TILE)/views/pme_tile.lef
 
-.PHONY: own-checks own-checks-bad vt-mix vt-mix-bad
+.PHONY: own-checks own-checks-bad vt-mix vt-mix-bad outline-check outline-check-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
-own-checks: vt-mix
-own-checks-bad: vt-mix-bad
+own-checks: vt-mix outline-check
+own-checks-bad: vt-mix-bad outline-check-bad
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
@@ -40,3 +40,34 @@ vt-mix-bad: $(TILE)/3_place.def
 	@grep -q "^FAIL slvt:" $(BAD_VT).txt \
 	  || { cat $(BAD_VT).txt; echo "the threshold-voltage check failed for another reason"; exit 1; }
 	@grep "^FAIL" $(BAD_VT).txt
+
+# Utilization, channels and aspect
+# The tile is judged at its floorplan, which holds the synthesized netlist in
+# the core that the floorplan sized, and the top at placement. The bad cases
+# are the tile with every row 10% shorter and the top with u_tile_3 moved
+# 3.9 um east, which opens a 12 um channel west of it.
+OUTLINE := python3 $(CHECKS)/outline.py --tile-lef $(TILE_LEF)
+BAD_OUTLINE := $(CHECKS_OUT)/outline_bad
+
+outline-check:
+	@status=0; \
+	$(OUTLINE) pme_tile $(TILE)/2_floorplan.def || status=1; \
+	$(OUTLINE) pme_top $(TOP)/3_place.def || status=1; \
+	exit $$status
+
+outline-check-bad: $(TILE)/2_floorplan.def $(TOP)/3_place.def
+	@mkdir -p $(dir $(BAD_OUTLINE))
+	@awk '$$1 == "ROW" { $$8 = int($$8 * 0.9) } { print }' $(TILE)/2_floorplan.def > $(BAD_OUTLINE)_tile.def
+	@awk '$$1 == "-" && $$2 == "u_tile_3" { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 3900; break } } \
+	  { print }' $(TOP)/3_place.def > $(BAD_OUTLINE)_top.def
+	@echo "outline check of a tile with a shrunken core and of a top with a 12 um channel, which must fail"
+	@if $(OUTLINE) pme_tile $(BAD_OUTLINE)_tile.def > $(BAD_OUTLINE)_tile.txt; then \
+	  cat $(BAD_OUTLINE)_tile.txt; echo "the outline check passed a tile with a shrunken core"; exit 1; \
+	fi
+	@if $(OUTLINE) pme_top $(BAD_OUTLINE)_top.def > $(BAD_OUTLINE)_top.txt; then \
+	  cat $(BAD_OUTLINE)_top.txt; echo "the outline check passed a top with a 12 um channel"; exit 1; \
+	fi
+	@grep "^FAIL" $(BAD_OUTLINE)_tile.txt $(BAD_OUTLINE)_top.txt
+	@grep -q "^FAIL utilization:" $(BAD_OUTLINE)_tile.txt \
+	  && grep -q "^FAIL channels: .*12.000 um between u_tile_2 and u_tile_3" $(BAD_OUTLINE)_top.txt \
+	  || { echo "the outline check missed a fault of the bad cases"; exit 1; }
