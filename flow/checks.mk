@@ -5,12 +5,12 @@ CHECKS := $(FLOW)/checks
 CHECKS_OUT := $(BUILD)/checks
 TILE_LEF := $(TILE)/views/pme_tile.lef
 
-.PHONY: own-checks own-checks-bad vt-mix vt-mix-bad outline-check outline-check-bad
+.PHONY: own-checks own-checks-bad vt-mix vt-mix-bad outline-check outline-check-bad reset-x reset-x-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
-own-checks: vt-mix outline-check
-own-checks-bad: vt-mix-bad outline-check-bad
+own-checks: vt-mix outline-check reset-x
+own-checks-bad: vt-mix-bad outline-check-bad reset-x-bad
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
@@ -71,3 +71,45 @@ outline-check-bad: $(TILE)/2_floorplan.def $(TOP)/3_place.def
 	@grep -q "^FAIL utilization:" $(BAD_OUTLINE)_tile.txt \
 	  && grep -q "^FAIL channels: .*12.000 um between u_tile_2 and u_tile_3" $(BAD_OUTLINE)_top.txt \
 	  || { echo "the outline check missed a fault of the bad cases"; exit 1; }
+
+# Four-state reset simulation
+# The RTL of each level with the SRAM and clock-gate models of sim/. The bad
+# cases skip one reset: cfg_rst_n at the top and rst_n at the tile.
+RESET_X := $(CHECKS_OUT)/reset_x
+SIM_MODELS := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_256x256.sv
+RESET_X_TOP_FILES := $(SIM_MODELS) $(sort $(TILE_RTL) $(TOP_RTL)) $(ROOT)/tb/pme_reset_x_tb.sv
+RESET_X_TILE_FILES := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(TILE_RTL) $(ROOT)/tb/pme_tile_reset_x_tb.sv
+
+# $(call reset_x_run,NAME,TOP,FILES,PLUSARGS): the run's exit status is kept
+define reset_x_run
+	@mkdir -p $(RESET_X)
+	@printf '%s\n' -I$(ROOT)/rtl/lib $(3) > $(RESET_X)/$(1).f
+	@cd $(ROOT) && $(call simulate_command,$(RESET_X)/$(1).f,$(2),$(4)) > $(RESET_X)/$(1).log 2>&1; \
+	  echo $$? > $(RESET_X)/$(1).status
+endef
+
+reset-x:
+	$(call reset_x_run,top,pme_reset_x_tb,$(RESET_X_TOP_FILES),)
+	$(call reset_x_run,tile,pme_tile_reset_x_tb,$(RESET_X_TILE_FILES),)
+	@status=0; \
+	for run in top tile; do \
+	  echo "four-state reset run of the $$run"; \
+	  grep -E "^(X:|window|samples|payload|cost|unknown|RESET_X)" $(RESET_X)/$$run.log; \
+	  if [ "$$(cat $(RESET_X)/$$run.status)" != 0 ] || ! grep -q "^RESET_X PASS" $(RESET_X)/$$run.log; then \
+	    grep -q "^RESET_X" $(RESET_X)/$$run.log || tail -20 $(RESET_X)/$$run.log; \
+	    echo "FAIL reset_x: the $$run run fails (log $(RESET_X)/$$run.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+reset-x-bad:
+	$(call reset_x_run,top_bad,pme_reset_x_tb,$(RESET_X_TOP_FILES),+skip_reset=cfg)
+	$(call reset_x_run,tile_bad,pme_tile_reset_x_tb,$(RESET_X_TILE_FILES),+skip_reset=tile)
+	@echo "four-state reset runs that skip a reset, which must fail"
+	@grep -E "^(unknown|RESET_X)" $(RESET_X)/top_bad.log $(RESET_X)/tile_bad.log
+	@for run in top_bad tile_bad; do \
+	  if [ "$$(cat $(RESET_X)/$$run.status)" = 0 ]; then echo "the $$run run passed"; exit 1; fi; \
+	done
+	@grep -q "^unknown output: csr_rdata" $(RESET_X)/top_bad.log \
+	  && grep -q "^unknown output: cost_valid" $(RESET_X)/tile_bad.log \
+	  || { echo "the reset runs failed for another reason"; exit 1; }
