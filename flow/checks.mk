@@ -5,12 +5,13 @@ CHECKS := $(FLOW)/checks
 CHECKS_OUT := $(BUILD)/checks
 TILE_LEF := $(TILE)/views/pme_tile.lef
 
-.PHONY: own-checks own-checks-bad vt-mix vt-mix-bad outline-check outline-check-bad reset-x reset-x-bad
+.PHONY: own-checks own-checks-bad vt-mix vt-mix-bad outline-check outline-check-bad \
+	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
-own-checks: vt-mix outline-check reset-x
-own-checks-bad: vt-mix-bad outline-check-bad reset-x-bad
+own-checks: vt-mix outline-check reset-x flat-timing
+own-checks-bad: vt-mix-bad outline-check-bad reset-x-bad flat-timing-bad
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
@@ -113,3 +114,71 @@ reset-x-bad:
 	@grep -q "^unknown output: csr_rdata" $(RESET_X)/top_bad.log \
 	  && grep -q "^unknown output: cost_valid" $(RESET_X)/tile_bad.log \
 	  || { echo "the reset runs failed for another reason"; exit 1; }
+
+# Flat timing
+# The routed top and tiles, at SS and FF, in func and shift, one session
+# each. The SPEF names hold % for the corner's tag (SS or FF).
+FLAT_OUT := $(CHECKS_OUT)/flat
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_TILE_NETLIST ?= $(TILE)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP)/6_final_%.spef
+FLAT_TILE_SPEF ?= $(TILE)/6_final_%.spef
+FLAT_CLOCKS ?= propagated
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+
+# $(call flat_sessions,NAME,TOP NETLIST,TILE NETLIST,TOP SPEF,TILE SPEF,CLOCKS,MODES,CORNERS)
+# A shell loop over modes and corners whose status is 1 if any session fails.
+define flat_sessions
+mkdir -p $(FLAT_OUT); status=0; \
+for mode in $(7); do for corner in $(8); do \
+  tag=$$([ $$corner = slow ] && echo SS || echo FF); \
+  run=$(FLAT_OUT)/$(1)_$${mode}_$$tag; \
+  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=$(6) \
+  FLAT_TOP_NETLIST=$(2) FLAT_TILE_NETLIST=$(3) \
+  FLAT_TOP_SPEF=$$(echo "$(4)" | sed "s/%/$$tag/") FLAT_TILE_SPEF=$$(echo "$(5)" | sed "s/%/$$tag/") \
+  FLAT_REPORT=$$run.rpt $(call layout_command,$(CHECKS)/flat_timing.tcl) > $$run.log 2>&1 || status=1; \
+  grep -E "^(PASS|FAIL|NOTE|flat timing|  )" $$run.log || tail -20 $$run.log; \
+  grep -q "^flat timing .*: PASS" $$run.log || status=1; \
+done; done
+endef
+
+flat-timing:
+	@$(call flat_sessions,final,$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_TILE_SPEF),$(FLAT_CLOCKS),$(FLAT_MODES),$(FLAT_CORNERS)); \
+	exit $$status
+
+# Trials on the placed levels
+# Their netlists are written from the placed databases. Without SPEF every
+# wire counts as zero; FLAT_PLACED_SPEF=estimate reads the placement
+# estimates instead, which leave out the clock and scan_en nets. Clocks
+# are ideal, because no tree is built yet.
+FLAT_PLACED := $(FLAT_OUT)/placed
+FLAT_PLACED_SPEF ?= none
+
+flat-netlists-place:
+	@mkdir -p $(FLAT_PLACED)
+	@for level in pme_tile pme_top; do \
+	  database=$(BUILD)/$$level/3_place.odb; \
+	  [ -f $$database ] || { echo "FAIL read: no $$database"; exit 1; }; \
+	  echo "netlist and estimated SPEF of $$database"; \
+	  LEVEL=$$level DATABASE=$$database NETLIST=$(FLAT_PLACED)/$$level.v SPEF=$(FLAT_PLACED)/$$level.spef \
+	    $(call layout_command,$(CHECKS)/placed_views.tcl) > $(FLAT_PLACED)/$$level.log 2>&1 \
+	    || { tail -20 $(FLAT_PLACED)/$$level.log; exit 1; }; \
+	done
+
+flat-timing-place: flat-netlists-place
+	@$(call flat_sessions,placed,$(FLAT_PLACED)/pme_top.v,$(FLAT_PLACED)/pme_tile.v,$(if $(filter estimate,$(FLAT_PLACED_SPEF)),$(FLAT_PLACED)/pme_top.spef,none),$(if $(filter estimate,$(FLAT_PLACED_SPEF)),$(FLAT_PLACED)/pme_tile.spef,none),ideal,$(FLAT_MODES),$(FLAT_CORNERS)); \
+	exit $$status
+
+# The bad case is the placed top with the clock pin of u_tile_3 left open,
+# in func at SS, and it must fail on registers without a clock.
+flat-timing-bad: flat-netlists-place
+	@awk '/^ *pme_tile u_tile_3 / { inside = 1 } inside && sub(/\.core_clk\(core_clk\)/, ".core_clk()") { inside = 0 } \
+	  { print }' $(FLAT_PLACED)/pme_top.v > $(FLAT_PLACED)/pme_top_bad.v
+	@cmp -s $(FLAT_PLACED)/pme_top.v $(FLAT_PLACED)/pme_top_bad.v \
+	  && { echo "the clock pin of u_tile_3 was not found"; exit 1; } || true
+	@echo "flat timing of a top with the clock pin of u_tile_3 open, which must fail"
+	@$(call flat_sessions,bad,$(FLAT_PLACED)/pme_top_bad.v,$(FLAT_PLACED)/pme_tile.v,none,none,ideal,func,slow); \
+	if [ $$status = 0 ]; then echo "flat timing passed a top with a tile's clock open"; exit 1; fi; \
+	grep -q "^FAIL clocks: [1-9][0-9]* of" $(FLAT_OUT)/bad_func_SS.log \
+	  || { echo "flat timing failed for another reason"; exit 1; }
