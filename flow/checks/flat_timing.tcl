@@ -87,14 +87,11 @@ verdict [expr {[llength $tiles] == 12}] tiles "[llength $tiles] instances of pme
 # Parasitics and constraints
 # The top's SPEF is read again after the constraints, because their output
 # loads are timed wrongly until it is.
-proc read_parasitics {} {
-    read_spef $::top_spef
-    foreach tile $::tiles {
-        read_spef -path $tile $::tile_spef
-    }
-}
 if {$parasitics} {
-    read_parasitics
+    read_spef $top_spef
+    foreach tile $tiles {
+        read_spef -path $tile $tile_spef
+    }
 }
 set ::env(SIGNOFF_MODE) $mode
 if {$clocks eq "propagated"} {
@@ -107,6 +104,8 @@ if {$clocks eq "propagated"} {
 if {$parasitics} {
     read_spef $top_spef
 }
+
+# A first timing update keeps the library notes out of the reports below.
 sta::worst_slack -max
 
 # Annotation
