@@ -1,0 +1,184 @@
+# The flow's own checks and their bad cases, included from flow/Makefile
+include $(ROOT)/tools/checks.mk
+
+CHECKS := $(FLOW)/checks
+CHECKS_OUT := $(BUILD)/checks
+TILE_LEF := $(TILE)/views/pme_tile.lef
+
+.PHONY: own-checks own-checks-bad vt-mix vt-mix-bad outline-check outline-check-bad \
+	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad
+
+# The checks read what the build folder holds and name no stage target, so
+# that none of them starts a rebuild. A missing input fails the check.
+own-checks: vt-mix outline-check reset-x flat-timing
+own-checks-bad: vt-mix-bad outline-check-bad reset-x-bad flat-timing-bad
+
+# Threshold-voltage mix
+# Every stage DEF of both levels. The bad case is the placed tile with every
+# third counted cell moved to its SLVT master.
+VT_MIX := python3 $(CHECKS)/vt_mix.py --tile-lef $(TILE_LEF)
+BAD_VT := $(CHECKS_OUT)/vt_mix_bad
+
+vt-mix:
+	@status=0; \
+	for level in $(TILE) $(TOP); do \
+	  defs=$$(ls $$level/[0-9]_*.def 2>/dev/null); \
+	  if [ -z "$$defs" ]; then echo "FAIL read: no stage DEF in $$level"; status=1; fi; \
+	  for def in $$defs; do $(VT_MIX) $$def || status=1; done; \
+	done; \
+	exit $$status
+
+vt-mix-bad: $(TILE)/3_place.def
+	@mkdir -p $(dir $(BAD_VT))
+	@awk '$$1 == "COMPONENTS" { inside = 1 } $$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+	  inside && $$1 == "-" && $$3 ~ /_ASAP7_75t_[LR]$$/ && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && ++count % 3 == 0 \
+	    { sub(/_[LR]$$/, "_SL", $$3) } \
+	  { print }' $< > $(BAD_VT).def
+	@echo "threshold-voltage mix of a tile with a third of its cells made SLVT, which must fail"
+	@if $(VT_MIX) $(BAD_VT).def > $(BAD_VT).txt; then \
+	  cat $(BAD_VT).txt; echo "the threshold-voltage check passed a tile over the SLVT bar"; exit 1; \
+	fi
+	@grep -q "^FAIL slvt:" $(BAD_VT).txt \
+	  || { cat $(BAD_VT).txt; echo "the threshold-voltage check failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_VT).txt
+
+# Utilization, channels and aspect
+# The tile is judged at its floorplan, which holds the synthesized netlist in
+# the core that the floorplan sized, and the top at placement. The bad cases
+# are the tile with every row 10% shorter and the top with u_tile_3 moved
+# 3.9 um east, which opens a 12 um channel west of it.
+OUTLINE := python3 $(CHECKS)/outline.py --tile-lef $(TILE_LEF)
+BAD_OUTLINE := $(CHECKS_OUT)/outline_bad
+
+outline-check:
+	@status=0; \
+	$(OUTLINE) pme_tile $(TILE)/2_floorplan.def || status=1; \
+	$(OUTLINE) pme_top $(TOP)/3_place.def || status=1; \
+	exit $$status
+
+outline-check-bad: $(TILE)/2_floorplan.def $(TOP)/3_place.def
+	@mkdir -p $(dir $(BAD_OUTLINE))
+	@awk '$$1 == "ROW" { $$8 = int($$8 * 0.9) } { print }' $(TILE)/2_floorplan.def > $(BAD_OUTLINE)_tile.def
+	@awk '$$1 == "-" && $$2 == "u_tile_3" { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 3900; break } } \
+	  { print }' $(TOP)/3_place.def > $(BAD_OUTLINE)_top.def
+	@echo "outline check of a tile with a shrunken core and of a top with a 12 um channel, which must fail"
+	@if $(OUTLINE) pme_tile $(BAD_OUTLINE)_tile.def > $(BAD_OUTLINE)_tile.txt; then \
+	  cat $(BAD_OUTLINE)_tile.txt; echo "the outline check passed a tile with a shrunken core"; exit 1; \
+	fi
+	@if $(OUTLINE) pme_top $(BAD_OUTLINE)_top.def > $(BAD_OUTLINE)_top.txt; then \
+	  cat $(BAD_OUTLINE)_top.txt; echo "the outline check passed a top with a 12 um channel"; exit 1; \
+	fi
+	@grep "^FAIL" $(BAD_OUTLINE)_tile.txt $(BAD_OUTLINE)_top.txt
+	@grep -q "^FAIL utilization:" $(BAD_OUTLINE)_tile.txt \
+	  && grep -q "^FAIL channels: .*12.000 um between u_tile_2 and u_tile_3" $(BAD_OUTLINE)_top.txt \
+	  || { echo "the outline check missed a fault of the bad cases"; exit 1; }
+
+# Four-state reset simulation
+# The RTL of each level with the SRAM and clock-gate models of sim/. The bad
+# cases skip one reset: cfg_rst_n at the top and rst_n at the tile.
+RESET_X := $(CHECKS_OUT)/reset_x
+SIM_MODELS := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_256x256.sv
+RESET_X_TOP_FILES := $(SIM_MODELS) $(sort $(TILE_RTL) $(TOP_RTL)) $(ROOT)/tb/pme_reset_x_tb.sv
+RESET_X_TILE_FILES := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(TILE_RTL) $(ROOT)/tb/pme_tile_reset_x_tb.sv
+
+# $(call reset_x_run,NAME,TOP,FILES,PLUSARGS): the run's exit status is kept
+define reset_x_run
+	@mkdir -p $(RESET_X)
+	@printf '%s\n' -I$(ROOT)/rtl/lib $(3) > $(RESET_X)/$(1).f
+	@cd $(ROOT) && $(call simulate_command,$(RESET_X)/$(1).f,$(2),$(4)) > $(RESET_X)/$(1).log 2>&1; \
+	  echo $$? > $(RESET_X)/$(1).status
+endef
+
+reset-x:
+	$(call reset_x_run,top,pme_reset_x_tb,$(RESET_X_TOP_FILES),)
+	$(call reset_x_run,tile,pme_tile_reset_x_tb,$(RESET_X_TILE_FILES),)
+	@status=0; \
+	for run in top tile; do \
+	  echo "four-state reset run of the $$run"; \
+	  grep -E "^(X:|window|samples|payload|cost|unknown|RESET_X)" $(RESET_X)/$$run.log; \
+	  if [ "$$(cat $(RESET_X)/$$run.status)" != 0 ] || ! grep -q "^RESET_X PASS" $(RESET_X)/$$run.log; then \
+	    grep -q "^RESET_X" $(RESET_X)/$$run.log || tail -20 $(RESET_X)/$$run.log; \
+	    echo "FAIL reset_x: the $$run run fails (log $(RESET_X)/$$run.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+reset-x-bad:
+	$(call reset_x_run,top_bad,pme_reset_x_tb,$(RESET_X_TOP_FILES),+skip_reset=cfg)
+	$(call reset_x_run,tile_bad,pme_tile_reset_x_tb,$(RESET_X_TILE_FILES),+skip_reset=tile)
+	@echo "four-state reset runs that skip a reset, which must fail"
+	@grep -E "^(unknown|RESET_X)" $(RESET_X)/top_bad.log $(RESET_X)/tile_bad.log
+	@for run in top_bad tile_bad; do \
+	  if [ "$$(cat $(RESET_X)/$$run.status)" = 0 ]; then echo "the $$run run passed"; exit 1; fi; \
+	done
+	@grep -q "^unknown output: csr_rdata" $(RESET_X)/top_bad.log \
+	  && grep -q "^unknown output: cost_valid" $(RESET_X)/tile_bad.log \
+	  || { echo "the reset runs failed for another reason"; exit 1; }
+
+# Flat timing
+# The routed top and tiles, at SS and FF, in func and shift, one session
+# each. The SPEF names hold % for the corner's tag (SS or FF).
+FLAT_OUT := $(CHECKS_OUT)/flat
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_TILE_NETLIST ?= $(TILE)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP)/6_final_%.spef
+FLAT_TILE_SPEF ?= $(TILE)/6_final_%.spef
+FLAT_CLOCKS ?= propagated
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+
+# $(call flat_sessions,NAME,TOP NETLIST,TILE NETLIST,TOP SPEF,TILE SPEF,CLOCKS,MODES,CORNERS)
+# A shell loop over modes and corners whose status is 1 if any session fails.
+define flat_sessions
+mkdir -p $(FLAT_OUT); status=0; \
+for mode in $(7); do for corner in $(8); do \
+  tag=$$([ $$corner = slow ] && echo SS || echo FF); \
+  run=$(FLAT_OUT)/$(1)_$${mode}_$$tag; \
+  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CLOCKS=$(6) \
+  FLAT_TOP_NETLIST=$(2) FLAT_TILE_NETLIST=$(3) \
+  FLAT_TOP_SPEF=$$(echo "$(4)" | sed "s/%/$$tag/") FLAT_TILE_SPEF=$$(echo "$(5)" | sed "s/%/$$tag/") \
+  FLAT_REPORT=$$run.rpt $(call layout_command,$(CHECKS)/flat_timing.tcl) > $$run.log 2>&1 || status=1; \
+  grep -E "^(PASS|FAIL|NOTE|flat timing|  )" $$run.log || tail -20 $$run.log; \
+  grep -q "^flat timing .*: PASS" $$run.log || status=1; \
+done; done
+endef
+
+flat-timing:
+	@$(call flat_sessions,final,$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_TILE_SPEF),$(FLAT_CLOCKS),$(FLAT_MODES),$(FLAT_CORNERS)); \
+	exit $$status
+
+# Trials on the placed levels
+# Their netlists are written from the placed databases. Without SPEF every
+# wire counts as zero; FLAT_PLACED_SPEF=estimate reads the placement
+# estimates instead, which leave out the clock and scan_en nets. Clocks
+# are ideal, because no tree is built yet.
+FLAT_PLACED := $(FLAT_OUT)/placed
+FLAT_PLACED_SPEF ?= none
+
+flat-netlists-place:
+	@mkdir -p $(FLAT_PLACED)
+	@for level in pme_tile pme_top; do \
+	  database=$(BUILD)/$$level/3_place.odb; \
+	  [ -f $$database ] || { echo "FAIL read: no $$database"; exit 1; }; \
+	  echo "netlist and estimated SPEF of $$database"; \
+	  LEVEL=$$level DATABASE=$$database NETLIST=$(FLAT_PLACED)/$$level.v SPEF=$(FLAT_PLACED)/$$level.spef \
+	    $(call layout_command,$(CHECKS)/placed_views.tcl) > $(FLAT_PLACED)/$$level.log 2>&1 \
+	    || { tail -20 $(FLAT_PLACED)/$$level.log; exit 1; }; \
+	done
+
+flat-timing-place: flat-netlists-place
+	@$(call flat_sessions,placed,$(FLAT_PLACED)/pme_top.v,$(FLAT_PLACED)/pme_tile.v,$(if $(filter estimate,$(FLAT_PLACED_SPEF)),$(FLAT_PLACED)/pme_top.spef,none),$(if $(filter estimate,$(FLAT_PLACED_SPEF)),$(FLAT_PLACED)/pme_tile.spef,none),ideal,$(FLAT_MODES),$(FLAT_CORNERS)); \
+	exit $$status
+
+# The bad case is the placed top with the clock pin of u_tile_3 left open,
+# in func at SS, and it must fail on registers without a clock.
+flat-timing-bad: flat-netlists-place
+	@awk '/^ *pme_tile u_tile_3 / { inside = 1 } inside && sub(/\.core_clk\(core_clk\)/, ".core_clk()") { inside = 0 } \
+	  { print }' $(FLAT_PLACED)/pme_top.v > $(FLAT_PLACED)/pme_top_bad.v
+	@cmp -s $(FLAT_PLACED)/pme_top.v $(FLAT_PLACED)/pme_top_bad.v \
+	  && { echo "the clock pin of u_tile_3 was not found"; exit 1; } || true
+	@echo "flat timing of a top with the clock pin of u_tile_3 open, which must fail"
+	@$(call flat_sessions,bad,$(FLAT_PLACED)/pme_top_bad.v,$(FLAT_PLACED)/pme_tile.v,none,none,ideal,func,slow); \
+	if [ $$status = 0 ]; then echo "flat timing passed a top with a tile's clock open"; exit 1; fi; \
+	grep -q "^FAIL clocks: [1-9][0-9]* of" $(FLAT_OUT)/bad_func_SS.log \
+	  || { echo "flat timing failed for another reason"; exit 1; }
