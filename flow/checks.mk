@@ -43,8 +43,8 @@ vt-mix-bad: $(TILE)/3_place.def
 	@grep "^FAIL" $(BAD_VT).txt
 
 # Utilization, channels and aspect
-# The tile is judged at its floorplan, which holds the synthesized netlist in
-# the core that the floorplan sized, and the top at placement. The bad cases
+# Both levels are judged on their final layout, where the clock tree, repair
+# and hold buffers have added their cells. The bad cases
 # are the tile with every row 10% shorter and the top with u_tile_3 moved
 # 3.9 um east, which opens a 12 um channel west of it.
 OUTLINE := python3 $(CHECKS)/outline.py --tile-lef $(TILE_LEF)
@@ -52,8 +52,8 @@ BAD_OUTLINE := $(CHECKS_OUT)/outline_bad
 
 outline-check:
 	@status=0; \
-	$(OUTLINE) pme_tile $(TILE)/2_floorplan.def || status=1; \
-	$(OUTLINE) pme_top $(TOP)/3_place.def || status=1; \
+	$(OUTLINE) pme_tile $(TILE)/6_final.def || status=1; \
+	$(OUTLINE) pme_top $(TOP)/6_final.def || status=1; \
 	exit $$status
 
 outline-check-bad: $(TILE)/2_floorplan.def $(TOP)/3_place.def

@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set side [expr {sqrt($cell_area / $utilization)}]
+set side [expr {sqrt($cell_area * $growth / $utilization)}]
 set core_width [expr {ceil($side / 0.054) * 0.054}]
 set core_height [expr {ceil($side / 0.27) * 0.27}]
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -9,7 +9,12 @@ set macro_views {}
 set free_test_ports {scan_en}
 
 # Floorplan
+# The core is sized for 54% utilization of the routed tile. Port buffers,
+# repair, the clock tree and hold buffers add about 8% to the synthesized
+# cells with their scan twins (3,568 um2 to 3,859 um2 without ties in the
+# first routed tile).
 set utilization 0.54
+set growth 1.08
 set core_margin 1.08
 set tap_distance 25
 
