@@ -1,10 +1,10 @@
 // One sample lane: it scores one sample of the patch in each step.
 // Sample k = step * LANES + LANE passes through position, window read, two
 // interpolation stages and the thresholded, weighted difference, one stage
-// a cycle. The read sees beats b-1 to b+1 of the sample's row, which the
-// window selects for all lanes at once. We split each beat into the even and
+// a cycle. The read looks into every view that the window offers and keeps
+// beats b-1 to b+1 of the sample's row. We split each beat into the even and
 // odd pixels of its two 12-pixel halves, so a column pair costs four 6:1
-// byte muxes a beat.
+// byte muxes a view.
 module pme_lane #(
   parameter int LANES = 5,
   parameter int LANE  = 0,
@@ -15,6 +15,7 @@ module pme_lane #(
   input  logic                    mode,
   input  logic [11:0]             threshold,
   input  logic [95:0]             terms,
+  input  logic [4:0]              step_ahead,
   input  logic [4:0]              step_position,
   input  logic [4:0]              step_read,
   input  logic [4:0]              step_interp1,
@@ -204,6 +205,19 @@ module pme_lane #(
     .gated_clk   (difference_clk)
   );
 
+  // Copies of the position and read steps, one cycle after step_ahead. The
+  // constants below are picked from them, so that the step bits of the
+  // sequencer drive only the clock gates. The copies need no reset, because
+  // the stages that use them are clocked only when the sequencer's own bits
+  // enable their gates.
+  logic [4:0] position_step;
+  logic [4:0] read_step;
+
+  always_ff @(posedge clk) begin
+    position_step <= step_ahead;
+    read_step <= position_step;
+  end
+
   // position
   logic        x_neg;
   logic        x_one;
@@ -220,14 +234,14 @@ module pme_lane #(
   logic [25:0] v_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign x_neg = pick_flag(step_position, X_NEG);
-  assign x_one = pick_flag(step_position, X_ONE);
-  assign x_two = pick_flag(step_position, X_TWO);
-  assign y_neg = pick_flag(step_position, Y_NEG);
-  assign y_one = pick_flag(step_position, Y_ONE);
-  assign y_two = pick_flag(step_position, Y_TWO);
-  assign x_offset = pick_offset(step_position, X_OFFSET);
-  assign y_offset = pick_offset(step_position, Y_OFFSET);
+  assign x_neg = pick_flag(position_step, X_NEG);
+  assign x_one = pick_flag(position_step, X_ONE);
+  assign x_two = pick_flag(position_step, X_TWO);
+  assign y_neg = pick_flag(position_step, Y_NEG);
+  assign y_one = pick_flag(position_step, Y_ONE);
+  assign y_two = pick_flag(position_step, Y_TWO);
+  assign x_offset = pick_offset(position_step, X_OFFSET);
+  assign y_offset = pick_offset(position_step, Y_OFFSET);
   assign carry_in = {x_neg & y_neg, x_neg ^ y_neg};
 
   // The offsets go in at bit 14: u_sum is U + ((dx + 1) << 14) and v_sum is
@@ -258,27 +272,28 @@ module pme_lane #(
   logic [1:0] view_offset;
   logic [2:0] allowed;
 
-  assign view_offset = pick_view(step_read, VIEW_OFFSET);
-  assign allowed[0] = pick_flag(step_read, ALLOWED_0);
-  assign allowed[1] = pick_flag(step_read, ALLOWED_1);
-  assign allowed[2] = pick_flag(step_read, ALLOWED_2);
+  assign view_offset = pick_view(read_step, VIEW_OFFSET);
+  assign allowed[0] = pick_flag(read_step, ALLOWED_0);
+  assign allowed[1] = pick_flag(read_step, ALLOWED_1);
+  assign allowed[2] = pick_flag(read_step, ALLOWED_2);
 
-  // Per beat, column is the place of P01 in the beat (c + 1) and row that
-  // of P00 against the beat's first row. A flow beat is two rows of 12, a
+  // Every view is read, and the step then picks the three views of the
+  // sample's beats from the few bytes and flags that each read gives. Picking
+  // the views first would put a 192-bit multiplexer ahead of the reads.
+  // Per view, column is the place of P01 in the beat (c + 1) and row that of
+  // P00 against the beat's first row. A flow beat is two rows of 12, a
   // stereo beat one row of 24 made of the same two halves.
-  logic [2:0][7:0] top00;
-  logic [2:0][7:0] top01;
-  logic [2:0][7:0] bottom00;
-  logic [2:0][7:0] bottom01;
-  logic [2:0]      held00;
-  logic [2:0]      held01;
-  logic [2:0]      held10;
-  logic [2:0]      held11;
+  logic [VIEWS-1:0][7:0] view_top00;
+  logic [VIEWS-1:0][7:0] view_top01;
+  logic [VIEWS-1:0][7:0] view_bottom00;
+  logic [VIEWS-1:0][7:0] view_bottom01;
+  logic [VIEWS-1:0]      view_held00;
+  logic [VIEWS-1:0]      view_held01;
+  logic [VIEWS-1:0]      view_held10;
+  logic [VIEWS-1:0]      view_held11;
 
-  for (genvar u = 0; u < 3; u++) begin : g_beat
+  for (genvar v = 0; v < VIEWS; v++) begin : g_view
     logic [191:0] data;
-    logic [10:0]  origin_col;
-    logic [3:0]   origin_row;
     logic [11:0]  column;
     logic [11:0]  row;
     logic [3:0]   even;
@@ -300,22 +315,9 @@ module pme_lane #(
     logic [7:0]   bottom_even;
     logic [7:0]   bottom_odd;
 
-    // beat b - 1 + u of the lane's sample row
-    always_comb begin
-      data = view_data[u];
-      origin_col = view_col[u];
-      origin_row = view_row[u];
-      for (int o = 1; o < VIEWS - u; o++) begin
-        if (view_offset == 2'(o)) begin
-          data = view_data[u + o];
-          origin_col = view_col[u + o];
-          origin_row = view_row[u + o];
-        end
-      end
-    end
-
-    assign column = {column_q[10], column_q} - {origin_col[10], origin_col};
-    assign row = {row_q[10], row_q} - {{8{origin_row[3]}}, origin_row};
+    assign data = view_data[v];
+    assign column = {column_q[10], column_q} - {view_col[v][10], view_col[v]};
+    assign row = {row_q[10], row_q} - {{8{view_row[v][3]}}, view_row[v]};
 
     // columns held: P00 for column 1 to width, P01 for column 0 to width - 1
     assign column00_in = !column[11] && column != '0 && column <= (mode ? 12'd12 : 12'd24);
@@ -355,15 +357,54 @@ module pme_lane #(
     assign bottom_even = ({8{!mode || !row_zero}} & even0) | ({8{!mode || row_zero}} & even1);
     assign bottom_odd = ({8{!mode || !row_zero}} & odd0) | ({8{!mode || row_zero}} & odd1);
 
-    assign top00[u] = column[0] ? top_even : top_odd;
-    assign top01[u] = column[0] ? top_odd : top_even;
-    assign bottom00[u] = column[0] ? bottom_even : bottom_odd;
-    assign bottom01[u] = column[0] ? bottom_odd : bottom_even;
+    assign view_top00[v] = column[0] ? top_even : top_odd;
+    assign view_top01[v] = column[0] ? top_odd : top_even;
+    assign view_bottom00[v] = column[0] ? bottom_even : bottom_odd;
+    assign view_bottom01[v] = column[0] ? bottom_odd : bottom_even;
 
-    assign held00[u] = allowed[u] && column00_in && top_in;
-    assign held01[u] = allowed[u] && column01_in && top_in;
-    assign held10[u] = allowed[u] && column00_in && bottom_in;
-    assign held11[u] = allowed[u] && column01_in && bottom_in;
+    assign view_held00[v] = column00_in && top_in;
+    assign view_held01[v] = column01_in && top_in;
+    assign view_held10[v] = column00_in && bottom_in;
+    assign view_held11[v] = column01_in && bottom_in;
+  end
+
+  // beat b - 1 + u of the lane's sample row is view u + view_offset
+  logic [2:0][7:0] top00;
+  logic [2:0][7:0] top01;
+  logic [2:0][7:0] bottom00;
+  logic [2:0][7:0] bottom01;
+  logic [2:0]      held00;
+  logic [2:0]      held01;
+  logic [2:0]      held10;
+  logic [2:0]      held11;
+
+  always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      top00[u] = view_top00[u];
+      top01[u] = view_top01[u];
+      bottom00[u] = view_bottom00[u];
+      bottom01[u] = view_bottom01[u];
+      held00[u] = view_held00[u];
+      held01[u] = view_held01[u];
+      held10[u] = view_held10[u];
+      held11[u] = view_held11[u];
+      for (int o = 1; o < VIEWS - u; o++) begin
+        if (view_offset == 2'(o)) begin
+          top00[u] = view_top00[u + o];
+          top01[u] = view_top01[u + o];
+          bottom00[u] = view_bottom00[u + o];
+          bottom01[u] = view_bottom01[u + o];
+          held00[u] = view_held00[u + o];
+          held01[u] = view_held01[u + o];
+          held10[u] = view_held10[u + o];
+          held11[u] = view_held11[u + o];
+        end
+      end
+      held00[u] &= allowed[u];
+      held01[u] &= allowed[u];
+      held10[u] &= allowed[u];
+      held11[u] &= allowed[u];
+    end
   end
 
   // the lowest beat that holds a pixel gives it
@@ -409,39 +450,41 @@ module pme_lane #(
     read_valid_q <= sample_valid;
   end
 
+  // Each blend a (64 - f) + b f is written as the sum of a and the rows
+  // (f[i] ? b : a) << i, because 64 - f = ~f + 1 for six bits. That gives
+  // seven rows of muxed operands, with no subtraction ahead of the adder tree.
+  function automatic logic [19:0] blend(logic [13:0] a, logic [13:0] b, logic [5:0] f);
+    return 20'(a) + 20'(f[0] ? b : a) + (20'(f[1] ? b : a) << 1) + (20'(f[2] ? b : a) << 2)
+         + (20'(f[3] ? b : a) << 3) + (20'(f[4] ? b : a) << 4) + (20'(f[5] ? b : a) << 5);
+  endfunction
+
   // interpolation, first stage: the two rows along x
-  logic signed [8:0]  top_step;
-  logic signed [8:0]  bottom_step;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [15:0] top_row;
-  logic signed [15:0] bottom_row;
+  logic [19:0] top_row;
+  logic [19:0] bottom_row;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign top_step = $signed({1'b0, p01_q}) - $signed({1'b0, p00_q});
-  assign bottom_step = $signed({1'b0, p11_q}) - $signed({1'b0, p10_q});
-  assign top_row = $signed({2'b0, p00_q, 6'b0}) + top_step * $signed({1'b0, read_fx_q});
-  assign bottom_row = $signed({2'b0, p10_q, 6'b0}) + bottom_step * $signed({1'b0, read_fx_q});
+  assign top_row = blend(14'(p00_q), 14'(p01_q), read_fx_q);
+  assign bottom_row = blend(14'(p10_q), 14'(p11_q), read_fx_q);
 
   logic [13:0] top_row_q;
   logic [13:0] bottom_row_q;
   logic [5:0]  interp_fy_q;
-  logic [6:0]  interp_fy_rest_q;
   logic        interp_valid_q;
 
   always_ff @(posedge interp1_clk) begin
     top_row_q <= top_row[13:0];
     bottom_row_q <= bottom_row[13:0];
     interp_fy_q <= read_fy_q;
-    interp_fy_rest_q <= 7'd64 - 7'(read_fy_q);
     interp_valid_q <= read_valid_q;
   end
 
   // interpolation, second stage: along y with rounding
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [20:0] weighted;
+  logic [19:0] weighted;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign weighted = top_row_q * interp_fy_rest_q + bottom_row_q * interp_fy_q + 21'd128;
+  assign weighted = blend(top_row_q, bottom_row_q, interp_fy_q) + 20'd128;
 
   logic [11:0] target_q;
   logic        target_valid_q;

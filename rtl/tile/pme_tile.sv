@@ -128,6 +128,7 @@ module pme_tile #(
       .mode            (mode_q),
       .threshold       (threshold_q),
       .terms           (terms),
+      .step_ahead      (pixel_cycle[6:2]),
       .step_position   (pixel_cycle[7:3]),
       .step_read       (pixel_cycle[8:4]),
       .step_interp1    (pixel_cycle[9:5]),
