@@ -368,65 +368,61 @@ module pme_lane #(
     assign view_held11[v] = column01_in && bottom_in;
   end
 
-  // beat b - 1 + u of the lane's sample row is view u + view_offset
-  logic [2:0][7:0] top00;
-  logic [2:0][7:0] top01;
-  logic [2:0][7:0] bottom00;
-  logic [2:0][7:0] bottom01;
-  logic [2:0]      held00;
-  logic [2:0]      held01;
-  logic [2:0]      held10;
-  logic [2:0]      held11;
+  // Beat b - 1 + u of the lane's sample row is view u + view_offset. The
+  // flags are moved to the beats, and the chosen beat is moved back to its
+  // view, so that the bytes pass only the last AND-OR.
+  logic [2:0][VIEWS-1:0] beat_view;
+  logic [2:0]            held00;
+  logic [2:0]            held01;
+  logic [2:0]            held10;
+  logic [2:0]            held11;
 
   always_comb begin
     for (int u = 0; u < 3; u++) begin
-      top00[u] = view_top00[u];
-      top01[u] = view_top01[u];
-      bottom00[u] = view_bottom00[u];
-      bottom01[u] = view_bottom01[u];
-      held00[u] = view_held00[u];
-      held01[u] = view_held01[u];
-      held10[u] = view_held10[u];
-      held11[u] = view_held11[u];
+      beat_view[u] = VIEWS'(1) << u;
       for (int o = 1; o < VIEWS - u; o++) begin
         if (view_offset == 2'(o)) begin
-          top00[u] = view_top00[u + o];
-          top01[u] = view_top01[u + o];
-          bottom00[u] = view_bottom00[u + o];
-          bottom01[u] = view_bottom01[u + o];
-          held00[u] = view_held00[u + o];
-          held01[u] = view_held01[u + o];
-          held10[u] = view_held10[u + o];
-          held11[u] = view_held11[u + o];
+          beat_view[u] = VIEWS'(1) << (u + o);
         end
       end
-      held00[u] &= allowed[u];
-      held01[u] &= allowed[u];
-      held10[u] &= allowed[u];
-      held11[u] &= allowed[u];
+      held00[u] = allowed[u] && |(beat_view[u] & view_held00);
+      held01[u] = allowed[u] && |(beat_view[u] & view_held01);
+      held10[u] = allowed[u] && |(beat_view[u] & view_held10);
+      held11[u] = allowed[u] && |(beat_view[u] & view_held11);
     end
   end
 
-  // the lowest beat that holds a pixel gives it
-  function automatic logic [7:0] first_held(logic [1:0] held, logic [2:0][7:0] value);
-    if (held[0]) begin
-      return value[0];
-    end else if (held[1]) begin
-      return value[1];
+  // A pixel comes from the lowest beat that holds it, else from the lowest
+  // beat that holds its vertical partner, else from the partner's last beat.
+  function automatic logic [7:0] pick_pixel(logic [2:0] own_held, logic [VIEWS-1:0][7:0] own,
+                                            logic [2:0] partner_held, logic [VIEWS-1:0][7:0] partner);
+    logic             none;
+    logic [5:0]       select;
+    logic [VIEWS-1:0] own_view;
+    logic [VIEWS-1:0] partner_view;
+    logic [7:0]       value;
+    none = own_held == '0;
+    select[0] = own_held[0];
+    select[1] = !own_held[0] && own_held[1];
+    select[2] = !own_held[0] && !own_held[1] && own_held[2];
+    select[3] = none && partner_held[0];
+    select[4] = none && !partner_held[0] && partner_held[1];
+    select[5] = none && !partner_held[0] && !partner_held[1];
+    own_view = '0;
+    partner_view = '0;
+    for (int u = 0; u < 3; u++) begin
+      own_view |= {VIEWS{select[u]}} & beat_view[u];
+      partner_view |= {VIEWS{select[u + 3]}} & beat_view[u];
     end
-    return value[2];
+    value = '0;
+    for (int v = 0; v < VIEWS; v++) begin
+      value |= {8{own_view[v]}} & own[v];
+      value |= {8{partner_view[v]}} & partner[v];
+    end
+    return value;
   endfunction
 
-  logic [7:0] pixel00;
-  logic [7:0] pixel01;
-  logic [7:0] pixel10;
-  logic [7:0] pixel11;
   logic       sample_valid;
-
-  assign pixel00 = first_held(held00[1:0], top00);
-  assign pixel01 = first_held(held01[1:0], top01);
-  assign pixel10 = first_held(held10[1:0], bottom00);
-  assign pixel11 = first_held(held11[1:0], bottom01);
 
   // A pixel that no beat holds takes its vertical partner. A pixel of zero
   // weight may be anything.
@@ -437,15 +433,17 @@ module pme_lane #(
   logic [7:0] p10_q;
   logic [7:0] p11_q;
   logic [5:0] read_fx_q;
+  logic [5:0] read_fx_copy_q;
   logic [5:0] read_fy_q;
   logic       read_valid_q;
 
   always_ff @(posedge read_clk) begin
-    p00_q <= |held00 ? pixel00 : pixel10;
-    p10_q <= |held10 ? pixel10 : pixel00;
-    p01_q <= |held01 ? pixel01 : pixel11;
-    p11_q <= |held11 ? pixel11 : pixel01;
+    p00_q <= pick_pixel(held00, view_top00, held10, view_bottom00);
+    p10_q <= pick_pixel(held10, view_bottom00, held00, view_top00);
+    p01_q <= pick_pixel(held01, view_top01, held11, view_bottom01);
+    p11_q <= pick_pixel(held11, view_bottom01, held01, view_top01);
     read_fx_q <= fx_q;
+    read_fx_copy_q <= fx_q;
     read_fy_q <= fy_q;
     read_valid_q <= sample_valid;
   end
@@ -458,33 +456,38 @@ module pme_lane #(
          + (20'(f[3] ? b : a) << 3) + (20'(f[4] ? b : a) << 4) + (20'(f[5] ? b : a) << 5);
   endfunction
 
-  // interpolation, first stage: the two rows along x
+  // interpolation, first stage: the two rows along x, each row with its own
+  // copy of fx to halve the load on the selects
   /* verilator lint_off UNUSEDSIGNAL */
   logic [19:0] top_row;
   logic [19:0] bottom_row;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign top_row = blend(14'(p00_q), 14'(p01_q), read_fx_q);
-  assign bottom_row = blend(14'(p10_q), 14'(p11_q), read_fx_q);
+  assign bottom_row = blend(14'(p10_q), 14'(p11_q), read_fx_copy_q);
 
   logic [13:0] top_row_q;
   logic [13:0] bottom_row_q;
   logic [5:0]  interp_fy_q;
+  logic [5:0]  interp_fy_copy_q;
   logic        interp_valid_q;
 
   always_ff @(posedge interp1_clk) begin
     top_row_q <= top_row[13:0];
     bottom_row_q <= bottom_row[13:0];
     interp_fy_q <= read_fy_q;
+    interp_fy_copy_q <= read_fy_q;
     interp_valid_q <= read_valid_q;
   end
 
-  // interpolation, second stage: along y with rounding
+  // interpolation, second stage: along y with rounding, the upper seven bits
+  // of the rows with their own copy of fy
   /* verilator lint_off UNUSEDSIGNAL */
   logic [19:0] weighted;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign weighted = blend(top_row_q, bottom_row_q, interp_fy_q) + 20'd128;
+  assign weighted = blend(14'(top_row_q[6:0]), 14'(bottom_row_q[6:0]), interp_fy_q)
+                  + (blend(14'(top_row_q[13:7]), 14'(bottom_row_q[13:7]), interp_fy_copy_q) << 7) + 20'd128;
 
   logic [11:0] target_q;
   logic        target_valid_q;
