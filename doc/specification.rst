@@ -280,8 +280,8 @@ Inside the tile
    =====  ==============================================================
    s+3    sample positions of step s from the candidate register
    s+4    window read: the 2 x 2 neighbourhoods and whether they are held
-   s+5    interpolation, first stage (products)
-   s+6    interpolation, second stage (sum and rounding)
+   s+5    interpolation along x: the top and bottom rows of the neighbourhood
+   s+6    interpolation along y, with rounding
    s+7    difference, threshold and weight, with reference beats
    s+8    accumulate
    13     cost register at the port (after step 4's accumulate)
@@ -297,6 +297,14 @@ Inside the tile
    single-buffered: one more lane stage without a matching delay of the
    reference beats would pair this pixel's target with the next pixel's
    reference.
+
+   Both interpolation stages form a blend ``a (64 - f) + b f`` with a 6-bit
+   fraction f as ``a`` plus the rows ``(f[i] ? b : a) << i`` for i = 0 to 5,
+   which is exact because ``64 - f = ~f + 1``. A stage is therefore one tree
+   of seven multiplexed rows, with no subtraction ahead of it. The window
+   read decodes the neighbourhood in every view of the step and only then
+   picks the beats of the sample, which leaves no 192-bit view multiplexer
+   ahead of the lane's byte multiplexers.
 
    Sample k goes to lane ``k mod LANES`` in step ``k div LANES``. With five
    lanes, step s is sample row s. With six, step s holds rows s and s+1 and
