@@ -394,7 +394,8 @@ module pme_lane #(
 
   // A pixel comes from the lowest beat that holds it, else from the lowest
   // beat that holds its vertical partner, else from the partner's last beat.
-  function automatic logic [7:0] pick_pixel(logic [2:0] own_held, logic [VIEWS-1:0][7:0] own,
+  function automatic logic [7:0] pick_pixel(logic [2:0][VIEWS-1:0] views,
+                                            logic [2:0] own_held, logic [VIEWS-1:0][7:0] own,
                                             logic [2:0] partner_held, logic [VIEWS-1:0][7:0] partner);
     logic             none;
     logic [5:0]       select;
@@ -411,8 +412,8 @@ module pme_lane #(
     own_view = '0;
     partner_view = '0;
     for (int u = 0; u < 3; u++) begin
-      own_view |= {VIEWS{select[u]}} & beat_view[u];
-      partner_view |= {VIEWS{select[u + 3]}} & beat_view[u];
+      own_view |= {VIEWS{select[u]}} & views[u];
+      partner_view |= {VIEWS{select[u + 3]}} & views[u];
     end
     value = '0;
     for (int v = 0; v < VIEWS; v++) begin
@@ -438,10 +439,10 @@ module pme_lane #(
   logic       read_valid_q;
 
   always_ff @(posedge read_clk) begin
-    p00_q <= pick_pixel(held00, view_top00, held10, view_bottom00);
-    p10_q <= pick_pixel(held10, view_bottom00, held00, view_top00);
-    p01_q <= pick_pixel(held01, view_top01, held11, view_bottom01);
-    p11_q <= pick_pixel(held11, view_bottom01, held01, view_top01);
+    p00_q <= pick_pixel(beat_view, held00, view_top00, held10, view_bottom00);
+    p10_q <= pick_pixel(beat_view, held10, view_bottom00, held00, view_top00);
+    p01_q <= pick_pixel(beat_view, held01, view_top01, held11, view_bottom01);
+    p11_q <= pick_pixel(beat_view, held11, view_bottom01, held01, view_top01);
     read_fx_q <= fx_q;
     read_fx_copy_q <= fx_q;
     read_fy_q <= fy_q;
