@@ -57,10 +57,11 @@ $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.sum
 	$(call place_and_route,$(FLOW)/pme_tile/floorplan.tcl,$(TILE)/2_floorplan.log)
 
 $(TILE)/3_place.sum: $(TILE)/2_floorplan.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/place.tcl \
-		$(FLOW)/common/reports.tcl FORCE
+		$(FLOW)/common/scan_stitch.tcl $(FLOW)/common/reports.tcl FORCE
 	$(stamp)
 $(TILE)/3_place.odb: $(TILE)/3_place.sum
 	$(call place_and_route,$(FLOW)/pme_tile/place.tcl,$(TILE)/3_place.log)
+$(TILE)/3_place_scan.txt: $(TILE)/3_place.odb
 
 $(TILE)/views.sum: $(TILE)/3_place.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/views.tcl FORCE
 	$(stamp)
@@ -93,7 +94,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
 	$(call place_and_route,$(FLOW)/pme_top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
 $(TOP)/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) $(TOP_SETUP) $(FLOW)/pme_top/place.tcl \
-		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/common/reports.tcl FORCE
+		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/common/scan_stitch.tcl $(TILE)/3_place_scan.txt \
+		$(FLOW)/common/reports.tcl FORCE
 	$(stamp)
 $(TOP)/3_place.odb: $(TOP)/3_place.sum
 	$(call place_and_route,$(FLOW)/pme_top/place.tcl,$(TOP)/3_place.log)

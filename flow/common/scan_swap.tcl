@@ -1,6 +1,8 @@
 # Scan flops
 # Each plain flop becomes its scan twin under the same name. SE goes to
 # scan_en. SI waits on a tie until the chains are stitched after placement.
+# A synchronizer's first stage stays plain and off the chains, so that it
+# feeds its second stage and nothing else.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
@@ -11,10 +13,10 @@ set tie_net [odb::dbNet_create $block scan_tie_low]
 set swapped 0
 foreach inst [$block getInsts] {
     set twin [scan_twin [$inst getMaster]]
-    if {$twin eq "NULL"} {
+    set name [$inst getName]
+    if {$twin eq "NULL" || [string match {*sync.stage1$*} $name]} {
         continue
     }
-    set name [$inst getName]
     set nets {}
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]

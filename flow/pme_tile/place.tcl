@@ -9,6 +9,7 @@ buffer_ports -inputs -outputs
 
 # Global placement
 global_placement -timing_driven -density $place_density
+source $root/flow/common/scan_stitch.tcl
 
 # Repair and legalize
 estimate_parasitics -placement

@@ -97,6 +97,7 @@ fence loop [list $loop] {u_hyp_gen.* u_min12.* u_spine_regs.cost* u_spine_regs.s
 
 # Global placement
 global_placement -timing_driven -density $place_density
+source $root/flow/common/scan_stitch.tcl
 
 # Repair and legalize
 estimate_parasitics -placement

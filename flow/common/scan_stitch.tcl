@@ -1,0 +1,418 @@
+# Scan chains, stitched by location after global placement. Each clock gets
+# its own chains, cut from stripes of the placed flops and ordered in bands
+# inside each stripe, so that a hop is a few microns. At the top, the tiles'
+# own chains join the core chains as single elements.
+set block [ord::get_db_block]
+set database [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Chains of each level
+# Ports are listed by clock. A synchronizer's first stage stays off the chains,
+# so that it feeds its second stage and nothing else.
+set scan_plan [dict create \
+    pme_tile {core_clk {0 1 2 3 4}} \
+    pme_top {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} cfg_clk {15}}]
+set chain_ports [dict get $scan_plan $design]
+set off_chain {*sync.stage1$*}
+set tiles_per_chain 4
+
+set buffer_master [$database findMaster BUFx2_ASAP7_75t_R]
+set mux_master [$database findMaster AO22x1_ASAP7_75t_R]
+set inverter_master [$database findMaster INVx1_ASAP7_75t_R]
+
+proc center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Clock port behind a flop's clock pin, through buffers, inverters and gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set next [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set input [$inst findITerm $next]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Take an input off its net, and remove a tie that is left driving nothing
+proc release {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return
+    }
+    $iterm disconnect
+    set driver [driver_of $net]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > ($driver ne "NULL")} {
+        return
+    }
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            incr ::ties_removed
+        }
+    }
+    odb::dbNet_destroy $net
+}
+
+proc output_net {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block scan_net_[incr ::scan_nets]]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# New cells go where they are needed, inside the core, and detailed
+# placement makes room for them.
+proc new_cell {master name x y} {
+    set core [$::block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Elements
+# An element is {name x y kind length}: a scan flop, a flop with an
+# asynchronous clear that gets a scan mux, or one chain of a tile.
+set elements [dict create]
+set skipped {}
+set scan_enable NULL
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[regexp {^SDFH} $master_name]} {
+        set kind scan
+        if {$scan_enable eq "NULL"} {
+            set scan_enable [[$inst findITerm SE] getNet]
+        }
+    } elseif {[regexp {^DFFASR} $master_name]} {
+        set kind clear
+    } else {
+        continue
+    }
+    set name [$inst getName]
+    if {[string match $off_chain $name]} {
+        lappend skipped $name
+        continue
+    }
+    set clock [clock_root [$inst findITerm CLK]]
+    if {![dict exists $chain_ports $clock]} {
+        error "scan: $name is clocked by '$clock', which has no chains"
+    }
+    dict lappend elements $clock [list $name {*}[center [$inst getBBox]] $kind 1]
+}
+
+# Tile chains, with the lengths that the tile's stitch reported
+set tile_chains {}
+set tile_lengths {}
+set tile_report $root/build/pme_tile/3_place_scan.txt
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pme_tile"} {
+        continue
+    }
+    if {![llength $tile_lengths]} {
+        set file [open $tile_report]
+        foreach line [split [read $file] \n] {
+            if {[regexp {^chain (\d+) \S+ length (\d+)} $line -> index length]} {
+                dict set tile_lengths $index $length
+            }
+        }
+        close $file
+    }
+    dict for {index length} $tile_lengths {
+        lassign [center [[$inst findITerm "scan_in\[$index\]"] getBBox]] x y
+        lappend tile_chains [list "[$inst getName]/$index" $x $y tile $length]
+    }
+}
+
+# Banded order
+# Items are cut into bands of about two pitches and taken along each band,
+# turning at its end. The bands run north, or south when the order is reversed.
+proc bands {items reverse} {
+    if {[llength $items] < 2} {
+        return $items
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y0)}]
+    set band [expr {max(1.0, sqrt(2.0 * $width * $height / [llength $items]))}]
+    set groups [dict create]
+    foreach item $items {
+        dict lappend groups [expr {int(([lindex $item 2] - $y0) / $band)}] $item
+    }
+    set order {}
+    set east 1
+    foreach key [lsort -integer [expr {$reverse ? "-decreasing" : "-increasing"}] [dict keys $groups]] {
+        lappend order {*}[lsort -real -index 1 [expr {$east ? "-increasing" : "-decreasing"}] [dict get $groups $key]]
+        set east [expr {!$east}]
+    }
+    return $order
+}
+
+# A stripe runs north through its west half and back south through its east
+# half, so that it starts and ends on the same edge.
+proc stripe_order {items} {
+    set sorted [lsort -real -index 1 $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [bands [lrange $sorted 0 [expr {$half - 1}]] 0] [bands [lrange $sorted $half end] 1]
+}
+
+# Stripes of the given sizes, west to east
+proc stripes {items sizes} {
+    set sorted [lsort -real -index 1 $items]
+    set result {}
+    set start 0
+    foreach size $sizes {
+        lappend result [stripe_order [lrange $sorted $start [expr {$start + $size - 1}]]]
+        incr start $size
+    }
+    return $result
+}
+
+proc shares {total count} {
+    set sizes {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend sizes [expr {($total * ($index + 1)) / $count - ($total * $index) / $count}]
+    }
+    return $sizes
+}
+
+# Chain orders
+set orders [dict create]
+dict for {clock ports} $chain_ports {
+    set flops [dict get $elements $clock]
+    set count [llength $ports]
+    if {$clock ne "core_clk" || ![llength $tile_chains]} {
+        set segments [stripes $flops [shares [llength $flops] $count]]
+        foreach port $ports segment $segments {
+            dict set orders $port $segment
+        }
+        continue
+    }
+
+    # Tile chains go round the spine: the north row west to east along its
+    # south edge, then the south row east to west. Runs of four make the core
+    # chains, and each takes the top's flops of the stripe at its own place.
+    set north {}
+    set south {}
+    foreach chain $tile_chains {
+        if {[regexp {u_tile_(\d+)/} [lindex $chain 0] -> tile] && $tile < 6} {
+            lappend north $chain
+        } else {
+            lappend south $chain
+        }
+    }
+    set loop [concat [lsort -real -index 1 $north] [lsort -real -decreasing -index 1 $south]]
+    if {[llength $loop] != $count * $tiles_per_chain} {
+        error "scan: [llength $loop] tile chains for $count core chains"
+    }
+    set runs {}
+    set places {}
+    set total [llength $flops]
+    for {set index 0} {$index < $count} {incr index} {
+        set run [lrange $loop [expr {$index * $tiles_per_chain}] [expr {($index + 1) * $tiles_per_chain - 1}]]
+        lappend runs $run
+        set x [expr {([lindex $run 0 1] + [lindex $run end 1]) / 2.0}]
+        lappend places [list $index $x]
+        foreach chain $run {
+            incr total [lindex $chain 4]
+        }
+    }
+
+    # Top segments fill each chain up to the mean length
+    set sizes [dict create]
+    set targets [shares $total $count]
+    foreach place $places target $targets {
+        set index [lindex $place 0]
+        set length 0
+        foreach chain [lindex $runs $index] {
+            incr length [lindex $chain 4]
+        }
+        dict set sizes $index [expr {$target - $length}]
+    }
+    set by_place [lsort -real -index 1 $places]
+    set segments [stripes $flops [lmap place $by_place {dict get $sizes [lindex $place 0]}]]
+    foreach place $by_place segment $segments {
+        set index [lindex $place 0]
+        dict set orders [lindex $ports $index] [concat $segment [lindex $runs $index]]
+    }
+}
+
+# Stitching
+# The scan mux of a flop with a clear is an AO22 fed by scan_en and its
+# inverse, because the library has no two-input mux.
+set ties_removed 0
+set muxes 0
+set scan_nets 0
+set scan_enable_inverse NULL
+proc scan_enable_inverse {x y} {
+    if {$::scan_enable_inverse eq "NULL"} {
+        set inverter [new_cell $::inverter_master scan_en_inverter $x $y]
+        [$inverter findITerm A] connect $::scan_enable
+        set ::scan_enable_inverse [odb::dbNet_create $::block scan_en_n]
+        [$inverter findITerm Y] connect $::scan_enable_inverse
+    }
+    return $::scan_enable_inverse
+}
+
+proc chain_input {element} {
+    lassign $element name x y kind
+    if {$kind eq "tile"} {
+        lassign [split $name /] tile index
+        return [[$::block findInst $tile] findITerm "scan_in\[$index\]"]
+    }
+    set flop [$::block findInst $name]
+    if {$kind eq "scan"} {
+        return [$flop findITerm SI]
+    }
+    set data [$flop findITerm D]
+    set data_net [$data getNet]
+    $data disconnect
+    set mux [new_cell $::mux_master scan_mux_$::muxes [expr {round($x)}] [expr {round($y)}]]
+    set mux_net [odb::dbNet_create $::block scan_mux_$::muxes]
+    incr ::muxes
+    [$mux findITerm A1] connect $data_net
+    [$mux findITerm A2] connect [scan_enable_inverse [expr {round($x)}] [expr {round($y)}]]
+    [$mux findITerm B2] connect $::scan_enable
+    [$mux findITerm Y] connect $mux_net
+    $data connect $mux_net
+    return [$mux findITerm B1]
+}
+
+proc chain_output {element} {
+    lassign $element name
+    if {[lindex $element 3] eq "tile"} {
+        lassign [split $name /] tile index
+        return [output_net [[$::block findInst $tile] findITerm "scan_out\[$index\]"]]
+    }
+    return [output_net [[$::block findInst $name] findITerm QN]]
+}
+
+proc port_point {port} {
+    center [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+}
+
+set report [open $results/3_place_scan.txt w]
+dict for {clock ports} $chain_ports {
+    foreach port $ports {
+        set order [dict get $orders $port]
+
+        # scan_in through a buffer of its own
+        set in_port [$block findBTerm "scan_in\[$port\]"]
+        set in_net [$in_port getNet]
+        if {$in_net eq "NULL"} {
+            set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
+            $in_port connect $in_net
+        }
+        lassign [port_point "scan_in\[$port\]"] x y
+        set buffer [new_cell $buffer_master scan_in_buffer_$port $x $y]
+        [$buffer findITerm A] connect $in_net
+        set net [odb::dbNet_create $block scan_in_$port]
+        [$buffer findITerm Y] connect $net
+
+        set length 0
+        set wire 0
+        foreach element $order {
+            set input [chain_input $element]
+            release $input
+            $input connect $net
+            lassign $element name ex ey
+            set wire [expr {$wire + abs($ex - $x) + abs($ey - $y)}]
+            if {[lindex $element 3] eq "tile"} {
+                # A tile chain leaves from its own scan_out pin.
+                lassign [split $name /] tile index
+                lassign [center [[[$block findInst $tile] findITerm "scan_out\[$index\]"] getBBox]] ex ey
+            }
+            set x $ex
+            set y $ey
+            incr length [lindex $element 4]
+            set net [chain_output $element]
+        }
+
+        # scan_out: the tie behind the port, or behind its port buffer, goes
+        set out_port [$block findBTerm "scan_out\[$port\]"]
+        set out_net [$out_port getNet]
+        set driver [driver_of $out_net]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set input [[$driver getInst] findITerm A]
+            release $input
+            $input connect $net
+        } else {
+            if {$driver ne "NULL"} {
+                set tie [$driver getInst]
+                $driver disconnect
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                    incr ties_removed
+                }
+            }
+            lassign [port_point "scan_out\[$port\]"] px py
+            set buffer [new_cell $buffer_master scan_out_buffer_$port $px $py]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $out_net
+        }
+        lassign [port_point "scan_out\[$port\]"] px py
+        set wire [expr {$wire + abs($px - $x) + abs($py - $y)}]
+
+        set tiles {}
+        foreach element $order {
+            if {[lindex $element 3] eq "tile"} {
+                lappend tiles [lindex $element 0]
+            }
+        }
+        set line [format "chain %d %s length %d inverted %d wire %.0f um" $port $clock $length \
+            [expr {$length % 2}] [expr {double($wire) / $dbu}]]
+        if {[llength $tiles]} {
+            append line " tiles [join $tiles ,]"
+        }
+        puts "scan: $line"
+        puts $report $line
+    }
+}
+close $report
+
+# Ties left on scan inputs
+set left 0
+foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si ne "NULL" && [$si getNet] ne "NULL"} {
+        set driver [driver_of [$si getNet]]
+        if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            incr left
+        }
+    }
+}
+if {$left} {
+    error "scan: $left scan inputs are still tied"
+}
+puts "scan: $muxes scan muxes, $ties_removed ties removed, off the chains: [join $skipped {, }]"
