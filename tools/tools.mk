@@ -24,3 +24,10 @@ define prove_synthesis
 	@echo "equivalence of $(1)"
 	@THREADS=$(THREADS) $(TOOLS)equiv.sh $(1) $(2) "$(strip $(3))" "$(strip $(4))" "$(5)" "$(6)"
 endef
+
+# $(call scan_simulate,RUN FILE,TESTBENCH,LOG)
+# A shell command for the scan shift run: poppy takes the netlists, the cell
+# models and the plusargs from RUN FILE, runs without specify blocks from an
+# unknown state, and exits 1 on $error.
+scan_simulate = cd $(dir $(1)) && poppy sim -f $(1) --top $(2) --seed 1 -nospecify \
+	--threads $(THREADS) > $(3) 2>&1
