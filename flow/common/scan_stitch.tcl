@@ -222,7 +222,10 @@ dict for {clock ports} $chain_ports {
 
     # Tile chains go round the spine: the north row west to east along its
     # south edge, then the south row east to west. Runs of four make the core
-    # chains, and each takes the top's flops of the stripe at its own place.
+    # chains, and each ends on the top's flops of the stripe at its own place.
+    # A chain that ended on a tile would time the tile's scan_out, 220 ps
+    # from its clock, and then up to 500 um of wire to the west edge against
+    # the func budget of scan_out.
     set north {}
     set south {}
     foreach chain $tile_chains {
@@ -264,7 +267,7 @@ dict for {clock ports} $chain_ports {
     set segments [stripes $flops [lmap place $by_place {dict get $sizes [lindex $place 0]}]]
     foreach place $by_place segment $segments {
         set index [lindex $place 0]
-        dict set orders [lindex $ports $index] [concat $segment [lindex $runs $index]]
+        dict set orders [lindex $ports $index] [concat [lindex $runs $index] $segment]
     }
 }
 
