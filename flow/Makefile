@@ -157,3 +157,52 @@ floorplan-check-bad: $(TILE)/3_place.odb
 	@grep -q "^FAIL pins: .*cost_valid on the north edge" $(BAD_TILE).txt \
 	  && grep -q "^FAIL flops: .* 1 plain" $(BAD_TILE).txt \
 	  || { echo "the floorplan check missed a fault of the broken tile"; exit 1; }
+
+# Scan shift simulation
+# The stitched netlists are written from the placed databases unless
+# TILE_SCAN_NETLIST or TOP_SCAN_NETLIST names another, such as a routed one.
+# The bad case is a copy of the tile's netlist with one flop's scan input
+# moved to its predecessor's, so that one chain is a flop short.
+SCAN_SIM := $(BUILD)/scan_sim
+TILE_SCAN_NETLIST ?= $(TILE)/3_place.v
+TOP_SCAN_NETLIST ?= $(TOP)/3_place.v
+SCAN_PREPARE := python3 $(ROOT)/tb/scan_sim.py
+SCAN_BENCH := $(ROOT)/tb/scan_shift.sv
+
+.PHONY: scan-sim scan-sim-tile scan-sim-top scan-sim-bad
+scan-sim: scan-sim-tile scan-sim-top scan-sim-bad
+
+$(TILE)/3_place.v: $(TILE)/3_place.odb $(FLOW)/common/netlist.tcl
+	$(call place_and_route,$(FLOW)/common/netlist.tcl,$(TILE)/3_place_netlist.log,LEVEL=pme_tile STAGE=3_place)
+$(TOP)/3_place.v: $(TOP)/3_place.odb $(FLOW)/common/netlist.tcl
+	$(call place_and_route,$(FLOW)/common/netlist.tcl,$(TOP)/3_place_netlist.log,LEVEL=pme_top STAGE=3_place)
+
+scan-sim-tile: $(TILE_SCAN_NETLIST) $(TILE)/3_place_scan.txt $(SCAN_BENCH) $(ROOT)/tb/pme_tile_scan_tb.sv
+	@$(SCAN_PREPARE) prepare pme_tile $(TILE_SCAN_NETLIST) $(TILE)/3_place_scan.txt $(SCAN_SIM)/pme_tile > /dev/null
+	@echo "scan shift simulation of pme_tile on $(TILE_SCAN_NETLIST)"
+	@$(call scan_simulate,$(SCAN_SIM)/pme_tile/run.f,pme_tile_scan_tb,$(SCAN_SIM)/pme_tile/sim.log); \
+	  status=$$?; grep -E "^(chain|SCAN) " $(SCAN_SIM)/pme_tile/sim.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SCAN_SIM)/pme_tile/sim.log \
+	  || { tail -5 $(SCAN_SIM)/pme_tile/sim.log; echo "scan shift simulation of pme_tile failed"; exit 1; }
+
+scan-sim-top: $(TOP_SCAN_NETLIST) $(TILE_SCAN_NETLIST) $(TOP)/3_place_scan.txt $(SCAN_BENCH) $(ROOT)/tb/pme_top_scan_tb.sv
+	@$(SCAN_PREPARE) prepare pme_top $(TOP_SCAN_NETLIST) $(TOP)/3_place_scan.txt $(SCAN_SIM)/pme_top \
+	  $(TILE_SCAN_NETLIST) > /dev/null
+	@echo "scan shift simulation of pme_top on $(TOP_SCAN_NETLIST) with $(TILE_SCAN_NETLIST)"
+	@$(call scan_simulate,$(SCAN_SIM)/pme_top/run.f,pme_top_scan_tb,$(SCAN_SIM)/pme_top/sim.log); \
+	  status=$$?; grep -E "^(chain|SCAN) " $(SCAN_SIM)/pme_top/sim.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SCAN_SIM)/pme_top/sim.log \
+	  || { tail -5 $(SCAN_SIM)/pme_top/sim.log; echo "scan shift simulation of pme_top failed"; exit 1; }
+
+scan-sim-bad: $(TILE_SCAN_NETLIST) $(TILE)/3_place_scan.txt $(SCAN_BENCH) $(ROOT)/tb/pme_tile_scan_tb.sv
+	@mkdir -p $(SCAN_SIM)
+	@$(SCAN_PREPARE) break $(TILE_SCAN_NETLIST) $(SCAN_SIM)/pme_tile_broken.v
+	@$(SCAN_PREPARE) prepare pme_tile $(SCAN_SIM)/pme_tile_broken.v $(TILE)/3_place_scan.txt \
+	  $(SCAN_SIM)/pme_tile_bad > /dev/null
+	@echo "scan shift simulation of a broken pme_tile, which must fail"
+	@if $(call scan_simulate,$(SCAN_SIM)/pme_tile_bad/run.f,pme_tile_scan_tb,$(SCAN_SIM)/pme_tile_bad/sim.log); then \
+	  echo "the scan shift simulation passed a broken chain"; exit 1; \
+	fi
+	@grep -E "^(chain|SCAN) " $(SCAN_SIM)/pme_tile_bad/sim.log
+	@[ $$(grep -c "^chain .*: FAIL" $(SCAN_SIM)/pme_tile_bad/sim.log) -eq 1 ] \
+	  || { echo "the broken tile should fail on exactly one chain"; exit 1; }
