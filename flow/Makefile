@@ -128,7 +128,8 @@ FORCE:
 # Floorplan and scan check
 # The top is checked when it has been placed. The bad case is the tile with
 # cost_valid moved to the north edge and one scan flop put back to its plain
-# master, and the check must fail it on both counts.
+# master, which also breaks its chain, and the check must fail it on all
+# three counts.
 FLOORPLAN_CHECK := python3 $(FLOW)/common/floorplan_check.py
 BAD_TILE := $(BUILD)/floorplan_check/pme_tile_bad
 
@@ -156,6 +157,7 @@ floorplan-check-bad: $(TILE)/3_place.odb
 	@grep "^FAIL" $(BAD_TILE).txt
 	@grep -q "^FAIL pins: .*cost_valid on the north edge" $(BAD_TILE).txt \
 	  && grep -q "^FAIL flops: .* 1 plain" $(BAD_TILE).txt \
+	  && grep -q "^FAIL chains: .*chain [0-9]* breaks" $(BAD_TILE).txt \
 	  || { echo "the floorplan check missed a fault of the broken tile"; exit 1; }
 
 # Scan shift simulation

@@ -17,6 +17,7 @@ TARGETS = {
         "pin_side": "S",
         "pin_layers": {"M3", "M5"},
         "scan_ports": 5,
+        "tile_chains": 0,
         "signal_top": "M5",
         "supply": {"M5"},
     },
@@ -24,6 +25,8 @@ TARGETS = {
         "pin_side": "W",
         "pin_layers": {"M4", "M6"},
         "scan_ports": 16,
+        "tile_chains": 4,
+        "core_chains": 15,
         "signal_top": "M7",
         "supply": {"M8", "M9"},
         "macros": {"pme_tile": 12, "fakeram_256x64": 26, "fakeram7_256x256": 4},
@@ -37,6 +40,12 @@ CLOCK_PIN_TOLERANCE = 1.0
 # Cell pins
 ASYNC_CLEAR_PINS = ("RESETN", "SETN")
 DRIVER_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
+
+# Scan chains
+# A synchronizer's first stage stays plain and off the chains. A flop with an
+# asynchronous clear joins through an AO22 scan mux on B1.
+OFF_CHAIN = re.compile(r"sync\.stage1\$")
+CHAIN_BALANCE = 0.01
 
 # Edges and orientations
 SIDE_NAMES = {"S": "south", "N": "north", "W": "west", "E": "east"}
@@ -792,40 +801,158 @@ class Check:
 
     def flop_classes(self):
         # A flop without a scan twin is plain for a reason only when its clear
-        # is driven by logic and not tied off.
-        scan, cleared, plain = [], [], []
+        # is driven by logic and not tied off, or when it is a synchronizer's
+        # first stage.
+        scan, cleared, plain, first = [], [], [], []
         for name in self.design.components:
             pins = self.master(name).pins
             if "CLK" not in pins or not {"Q", "QN"} & set(pins):
                 continue
             if "SE" in pins and "SI" in pins:
                 scan.append(name)
+            elif OFF_CHAIN.search(name):
+                first.append(name)
             elif any(pin in pins and self.driven(self.design.pin_nets.get((name, pin)))
                      for pin in ASYNC_CLEAR_PINS):
                 cleared.append(name)
             else:
                 plain.append(name)
-        return scan, cleared, sorted(plain)
+        return scan, cleared, sorted(plain), first
 
     def flops(self):
-        scan, cleared, plain = self.flop_classes()
-        figure = f"{len(scan)} scan flops, {len(cleared)} with an asynchronous clear, {len(plain)} plain"
+        scan, cleared, plain, first = self.flop_classes()
+        figure = (f"{len(scan)} scan flops, {len(cleared)} with an asynchronous clear, "
+                  f"{len(first)} synchronizer first stages, {len(plain)} plain")
         if plain:
             return False, f"{figure}, such as {plain[0]} ({self.master(plain[0]).name})"
         return True, figure
 
     def clock_domains(self):
-        scan, _, _ = self.flop_classes()
+        scan, cleared, _, _ = self.flop_classes()
         cache = {}
         counts = {}
-        for name in scan:
+        for name in scan + cleared:
             root = self.clock_root(name, cache)
             counts[root] = counts.get(root, 0) + 1
-        tied = sum(1 for name in scan if self.tied(self.design.pin_nets.get((name, "SI"))))
-        state = "chains not stitched" if tied == len(scan) else f"{len(scan) - tied} stitched"
-        figure = ", ".join(f"{count} scan flops on {root or 'an untraced clock'}"
+        figure = ", ".join(f"{count} chain flops on {root or 'an untraced clock'}"
                            for root, count in sorted(counts.items(), key=lambda item: item[0] or "~"))
-        return None not in counts, f"{figure}, scan input tied low on {tied} ({state})"
+        return None not in counts, figure
+
+    # Chains
+
+    def passes_through(self, name):
+        return set(self.master(name).pins) - {"VDD", "VSS"} == {"A", "Y"}
+
+    def scan_loads(self, net, seen):
+        """Scan inputs that a net reaches through buffers and inverters."""
+        loads = []
+        for instance, pin in self.design.nets.get(net, []):
+            if instance == "PIN":
+                if re.fullmatch(r"scan_out\[\d+\]", pin):
+                    loads.append((instance, pin))
+                continue
+            if pin in DRIVER_PINS:
+                continue
+            master = self.master(instance)
+            if master.kind == "BLOCK":
+                if re.fullmatch(r"scan_in\[\d+\]", pin):
+                    loads.append((instance, pin))
+            elif pin == "SI" and "SE" in master.pins:
+                loads.append((instance, pin))
+            elif pin == "B1" and master.name.startswith("AO22") and self.mux_flop(instance):
+                loads.append((instance, pin))
+            elif pin == "A" and self.passes_through(instance):
+                onward = self.design.pin_nets.get((instance, "Y"))
+                if onward is not None and onward not in seen:
+                    seen.add(onward)
+                    loads.extend(self.scan_loads(onward, seen))
+        return loads
+
+    def mux_flop(self, mux):
+        """The flop with a clear whose D a scan mux drives, or None."""
+        output = self.design.pin_nets.get((mux, "Y"))
+        for instance, pin in self.design.nets.get(output, []):
+            if instance != "PIN" and pin == "D" and any(
+                    clear in self.master(instance).pins for clear in ASYNC_CLEAR_PINS):
+                return instance
+        return None
+
+    def trace(self, index):
+        """Walks one chain from scan_in[index]: its flops, its tile chains and a fault, if any."""
+        flops, tiles = [], []
+        net = self.design.pin_nets.get(("PIN", f"scan_in[{index}]"))
+        seen = {net}
+        while True:
+            if net is None:
+                return flops, tiles, "an open scan input"
+            loads = self.scan_loads(net, seen)
+            if len(loads) != 1:
+                where = flops[-1] if flops else f"scan_in[{index}]"
+                return flops, tiles, f"{counted(len(loads), 'scan load')} after {where}"
+            instance, pin = loads[0]
+            if instance == "PIN":
+                if pin != f"scan_out[{index}]":
+                    return flops, tiles, f"it ends on {pin}"
+                return flops, tiles, None
+            if pin == "B1":
+                instance = self.mux_flop(instance)
+            if self.master(instance).kind == "BLOCK":
+                tiles.append(f"{instance}/{pin}")
+                output = ("scan_out" + pin[len("scan_in"):])
+            else:
+                flops.append(instance)
+                output = "QN"
+            net = self.design.pin_nets.get((instance, output))
+            if net in seen:
+                return flops, tiles, f"a loop at {instance}"
+            seen.add(net)
+
+    def chains(self):
+        scan, cleared, _, _ = self.flop_classes()
+        wanted = self.target["scan_ports"]
+        tied = [name for name in scan if self.tied(self.design.pin_nets.get((name, "SI")))]
+        faults = []
+        lengths = []
+        tile_chains = []
+        on_chains = {}
+        cache = {}
+        for index in range(wanted):
+            flops, tiles, fault = self.trace(index)
+            if fault:
+                faults.append(f"chain {index} breaks at {fault}")
+            for name in flops:
+                on_chains[name] = on_chains.get(name, 0) + 1
+            clocks = {self.clock_root(name, cache) for name in flops} | ({"core_clk"} if tiles else set())
+            if len(clocks) > 1:
+                faults.append(f"chain {index} mixes {' and '.join(sorted(map(str, clocks)))}")
+            lengths.append(len(flops))
+            tile_chains.append(len(tiles))
+        missing = [name for name in scan + cleared if name not in on_chains]
+        twice = [name for name, count in on_chains.items() if count > 1]
+        if tied:
+            faults.append(f"{counted(len(tied), 'scan input')} tied, such as {tied[0]}")
+        if missing:
+            faults.append(f"{counted(len(missing), 'flop')} on no chain, such as {missing[0]}")
+        if twice:
+            faults.append(f"{counted(len(twice), 'flop')} on two chains, such as {twice[0]}")
+        if self.target["tile_chains"]:
+            balanced = [length for length, tiles in zip(lengths, tile_chains) if tiles]
+            if tile_chains.count(self.target["tile_chains"]) != len(balanced) or \
+                    len(balanced) != self.target["core_chains"]:
+                faults.append(f"tile chains per chain {tile_chains}, {self.target['tile_chains']} "
+                              f"on each of {self.target['core_chains']} expected")
+        else:
+            balanced = lengths
+        if balanced and max(balanced) - min(balanced) > max(1, CHAIN_BALANCE * max(balanced)):
+            faults.append(f"lengths {min(balanced)} to {max(balanced)} differ by more than "
+                          f"{CHAIN_BALANCE:.0%}")
+        figure = f"{wanted} chains of {', '.join(map(str, lengths))} flops"
+        if any(tile_chains):
+            figure += f" and {', '.join(map(str, tile_chains))} tile chains"
+        figure += f", {len(tied)} scan inputs tied"
+        if faults:
+            return False, f"{counted(len(faults), 'fault')}, first {faults[0]}, of {figure}"
+        return True, figure
 
     def scan_ports(self):
         wanted = self.target["scan_ports"]
@@ -873,6 +1000,7 @@ CHECKS = {
         ("flops", Check.flops),
         ("clock domains", Check.clock_domains),
         ("scan ports", Check.scan_ports),
+        ("chains", Check.chains),
         ("routing layers", Check.routing_layers),
         ("supply layers", Check.supply_layers),
     ],
@@ -887,6 +1015,7 @@ CHECKS = {
         ("flops", Check.flops),
         ("clock domains", Check.clock_domains),
         ("scan ports", Check.scan_ports),
+        ("chains", Check.chains),
         ("routing layers", Check.routing_layers),
         ("supply layers", Check.supply_layers),
     ],
