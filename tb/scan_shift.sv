@@ -1,6 +1,4 @@
-// Scan shift check: flushes zeros, a 0011 walk and a random sequence through
-// every chain and compares each scan_out with its scan_in, one chain length
-// later. Lengths and inversions come as +length_N and +inverted_N.
+// Scan shift of every chain, checked one chain length later (+length_N, +inverted_N)
 `timescale 1ns/1ps
 module scan_shift #(
   parameter int CHAINS = 5,
@@ -56,8 +54,9 @@ module scan_shift #(
       state[chain] = 32'h1234_5678 + 32'(chain) * 32'h9E37_79B9;
     end
 
-    // Zeros fill every flop, then the walk starts with its first one two
-    // cycles in and runs long enough to show each chain's length.
+    // Zeros fill every flop. The 0011 walk then starts with its first one two
+    // cycles in and runs long enough to show each chain's length, and a
+    // random sequence follows.
     flush_end = longest + 16;
     walk_end = flush_end + longest + 64;
     last_cycle = walk_end + longest + RANDOM_CYCLES;

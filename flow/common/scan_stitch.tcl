@@ -1,14 +1,13 @@
-# Scan chains, stitched by location after global placement. Each clock gets
-# its own chains, cut from stripes of the placed flops and ordered in bands
-# inside each stripe, so that a hop is a few microns. At the top, the tiles'
-# own chains join the core chains as single elements.
+# Scan chains, stitched by location after global placement
 set block [ord::get_db_block]
 set database [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Chains of each level
-# Ports are listed by clock. A synchronizer's first stage stays off the chains,
-# so that it feeds its second stage and nothing else.
+# Ports are listed by clock, and a chain never leaves its clock. At the top
+# the tiles' own chains join the core chains as single elements. A
+# synchronizer's first stage stays off the chains, so that it feeds its
+# second stage and nothing else.
 set scan_plan [dict create \
     pme_tile {core_clk {0 1 2 3 4}} \
     pme_top {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} cfg_clk {15}}]
@@ -302,7 +301,7 @@ proc chain_input {element} {
     set data_net [$data getNet]
     $data disconnect
     set mux [new_cell $::mux_master scan_mux_$::muxes [expr {round($x)}] [expr {round($y)}]]
-    set mux_net [odb::dbNet_create $::block scan_mux_$::muxes]
+    set mux_net [odb::dbNet_create $::block scan_mux_data_$::muxes]
     incr ::muxes
     [$mux findITerm A1] connect $data_net
     [$mux findITerm A2] connect [scan_enable_inverse [expr {round($x)}] [expr {round($y)}]]
