@@ -117,8 +117,8 @@ doc-picture: $(TOP)/3_place.png
 	QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $(*D)) STAGE=$(notdir $*) PICTURE=$@ \
 	  openroad -exit -no_splash $(FLOW)/common/picture.tcl > $*_picture.log 2>&1
 
-# CI: the tile through placement, with its checks
-ci: tile-check
+# CI: the tile through placement, with its checks and its scan shift run
+ci: tile-check scan-sim-tile scan-sim-bad
 
 clean:
 	rm -rf $(TILE) $(TOP)
@@ -208,3 +208,11 @@ scan-sim-bad: $(TILE_SCAN_NETLIST) $(TILE)/3_place_scan.txt $(SCAN_BENCH) $(ROOT
 	@grep -E "^(chain|SCAN) " $(SCAN_SIM)/pme_tile_bad/sim.log
 	@[ $$(grep -c "^chain .*: FAIL" $(SCAN_SIM)/pme_tile_bad/sim.log) -eq 1 ] \
 	  || { echo "the broken tile should fail on exactly one chain"; exit 1; }
+
+# Shift-mode timing of the placed levels, a report and no check
+.PHONY: shift-timing
+shift-timing: $(TILE)/3_place.odb $(TOP)/3_place.odb
+	$(call place_and_route,$(FLOW)/common/shift_timing.tcl,$(TILE)/3_place_shift.log,LEVEL=pme_tile STAGE=3_place)
+	@head -2 $(TILE)/3_place_shift.rpt
+	$(call place_and_route,$(FLOW)/common/shift_timing.tcl,$(TOP)/3_place_shift.log,LEVEL=pme_top STAGE=3_place)
+	@head -2 $(TOP)/3_place_shift.rpt
