@@ -423,17 +423,101 @@ Resets
    cycles) and the two-flop release of each reset synchronizer.
 
 Modes and scan
-   There are two modes: func (``scan_en`` and ``test_mode`` low) and shift (both
-   high). ``test_mode`` holds both reset synchronizers released, so shift does
-   not disturb the flops. Every flop that has no asynchronous reset is a scan
-   flop, and chains stay in one clock domain. The tile has five chains. The top
-   has sixteen: fifteen core chains of four tile chains and a top segment (60
-   tile chains in all) and one of ``cfg_clk`` flops. No chain ends on a
-   synchronizer's first stage. The scan ports stand in the RTL, with
-   ``scan_out`` tied low, and the chains are stitched after placement. The
-   flops with an asynchronous clear (the reset synchronizers and the register
-   port's ``cfg_clk`` flops) have no scan twin in the library and stay off the
-   chains.
+   There are two modes: func (``scan_en`` and ``test_mode`` low) and shift
+   (both high, both clocks at 10 ns). In shift every flop on a chain takes its
+   scan input on each edge. ``test_mode`` holds both reset synchronizers
+   released, at their clear inputs and at their outputs, so no asynchronous
+   clear acts in shift and the flops that have one shift like the others.
+
+   The scan ports stand in the RTL, with ``scan_out`` tied low and the tiles'
+   ``scan_in`` tied low at the top. The floorplan swaps every plain flop for
+   its SDFH scan twin, and the chains are stitched by location right after
+   global placement, which also connects the tiles' scan ports and removes
+   the scan-input ties. Chains stay in one clock domain.
+
+   ===========  ========  =====================================================
+   level        chains    contents
+   ===========  ========  =====================================================
+   pme_tile     0 to 4    the tile's flops, balanced to within one flop
+   pme_top      0 to 14   four tile chains each, then a segment of the top's
+                          ``core_clk`` flops that fills the chain to the mean
+   pme_top      15        the ``cfg_clk`` flops
+   ===========  ========  =====================================================
+
+   The tile's flops are cut into five stripes of equal count from west to
+   east. A stripe is taken north through its west half and back south through
+   its east half, in bands about two flop pitches high, so that it starts and
+   ends near the pins. At the top the 60 tile chains are taken in a loop round
+   the spine: the north row west to east along its pin edge, then the south
+   row east to west. Each run of four consecutive tile chains makes a core
+   chain, so a hop between tiles is a few microns along one tile's edge or
+   the 8 um channel to the next tile. The chain then ends on the top's flops
+   of the stripe at its own place. It does not end on a tile, because the
+   tile's ``scan_out`` leaves about 220 ps after its clock and the wire back
+   to the west edge then missed the func budget of ``scan_out``.
+
+   The flow writes each chain's length and wire, the latter estimated between
+   cell centres and at the top without the tiles' own, to ``3_place_scan.txt``
+   beside the placed database. On the placed build they are:
+
+   ===========  ==========================================  ===============
+   chain        flops                                       wire
+   ===========  ==========================================  ===============
+   tile 0 to 4  588, 589, 588, 589, 589                     780 to 1,039 um
+   top 0 to 14  3,288 or 3,289 (932 to 935 of the top's)    2.1 to 3.7 mm
+   top 15       62                                          357 um
+   ===========  ==========================================  ===============
+
+   SDFH has only ``QN``, so every flop inverts what it passes on, and no
+   inverter is added to a chain. A chain of L flops therefore gives its scan
+   input back L cycles later, inverted when L is odd. The test program takes
+   each chain's polarity from its length. A tile chain of even length is
+   non-inverting at the top.
+
+   The library has no scan flop with an asynchronous clear. Each such flop
+   that is on a chain gets a scan mux in front of D, inserted by the stitch:
+   an AO22 cell that passes D while ``scan_en`` is low and the scan input
+   while it is high, with one inverter for the inverse of ``scan_en``. Its
+   clear is inactive in shift, because the register port's flops and its two
+   ``cfg_clk`` synchronizers are cleared by the synchronized ``cfg_clk``
+   reset, which ``test_mode`` holds released, and the reset synchronizers'
+   own clears take ``test_mode``. The mux adds one AO22 delay to the data
+   path of these 38 flops, which are synchronizer second stages or register
+   port flops with the 4 ns ``cfg_clk`` period.
+
+   Only the synchronizers' first stages stay off the chains. Each samples a
+   signal of the other clock or a released reset, and must feed its second
+   stage and nothing else, which a scan input behind it would break. The
+   crossing check of sign-off fails a chain that ends on one.
+
+   ==================================================  =========  =========================
+   flop                                                clock      samples
+   ==================================================  =========  =========================
+   ``u_core_reset_sync.u_sync.stage1``                 core_clk   ``core_rst_n`` release
+   ``u_cfg_reset_sync.u_sync.stage1``                  cfg_clk    ``cfg_rst_n`` release
+   ``u_csr.u_request_sync.stage1``                     core_clk   the request flop
+   ``u_csr.u_done_sync.stage1``                        cfg_clk    the done flop
+   ``u_csr.u_core_reset_sync.stage1``                  cfg_clk    the core reset
+   ==================================================  =========  =========================
+
+   The request synchronizer has no clear, so its first stage is the one plain
+   flop (DFFHQN) left in the design. The other four have a clear and no mux.
+
+   No lockup latch is inserted. Every core chain, the tiles' part included,
+   shifts on ``core_clk`` from one tree, and the top's tree is balanced to
+   the tiles' clock pins, so a hop between tiles sees the skew between two
+   tile insertions and not half a period. At 10 ns setup has nearly all the
+   period, and the hops' hold is timed in shift mode with the other shift
+   paths, which hold repair after the clock tree covers. Lockup latches
+   (DLLx1) are barred from the flow's repairs and would need a clock branch
+   near each launching tile.
+
+   In func the scan ports keep the budgets of the other ports of their clock,
+   and in shift every port has its shift budget, so both modes time the
+   chains. The floorplan check traces every chain from its ``scan_in`` to its
+   own ``scan_out`` through buffers, scan muxes and tile chains, and the scan
+   shift simulation flushes zeros, a 0011 walk and a random sequence through
+   every chain of the stitched netlist at 100 MHz.
 
 Clock gates
    Clock gates, each behind the project's wrapper, cover the tile's window,
