@@ -403,6 +403,9 @@ dict for {clock ports} $chain_ports {
 }
 close $report
 
+# Supplies of the new buffers, muxes and inverter
+global_connect
+
 # Ties left on scan inputs
 set left 0
 foreach inst [$block getInsts] {
