@@ -14,6 +14,7 @@ set scan_plan [dict create \
 set chain_ports [dict get $scan_plan $design]
 set off_chain {*sync.stage1$*}
 set tiles_per_chain 4
+set edge_flops 2
 
 set buffer_master [$database findMaster BUFx2_ASAP7_75t_R]
 set mux_master [$database findMaster AO22x1_ASAP7_75t_R]
@@ -152,6 +153,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc port_point {port} {
+    center [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+}
+
+proc nearer {x y first second} {
+    expr {abs([lindex $first 1] - $x) + abs([lindex $first 2] - $y)
+        - abs([lindex $second 1] - $x) - abs([lindex $second 2] - $y)}
+}
+
 # Banded order
 # Items are cut into bands of about two pitches and taken along each band,
 # turning at its end. The bands run north, or south when the order is reversed.
@@ -221,10 +231,8 @@ dict for {clock ports} $chain_ports {
 
     # Tile chains go round the spine: the north row west to east along its
     # south edge, then the south row east to west. Runs of four make the core
-    # chains, and each ends on the top's flops of the stripe at its own place.
-    # A chain that ended on a tile would time the tile's scan_out, 220 ps
-    # from its clock, and then up to 500 um of wire to the west edge against
-    # the func budget of scan_out.
+    # chains, and each continues through the top's flops of the stripe at its
+    # own place.
     set north {}
     set south {}
     foreach chain $tile_chains {
@@ -238,9 +246,40 @@ dict for {clock ports} $chain_ports {
     if {[llength $loop] != $count * $tiles_per_chain} {
         error "scan: [llength $loop] tile chains for $count core chains"
     }
+    # Each core chain starts and ends on two of the top's flops beside its
+    # ports, so that the long wire between the ports and its stripe runs
+    # between flops, with the whole period. Ended on its stripe, a chain
+    # missed the func budget of scan_out by up to 11 ps, and ended on a tile
+    # by up to 87 ps, because the tile's scan_out leaves 220 ps after its
+    # clock.
+    set heads [dict create]
+    set tails [dict create]
+    # The nearest are sought among the westmost flops, eight for each pick.
+    set west [lrange [lsort -real -index 1 $flops] 0 [expr {8 * $edge_flops * $count - 1}]]
+    foreach port $ports {
+        foreach end {head tail} pin {scan_in scan_out} {
+            lassign [port_point "$pin\[$port\]"] px py
+            set west [lsort -real -command [list nearer $px $py] $west]
+            set picked [lrange $west 0 [expr {$edge_flops - 1}]]
+            set west [lrange $west $edge_flops end]
+            if {$end eq "head"} {
+                dict set heads $port $picked
+            } else {
+                dict set tails $port [lreverse $picked]
+            }
+        }
+    }
+    set reserved [dict create]
+    foreach picked [concat [dict values $heads] [dict values $tails]] {
+        foreach flop $picked {
+            dict set reserved [lindex $flop 0] 1
+        }
+    }
+    set flops [lmap flop $flops {expr {[dict exists $reserved [lindex $flop 0]] ? [continue] : $flop}}]
+
     set runs {}
     set places {}
-    set total [llength $flops]
+    set total [expr {[llength $flops] + 2 * $edge_flops * $count}]
     for {set index 0} {$index < $count} {incr index} {
         set run [lrange $loop [expr {$index * $tiles_per_chain}] [expr {($index + 1) * $tiles_per_chain - 1}]]
         lappend runs $run
@@ -260,13 +299,14 @@ dict for {clock ports} $chain_ports {
         foreach chain [lindex $runs $index] {
             incr length [lindex $chain 4]
         }
-        dict set sizes $index [expr {$target - $length}]
+        dict set sizes $index [expr {$target - $length - 2 * $edge_flops}]
     }
     set by_place [lsort -real -index 1 $places]
     set segments [stripes $flops [lmap place $by_place {dict get $sizes [lindex $place 0]}]]
     foreach place $by_place segment $segments {
         set index [lindex $place 0]
-        dict set orders [lindex $ports $index] [concat [lindex $runs $index] $segment]
+        set port [lindex $ports $index]
+        dict set orders $port [concat [dict get $heads $port] [lindex $runs $index] $segment [dict get $tails $port]]
     }
 }
 
@@ -274,6 +314,8 @@ dict for {clock ports} $chain_ports {
 # The scan mux of a flop with a clear is an AO22 fed by scan_en and its
 # inverse, because the library has no two-input mux.
 set ties_removed 0
+set hop_buffers 0
+set long_hop 8.0
 set muxes 0
 set scan_nets 0
 set scan_enable_inverse NULL
@@ -320,9 +362,21 @@ proc chain_output {element} {
     return [output_net [[$::block findInst $name] findITerm QN]]
 }
 
-proc port_point {port} {
-    center [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+# A long hop gets a buffer beside the flop that drives it, so that its wire
+# stays off the functional net. Unbuffered, a 38 um hop from a flop on the
+# tile's worst path took 35 ps from it.
+proc hop_net {net x y hop} {
+    if {$hop <= $::long_hop * $::dbu} {
+        return $net
+    }
+    set buffer [new_cell $::buffer_master scan_hop_buffer_$::hop_buffers [expr {round($x)}] [expr {round($y)}]]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::block scan_hop_$::hop_buffers]
+    [$buffer findITerm Y] connect $net
+    incr ::hop_buffers
+    return $net
 }
+
 
 set report [open $results/3_place_scan.txt w]
 dict for {clock ports} $chain_ports {
@@ -344,12 +398,19 @@ dict for {clock ports} $chain_ports {
 
         set length 0
         set wire 0
+        set from_flop 0
         foreach element $order {
             set input [chain_input $element]
             release $input
-            $input connect $net
             lassign $element name ex ey
-            set wire [expr {$wire + abs($ex - $x) + abs($ey - $y)}]
+            set hop [expr {abs($ex - $x) + abs($ey - $y)}]
+            set wire [expr {$wire + $hop}]
+
+            if {$from_flop} {
+                set net [hop_net $net $x $y $hop]
+            }
+            $input connect $net
+            set from_flop [expr {[lindex $element 3] ne "tile"}]
             if {[lindex $element 3] eq "tile"} {
                 # A tile chain leaves from its own scan_out pin.
                 lassign [split $name /] tile index
@@ -362,6 +423,12 @@ dict for {clock ports} $chain_ports {
         }
 
         # scan_out: the tie behind the port, or behind its port buffer, goes
+        lassign [port_point "scan_out\[$port\]"] px py
+        set hop [expr {abs($px - $x) + abs($py - $y)}]
+        set wire [expr {$wire + $hop}]
+        if {$from_flop} {
+            set net [hop_net $net $x $y $hop]
+        }
         set out_port [$block findBTerm "scan_out\[$port\]"]
         set out_net [$out_port getNet]
         set driver [driver_of $out_net]
@@ -378,13 +445,10 @@ dict for {clock ports} $chain_ports {
                     incr ties_removed
                 }
             }
-            lassign [port_point "scan_out\[$port\]"] px py
             set buffer [new_cell $buffer_master scan_out_buffer_$port $px $py]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $out_net
         }
-        lassign [port_point "scan_out\[$port\]"] px py
-        set wire [expr {$wire + abs($px - $x) + abs($py - $y)}]
 
         set tiles {}
         foreach element $order {
@@ -420,4 +484,4 @@ foreach inst [$block getInsts] {
 if {$left} {
     error "scan: $left scan inputs are still tied"
 }
-puts "scan: $muxes scan muxes, $ties_removed ties removed, off the chains: [join $skipped {, }]"
+puts "scan: $muxes scan muxes, $hop_buffers hop buffers, $ties_removed ties removed, off the chains: [join $skipped {, }]"
