@@ -451,10 +451,18 @@ Modes and scan
    the spine: the north row west to east along its pin edge, then the south
    row east to west. Each run of four consecutive tile chains makes a core
    chain, so a hop between tiles is a few microns along one tile's edge or
-   the 8 um channel to the next tile. The chain then ends on the top's flops
-   of the stripe at its own place. It does not end on a tile, because the
-   tile's ``scan_out`` leaves about 220 ps after its clock and the wire back
-   to the west edge then missed the func budget of ``scan_out``.
+   the 8 um channel to the next tile. The chain then continues through the
+   top's flops of the stripe at its own place. It starts and ends on two of
+   the top's flops beside its own ports, so that the long wire between the
+   west edge and its tiles runs between flops, with the whole period, and
+   not from a port. Ended on a tile, a chain missed the func budget of
+   ``scan_out`` by up to 87 ps, because the tile's ``scan_out`` leaves about
+   220 ps after its clock, and ended on its stripe by up to 11 ps.
+
+   A hop of more than 8 um gets a buffer beside the flop that drives it, so
+   that its wire stays off the flop's functional net. Unbuffered, a 38 um hop
+   from a flop on the tile's worst path cost 35 ps of setup slack. The
+   placed tile has 35 such buffers and the top 219.
 
    The flow writes each chain's length and wire, the latter estimated between
    cell centres and at the top without the tiles' own, to ``3_place_scan.txt``
@@ -464,8 +472,8 @@ Modes and scan
    chain        flops                                       wire
    ===========  ==========================================  ===============
    tile 0 to 4  588, 589, 588, 589, 589                     780 to 1,039 um
-   top 0 to 14  3,288 or 3,289 (932 to 935 of the top's)    2.1 to 3.7 mm
-   top 15       62                                          357 um
+   top 0 to 14  3,288 or 3,289 (932 to 935 of the top's)    2.2 to 4.0 mm
+   top 15       62                                          350 um
    ===========  ==========================================  ===============
 
    SDFH has only ``QN``, so every flop inverts what it passes on, and no
