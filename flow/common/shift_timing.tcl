@@ -3,10 +3,24 @@ source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 
 read_views $corners $macro_views
 read_db $results/$::env(STAGE).odb
+
+# After the clock tree the clocks propagate and the port budgets count from
+# the mean arrival, and a routed stage brings its SPEF.
+set stage $::env(STAGE)
 set ::env(SIGNOFF_MODE) shift
+if {![regexp {^[23]_} $stage]} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc
+if {![regexp {^[23]_} $stage]} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $results/$stage.spef]} {
+    read_spef $results/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set scan_inputs [concat [get_pins -hierarchical */SI] [get_pins -quiet */scan_in*]]
 set file $results/$::env(STAGE)_shift.rpt
