@@ -515,8 +515,8 @@ Modes and scan
    shifts on ``core_clk`` from one tree, and the top's tree is balanced to
    the tiles' clock pins, so a hop between tiles sees the skew between two
    tile insertions and not half a period. At 10 ns setup has nearly all the
-   period, and the hops' hold is timed in shift mode with the other shift
-   paths, which hold repair after the clock tree covers. Lockup latches
+   period. The hops' hold is timed in shift mode with the other shift paths,
+   and a miss there is repaired with hold buffers like theirs. Lockup latches
    (DLLx1) are barred from the flow's repairs and would need a clock branch
    near each launching tile.
 
