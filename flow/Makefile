@@ -66,10 +66,11 @@ $(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.sum
 	$(call place_and_route,$(FLOW)/pme_tile/floorplan.tcl,$(TILE)/2_floorplan.log)
 
 $(TILE)/3_place.sum: $(TILE)/2_floorplan.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/place.tcl \
-		$(FLOW)/common/reports.tcl FORCE
+		$(FLOW)/common/scan_stitch.tcl $(FLOW)/common/reports.tcl FORCE
 	$(stamp)
 $(TILE)/3_place.odb: $(TILE)/3_place.sum
 	$(call place_and_route,$(FLOW)/pme_tile/place.tcl,$(TILE)/3_place.log)
+$(TILE)/3_place_scan.txt: $(TILE)/3_place.odb
 
 # Views of the placed tile serve the top's synthesis, and those of the routed
 # tile its layout.
@@ -115,7 +116,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
 	$(call place_and_route,$(FLOW)/pme_top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
 $(TOP)/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) $(TOP_SETUP) $(FLOW)/pme_top/place.tcl \
-		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/common/reports.tcl FORCE
+		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/common/scan_stitch.tcl $(TILE)/3_place_scan.txt \
+		$(FLOW)/common/reports.tcl FORCE
 	$(stamp)
 $(TOP)/3_place.odb: $(TOP)/3_place.sum
 	$(call place_and_route,$(FLOW)/pme_top/place.tcl,$(TOP)/3_place.log)
@@ -180,8 +182,8 @@ doc-picture: $(TOP)/3_place.png
 	QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $(*D)) STAGE=$(notdir $*) PICTURE=$@ \
 	  openroad -exit -no_splash $(FLOW)/common/picture.tcl > $*_picture.log 2>&1
 
-# CI: the tile through placement, with its checks
-ci: tile-check
+# CI: the tile through placement, with its checks and its scan shift run
+ci: tile-check scan-sim-tile scan-sim-bad
 
 clean:
 	rm -rf $(TILE) $(TOP)
@@ -191,7 +193,8 @@ FORCE:
 # Floorplan and scan check
 # The top is checked when it has been placed. The bad case is the tile with
 # cost_valid moved to the north edge and one scan flop put back to its plain
-# master, and the check must fail it on both counts.
+# master, which also breaks its chain, and the check must fail it on all
+# three counts.
 FLOORPLAN_CHECK := python3 $(FLOW)/common/floorplan_check.py
 BAD_TILE := $(BUILD)/floorplan_check/pme_tile_bad
 
@@ -219,7 +222,65 @@ floorplan-check-bad: $(TILE)/3_place.odb
 	@grep "^FAIL" $(BAD_TILE).txt
 	@grep -q "^FAIL pins: .*cost_valid on the north edge" $(BAD_TILE).txt \
 	  && grep -q "^FAIL flops: .* 1 plain" $(BAD_TILE).txt \
+	  && grep -q "^FAIL chains: .*chain [0-9]* breaks" $(BAD_TILE).txt \
 	  || { echo "the floorplan check missed a fault of the broken tile"; exit 1; }
 
 # The flow's own checks
 include $(FLOW)/checks.mk
+
+# Scan shift simulation
+# The stitched netlists are written from the placed databases unless
+# TILE_SCAN_NETLIST or TOP_SCAN_NETLIST names another, such as a routed one.
+# The bad case is a copy of the tile's netlist with one flop's scan input
+# moved to its predecessor's, so that one chain is a flop short.
+SCAN_SIM := $(BUILD)/scan_sim
+TILE_SCAN_NETLIST ?= $(TILE)/3_place.v
+TOP_SCAN_NETLIST ?= $(TOP)/3_place.v
+SCAN_PREPARE := python3 $(ROOT)/tb/scan_sim.py
+SCAN_BENCH := $(ROOT)/tb/scan_shift.sv
+
+.PHONY: scan-sim scan-sim-tile scan-sim-top scan-sim-bad
+scan-sim: scan-sim-tile scan-sim-top scan-sim-bad
+
+$(TILE)/3_place.v: $(TILE)/3_place.odb $(FLOW)/common/netlist.tcl
+	$(call place_and_route,$(FLOW)/common/netlist.tcl,$(TILE)/3_place_netlist.log,LEVEL=pme_tile STAGE=3_place)
+$(TOP)/3_place.v: $(TOP)/3_place.odb $(FLOW)/common/netlist.tcl
+	$(call place_and_route,$(FLOW)/common/netlist.tcl,$(TOP)/3_place_netlist.log,LEVEL=pme_top STAGE=3_place)
+
+scan-sim-tile: $(TILE_SCAN_NETLIST) $(TILE)/3_place_scan.txt $(SCAN_BENCH) $(ROOT)/tb/pme_tile_scan_tb.sv
+	@$(SCAN_PREPARE) prepare pme_tile $(TILE_SCAN_NETLIST) $(TILE)/3_place_scan.txt $(SCAN_SIM)/pme_tile > /dev/null
+	@echo "scan shift simulation of pme_tile on $(TILE_SCAN_NETLIST)"
+	@$(call scan_simulate,$(SCAN_SIM)/pme_tile/run.f,pme_tile_scan_tb,$(SCAN_SIM)/pme_tile/sim.log); \
+	  status=$$?; grep -E "^(chain|SCAN) " $(SCAN_SIM)/pme_tile/sim.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SCAN_SIM)/pme_tile/sim.log \
+	  || { tail -5 $(SCAN_SIM)/pme_tile/sim.log; echo "scan shift simulation of pme_tile failed"; exit 1; }
+
+scan-sim-top: $(TOP_SCAN_NETLIST) $(TILE_SCAN_NETLIST) $(TOP)/3_place_scan.txt $(SCAN_BENCH) $(ROOT)/tb/pme_top_scan_tb.sv
+	@$(SCAN_PREPARE) prepare pme_top $(TOP_SCAN_NETLIST) $(TOP)/3_place_scan.txt $(SCAN_SIM)/pme_top \
+	  $(TILE_SCAN_NETLIST) > /dev/null
+	@echo "scan shift simulation of pme_top on $(TOP_SCAN_NETLIST) with $(TILE_SCAN_NETLIST)"
+	@$(call scan_simulate,$(SCAN_SIM)/pme_top/run.f,pme_top_scan_tb,$(SCAN_SIM)/pme_top/sim.log); \
+	  status=$$?; grep -E "^(chain|SCAN) " $(SCAN_SIM)/pme_top/sim.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SCAN_SIM)/pme_top/sim.log \
+	  || { tail -5 $(SCAN_SIM)/pme_top/sim.log; echo "scan shift simulation of pme_top failed"; exit 1; }
+
+scan-sim-bad: $(TILE_SCAN_NETLIST) $(TILE)/3_place_scan.txt $(SCAN_BENCH) $(ROOT)/tb/pme_tile_scan_tb.sv
+	@mkdir -p $(SCAN_SIM)
+	@$(SCAN_PREPARE) break $(TILE_SCAN_NETLIST) $(SCAN_SIM)/pme_tile_broken.v
+	@$(SCAN_PREPARE) prepare pme_tile $(SCAN_SIM)/pme_tile_broken.v $(TILE)/3_place_scan.txt \
+	  $(SCAN_SIM)/pme_tile_bad > /dev/null
+	@echo "scan shift simulation of a broken pme_tile, which must fail"
+	@if $(call scan_simulate,$(SCAN_SIM)/pme_tile_bad/run.f,pme_tile_scan_tb,$(SCAN_SIM)/pme_tile_bad/sim.log); then \
+	  echo "the scan shift simulation passed a broken chain"; exit 1; \
+	fi
+	@grep -E "^(chain|SCAN) " $(SCAN_SIM)/pme_tile_bad/sim.log
+	@[ $$(grep -c "^chain .*: FAIL" $(SCAN_SIM)/pme_tile_bad/sim.log) -eq 1 ] \
+	  || { echo "the broken tile should fail on exactly one chain"; exit 1; }
+
+# Shift-mode timing of the placed levels, a report and no check
+.PHONY: shift-timing
+shift-timing: $(TILE)/3_place.odb $(TOP)/3_place.odb
+	$(call place_and_route,$(FLOW)/common/shift_timing.tcl,$(TILE)/3_place_shift.log,LEVEL=pme_tile STAGE=3_place)
+	@head -2 $(TILE)/3_place_shift.rpt
+	$(call place_and_route,$(FLOW)/common/shift_timing.tcl,$(TOP)/3_place_shift.log,LEVEL=pme_top STAGE=3_place)
+	@head -2 $(TOP)/3_place_shift.rpt
