@@ -140,10 +140,11 @@ $(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb $(FLOW)/common/route.tcl $(STAGE_IN
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 	$(call place_and_route,$(FLOW)/common/route.tcl,$(@D)/5_route.log,LEVEL=$*)
 
-$(BUILD)/%/6_final.sum: $(BUILD)/%/5_route.odb $(FLOW)/common/final.tcl $(STAGE_INPUTS) FORCE
+$(BUILD)/%/6_final.sum: $(BUILD)/%/5_route.odb $(FLOW)/common/final.tcl $(FLOW)/common/final_report.tcl $(STAGE_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sum
 	$(call place_and_route,$(FLOW)/common/final.tcl,$(@D)/6_final.log,LEVEL=$*)
+	$(call place_and_route,$(FLOW)/common/final_report.tcl,$(@D)/6_final_report.log,LEVEL=$*)
 
 # The merge is KLayout's. The top takes the tile's GDS as a block.
 PLATFORM := $(FLOW_HOME)/platforms/asap7

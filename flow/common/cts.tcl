@@ -5,6 +5,19 @@ source $root/flow/common/reports.tcl
 open_stage $results/3_place.odb
 hook pre_cts
 
+# Macros clocked early
+# Their clock pins leave the net before the tree is built and join the tree
+# afterwards, at a net that arrives earlier than the flops.
+set block [ord::get_db_block]
+set early_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $cts_early_macros} {
+        set pin [$inst findITerm $cts_macro_clock_pin]
+        lappend early_pins $pin [[$pin getNet] getName]
+        $pin disconnect
+    }
+}
+
 # Clock tree
 # Clock wires are estimated on M5, where the tree mostly runs, in place of the
 # platform's average of all layers.
@@ -13,6 +26,9 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
 hook post_cts
+if {[llength $early_pins]} {
+    source $root/flow/common/early_macros.tcl
+}
 
 # Constraints with the tree built
 set ::clock_tree_built 1

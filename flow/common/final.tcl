@@ -17,5 +17,3 @@ write_verilog $results/6_final.v
 # One extraction serves both corners: the rules have a single set.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/6_final.spef
-report_stage 6_final
-report_clocks 6_final

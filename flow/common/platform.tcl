@@ -64,10 +64,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 # that repair also sees the shift paths that the sign-off shift mode checks.
 # A level whose shift paths are closed on their own leaves the list empty.
 # Stages from the clock tree on read the constraints with the tree built, so
-# that the port delays count from the registers' mean clock arrival.
-proc open_stage {database {clocks ideal}} {
+# that the port delays count from the registers' mean clock arrival. The
+# parasitics go in ahead of the constraints, which take that arrival from the
+# wires as they stand when they are read.
+proc open_stage {database {clocks ideal} {parasitics ""}} {
     read_views $::corners $::macro_views
     read_db $database
+    if {$parasitics ne ""} {
+        read_spef $parasitics
+    }
     if {$clocks eq "propagated"} {
         set ::clock_tree_built 1
     }

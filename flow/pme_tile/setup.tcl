@@ -26,10 +26,11 @@ set place_density 0.66
 # is kept short: LVT buffers, clusters of about 20 flops.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_max_skew 25
+set cts_max_skew 15
 set cts_cluster_size 20
 set cts_cluster_diameter 30
 set hold_margin 5
+set cts_early_macros {}
 
 # Routing
 set signal_layers M2-M5

@@ -52,6 +52,11 @@ set cts_max_skew 30
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 5
+# The SRAMs are clocked 60 ps ahead of the flops, which their read paths
+# allow, for the 50 ps of hold that their inputs ask (design review R12).
+set cts_early_macros {fakeram_256x64 fakeram7_256x256}
+set cts_macro_clock_pin clk
+set cts_macro_advance 60
 
 # Routing
 set signal_layers M2-M7
