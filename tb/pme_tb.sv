@@ -156,6 +156,7 @@ module pme_tb;
   logic spare_bits = 1'b0;
   int   tlast_fault = 0;
   logic line_error_expected = 1'b0;
+  logic clamped_width = 1'b0;
 
   // Sources
   logic sources_running = 1'b0;
@@ -883,7 +884,12 @@ module pme_tb;
     for (int word = 0; word < 74; word++) begin
       address = config_address(word);
       mask = writable_bits(address);
-      if (frame == 0 || ((config_words[base + word] ^ config_words[base + word - FrameWords]) & mask) != 0) begin
+      if (frame == 0 && clamped_width && address == AddrWidth) begin
+        if (frame_count != 1 || (frame_width[0] != 16 && frame_width[0] != 1920)) begin
+          fail("a clamped WIDTH needs a case of one frame, 16 or 1920 wide");
+        end
+        csr_write(address, frame_width[0] == 16 ? $urandom_range(15) : $urandom_range(1928, 2047));
+      end else if (frame == 0 || ((config_words[base + word] ^ config_words[base + word - FrameWords]) & mask) != 0) begin
         csr_write(address, config_words[base + word]);
       end
     end
@@ -1200,6 +1206,24 @@ module pme_tb;
     csr_expect(AddrMode, 32'h0, "MODE after core reset");
     run_case("frames", 2);
 
+    // Mid-frame at five consecutive cycles after a result, so that over the
+    // pixel rhythm the reset meets every stage of a candidate's two beats
+    for (int offset = 0; offset < 5; offset++) begin
+      reset_core();
+      fork
+        run_case("edges", 1);
+        begin
+          wait (case_stage == 1 && result_count >= results_expected / 2);
+          repeat (offset) @(posedge core_clk);
+          #(0.1 + $urandom_range(700) / 1000.0);
+          pulse_reset(ResetCore, 20.0);
+        end
+      join
+      if (!abort_case) begin
+        fail("core reset did not interrupt the case");
+      end
+    end
+
     // Register accesses at each phase
     reset_core();
     for (int delay = 0; delay < 13; delay++) begin
@@ -1389,6 +1413,12 @@ module pme_tb;
       expect_status(1'b0, frame_count, 0, "LINE_ERROR after clearing");
     end
     tlast_fault = 0;
+
+    // A WIDTH below 16 runs as 16
+    reset_core();
+    clamped_width = 1'b1;
+    run_case("edges", 1);
+    clamped_width = 1'b0;
   endtask
 
   // Watchdog
@@ -1425,7 +1455,11 @@ module pme_tb;
     case (test_name)
       "workload": test_workload();
       "cases": test_cases("edges,slanted,frames", 1'b0);
-      "wide": test_cases("wide", 1'b0);
+      "wide": begin
+        // WIDTH written above 1920, which must run as 1920
+        clamped_width = 1'b1;
+        test_cases("wide", 1'b0);
+      end
       "stress": test_cases("refchange,limits,flow", 1'b1);
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
