@@ -24,3 +24,9 @@ define prove_synthesis
 	@echo "equivalence of $(1)"
 	@THREADS=$(THREADS) $(TOOLS)equiv.sh $(1) $(2) "$(strip $(3))" "$(strip $(4))" "$(5)" "$(6)"
 endef
+
+# $(call prove_mutant,TOP,WORK,MUTATION,SDC,RTL FILES,MACRO LIBERTY FILES,CLOCKS,RESETS,CONSTANTS)
+define prove_mutant
+	@echo "mutant $(notdir $(basename $(3))) of $(1)"
+	@THREADS=$(THREADS) $(TOOLS)mutant_proof.sh $(1) $(2) $(3) $(4) "$(strip $(5))" "$(strip $(6))" "$(7)" "$(8)" "$(9)"
+endef
