@@ -18,9 +18,11 @@ cases:
 	git -C $(ROOT) diff --exit-code --stat -- tests/cases
 
 # Testbenches, coverage and mutants on both levels
+TOP_JOBS ?= 8
+
 function:
 	signoff run signoff/pme_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(OUT)/ci_tile_function
-	signoff run signoff/pme_top.toml --only lock,design,bench,mutants -j 8 --out $(OUT)/ci_top_function
+	signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants -j $(TOP_JOBS) --out $(OUT)/ci_top_function
 
 # The tile through global placement, with the flow's own checks
 place:

@@ -41,3 +41,9 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and releases through its own domain's reset synchronizer"
+
+# Coverage
+[[coverage.exclude]]
+module = "window_loader"
+text = ["end else if (field_pop) begin"]
+reason = "the record registers are clocked through u_record_gate, whose enable is field_pop || issue_late, so at a record clock edge with scan_en low one of the two arms above always runs and the implicit else never does"
