@@ -3,8 +3,9 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW := $(MAKE) -f $(ROOT)/flow/Makefile
 OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
+include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function place equiv early floorplan-check place-all views clean
+.PHONY: test model cases function mutant-proofs mutant-proof-check place equiv early floorplan-check place-all views clean
 
 test: model cases function place equiv early floorplan-check
 
@@ -23,6 +24,29 @@ TOP_JOBS ?= 8
 function:
 	signoff run signoff/pme_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(OUT)/ci_tile_function
 	signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants -j $(TOP_JOBS) --out $(OUT)/ci_top_function
+
+# Proofs that the top's surviving mutants change no output, and a mutant of
+# the ID register that must not pass as proved. These are not part of test.
+MUTANTS := head_gate read_wait ring_load
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TILE_LIB := $(ROOT)/build/pme_tile/views/pme_tile_slow.lib
+PROOF_RTL := $(wildcard $(ROOT)/rtl/top/*.sv) $(wildcard $(ROOT)/rtl/lib/*.sv)
+PROOF_MACROS := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_256x256.lib $(TILE_LIB)
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANTS))
+
+mutant-proof-%: $(TILE_LIB)
+	$(call prove_mutant,pme_top,$(ROOT)/build/mutants/$*,$(ROOT)/tb/mutants/$*.sed,$(ROOT)/constraints/pme_top.sdc,$(PROOF_RTL),$(PROOF_MACROS),core_clk cfg_clk,core_rst_n cfg_rst_n,scan_en=0 test_mode=0)
+
+mutant-proof-check: $(TILE_LIB)
+	@mkdir -p $(ROOT)/build/mutants
+	@$(MAKE) -s -C $(ROOT) mutant-proof-bad_id > $(ROOT)/build/mutants/bad_id.log 2>&1 || true
+	@grep -q "MUTANT DIFFERS" $(ROOT)/build/mutants/bad_id.log \
+	  || { cat $(ROOT)/build/mutants/bad_id.log; echo "the ID register mutant was not found to differ"; exit 1; }
+	@echo "the ID register mutant differs, as it must"
+
+$(TILE_LIB):
+	$(FLOW) tile-views
 
 # The tile through global placement, with the flow's own checks
 place:
