@@ -5,7 +5,7 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function mutant-proofs mutant-proof-check place equiv early floorplan-check place-all views clean
+.PHONY: test model cases function mutant-proofs mutant-proof-check mutant-proof-check-loader place equiv early floorplan-check place-all views clean
 
 test: model cases function place equiv early floorplan-check
 
@@ -44,6 +44,19 @@ mutant-proof-check: $(TILE_LIB)
 	@grep -q "MUTANT DIFFERS" $(ROOT)/build/mutants/bad_id.log \
 	  || { cat $(ROOT)/build/mutants/bad_id.log; echo "the ID register mutant was not found to differ"; exit 1; }
 	@echo "the ID register mutant differs, as it must"
+
+# The same check at the scope of the window loader alone, where the search
+# is small enough to answer, on a mutant that steps px_x by two
+mutant-proof-check-loader:
+	@mkdir -p $(ROOT)/build/mutants
+	@echo 'create_clock -name core_clk -period 0.943 [get_ports core_clk]' > $(ROOT)/build/mutants/window_loader.sdc
+	@$(MAKE) -s -C $(ROOT) loader-proof-bad_px > $(ROOT)/build/mutants/bad_px.log 2>&1 || true
+	@grep -q "MUTANT DIFFERS" $(ROOT)/build/mutants/bad_px.log \
+	  || { cat $(ROOT)/build/mutants/bad_px.log; echo "the px_x mutant was not found to differ"; exit 1; }
+	@echo "the px_x mutant differs, as it must"
+
+loader-proof-%:
+	$(call prove_mutant,window_loader,$(ROOT)/build/mutants/loader_$*,$(ROOT)/tb/mutants/$*.sed,$(ROOT)/build/mutants/window_loader.sdc,$(ROOT)/rtl/lib/pme_clock_gate.sv $(ROOT)/rtl/top/window_loader.sv,,core_clk,rst_n,scan_en=0)
 
 $(TILE_LIB):
 	$(FLOW) tile-views
