@@ -59,3 +59,9 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.377]
 output_ns = [0.0, 0.424]
+
+# Coverage
+[[coverage.exclude]]
+module = "window_loader"
+text = ["end else if (field_pop) begin"]
+reason = "the record registers are clocked through u_record_gate, whose enable is field_pop || issue_late, so at a record clock edge with scan_en low one of the two arms above always runs and the implicit else never does"

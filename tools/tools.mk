@@ -34,3 +34,9 @@ endef
 # unknown state, and exits 1 on $error.
 scan_simulate = cd $(dir $(1)) && poppy sim -f $(1) --top $(2) --seed 1 -nospecify \
 	--threads $(THREADS) > $(3) 2>&1
+
+# $(call prove_mutant,TOP,WORK,MUTATION,SDC,RTL FILES,MACRO LIBERTY FILES,CLOCKS,RESETS,CONSTANTS)
+define prove_mutant
+	@echo "mutant $(notdir $(basename $(3))) of $(1)"
+	@THREADS=$(THREADS) $(TOOLS)mutant_proof.sh $(1) $(2) $(3) $(4) "$(strip $(5))" "$(strip $(6))" "$(7)" "$(8)" "$(9)"
+endef
