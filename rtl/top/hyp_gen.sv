@@ -51,7 +51,7 @@ module hyp_gen (
   input  logic [95:0]  row_read_hyp,
   output logic         row_write,
   output logic [9:0]   row_write_word,
-  output logic [255:0] row_write_data
+  output logic [191:0] row_write_data
 );
 
   localparam logic [6:0][15:0] SEEDS = {
@@ -757,12 +757,11 @@ module hyp_gen (
   // row store writes
   // A word is written when its odd pixel wins. The even pixel's slopes are
   // still in moved_hyp[0] then, because the move changes only t0 and t3, so
-  // only those two terms, its cost and its index are kept.
+  // only those two terms are kept. Costs and indices are never read back
+  // from the row store, so they are not written.
   logic [15:0]  even_t0;
   logic [15:0]  even_t3;
-  logic [15:0]  even_cost;
-  logic [3:0]   even_index;
-  logic [127:0] even_result;
+  logic [95:0]  even_hyp;
 
   logic even_clk;
 
@@ -776,15 +775,12 @@ module hyp_gen (
   always_ff @(posedge even_clk) begin
     even_t0 <= win_hyp[15:0];
     even_t3 <= win_hyp[63:48];
-    even_cost <= min_cost;
-    even_index <= min_index;
   end
 
-  assign even_result = {12'd0, even_index, even_cost, moved_hyp[0][95:64], even_t3,
-                        moved_hyp[0][47:16], even_t0};
+  assign even_hyp = {moved_hyp[0][95:64], even_t3, moved_hyp[0][47:16], even_t0};
   assign row_write = win_valid && tail_x[0];
   assign row_write_word = tail_x[10:1];
-  assign row_write_data = {res_data, even_result};
+  assign row_write_data = {win_hyp, even_hyp};
 
   // row store reads
   // After each issue the column right of the next pixel is read, in a cycle

@@ -303,7 +303,7 @@ module pme_top (
   logic [95:0]  row_read_hyp;
   logic         row_write;
   logic [9:0]   row_write_word;
-  logic [255:0] row_write_data;
+  logic [191:0] row_write_data;
 
   hyp_gen u_hyp_gen (
     .core_clk        (core_clk),

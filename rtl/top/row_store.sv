@@ -1,4 +1,4 @@
-// Row store: four 256x256 SRAMs holding the results of the row above
+// Row store: four 256x256 SRAMs holding the hypotheses of the row above
 module row_store (
   input  logic         core_clk,
   input  logic         read,
@@ -6,11 +6,16 @@ module row_store (
   output logic [95:0]  read_hyp,
   input  logic         write,
   input  logic [9:0]   write_word,
-  input  logic [255:0] write_data
+  input  logic [191:0] write_data
 );
 
   logic [3:0][255:0] bank_data;
   logic [2:0]        read_slot;
+  logic [255:0]      word_data;
+
+  // Each pixel keeps its 128-bit slot in the word. Only the hypothesis is
+  // ever read, so the upper 32 bits of each slot are written as zero.
+  assign word_data = {32'd0, write_data[191:96], 32'd0, write_data[95:0]};
 
   // Word w sits in SRAM w[9:8] at address w[7:0]. A write takes the SRAM
   // when both go to the same one, and the generator never asks for that.
@@ -26,7 +31,7 @@ module row_store (
       .enable     (write_hit || read_hit),
       .write      (write_hit),
       .address    (write_hit ? write_word[7:0] : read_column[8:1]),
-      .write_data (write_data),
+      .write_data (word_data),
       .read_data  (bank_data[s])
     );
   end
@@ -38,16 +43,12 @@ module row_store (
     end
   end
 
-  // Only the hypothesis of the column read comes back. The costs and flags
-  // are stored with it because the SRAM has no write mask.
   logic [7:0][95:0] half_hyp;
-  logic [3:0][63:0] unused_cost_flags;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       half_hyp[2*s] = bank_data[s][95:0];
       half_hyp[2*s+1] = bank_data[s][223:128];
-      unused_cost_flags[s] = {bank_data[s][255:224], bank_data[s][127:96]};
     end
   end
 
