@@ -33,7 +33,7 @@ puts [format "floorplan: die %.3f x %.3f um, spine %.2f to %.2f um" $die_width $
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0.54 0.54 [expr {$die_width - 0.54}] [expr {$die_height - 0.54}]]
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $routing_layers -clock $routing_layers
 
 # Tiles
 # North row u_tile_0 to u_tile_5 and south row u_tile_6 to u_tile_11, west
@@ -74,19 +74,51 @@ foreach row_y $rows {
 set line_east $x
 
 # Row store SRAMs
-# In a row at the east end of the spine, pins facing west. The spine between
-# the line SRAMs and the row stores is left whole for the loop: the
-# generator, the minimum and their spine registers, beside the row stores
-# and at the middle of the tile rows.
+# Each row store has 524 pins on its west edge (R0), all on M4 at a 0.144 um
+# pitch, so the pins take every third M4 track over 75 um of its 84 um, with
+# the read data in the lowest 37 um. M4 is the only layer the pins leave on,
+# and it runs horizontally, so the stores stay upright: turned by 90 degrees
+# their pins would sit on a horizontal edge that M4 cannot leave. Over a store
+# only M5 to M7 are free, so its own pins and every net that passes it
+# horizontally share M6, 1,312 tracks over its height (84 / 0.064 um), and
+# the 17 um bands above and below it, about 620 tracks each on M4 and M6.
+#
+# In one row with every pin edge to the west, the last three stores' read
+# data (3 x 256 nets) crossed the first store on M6 in its lowest 37 um,
+# where M6 has 577 tracks. So the four stand in three groups instead, each
+# pin edge facing open space:
+#
+#   line SRAMs | S0 > | loop | < S1 S2 > | channel | < S3 | die edge
+#
+# S0 stands against the line SRAMs with its pins east into the loop, S1 and
+# S2 stand back to back with S1's pins west into the loop, and S2's pins and
+# S3's face each other across a wider channel, with S3's back to the die's
+# east edge. S0 and S2 are turned by 180 degrees, so their read data sits in
+# the top 37 um and that of S1 and S3 in the lowest: the read buses of S2
+# and S3, which cross S1 and S2 on M6, and those that enter the loop from
+# each side, are at different heights. Only S2's and S3's nets pass over S1
+# and S2: 2 x 202 own nets and 192 shared write data bits, under a third of
+# the M6 tracks.
+#
+# A pin channel must let the pins turn onto vertical layers. M5 and M7 give
+# 1 / 0.048 + 1 / 0.064 = 36.4 tracks per um, about 34.5 beside the grid's M5
+# straps. If every one of the 394 wired pins of an edge turned up or down to
+# a band, half of them, 197, would stand side by side at mid height, so one
+# edge needs 197 / 34.5 = 5.7 um: the 6 um pin channel. The shared channel of
+# S2 and S3 takes both edges, 11.4 um, and gets what is left east of the
+# pair, about 17 um.
 lassign [master_size fakeram7_256x256] store_width store_height
 set stores [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == fakeram7_256x256" *] {get_full_name $inst}]]
-set x [expr {$die_width - $edge_margin - 4 * ($store_width + $pin_channel)}]
 set store_y [snap [expr {($spine_bottom + $spine_top - $store_height) / 2}] 2.16]
-puts [format "floorplan: loop gap %.2f to %.2f um" $line_east $x]
-foreach store $stores {
-    set x [snap [expr {$x + $pin_channel}] 0.432]
-    place_macro -macro_name $store -location [list $x $store_y] -orientation R0
-    set x [expr {$x + $store_width}]
+set loop_width 56.0
+set s0_x [snap [expr {$line_east + $sram_clearance}] 0.432]
+set s1_x [snap [expr {$s0_x + $store_width + 2 * $store_channel + $loop_width}] 0.432]
+set s2_x [snap [expr {$s1_x + $store_width}] 0.432]
+set s3_x [expr {floor(($die_width - $edge_margin - $store_width) / 0.432) * 0.432}]
+puts [format "floorplan: loop %.2f to %.2f um, store channel %.2f to %.2f um" \
+    [expr {$s0_x + $store_width}] $s1_x [expr {$s2_x + $store_width}] $s3_x]
+foreach store $stores x [list $s0_x $s1_x $s2_x $s3_x] orientation {R180 R0 R180 R0} {
+    place_macro -macro_name $store -location [list $x $store_y] -orientation $orientation
 }
 
 # Pins

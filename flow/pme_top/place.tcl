@@ -9,8 +9,9 @@ buffer_ports -inputs -outputs
 
 # Regions
 # Synthesis keeps module names on registers only, so the regions hold the
-# registers and the logic between them follows. They are inclusive, so that
-# buffers and other cells may still use the free rows inside them.
+# registers, and the loop's region also the logic in front of them. They are
+# inclusive, so that buffers and other cells may still use the free rows
+# inside them.
 set block [ord::get_db_block]
 proc macro_boxes {master_name} {
     set boxes {}
@@ -47,13 +48,82 @@ proc fence {name boxes patterns} {
         }
     }
     puts "region $name: $count cells"
+    return $group
+}
+
+# Cells of logic in the fan-in of the given cells, back to the next
+# register, clock gate, block or port buffer, leaving out those in skip.
+# Nets of more than 64 loads (resets, scan enable) are not followed.
+proc fanin_logic {insts skip} {
+    set found [dict create]
+    set queue $insts
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        foreach iterm [[lindex $queue $index] getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 65} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set inst [$driver getInst]
+                set id [$inst getId]
+                set master [$inst getMaster]
+                if {![$driver isOutputSignal] || [dict exists $found $id] || [dict exists $skip $id]
+                        || [$master isBlock] || [$master isSequential]
+                        || [regexp {^(input|output)\d} [$inst getName]]} {
+                    continue
+                }
+                dict set found $id $inst
+                lappend queue $inst
+            }
+        }
+    }
+    return $found
+}
+
+# Logic that feeds the group's cells of the patterns and nothing else joins
+# the group. Logic shared with registers, blocks or ports outside stays free,
+# so that it can sit between the two.
+proc add_fanin_logic {group patterns} {
+    set starts {}
+    set others {}
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] && ![$master isBlock] && ![regexp {^output\d} [$inst getName]]} {
+            continue
+        }
+        set own 0
+        if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq [$group getName]} {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    set own 1
+                    break
+                }
+            }
+        }
+        if {$own} {
+            lappend starts $inst
+        } else {
+            lappend others $inst
+        }
+    }
+    set shared [fanin_logic $others {}]
+    set count 0
+    dict for {id inst} [fanin_logic $starts $shared] {
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "region [$group getName]: $count cells of logic added"
 }
 
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {round($macro_halo * $dbu)}]
 set core [$block getCoreArea]
 lassign [extent [macro_boxes fakeram_256x64]] line_x0 line_y0 line_x1 line_y1
-lassign [extent [macro_boxes fakeram7_256x256]] store_x0 store_y0 store_x1 store_y1
+set store_boxes [lsort -integer -index 0 [lmap box [macro_boxes fakeram7_256x256] {list [$box xMin] [$box xMax]}]]
+set loop_x0 [lindex $store_boxes 0 1]
+set loop_x1 [lindex $store_boxes 1 0]
 set south_tiles {}
 set north_tiles {}
 foreach box [macro_boxes pme_tile] {
@@ -83,17 +153,19 @@ fence west [list [list [expr {[$core xMin] + $margin}] [expr {$spine_y0 + $margi
      u_stream_in.write_row_end*}
 
 # Generator, minimum, the minimum's cost stage and the generator-side
-# candidate register in the spine between the line SRAMs and the row stores,
-# whole spine high, so that the loop is compact. The first row store's pin
-# channel is left to routing. The tile-side spine registers stay free, so
+# candidate register in the spine between the first row store and the
+# second, whole spine high, so that the loop is compact. The two stores' pin
+# channels are kept out of the box. The tile-side spine registers stay free, so
 # each sits between the generator and its tile. The reference patch logic
-# shares the box: it is beside the east reference lines there, and at the
+# shares the box: it is near the east reference lines there, and at the
 # middle of the broadcast that it feeds. Left free, it drifted over the row
 # stores, where its weight lookup went round them.
-set loop [list [expr {$line_x1 + $margin}] [expr {$spine_y0 + $margin}] \
-    [expr {$store_x0 - round($pin_channel * $dbu)}] [expr {$spine_y1 - $margin}]]
-fence loop [list $loop] {u_hyp_gen.* u_min12.* u_spine_regs.cost* u_spine_regs.spine_cand*
-    u_ref_patch.*}
+set channel_width [expr {round($store_channel * $dbu)}]
+set loop [list [expr {$loop_x0 + $channel_width}] [expr {$spine_y0 + $margin}] \
+    [expr {$loop_x1 - $channel_width}] [expr {$spine_y1 - $margin}]]
+set loop_group [fence loop [list $loop] {u_hyp_gen.* u_min12.* u_spine_regs.cost* u_spine_regs.spine_cand*
+    u_ref_patch.*}]
+add_fanin_logic $loop_group {u_hyp_gen.* u_min12.* u_spine_regs.*}
 
 # Global placement
 global_placement -timing_driven -density $place_density

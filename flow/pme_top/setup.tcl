@@ -34,13 +34,20 @@ set spine_height 118.0
 set sram_clearance 2.0
 # Pin channels in front of the SRAMs' pin edges
 set pin_channel 6.0
+# Channels between the loop and the pin edges of the row stores beside it
+set store_channel 6.0
 # Width at the west end for the stream, field and register port logic
 set west_logic 62.0
 set macro_halo 2.0
+set routing_layers M2-M7
 set tap_distance 25
 
 # Global-route cut west of the spine centre
 set cut_offset 10.0
+
+# Global-route check of the placed top
+# The check fails on any overflow and lists the fullest gcells of each layer.
+set route_check_worst 5
 
 # Placement
 set place_density 0.55
