@@ -102,6 +102,26 @@ top-check: $(TOP)/3_place.odb
 	$(call place_and_route,$(FLOW)/common/check.tcl,$(TOP)/3_place_check.log,LEVEL=pme_top STAGE=3_place)
 	@tail -1 $(TOP)/3_place_check.log
 
+# Global-route check of the placed top
+# It fails on any overflow. The bad case takes 40% of every layer's tracks
+# away, and the check must fail it with overflow.
+.PHONY: top-route-check top-route-check-bad top-route-check-squeezed
+top-route-check: $(TOP)/3_place.odb
+	$(call place_and_route,$(FLOW)/pme_top/route_check.tcl,$(TOP)/3_place_route.log)
+	@tail -1 $(TOP)/3_place_route.rpt
+
+top-route-check-squeezed: $(TOP)/3_place.odb
+	$(call place_and_route,$(FLOW)/pme_top/route_check.tcl,$(TOP)/3_place_route_squeezed.log,ROUTE_CHECK_SQUEEZE=0.4)
+
+top-route-check-bad: $(TOP)/3_place.odb
+	@echo "global-route check of the placed top with 40% of its tracks taken away, which must fail"
+	@rm -f $(TOP)/3_place_route_squeezed.rpt
+	@if $(MAKE) -f $(FLOW)/Makefile --no-print-directory top-route-check-squeezed > /dev/null 2>&1; then \
+	  echo "the global-route check passed a squeezed top"; exit 1; \
+	fi
+	@grep "^FAIL: overflow [1-9]" $(TOP)/3_place_route_squeezed.rpt \
+	  || { echo "the global-route check failed the squeezed top without reporting its overflow"; exit 1; }
+
 # Pictures
 # openroad draws them from the DEF files.
 PICTURES := $(foreach level,$(TILE) $(TOP),$(foreach stage,2_floorplan 3_place,$(level)/$(stage).png))
@@ -111,6 +131,18 @@ pictures: $(PICTURES)
 .PHONY: doc-picture
 doc-picture: $(TOP)/3_place.png
 	convert $< -resize 800x -colors 256 $(ROOT)/doc/images/pme_top_place.png
+# Congestion map of a placed top, 800 pixels wide for the documents. openroad
+# routes the DEF on its own for the picture. The defaults draw this build's
+# top; CONGESTION_DEF and CONGESTION_IMAGE draw another run's.
+CONGESTION_DEF ?= $(TOP)/3_place.def
+CONGESTION_IMAGE ?= $(ROOT)/doc/images/pme_top_congestion.png
+.PHONY: doc-congestion
+doc-congestion: $(CONGESTION_DEF) $(FLOW)/pme_top/congestion_picture.tcl $(TOP_SETUP)
+	QT_QPA_PLATFORM=offscreen DEF=$(CONGESTION_DEF) PICTURE=$(TOP)/congestion.png \
+	  openroad -threads $(THREADS) -exit -no_splash $(FLOW)/pme_top/congestion_picture.tcl \
+	  > $(TOP)/congestion_picture.log 2>&1
+	convert $(TOP)/congestion.png -resize 800x -colors 256 $(CONGESTION_IMAGE)
+
 %.png: %.odb $(FLOW)/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(notdir $(*D)) STAGE=$(notdir $*) PICTURE=$@ \
 	  openroad -exit -no_splash $(FLOW)/common/picture.tcl > $*_picture.log 2>&1
