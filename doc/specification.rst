@@ -542,13 +542,19 @@ pins, about 520, are on the west edge, on M4 and M6. The field FIFOs, stream
 logic and register port sit at the west end of the spine, in its first 62
 um. The 26 line SRAMs follow in two rows of 13, with their pin edges toward
 a logic strip between the rows, where the window loader and the line read
-registers sit. The four row store SRAMs stand in a row at the east end of
-the spine, pins toward the west. Between the line SRAMs and the row stores
-the spine is free over its whole height, about 63 x 118 um, and holds the
-loop: the generator, the minimum, their spine registers and the reference
-patch logic, beside the row stores and about 80 um east of the die's centre,
-so the farthest tile pin, at the west end of u_tile_0, is about 350 um west
-of the loop's centre, two spine registers away. Signals that come to the
+registers sit. The four row store SRAMs stand upright, because their pins lie on M4 along
+one 84 um edge and M4 runs horizontally, and every pin edge faces open
+spine. The first stands against the line SRAMs with its pins east, the
+second and third stand back to back with the second's pins west, and the
+fourth stands at the east edge with its pins west, facing the third's
+across a 17 um channel. The first and third are turned by 180 degrees, so
+that the read buses lie at different heights. Between the first and the
+second the spine is free over its whole height, about 68 x 118 um with the
+two 6 um pin channels, and holds the loop: the generator, the minimum,
+their spine registers and the reference patch logic, with the logic that
+feeds only the loop's registers. Its centre is about 120 um east of the
+die's centre, so the farthest tile pin, at the west end of u_tile_0, is
+about 390 um west of it, two spine registers away. Signals that come to the
 loop from the west end (the output FIFO's free count, the written row count)
 are registered on arrival and used a cycle old, in the direction that never
 claims room or rows too early.

@@ -4,7 +4,8 @@ Runs
 One line per run of the flow that reached a stage worth keeping. Slacks are
 at SS with 5% OCV and 28 ps setup uncertainty (hold with 8 ps at SS and FF),
 before the clock tree unless the stage says otherwise. Overflow is the
-global-route overflow at the spine cut west of the centre. The records
+global-route overflow at the spine cut west of the centre, and from run 12
+also over the whole die (``top-route-check``). The records
 below the table say what each deciding run showed.
 
 .. list-table::
@@ -142,6 +143,17 @@ below the table say what each deciding run showed.
      - not run
      - 86,704
      - 124,998 (75%)
+   * - 12
+     - pme_top, row stores facing open spine, loop logic in its region
+     - 4209ab0
+     - placement
+     - 0 (worst +11.0)
+     - 0
+     - +19.3 / -7.5
+     - 0 (2,132 nets cross); whole die 0
+     - not run
+     - 82,297
+     - 124,625 (75%)
 
 Records
 -------
@@ -151,4 +163,5 @@ Records
 * ``04_top_regions.rst``: regions for the loop, repair at placement, and what is left
 * ``05_top_pipelined.rst``: the second round of RTL pipelining and where the top stands
 * ``06_top_loop_gap.rst``: the loop given the spine's whole height, three RTL fixes, and the top within the target
+* ``07_top_cells_routability.rst``: the top's cells by unit, the dead row store columns, and the row stores rearranged so that the top routes globally without overflow
 * ``signoff_excerpts.rst``: the sign-off command's lines from the CI sequence
