@@ -165,8 +165,11 @@ What was not done
 * The top testbench passed on the RTL of commit 35c5973 (``signoff run
   signoff/pme_top.toml --only lock,design,bench -j 4 --out
   build/signoff/h5_top``: design and bench pass, FIGURE cycles_per_pixel
-  5.000). Top equivalence of that netlist had not finished when this
-  record was written.
+  5.000). Top equivalence of that netlist did not prove: ``make -f
+  flow/Makefile top-equiv THREADS=4`` ended INCONCLUSIVE (exit 2) when its
+  search budget ran out at 1,250 s, with no relation found between the
+  registers, on a machine loaded by other runs. That counts as a failure
+  until it proves. Run 11's netlist has no record of its own time.
 * The runs above were each placed once, at four threads. Timing moved by up
   to 170 ps between runs with small changes, mostly through legalization,
   so WNS figures are single draws.
