@@ -39,14 +39,3 @@ output_ns = [0.0, 5.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
-
-# Scan ports in the RTL
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "scan_out is tied low in the RTL; the chains that drive it are stitched after placement"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in*"]
-reason = "scan_in is read only by the chains that are stitched after placement"
