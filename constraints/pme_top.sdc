@@ -34,7 +34,11 @@ set_timing_derate -late 1.10 -cell_check $sram_cells
 set_case_analysis $shift [get_ports {scan_en test_mode}]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Views for the chip are written without the driver, because the timing
+# model would add its delay to every arc, the clock's included.
+if {![info exists ::env(VIEW_WITHOUT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers

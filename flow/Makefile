@@ -28,7 +28,7 @@ TOP_SETUP := $(COMMON) $(FLOW)/pme_top/setup.tcl
 .SECONDARY:
 all: tile top
 tile: tile-views $(TILE)/pme_tile.gds
-top: $(TOP)/pme_top.gds
+top: $(TOP)/pme_top.gds $(TOP_VIEWS)
 
 # Content stamps
 # A stage reruns only when the content of an input changes, not its date. Its
@@ -74,19 +74,19 @@ $(TILE)/3_place_scan.txt: $(TILE)/3_place.odb
 
 # Views of the placed tile serve the top's synthesis, and those of the routed
 # tile its layout.
-$(TILE)/views_place.sum: $(TILE)/3_place.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/views.tcl FORCE
+$(TILE)/views_place.sum: $(TILE)/3_place.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/common/views.tcl FORCE
 	$(stamp)
 $(TILE_PLACE_VIEWS) &: $(TILE)/views_place.sum
-	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_place_slow.log,VIEW_STAGE=3_place VIEW_CORNER=slow)
-	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_place_typical.log,VIEW_STAGE=3_place VIEW_CORNER=typical)
-	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_place_fast.log,VIEW_STAGE=3_place VIEW_CORNER=fast)
+	$(call place_and_route,$(FLOW)/common/views.tcl,$(TILE)/views_place_slow.log,LEVEL=pme_tile VIEW_STAGE=3_place VIEW_CORNER=slow)
+	$(call place_and_route,$(FLOW)/common/views.tcl,$(TILE)/views_place_typical.log,LEVEL=pme_tile VIEW_STAGE=3_place VIEW_CORNER=typical)
+	$(call place_and_route,$(FLOW)/common/views.tcl,$(TILE)/views_place_fast.log,LEVEL=pme_tile VIEW_STAGE=3_place VIEW_CORNER=fast)
 
-$(TILE)/views.sum: $(TILE)/6_final.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/pme_tile/views.tcl FORCE
+$(TILE)/views.sum: $(TILE)/6_final.odb $(TILE_SDC) $(TILE_SETUP) $(FLOW)/common/views.tcl FORCE
 	$(stamp)
 $(TILE_VIEWS) &: $(TILE)/views.sum
-	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_slow.log,VIEW_STAGE=6_final VIEW_CORNER=slow)
-	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_typical.log,VIEW_STAGE=6_final VIEW_CORNER=typical)
-	$(call place_and_route,$(FLOW)/pme_tile/views.tcl,$(TILE)/views_fast.log,VIEW_STAGE=6_final VIEW_CORNER=fast)
+	$(call place_and_route,$(FLOW)/common/views.tcl,$(TILE)/views_slow.log,LEVEL=pme_tile VIEW_STAGE=6_final VIEW_CORNER=slow)
+	$(call place_and_route,$(FLOW)/common/views.tcl,$(TILE)/views_typical.log,LEVEL=pme_tile VIEW_STAGE=6_final VIEW_CORNER=typical)
+	$(call place_and_route,$(FLOW)/common/views.tcl,$(TILE)/views_fast.log,LEVEL=pme_tile VIEW_STAGE=6_final VIEW_CORNER=fast)
 
 tile-check: $(TILE)/3_place.odb
 	$(call place_and_route,$(FLOW)/common/check.tcl,$(TILE)/3_place_check.log,LEVEL=pme_tile STAGE=3_place)
@@ -189,6 +189,37 @@ top-route-check-bad: $(TOP)/3_place.odb
 	fi
 	@grep "^FAIL: overflow [1-9]" $(TOP)/3_place_route_squeezed.rpt \
 	  || { echo "the global-route check failed the squeezed top without reporting its overflow"; exit 1; }
+
+# Hand-off views
+# For each level, in build/LEVEL/handoff: the GDS, the abstract LEF, Liberty
+# at SS, TT and FF, the final netlist, its SPEF and the constraints of each
+# mode as the final layout reads them.
+TOP_VIEWS := $(addprefix $(TOP)/views/,pme_top.lef $(foreach corner,slow typical fast,pme_top_$(corner).lib))
+
+$(TOP)/views.sum: $(TOP)/6_final.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW)/common/views.tcl FORCE
+	$(stamp)
+$(TOP_VIEWS) &: $(TOP)/views.sum
+	$(call place_and_route,$(FLOW)/common/views.tcl,$(TOP)/views_slow.log,LEVEL=pme_top VIEW_STAGE=6_final VIEW_CORNER=slow)
+	$(call place_and_route,$(FLOW)/common/views.tcl,$(TOP)/views_typical.log,LEVEL=pme_top VIEW_STAGE=6_final VIEW_CORNER=typical)
+	$(call place_and_route,$(FLOW)/common/views.tcl,$(TOP)/views_fast.log,LEVEL=pme_top VIEW_STAGE=6_final VIEW_CORNER=fast)
+
+# $(call handoff,LEVEL,VIEWS)
+define handoff
+	@mkdir -p $(BUILD)/$(1)/handoff
+	$(call place_and_route,$(FLOW)/common/write_sdc.tcl,$(BUILD)/$(1)/handoff_func.log,LEVEL=$(1) SDC_MODE=func)
+	$(call place_and_route,$(FLOW)/common/write_sdc.tcl,$(BUILD)/$(1)/handoff_shift.log,LEVEL=$(1) SDC_MODE=shift)
+	cp $(BUILD)/$(1)/$(1).gds $(2) $(BUILD)/$(1)/handoff/
+	cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/handoff/$(1).v
+	cp $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/handoff/$(1).spef
+	@ls $(BUILD)/$(1)/handoff
+endef
+
+.PHONY: handoff tile-handoff top-handoff
+handoff: tile-handoff top-handoff
+tile-handoff: $(TILE)/pme_tile.gds $(TILE_VIEWS)
+	$(call handoff,pme_tile,$(TILE_VIEWS))
+top-handoff: $(TOP)/pme_top.gds $(TOP_VIEWS)
+	$(call handoff,pme_top,$(TOP_VIEWS))
 
 # Pictures
 # openroad draws them from the DEF files.

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/pme_top/1_synth.v"
-def = "build/pme_top/3_place.def"
+def = "build/pme_top/6_final.def"
+gds = "build/pme_top/pme_top.gds"
 
 [[mode]]
 name = "func"

@@ -5,3 +5,4 @@ source $root/flow/common/reports.tcl
 open_stage $results/6_final.odb propagated $results/6_final.spef
 report_stage 6_final
 report_clocks 6_final
+report_histogram 6_final

@@ -133,3 +133,21 @@ proc report_clocks {stage} {
     }
     close $file
 }
+
+# Setup slack of every endpoint at SS in 20 ps bins, written to
+# results/STAGE_histogram.rpt
+proc report_histogram {stage} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1]
+    set bins {}
+    foreach path $paths {
+        set bin [expr {int(floor([get_property $path slack] / 20.0)) * 20}]
+        dict incr bins $bin
+    }
+    set file [open $::results/${stage}_histogram.rpt w]
+    puts $file "setup slack at SS, endpoints by 20 ps bin, stage $stage"
+    foreach bin [lsort -integer [dict keys $bins]] {
+        puts $file [format "%5d to %5d ps  %6d" $bin [expr {$bin + 20}] [dict get $bins $bin]]
+    }
+    puts $file [format "endpoints %d" [llength $paths]]
+    close $file
+}
