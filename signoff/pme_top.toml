@@ -29,6 +29,7 @@ model = ["sim/fakeram7_256x256.sv"]
 name = "pme_tile"
 lef = "build/pme_tile/views/pme_tile.lef"
 gds = "build/pme_tile/pme_tile.gds"
+report = "build/signoff/pme_tile/report.json"
 lib = { slow = "build/pme_tile/views/pme_tile_slow.lib", fast = "build/pme_tile/views/pme_tile_fast.lib", typical = "build/pme_tile/views/pme_tile_typical.lib" }
 
 [[inserted]]

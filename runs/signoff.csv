@@ -1,0 +1,13 @@
+name,figure,value
+pme_tile,cell_area_um2,3510.88
+pme_tile,core_area_um2,6547.88
+pme_tile,die_area_um2,6902.11
+pme_tile,excepted_endpoints,0
+pme_tile,exceptions,1
+pme_tile,hold_slack_ns,0.008054
+pme_tile,period_ns,0.943
+pme_tile,power_mw,8.11178
+pme_tile,setup_slack_ns,0.023003
+pme_tile,synth_cells,22364
+pme_tile,timed_endpoints,12206
+pme_tile,wire_length_um,136739
