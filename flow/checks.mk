@@ -117,12 +117,13 @@ reset-x-bad:
 
 # Flat timing
 # The routed top and tiles, at SS and FF, in func and shift, one session
-# each. The SPEF names hold % for the corner's tag (SS or FF).
+# each. One extraction serves both corners; a SPEF name may hold % for a
+# corner's tag (SS or FF) where a flow writes one a corner.
 FLAT_OUT := $(CHECKS_OUT)/flat
 FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
 FLAT_TILE_NETLIST ?= $(TILE)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP)/6_final_%.spef
-FLAT_TILE_SPEF ?= $(TILE)/6_final_%.spef
+FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_TILE_SPEF ?= $(TILE)/6_final.spef
 FLAT_CLOCKS ?= propagated
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
