@@ -348,7 +348,7 @@ role                      macro             count  contents                     
 ========================  ================  =====  ==================================================  ========================================
 reference lines           fakeram_256x64    10     row r in line r mod 10, 240 words of 8 pixels       one read per 8 pixels on 5 lines
 target lines              fakeram_256x64    16     row r in line r mod 16                              stereo 4 reads on 5 lines, flow 3 on 10
-row store                 fakeram7_256x256  4      previous row's results, two 128-bit pixels a word   one read a pixel, one write per two pixels
+row store                 fakeram7_256x256  4      previous row's hypotheses, two pixels a word        one read a pixel, one write per two pixels
 ========================  ================  =====  ==================================================  ========================================
 
 Pixel i of a line word is bits [8i+7:8i] of word (column div 8). A stream
@@ -369,8 +369,9 @@ so a read has two cycles of latency. In flow, a jump of the row offset r
 between neighbouring pixels still costs one or two idle cycles, because the
 two pixels' reads of one line then overlap in time.
 
-The row store keeps the results (hypothesis, cost and flags, 128 bits) of
-the row above. Word a of SRAM s holds columns 2 (256 s + a) and
+The row store keeps the hypotheses of the row above, 96 bits a pixel in a
+128-bit half word whose upper 32 bits are written as zero, because the
+generator reads back only the hypothesis. Word a of SRAM s holds columns 2 (256 s + a) and
 2 (256 s + a) + 1. A word is written once both of its pixels have won, which
 is after the last read of that word's previous row (the read for pixel
 2 (256 s + a) + 2, which needs column 2 (256 s + a) + 1 as its upper left

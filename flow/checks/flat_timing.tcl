@@ -163,7 +163,7 @@ verdict [expr {![llength $unclocked]}] clocks \
     "[llength $unclocked] of [llength $registers] registers without a clock[expr {[llength $unclocked] ? ", such as [lrange $unclocked 0 1]" : ""}]"
 
 set setup_listing [file rootname $report]_check_setup.txt
-check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops > $setup_listing
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $setup_listing
 set handle [open $setup_listing]
 set findings [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*$}]
 close $handle

@@ -37,7 +37,7 @@ set_wire_rc -clock -layer M5
 
 # Repair
 estimate_parasitics -placement
-repair_design
+repair_design_free
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -92,6 +92,21 @@ proc read_constraints {} {
     set_dont_use $::dont_use
 }
 
+# Design repair with the test ports free
+# Case analysis holds the ports of repair_free_ports constant in func, and
+# repair would leave their nets unbuffered. Their slew, capacitance and
+# fanout are mended with them free, and the case analysis is put back.
+proc repair_design_free {} {
+    set ports [get_ports -quiet $::repair_free_ports]
+    if {[llength $ports]} {
+        unset_case_analysis $ports
+    }
+    repair_design
+    if {[llength $ports]} {
+        set_case_analysis 0 $ports
+    }
+}
+
 # Hooks of the team's tools
 # A stage sources FLOW_HOOKS/NAME.tcl where the make include names such a
 # folder. It holds the steps that OpenROAD's own commands do not cover.

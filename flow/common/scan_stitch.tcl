@@ -395,6 +395,9 @@ dict for {clock ports} $chain_ports {
         [$buffer findITerm A] connect $in_net
         set net [odb::dbNet_create $block scan_in_$port]
         [$buffer findITerm Y] connect $net
+        # Repair took the buffer of a short chain head away, and sign-off
+        # wants one at every port.
+        $buffer setDoNotTouch 1
 
         set length 0
         set wire 0

@@ -13,7 +13,7 @@ source $root/flow/common/scan_stitch.tcl
 
 # Repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_design_free
 detailed_placement
 check_placement
 

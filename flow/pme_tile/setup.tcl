@@ -6,6 +6,7 @@ set results $root/build/pme_tile
 set sdc $root/constraints/pme_tile.sdc
 set corners {{slow SS} {fast FF}}
 set macro_views {}
+set repair_free_ports {}
 set free_test_ports {scan_en}
 
 # Floorplan

@@ -9,6 +9,7 @@ set corners {{slow SS} {fast FF}}
 # recovery paths that no mode has. scan_en left free makes about 520 shift
 # paths fail at the func period, which shift runs at 10 ns. Its buffer tree
 # and the hold of the shift paths are closed in shift mode instead.
+set repair_free_ports {scan_en test_mode}
 set free_test_ports {}
 
 # Macro views
