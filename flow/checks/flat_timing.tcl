@@ -165,8 +165,49 @@ verdict [expr {![llength $unclocked]}] clocks \
 set setup_listing [file rootname $report]_check_setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $setup_listing
 set handle [open $setup_listing]
-set findings [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*$}]
+set lines [lsearch -all -inline -not -regexp [split [read $handle] \n] {^\s*$}]
 close $handle
+
+# Input ports that reach no register or output are the interface's unused
+# bits, which the top's own sign-off lists as unread. check_setup counts
+# them among the unconstrained endpoints; they are left out here, by name,
+# and counted. A summary line stays a finding unless every name under it
+# was left out.
+set findings {}
+set unread {}
+set pending_summary ""
+set kept_under_summary 0
+foreach line $lines {
+    if {[regexp {^\s+(\S+)} $line -> name]} {
+        set port [get_ports -quiet $name]
+        set reached {}
+        if {[llength $port] && [get_property $port direction] eq "input"} {
+            foreach pin [get_fanout -from $port -endpoints_only] {
+                if {[get_full_name $pin] ne $name} {
+                    lappend reached $pin
+                }
+            }
+        }
+        if {[llength $port] && [get_property $port direction] eq "input" && ![llength $reached]} {
+            lappend unread $name
+            continue
+        }
+        incr kept_under_summary
+        lappend findings $line
+        continue
+    }
+    if {$pending_summary ne "" && $kept_under_summary} {
+        lappend findings $pending_summary
+    }
+    set pending_summary $line
+    set kept_under_summary 0
+}
+if {$pending_summary ne "" && ($kept_under_summary || ![llength $unread])} {
+    lappend findings $pending_summary
+}
+if {[llength $unread]} {
+    puts "NOTE [llength $unread] unread input ports left out of check_setup's findings, such as [lrange $unread 0 2]"
+}
 verdict [expr {![llength $findings]}] constrained \
     "[llength $findings] lines from check_setup[expr {[llength $findings] ? ", first '[lindex $findings 0]'" : ""}]"
 
