@@ -34,7 +34,7 @@ lib = { slow = "build/pme_tile/views/pme_tile_slow.lib", fast = "build/pme_tile/
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and the chains are stitched after placement"
 
