@@ -3,7 +3,8 @@ Runs
 
 One line per run of the flow that reached a stage worth keeping. Slacks are
 at SS with 5% OCV and 28 ps setup uncertainty (hold with 8 ps at SS and FF),
-before the clock tree unless the stage says otherwise. Overflow is the
+before the clock tree unless the stage says otherwise; from run 13 on they
+are routed and extracted, by the sign-off command where it says so. Overflow is the
 global-route overflow at the spine cut west of the centre, and from run 12
 also over the whole die (``top-route-check``). The records
 below the table say what each deciding run showed.
@@ -154,6 +155,51 @@ below the table say what each deciding run showed.
      - not run
      - 82,297
      - 124,625 (75%)
+   * - 13
+     - pme_tile, routed, before scan stitching
+     - fd974cf
+     - GDS, sign-off
+     - 0 (sign-off +31.8)
+     - 0
+     - +11.0 sign-off
+     - 0
+     - 0
+     - 30,582
+     - 3,985 (60%)
+   * - 14
+     - pme_top, first routed top
+     - 08be71c
+     - GDS, sign-off
+     - 0 (sign-off +7.9)
+     - 0
+     - +1.8 sign-off
+     - 0 on the tracks
+     - 4 (router); sign-off routing passes
+     - 87,959
+     - 125,405 (76%)
+   * - 15
+     - pme_tile at RTL freeze, chains stitched, 54% core
+     - f050a43
+     - GDS, SIGNOFF PASS
+     - 0 (sign-off +23.0)
+     - 0
+     - +24.8 / +8.1 sign-off
+     - 0
+     - 0
+     - 24,821
+     - 3,511 (54.1%)
+   * - 16
+     - pme_top at RTL freeze, scan_en repaired
+     - f050a43
+     - GDS, sign-off
+     - 0 (flow +5.9)
+     - 0
+     - +15.3 / +5.5 flow
+     - 0 on the tracks
+     - SIGNOFF16
+     - 88,480
+     - 125,634 (76%)
+
 
 Records
 -------
@@ -164,4 +210,5 @@ Records
 * ``05_top_pipelined.rst``: the second round of RTL pipelining and where the top stands
 * ``06_top_loop_gap.rst``: the loop given the spine's whole height, three RTL fixes, and the top within the target
 * ``07_top_cells_routability.rst``: the top's cells by unit, the dead row store columns, and the row stores rearranged so that the top routes globally without overflow
+* ``08_first_full_pass.rst``: both levels through the clock tree, routing and GDS, the SRAMs clocked early, and the first whole sign-off runs
 * ``signoff_excerpts.rst``: the sign-off command's lines from the CI sequence

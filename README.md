@@ -10,63 +10,62 @@ horizontal spine.
 
 ![Placed top level](doc/images/pme_top_place.png)
 
-The picture is the placed top (two rows of six tiles, the line SRAMs in
-facing pairs from the west-end logic, the row store SRAMs at the east end of
-the spine and the loop between them), drawn by `make -f flow/Makefile
-doc-picture` from run 11 of the run table (commit cb9a89b); the darker
-boxes are the placement regions of the west-end logic and of the loop.
+The picture is the placed top of run 11 (commit cb9a89b), drawn by `make -f
+flow/Makefile doc-picture`: two rows of six tiles, the line SRAMs in facing
+pairs from the west-end logic, the row store SRAMs at the east end of the
+spine and the loop between them. Since run 12 the row stores stand as two
+facing pairs around the loop (runs/07_top_cells_routability.rst); no picture
+of the routed top is committed yet.
 
 ## Targets and measured results
 
-Figures come from the runs in runs/README.rst, named in the last column,
-and from the testbench and sign-off runs of `make test` on commit dfda7c5
-(excerpts in runs/signoff_excerpts.rst). Slacks are at SS
-with 5% OCV and 28 ps setup uncertainty, at placement, before any clock tree.
+Figures come from the runs of runs/README.rst named in the last column, at
+commit f050a43 for runs 15 and 16 (the first full pass, runs/08_first_full_pass.rst),
+from the sign-off command's whole runs on those layouts, and from the
+project's own checks on them. Slacks are at SS with 5% OCV and 28 ps setup
+and 8 ps hold uncertainty, on extracted parasitics after routing.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core_clk at SS, tile | 943 ps, WNS within about -47 ps at placement | WNS 0 (worst slack +1.6 ps), TNS 0 | run 2 |
-| core_clk at SS, top | 943 ps, WNS within about -47 ps at placement | WNS -16.2 ps, TNS -95.6 ps (8 endpoints) | run 11 |
-| hold at SS / FF | met | tile +19.7 / +5.0 ps; top +19.3 / -8.9 ps, **open** at FF (no clock tree and no hold repair yet) | runs 2 and 11 |
+| core_clk, tile | 943 ps at SS | setup +23.0 ps, hold +8.1 ps (sign-off, every corner and mode) | run 15 |
+| core_clk, top | 943 ps at SS | setup +7.9 ps, hold +1.8 ps (sign-off, every corner and mode) | run 14 |
+| flat timing, top with twelve tiles | setup and hold at SS and FF, func and shift | setup +5.9 ps, hold +5.5 ps at FF, all four sessions pass | `flat-timing`, run 16 |
 | throughput | 5.0 cycles per pixel | 5.000 (`FIGURE cycles_per_pixel`, workload run) | top testbench |
-| tile cells | about 30,000 | 25,909 from synthesis, 29,217 placed (2,944 of them scan-input ties) | runs 1 and 2 |
-| top cells of its own | about 16,000 | 45,037 from synthesis: **over** | synthesis of commit cb9a89b (run 11) |
-| lanes per tile | 5 or 6, nearer 30,000 cells | 6 | run 1 |
-| tile utilization | 54% at RTL freeze | 57.4% at placement | floorplan check |
-| tile outline | near square | 83.48 x 83.70 um | floorplan check |
-| top outline | about 1.8:1 | 545.5 x 305.9 um (1.78:1) | floorplan check |
-| channels between tiles | at most 10 um | 8.1 um | floorplan check |
-| pins | tile on the spine edge, top on the west edge | tile 378 on the south edge (M3, M5); top 513 on the west edge (M4, M6) | floorplan check |
-| SLVT share | at most 28% at every stage | tile 3.0%, top 7.1% | runs 2 and 11 |
-| spine cut west of the centre | overflow reported | 0 tracks of overflow, 1,821 nets cross; route guides under the tracks on M2, M4 and M6 | run 11 |
-| routability of the top | no overflow before detailed routing | global route over the tracks in about a fifth of the die, worst 476% at the row stores' pin edge: **open** | run 11 |
-| testbench | passes | all 9 runs of the top and 11 of the tile pass | sign-off bench check |
-| mutants | 26 of 30 and 14 of 20 | tile: none survive; top: 29 of 30 and 18 of 20 (three survivors, see tb/README.rst) | sign-off mutation check |
-| equivalence, tile netlist to RTL | proved | EQUIVALENT | `make equiv` |
-| static IR drop, RVT share after ECO, DRC, LVS | see requirements | not run yet | |
+| tile cells | about 30,000 (estimate); planned 60,000 (locked) | 22,364 from synthesis, 24,821 routed | run 15 |
+| top cells of its own | about 16,000 (estimate); planned 90,000 (locked) | 44,734 from synthesis, 88,480 routed (20,863 of them hold buffers) | run 16 |
+| tile utilization | 54% at RTL freeze | 54.1% of the routed tile's core | `outline-check`, run 15 |
+| tile outline | near square | 83.00 x 83.16 um (6,902 um2) | run 15 |
+| top outline | about 1.8:1, channels at most 10 um | 542.81 x 304.83 um (1.78:1, 165,460 um2), channels 8.15 um | `outline-check`, run 16 |
+| SLVT share | at most 28% at every stage | tile 8.6%, top 12.7% routed | `vt-mix` |
+| routability of the top | no overflow before detailed routing | 0 overflow on the tracks (320 gcell edges over the adjusted capacity, all with free tracks); router closes to 4 markers, sign-off routing passes | run 14 |
+| scan | 5 chains in the tile, 16 at the top | 5 of 603 or 604 flops; 15 core chains of 3,348 or 3,349 and one of 62 cfg_clk flops; all pass the shift simulation on the routed netlists | `scan-sim`, runs 15 and 16 |
+| four-state reset | no control output unknown after reset | none, top and tile | `reset-x` |
+| static IR drop | tile 0.5%, top 1.5% | tile 0.18%; top VSS 1.80%: **open** | sign-off, runs 15 and 14 |
+| DRC, LVS | no error class beyond a stock block's; LVS clean | tile clean; top LVS clean, DRC M6.W.2 and V7.M7.EN.1 at the grid's via stacks: **open** | sign-off, runs 15 and 14 |
+| port skew | registers on port paths within 5% of the period of the mean | tile 7 ps; top 58 ps at SS: **open** | sign-off, runs 15 and 14 |
+| equivalence | proved | tile netlist EQUIVALENT; top: the stitched tile scan inputs differ from the RTL: **open** | sign-off, runs 15 and 14 |
+| coverage | 90% of lines and branches | tile 100% / 100%; top 99.7% / 99.6% | sign-off coverage check |
+| mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (three survivors, see tb/README.rst) | sign-off mutation check |
+| RVT share after the leakage ECO | at least 32% | not run yet | |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration notes;
-the reference model and its vectors; the full RTL at six lanes; the tile's
-and the top's testbenches, which pass with mutants in CI; the constraints of
-both levels in func and shift; the flow through placement with its checks;
-both levels placed at 943 ps within the -47 ps target at SS (tile run 2, top
-run 11); the spine cut's overflow, reported at 0; the sustained rate of 5.0
-cycles per pixel.
+the reference model and its vectors; the RTL, frozen at commit f050a43 (a
+later RTL change needs a reason from a report, a review or a failing test);
+the testbenches, with coverage on both levels in CI; the constraints of both
+levels in func and shift; the flow from RTL to GDS on both levels with its
+own checks; scan chains and their shift simulation; the tile, signed off
+(`SIGNOFF PASS pme_tile`, run 15); flat timing of the top with its twelve
+routed tiles; the four-state reset runs; the threshold-voltage mix, the
+tile's utilization, the channels and the aspect.
 
-Open (each is a row of signoff/pending):
-
-* the top's routability: the global route at placement is over the tracks
-  in about a fifth of the die, worst at the row stores' pin edge
-  (runs/06_top_loop_gap.rst); detailed routing has not been tried;
-* the top's own cell count, about 45,000 against the plan's 16,000;
-* the locked `cells` of both levels is twice the requirement's estimates;
-* hold at FF on the top (-8.9 ps before any clock tree or hold repair);
-* scan stitching and the scan shift simulation, the four-state reset
-  simulation, flat timing, clock trees, routing, GDS, IR drop, the leakage
-  ECO and a whole sign-off run, none of which has run yet. Nothing is signed
-  off: no level has a SIGNOFF PASS.
+Open: the top is not signed off. Each miss is a row of signoff/pending with
+its figure: the stitched tile scan inputs against the RTL (equivalence), the
+VSS drop, the DRC markers at the grid's M5 to M8 via stacks, the port skew at
+the top's port registers, and the three surviving top mutants without a
+proof. The leakage ECO, its sign-off configurations and the hand-off release
+have not run.
 
 ## Layout of the repository
 
@@ -79,7 +78,7 @@ Open (each is a row of signoff/pending):
 | model/ | reference model and the generator of tests/cases |
 | tests/cases/ | generated test vectors |
 | constraints/ | SDC of each level, func and shift |
-| flow/ | floorplan, power grid, placement and check scripts, flow Makefile |
+| flow/ | floorplan, power grid, placement, clock tree, routing, GDS and view scripts, the flow Makefile, and the project's own checks (flow/checks) |
 | tools/ | what names the synthesis, layout, simulation and equivalence tools (see tools/README.rst) |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | designs/ | design description of the tile |
@@ -88,19 +87,29 @@ Open (each is a row of signoff/pending):
 ## How to build and test
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`,
-default `/opt/orfs/flow`), Verilator, Python 3 with pytest, the tools named in
+default `/opt/orfs/flow`), Verilator, KLayout, Python 3 with pytest, the tools named in
 tools/README.rst, and the `signoff` command, which is the project's sign-off.
 
     make test
 
 runs what CI runs (`.ci/run` installs pytest and calls it): the model's unit
 tests, a check that the committed test vectors equal a fresh run of their
-generator, `signoff run --only lock,design,bench,coverage,mutants` on the
-tile and `--only lock,design,bench,mutants` on the top, the tile through
-global placement with the flow's checks, equivalence of the tile's netlist
+generator, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
+the tile through placement with the flow's checks and its scan shift
+simulation, equivalence of the tile's netlist
 with its RTL, `signoff run --early` on both levels, and the floorplan and
 scan check (which must first reject a broken tile).
 
     make -f flow/Makefile all
 
-builds both levels through placement into `build/`.
+builds both levels to GDS with their views into `build/` (about 20 minutes on
+8 threads), and `make -f flow/Makefile handoff` collects each level's GDS,
+LEF, Liberty, netlist, SPEF and constraints in `build/LEVEL/handoff`.
+
+    make signoff
+
+rebuilds every level, runs the sign-off command whole on the tile and then
+the top, and the project's own checks on the routed layouts (threshold-voltage
+mix, outline, four-state reset, flat timing, scan shift simulation), each
+with its bad case. It fails if any step fails. A whole sign-off run of the
+top takes about 40 minutes and 36 GB; run one at a time.
