@@ -51,7 +51,7 @@ and 8 ps hold uncertainty, on extracted parasitics after routing.
 ## What is closed and what is open
 
 Closed: the specification, interface, review table and integration notes;
-the reference model and its vectors; the RTL, frozen at commit f050a43 (a
+the reference model and its vectors; the RTL, frozen at commit fee2233, its last change (a
 later RTL change needs a reason from a report, a review or a failing test);
 the testbenches, with coverage on both levels in CI; the constraints of both
 levels in func and shift; the flow from RTL to GDS on both levels with its
