@@ -292,6 +292,9 @@ floorplan-check-bad: $(TILE)/3_place.odb
 # The flow's own checks
 include $(FLOW)/checks.mk
 
+# Leakage ECO
+include $(FLOW)/eco.mk
+
 # Scan shift simulation
 # The stitched netlists are written from the placed databases unless
 # TILE_SCAN_NETLIST or TOP_SCAN_NETLIST names another, such as a routed one.
