@@ -5,13 +5,13 @@ CHECKS := $(FLOW)/checks
 CHECKS_OUT := $(BUILD)/checks
 TILE_LEF := $(TILE)/views/pme_tile.lef
 
-.PHONY: own-checks own-checks-bad vt-mix vt-mix-bad outline-check outline-check-bad \
+.PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
 	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
-own-checks: vt-mix outline-check reset-x flat-timing
-own-checks-bad: vt-mix-bad outline-check-bad reset-x-bad flat-timing-bad
+own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing
+own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
@@ -41,6 +41,37 @@ vt-mix-bad: $(TILE)/3_place.def
 	@grep -q "^FAIL slvt:" $(BAD_VT).txt \
 	  || { cat $(BAD_VT).txt; echo "the threshold-voltage check failed for another reason"; exit 1; }
 	@grep "^FAIL" $(BAD_VT).txt
+
+# RVT floor after the leakage ECO
+# The final DEF of each ECO level must hold at least 32% RVT cells, besides
+# the SLVT bar. The bad case is the ECO tile with three of every four counted
+# RVT cells moved to their LVT masters.
+RVT_FLOOR := 0.32
+VT_MIX_ECO := python3 $(CHECKS)/vt_mix.py --tile-lef $(BUILD)/pme_tile_eco/views/pme_tile.lef --rvt-floor $(RVT_FLOOR)
+BAD_RVT := $(CHECKS_OUT)/vt_mix_eco_bad
+
+vt-mix-eco:
+	@status=0; \
+	for level in pme_tile pme_top; do \
+	  def=$(BUILD)/$${level}_eco/6_final.def; \
+	  if [ -f $$def ]; then $(VT_MIX_ECO) $$def || status=1; \
+	  else echo "FAIL read: no ECO DEF $$def"; status=1; fi; \
+	done; \
+	exit $$status
+
+vt-mix-eco-bad: $(BUILD)/pme_tile_eco/6_final.def
+	@mkdir -p $(dir $(BAD_RVT))
+	@awk '$$1 == "COMPONENTS" { inside = 1 } $$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+	  inside && $$1 == "-" && $$3 ~ /_ASAP7_75t_R$$/ && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && ++count % 4 != 0 \
+	    { sub(/_R$$/, "_L", $$3) } \
+	  { print }' $< > $(BAD_RVT).def
+	@echo "threshold-voltage mix of an ECO tile with three of four RVT cells made LVT, which must fail"
+	@if $(VT_MIX_ECO) $(BAD_RVT).def > $(BAD_RVT).txt; then \
+	  cat $(BAD_RVT).txt; echo "the threshold-voltage check passed an ECO tile under the RVT floor"; exit 1; \
+	fi
+	@grep -q "^FAIL rvt:" $(BAD_RVT).txt && ! grep -q "^FAIL slvt:" $(BAD_RVT).txt \
+	  || { cat $(BAD_RVT).txt; echo "the threshold-voltage check failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_RVT).txt
 
 # Utilization, channels and aspect
 # Both levels are judged on their final layout, where the clock tree, repair

@@ -26,6 +26,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--tile-lef", help="abstract LEF of pme_tile, for a top DEF")
+    parser.add_argument("--rvt-floor", type=float, metavar="SHARE",
+                        help="least RVT share, such as 0.32 after the leakage ECO")
     arguments = parser.parse_args()
 
     try:
@@ -63,6 +65,12 @@ def main():
     share = counts["SLVT"] / cells
     passed = share <= SLVT_LIMIT
     print(f"{'PASS' if passed else 'FAIL'} slvt: {100 * share:.1f}% of cells, limit {100 * SLVT_LIMIT:.0f}%")
+    if arguments.rvt_floor is not None:
+        share = counts["RVT"] / cells
+        floor_met = share >= arguments.rvt_floor
+        print(f"{'PASS' if floor_met else 'FAIL'} rvt: {100 * share:.1f}% of cells, "
+              f"floor {100 * arguments.rvt_floor:.0f}%")
+        passed = passed and floor_met
     return 0 if passed else 1
 
 
