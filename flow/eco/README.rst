@@ -5,7 +5,9 @@ The leakage ECO moves LVT and SLVT cells of a routed level to their RVT twins.
 It runs on the frozen level's final database, ``build/LEVEL/6_final.odb``
 with its SPEF, and writes its own database, DEF, netlist, SPEF, views and GDS
 in ``build/LEVEL_eco``. The frozen stages and their files are never touched,
-so that make rebuilds the frozen design as before. No RTL or test changes,
+so that make rebuilds the frozen design as before. The ECO targets checksum
+the frozen database and SPEF in their stamps but do not depend on them as
+targets, so that no ECO target can start a frozen stage. No RTL or test changes,
 so there is no patch in ``eco/``.
 
 An RVT twin has the same size and pins as the cell that it replaces, and the
@@ -36,6 +38,9 @@ that meet all of these:
 * it is a counted cell (see below)
 * no pin lies on a clock network, so clock buffers, clock gates and flops
   keep their masters and the tree and the tile's latency stay as routed
+* some pin has a timed path in the session, so that cells that only another
+  mode times (the top's ``scan_en`` tree, whose port is held at 0 in func)
+  stay as they are
 * every pin has at least 30 ps of setup slack and at least the hold floor,
   both taken as the worst over SS and FF
 * it was not taken back in an earlier pass
@@ -47,6 +52,12 @@ swapped cells on the failing paths are taken back. A cell on any net of such
 a path counts, because its input pins load that net. A taken back cell is not
 tried again. The setup floor is the lower of 10 ps and the frozen worst
 slack, and the hold floor the lower of 5 ps and the frozen worst hold.
+
+A level that misses hold at the start gets a hold pass first. It swaps the
+cells of the failing hold paths that meet the rules above, because a slower
+RVT cell adds hold margin, and the hold floor then rises to what that pass
+reached. On the routed top the pass finds no such cell, because the misses
+are at the ``scan_out`` ports behind RVT buffers.
 
 The passes stop when no cell is left to try, or at the share that
 ``ECO_RVT_GOAL`` gives. Both levels are far over the RVT floor before any
@@ -61,6 +72,11 @@ cell counts, tie cells included. Taps, endcaps, fill, decap and macros (the
 tiles and SRAMs at the top) are left out. The requirements ask for at least
 32% RVT and at most 28% SLVT. The script fails if either bar is missed, and
 ``vt-mix-eco`` checks the ECO DEFs of both levels on their own.
+
+Note that a cell is judged in one mode. At the top, cells of the CSR read
+paths have ample slack at the 4 ns of ``cfg_clk`` in func, but fall under a
+tighter ``set_max_delay`` in shift, where the worst setup slack at SS went from
+395.7 to 49.8 ps. That is still met, and the timing target below shows it.
 
 Results
 -------

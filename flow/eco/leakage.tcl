@@ -64,23 +64,30 @@ proc rvt_twin {master} {
     return $twin
 }
 
-# Worst slack over the pins of a cell, or {} for a cell on a clock network
+# Worst slack over the pins of a cell, or {} for a cell that stays
 # Clock buffers, clock gates and flops stay as they are, so that the tree
-# and the tile's clock latency do not move.
+# and the tile's clock latency do not move. So does a cell with no timed
+# path in this session, such as the top's scan_en tree in func, because
+# another mode may time it.
 # get_property gives the worst over both corners: SS for setup, mostly FF for hold.
 proc cell_slacks {cell} {
     set setup 1e30
     set hold 1e30
+    set timed 0
     foreach pin [get_pins -of_objects $cell] {
         if {[llength [get_property $pin clocks]]} {
             return {}
         }
         foreach {side name} {setup slack_max hold slack_min} {
             set slack [get_property $pin $name]
-            if {[string is double -strict $slack] && $slack < [set $side]} {
-                set $side $slack
+            if {[string is double -strict $slack] && abs($slack) < 1e20} {
+                set timed 1
+                set $side [expr {min([set $side], $slack)}]
             }
         }
+    }
+    if {!$timed} {
+        return {}
     }
     list $setup $hold
 }
