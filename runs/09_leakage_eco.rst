@@ -114,6 +114,27 @@ four RVT cells made LVT, failed as it must, on the floor alone::
 
    FAIL rvt: 18.5% of cells, floor 32%
 
+A partial sign-off of the ECO top (``--only frozen,slack,electrical``, out
+``build/signoff/eco_top_partial``) held placement, pins, outline, clock tree
+and wires, but failed on slack and slew::
+
+   PASS  frozen       19 of 19 items passed, 216 s
+   fail slew/func/SS: 112 pins over; worst u_line_buffer.g_reference_data[6].held[35]$_DFF_P_/SE 0.734 ns (at most 0.32), ...
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[15]
+   fail setup/func/SS: -0.006945 ns (at least 0), u_spine_regs.tile_ref_data[8]$_DFF_P_/QN to u_tile_0/ref_data[8]; 4 of 35184 endpoints miss, by 0.01664 ns in all
+
+The same checks on the frozen top (``--only slack,electrical``, out
+``build/signoff/frozen_top_slack``) show the same slew and port-buffer
+faults, but pass slack with +7.9 ps of setup and +1.8 ps of hold. The
+setup miss is therefore the ECO's: the four failing paths end at inputs of
+``u_tile_0``, whose setup times come from the ECO tile's Liberty, and the
+tile ECO swapped cells on its input paths that had slack against the tile's
+own 472 ps input budget. Our own sessions read 5.0 ps at the top with either
+tile's views, so they do not see this. The fix that we expect to work is to
+leave the tile's port paths (inputs to registers and registers to outputs)
+out of the tile's swaps, so that its views keep their timing, and then to run
+the top's ECO and sign-off again. That was not tried.
+
 Not run
 -------
 
