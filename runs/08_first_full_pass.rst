@@ -149,6 +149,33 @@ flop-to-flop paths in the window loader, the generator, the spine registers
 and the register port, not at the SRAMs or the tiles. A shorter tree at the
 top, or tiles with a shorter one, is where the count comes down.
 
+Run 16, the top with scan_en free during design repair, still missed the
+slew limit at 94 pins at SS: ``scan_en_n`` (the inverter that the stitch
+puts in front of the 38 scan muxes) and some SE pins. Design repair at
+global route mends them, but the repair after detailed routing holds the
+test ports constant and leaves them, and the routed wires are longer. Run 17
+gave design repair at global route a 30% slew and 20% capacitance margin on
+every net of the top. Its global route then asked for more than the tracks
+over 24% of the die, up to 364% beside the row stores (GRT-0116), so the run
+stopped there and the margin was taken out again. The next attempt should
+buffer the test-port nets alone, as a tree, right after stitching.
+
+Run 16's sign-off lines:
+
+.. code-block:: text
+
+   FAIL  ir           drop/VSS: 1.7414 % (at most 1.5), 12.2 mV at u_tile_11 (497.1, 43.74)
+   FAIL  clocks       port_skew/func/SS/core_clk: 0.064768 ns (at most 0.04715), 42 of 441 port registers over
+   FAIL  drc          rule/M6.W.2: 783 of 'Max. vertical width of M6 : 640nm'; rule/V7.M7.EN.1: 107
+   FAIL  electrical   slew/func/SS: 94 pins over; worst scan_mux_2/A2 0.7381 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed
+   SIGNOFF FAIL pme_top (not signed off): 23 passed; failed: equiv, rtl, ir, drc, clocks, electrical, record
+
+Its equivalence and RTL checks stopped on a configuration that named the
+tiles' scan inputs as inserted ports, which the command takes only for the
+top's own ports; they were run again on their own with the configuration of
+run 14 (``--only equiv,rtl``).
+
 Not run in this pass: a scan shift simulation of the gate-level top with
 delays, the leakage ECO, and any second attempt at the grid, the port skew
 or the tile scan inputs in the RTL.

@@ -192,14 +192,24 @@ below the table say what each deciding run showed.
      - pme_top at RTL freeze, scan_en repaired
      - f050a43
      - GDS, sign-off
-     - 0 (flow +5.9)
+     - 0 (sign-off +12.0)
      - 0
-     - +15.3 / +5.5 flow
+     - +6.0 sign-off
      - 0 on the tracks
-     - SIGNOFF16
+     - 4 (router); sign-off routing passes, DRC 890 markers in 2 rules
      - 88,480
      - 125,634 (76%)
-
+   * - 17
+     - pme_top, design repair with 30% slew margin at global route
+     - b29e8b3
+     - global route (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - GRT-0116, 24% of the die over, up to 364%
+     - not run
+     - not reached
+     - not reached
 
 Records
 -------

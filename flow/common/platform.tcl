@@ -96,12 +96,12 @@ proc read_constraints {} {
 # Case analysis holds the ports of repair_free_ports constant in func, and
 # repair would leave their nets unbuffered. Their slew, capacitance and
 # fanout are mended with them free, and the case analysis is put back.
-proc repair_design_free {args} {
+proc repair_design_free {} {
     set ports [get_ports -quiet $::repair_free_ports]
     if {[llength $ports]} {
         unset_case_analysis $ports
     }
-    repair_design {*}$args
+    repair_design
     if {[llength $ports]} {
         set_case_analysis 0 $ports
     }

@@ -12,7 +12,7 @@ foreach {layer adjustment} $layer_adjustments {
 # Global route, with repair on its wires
 global_route -congestion_iterations 50 -congestion_report_file $results/5_route_congestion.rpt
 estimate_parasitics -global_routing
-repair_design_free {*}$route_design_margins
+repair_design_free
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -38,7 +38,6 @@ set signal_layers M2-M5
 set clock_layers M2-M5
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1}
 set route_iterations 64
-set route_design_margins {}
 
 # Fill
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -71,9 +71,6 @@ set signal_layers M2-M7
 set clock_layers M2-M7
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set route_iterations 64
-# The repair after detailed routing holds scan_en and test_mode constant and
-# leaves their nets as they are, so their slew is given room at global route.
-set route_design_margins {-slew_margin 30 -cap_margin 20}
 
 # Fill
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -20,7 +20,8 @@ of the routed top is committed yet.
 ## Targets and measured results
 
 Figures come from the runs of runs/README.rst named in the last column, at
-commit f050a43 for runs 15 and 16 (the first full pass, runs/08_first_full_pass.rst),
+commit f050a43 for runs 15 and 16, whose stage scripts and constraints
+equal this commit's (the first full pass, runs/08_first_full_pass.rst),
 from the sign-off command's whole runs on those layouts, and from the
 project's own checks on them. Slacks are at SS with 5% OCV and 28 ps setup
 and 8 ps hold uncertainty, on extracted parasitics after routing.
@@ -28,7 +29,7 @@ and 8 ps hold uncertainty, on extracted parasitics after routing.
 | target | requirement | measured | source |
 |---|---|---|---|
 | core_clk, tile | 943 ps at SS | setup +23.0 ps, hold +8.1 ps (sign-off, every corner and mode) | run 15 |
-| core_clk, top | 943 ps at SS | setup +7.9 ps, hold +1.8 ps (sign-off, every corner and mode) | run 14 |
+| core_clk, top | 943 ps at SS | setup +12.0 ps, hold +6.0 ps (sign-off, every corner and mode) | run 16 |
 | flat timing, top with twelve tiles | setup and hold at SS and FF, func and shift | setup +5.9 ps, hold +5.5 ps at FF, all four sessions pass | `flat-timing`, run 16 |
 | throughput | 5.0 cycles per pixel | 5.000 (`FIGURE cycles_per_pixel`, workload run) | top testbench |
 | tile cells | about 30,000 (estimate); planned 60,000 (locked) | 22,364 from synthesis, 24,821 routed | run 15 |
@@ -40,13 +41,14 @@ and 8 ps hold uncertainty, on extracted parasitics after routing.
 | routability of the top | no overflow before detailed routing | 0 overflow on the tracks (320 gcell edges over the adjusted capacity, all with free tracks); router closes to 4 markers, sign-off routing passes | run 14 |
 | scan | 5 chains in the tile, 16 at the top | 5 of 603 or 604 flops; 15 core chains of 3,348 or 3,349 and one of 62 cfg_clk flops; all pass the shift simulation on the routed netlists | `scan-sim`, runs 15 and 16 |
 | four-state reset | no control output unknown after reset | none, top and tile | `reset-x` |
-| static IR drop | tile 0.5%, top 1.5% | tile 0.18%; top VSS 1.80%: **open** | sign-off, runs 15 and 14 |
-| DRC, LVS | no error class beyond a stock block's; LVS clean | tile clean; top LVS clean, DRC M6.W.2 and V7.M7.EN.1 at the grid's via stacks: **open** | sign-off, runs 15 and 14 |
-| port skew | registers on port paths within 5% of the period of the mean | tile 7 ps; top 58 ps at SS: **open** | sign-off, runs 15 and 14 |
+| static IR drop | tile 0.5%, top 1.5% | tile 0.18%; top VSS 1.74%: **open** | sign-off, runs 15 and 16 |
+| DRC, LVS | no error class beyond a stock block's; LVS clean | tile clean; top LVS clean, DRC M6.W.2 (783) and V7.M7.EN.1 (107) at the grid's via stacks: **open** | sign-off, runs 15 and 16 |
+| slew, capacitance | Liberty's limits | tile clean; top 94 pins over at SS on the scan enable nets: **open** | sign-off, runs 15 and 16 |
+| port skew | registers on port paths within 5% of the period of the mean | tile 7 ps; top 65 ps at SS: **open** | sign-off, runs 15 and 16 |
 | equivalence | proved | tile netlist EQUIVALENT; top: the stitched tile scan inputs differ from the RTL: **open** | sign-off, runs 15 and 14 |
 | coverage | 90% of lines and branches | tile 100% / 100%; top 99.7% / 99.6% | sign-off coverage check |
 | mutants | 26 of 30 and 14 of 20 | tile 29 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (three survivors, see tb/README.rst) | sign-off mutation check |
-| RVT share after the leakage ECO | at least 32% | not run yet | |
+| RVT share after the leakage ECO | at least 32% | tile 74.1% (59.6% before), `SIGNOFF PASS pme_tile-eco`; top 88.6%, not signed off (setup -6.9 ps into u_tile_0 in a partial run) | runs/09_leakage_eco.rst |
 
 ## What is closed and what is open
 
@@ -62,9 +64,11 @@ tile's utilization, the channels and the aspect.
 
 Open: the top is not signed off. Each miss is a row of signoff/pending with
 its figure: the stitched tile scan inputs against the RTL (equivalence), the
-VSS drop, the DRC markers at the grid's M5 to M8 via stacks, the port skew at
-the top's port registers, and the three surviving top mutants without a
-proof. The leakage ECO, its sign-off configurations and the hand-off release
+VSS drop, the DRC markers at the grid's M5 to M8 via stacks, the slew of the
+scan enable nets, the port skew at the top's port registers, the top's run
+record, and the three surviving top mutants without a proof. The leakage
+ECO has run on both levels (runs/09_leakage_eco.rst) and the tile's ECO is
+signed off; the top's ECO, flat timing of the ECO levels and the release
 have not run.
 
 ## Layout of the repository
