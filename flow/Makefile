@@ -227,9 +227,11 @@ PICTURES := $(foreach level,$(TILE) $(TOP),$(foreach stage,2_floorplan 3_place,$
 pictures: $(PICTURES)
 
 # The README's picture: the placed top, 800 pixels wide (ImageMagick)
-.PHONY: doc-picture
+.PHONY: doc-picture doc-route-picture
 doc-picture: $(TOP)/3_place.png
 	convert $< -resize 800x -colors 256 $(ROOT)/doc/images/pme_top_place.png
+doc-route-picture: $(TOP)/6_final.png
+	convert $< -resize 800x -colors 256 $(ROOT)/doc/images/pme_top_route.png
 # Congestion map of a placed top, 800 pixels wide for the documents. openroad
 # routes the DEF on its own for the picture. The defaults draw this build's
 # top; CONGESTION_DEF and CONGESTION_IMAGE draw another run's.

@@ -60,3 +60,32 @@ Top: early run on the synthesized netlist
    PASS  sdc          21 of 21 items passed, 71 s
    figures: timed_endpoints=42921 exceptions=9 excepted_endpoints=2626 max_delays_ns=6.743
    SIGNOFF PARTIAL pme_top (not signed off): 4 passed; not applicable: placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
+
+First full pass
+---------------
+
+The tile of run 15, whole run of the sign-off command (``--record``):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+           note: 10465 markers lie in 8 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS pme_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The top of run 16, whole run:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 866 s
+   FAIL  electrical   7 of 13 items passed, 863 s
+           fail slew/func/SS: 94 pins over; worst scan_mux_2/A2 0.7381 ns (at most 0.32)
+   FAIL  ir           1 of 2 items passed, 1152 s
+           fail drop/VSS: 1.7414 % (at most 1.5), 12.2 mV at u_tile_11 (497.1, 43.74)
+   FAIL  clocks       15 of 16 items passed, 1456 s
+           fail port_skew/func/SS/core_clk: 0.064768 ns (at most 0.04715)
+   FAIL  drc          3 of 5 items passed, 2854 s
+           fail rule/M6.W.2: 783 of 'Max. vertical width of M6 : 640nm'
+           fail rule/V7.M7.EN.1: 107 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+   SIGNOFF FAIL pme_top (not signed off): 23 passed; failed: equiv, rtl, ir, drc, clocks, electrical, record

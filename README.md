@@ -8,14 +8,14 @@ cycles. The tile (`pme_tile`) is hardened once and placed twelve times; the
 top (`pme_top`) holds the tiles, 26 line SRAMs and 4 row store SRAMs along a
 horizontal spine.
 
-![Placed top level](doc/images/pme_top_place.png)
+![Routed top level](doc/images/pme_top_route.png)
 
-The picture is the placed top of run 11 (commit cb9a89b), drawn by `make -f
-flow/Makefile doc-picture`: two rows of six tiles, the line SRAMs in facing
-pairs from the west-end logic, the row store SRAMs at the east end of the
-spine and the loop between them. Since run 12 the row stores stand as two
-facing pairs around the loop (runs/07_top_cells_routability.rst); no picture
-of the routed top is committed yet.
+The picture is the routed top of run 16 (commit f050a43), drawn by `make -f
+flow/Makefile doc-route-picture`: two rows of six tiles, the line SRAMs in
+facing pairs from the west-end logic, the row stores as two facing pairs at
+the east end of the spine with the loop beside them, and the M8 and M9
+supply mesh over all of it. The placed top of run 11, before the row stores
+were rearranged, is doc/images/pme_top_place.png.
 
 ## Targets and measured results
 
