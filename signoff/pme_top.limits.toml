@@ -63,3 +63,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 5.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 165500
