@@ -438,18 +438,24 @@ Modes and scan
    released, at their clear inputs and at their outputs, so no asynchronous
    clear acts in shift and the flops that have one shift like the others.
 
-   The scan ports stand in the RTL, with ``scan_out`` tied low and the tiles'
-   ``scan_in`` tied low at the top. The floorplan swaps every plain flop for
-   its SDFH scan twin, and the chains are stitched by location right after
-   global placement, which also connects the tiles' scan ports and removes
-   the scan-input ties. Chains stay in one clock domain.
+   The scan ports stand in the RTL, with ``scan_out`` tied low. At the top
+   the RTL also carries each core chain's path through the tiles: from
+   ``scan_in[k]`` through two head stages (``scan_head``, plain flops without
+   a reset) to four tile chains in a row, each tile chain's ``scan_out``
+   feeding the next one's ``scan_in``. So the netlist and the RTL agree on
+   every tile input, and equivalence compares them as they are. The
+   floorplan swaps every other plain flop for its SDFH scan twin, and the
+   chains are stitched by location right after global placement, which
+   links the top's own flops behind the last tile chain of each core chain
+   and removes the scan-input ties. Chains stay in one clock domain.
 
    ===========  ========  =====================================================
    level        chains    contents
    ===========  ========  =====================================================
    pme_tile     0 to 4    the tile's flops, balanced to within one flop
-   pme_top      0 to 14   four tile chains each, then a segment of the top's
-                          ``core_clk`` flops that fills the chain to the mean
+   pme_top      0 to 14   two head stages and four tile chains each (RTL),
+                          then a segment of the top's ``core_clk`` flops that
+                          fills the chain to the mean
    pme_top      15        the ``cfg_clk`` flops
    ===========  ========  =====================================================
 
@@ -460,35 +466,39 @@ Modes and scan
    the spine: the north row west to east along its pin edge, then the south
    row east to west. Each run of four consecutive tile chains makes a core
    chain, so a hop between tiles is a few microns along one tile's edge or
-   the 8 um channel to the next tile. The chain then continues through the
-   top's flops of the stripe at its own place. It starts and ends on two of
-   the top's flops beside its own ports, so that the long wire between the
-   west edge and its tiles runs between flops, with the whole period, and
-   not from a port. Ended on a tile, a chain missed the func budget of
-   ``scan_out`` by up to 87 ps, because the tile's ``scan_out`` leaves about
-   220 ps after its clock, and ended on its stripe by up to 11 ps.
+   the 8 um channel to the next tile. The RTL fixes this order, and the
+   stitch stops with an error if the placed tiles give another. The chain
+   then continues through the top's flops of the stripe at its own place.
+   The head stages and the last two flops, which the stitch picks beside
+   ``scan_out[k]``, keep the long wire between the west edge and the tiles
+   between flops, with the whole period, and not on a port path. Ended on a
+   tile, a chain missed the func budget of ``scan_out`` by up to 87 ps,
+   because the tile's ``scan_out`` leaves about 220 ps after its clock, and
+   ended on its stripe by up to 11 ps.
 
    A hop of more than 8 um gets a buffer beside the flop that drives it, so
    that its wire stays off the flop's functional net. Unbuffered, a 38 um hop
    from a flop on the tile's worst path cost 35 ps of setup slack. The
-   placed tile has 35 such buffers and the top 219.
+   placed tile of run 18 has 32 such buffers and the top 181.
 
-   The flow writes each chain's length and wire, the latter estimated between
-   cell centres and at the top without the tiles' own, to ``3_place_scan.txt``
-   beside the placed database. On the placed build they are:
+   The flow writes each chain's length, polarity and wire, the latter
+   estimated between cell centres and at the top without the tiles' own, to
+   ``3_place_scan.txt`` beside the placed database. In run 18 they are:
 
    ===========  ==========================================  ===============
    chain        flops                                       wire
    ===========  ==========================================  ===============
-   tile 0 to 4  588, 589, 588, 589, 589                     780 to 1,039 um
-   top 0 to 14  3,288 or 3,289 (932 to 935 of the top's)    2.2 to 4.0 mm
-   top 15       62                                          350 um
+   tile 0 to 4  603, 604, 604, 604, 604                     789 to 984 um
+   top 0 to 14  3,350 or 3,351 (934 to 936 of the top's,    2.2 to 3.6 mm
+                two head stages among them)
+   top 15       62                                          286 um
    ===========  ==========================================  ===============
 
-   SDFH has only ``QN``, so every flop inverts what it passes on, and no
-   inverter is added to a chain. A chain of L flops therefore gives its scan
-   input back L cycles later, inverted when L is odd. The test program takes
-   each chain's polarity from its length. A tile chain of even length is
+   SDFH has only ``QN``, so every scan flop inverts what it passes on, and no
+   inverter is added to a chain. The head stages pass their input on as it
+   is. A chain of L flops therefore gives its scan input back L cycles
+   later, inverted when the number of scan flops on it is odd, which the
+   report gives for each chain. A tile chain of even length is
    non-inverting at the top.
 
    The library has no scan flop with an asynchronous clear. Each such flop

@@ -14,6 +14,7 @@ set scan_plan [dict create \
 set chain_ports [dict get $scan_plan $design]
 set off_chain {*sync.stage1$*}
 set tiles_per_chain 4
+set head_stages 2
 set edge_flops 2
 
 set buffer_master [$database findMaster BUFx2_ASAP7_75t_R]
@@ -232,7 +233,8 @@ dict for {clock ports} $chain_ports {
     # Tile chains go round the spine: the north row west to east along its
     # south edge, then the south row east to west. Runs of four make the core
     # chains, and each continues through the top's flops of the stripe at its
-    # own place.
+    # own place. The RTL already carries each run from its scan_in port
+    # through two head stages, in this order, so the stitch only checks it.
     set north {}
     set south {}
     foreach chain $tile_chains {
@@ -246,31 +248,22 @@ dict for {clock ports} $chain_ports {
     if {[llength $loop] != $count * $tiles_per_chain} {
         error "scan: [llength $loop] tile chains for $count core chains"
     }
-    # Each core chain starts and ends on two of the top's flops beside its
-    # ports, so that the long wire between the ports and its stripe runs
-    # between flops, with the whole period. Ended on its stripe, a chain
-    # missed the func budget of scan_out by up to 11 ps, and ended on a tile
-    # by up to 87 ps, because the tile's scan_out leaves 220 ps after its
-    # clock.
-    set heads [dict create]
+    # Each core chain ends on two of the top's flops beside its port, so that
+    # the long wire from its stripe to the port runs between flops, with the
+    # whole period. Ended on its stripe, a chain missed the func budget of
+    # scan_out by up to 11 ps, and ended on a tile by up to 87 ps, because the
+    # tile's scan_out leaves 220 ps after its clock.
     set tails [dict create]
     # The nearest are sought among the westmost flops, eight for each pick.
     set west [lrange [lsort -real -index 1 $flops] 0 [expr {8 * $edge_flops * $count - 1}]]
     foreach port $ports {
-        foreach end {head tail} pin {scan_in scan_out} {
-            lassign [port_point "$pin\[$port\]"] px py
-            set west [lsort -real -command [list nearer $px $py] $west]
-            set picked [lrange $west 0 [expr {$edge_flops - 1}]]
-            set west [lrange $west $edge_flops end]
-            if {$end eq "head"} {
-                dict set heads $port $picked
-            } else {
-                dict set tails $port [lreverse $picked]
-            }
-        }
+        lassign [port_point "scan_out\[$port\]"] px py
+        set west [lsort -real -command [list nearer $px $py] $west]
+        dict set tails $port [lreverse [lrange $west 0 [expr {$edge_flops - 1}]]]
+        set west [lrange $west $edge_flops end]
     }
     set reserved [dict create]
-    foreach picked [concat [dict values $heads] [dict values $tails]] {
+    foreach picked [dict values $tails] {
         foreach flop $picked {
             dict set reserved [lindex $flop 0] 1
         }
@@ -279,7 +272,7 @@ dict for {clock ports} $chain_ports {
 
     set runs {}
     set places {}
-    set total [expr {[llength $flops] + 2 * $edge_flops * $count}]
+    set total [expr {[llength $flops] + ($head_stages + $edge_flops) * $count}]
     for {set index 0} {$index < $count} {incr index} {
         set run [lrange $loop [expr {$index * $tiles_per_chain}] [expr {($index + 1) * $tiles_per_chain - 1}]]
         lappend runs $run
@@ -299,14 +292,14 @@ dict for {clock ports} $chain_ports {
         foreach chain [lindex $runs $index] {
             incr length [lindex $chain 4]
         }
-        dict set sizes $index [expr {$target - $length - 2 * $edge_flops}]
+        dict set sizes $index [expr {$target - $length - $head_stages - $edge_flops}]
     }
     set by_place [lsort -real -index 1 $places]
     set segments [stripes $flops [lmap place $by_place {dict get $sizes [lindex $place 0]}]]
     foreach place $by_place segment $segments {
         set index [lindex $place 0]
         set port [lindex $ports $index]
-        dict set orders $port [concat [dict get $heads $port] [lindex $runs $index] $segment [dict get $tails $port]]
+        dict set orders $port [concat [lindex $runs $index] $segment [dict get $tails $port]]
     }
 }
 
@@ -378,30 +371,89 @@ proc hop_net {net x y hop} {
 }
 
 
+# The RTL's run of a core chain must be the stitch's: scan_in[port] reaches
+# the first tile chain through the head stages, and each tile chain feeds the
+# next, through buffers and inverters at most.
+proc source_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc check_run {port run} {
+    set previous ""
+    foreach element $run {
+        lassign [split [lindex $element 0] /] tile index
+        set source [source_of [[$::block findInst $tile] findITerm "scan_in\[$index\]"]]
+        if {$previous eq ""} {
+            set good [string match scan_head* $source]
+        } else {
+            set good [expr {$source eq $previous}]
+        }
+        if {!$good} {
+            error "scan: chain $port reaches $tile/scan_in\[$index\] from '$source', not as the RTL's run should"
+        }
+        set previous "$tile/scan_out\[$index\]"
+    }
+    set last [[$::block findInst $tile] findITerm "scan_out\[$index\]"]
+    if {[$last getNet] ne "NULL" && [llength [[$last getNet] getITerms]] > 1} {
+        error "scan: the end of chain $port's tile run, $tile/scan_out\[$index\], already has loads"
+    }
+}
+
 set report [open $results/3_place_scan.txt w]
 dict for {clock ports} $chain_ports {
     foreach port $ports {
         set order [dict get $orders $port]
-
-        # scan_in through a buffer of its own
-        set in_port [$block findBTerm "scan_in\[$port\]"]
-        set in_net [$in_port getNet]
-        if {$in_net eq "NULL"} {
-            set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
-            $in_port connect $in_net
-        }
         lassign [port_point "scan_in\[$port\]"] x y
-        set buffer [new_cell $buffer_master scan_in_buffer_$port $x $y]
-        [$buffer findITerm A] connect $in_net
-        set net [odb::dbNet_create $block scan_in_$port]
-        [$buffer findITerm Y] connect $net
-        # Repair took the buffer of a short chain head away, and sign-off
-        # wants one at every port.
-        $buffer setDoNotTouch 1
-
         set length 0
         set wire 0
         set from_flop 0
+        set inverting 0
+
+        if {[lindex $order 0 3] eq "tile"} {
+            # The RTL's part: head stages and a run of tile chains
+            set run [lrange $order 0 [expr {$tiles_per_chain - 1}]]
+            set order [lrange $order $tiles_per_chain end]
+            check_run $port $run
+            set length $head_stages
+            foreach element $run {
+                lassign [split [lindex $element 0] /] tile index
+                set inst [$block findInst $tile]
+                lassign [center [[$inst findITerm "scan_in\[$index\]"] getBBox]] ex ey
+                set wire [expr {$wire + abs($ex - $x) + abs($ey - $y)}]
+                lassign [center [[$inst findITerm "scan_out\[$index\]"] getBBox]] x y
+                incr length [lindex $element 4]
+                incr inverting [lindex $element 4]
+            }
+            set net [chain_output [lindex $run end]]
+        } else {
+            # scan_in through a buffer of its own
+            set in_port [$block findBTerm "scan_in\[$port\]"]
+            set in_net [$in_port getNet]
+            if {$in_net eq "NULL"} {
+                set in_net [odb::dbNet_create $block "scan_in\[$port\]"]
+                $in_port connect $in_net
+            }
+            set buffer [new_cell $buffer_master scan_in_buffer_$port $x $y]
+            [$buffer findITerm A] connect $in_net
+            set net [odb::dbNet_create $block scan_in_$port]
+            [$buffer findITerm Y] connect $net
+            # Repair took the buffer of a short chain head away, and sign-off
+            # wants one at every port.
+            $buffer setDoNotTouch 1
+        }
+
         foreach element $order {
             set input [chain_input $element]
             release $input
@@ -422,6 +474,7 @@ dict for {clock ports} $chain_ports {
             set x $ex
             set y $ey
             incr length [lindex $element 4]
+            incr inverting [lindex $element 4]
             set net [chain_output $element]
         }
 
@@ -454,13 +507,13 @@ dict for {clock ports} $chain_ports {
         }
 
         set tiles {}
-        foreach element $order {
+        foreach element [dict get $orders $port] {
             if {[lindex $element 3] eq "tile"} {
                 lappend tiles [lindex $element 0]
             }
         }
         set line [format "chain %d %s length %d inverted %d wire %.0f um" $port $clock $length \
-            [expr {$length % 2}] [expr {double($wire) / $dbu}]]
+            [expr {$inverting % 2}] [expr {double($wire) / $dbu}]]
         if {[llength $tiles]} {
             append line " tiles [join $tiles ,]"
         }

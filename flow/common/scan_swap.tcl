@@ -2,7 +2,9 @@
 # Each plain flop becomes its scan twin under the same name. SE goes to
 # scan_en. SI waits on a tie until the chains are stitched after placement.
 # A synchronizer's first stage stays plain and off the chains, so that it
-# feeds its second stage and nothing else.
+# feeds its second stage and nothing else. The head stages of the top's scan
+# path are already in the RTL's chains and stay plain too.
+set plain_flops {{*sync.stage1$*} {scan_head*}}
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
@@ -14,7 +16,13 @@ set swapped 0
 foreach inst [$block getInsts] {
     set twin [scan_twin [$inst getMaster]]
     set name [$inst getName]
-    if {$twin eq "NULL" || [string match {*sync.stage1$*} $name]} {
+    set plain [expr {$twin eq "NULL"}]
+    foreach pattern $plain_flops {
+        if {[string match $pattern $name]} {
+            set plain 1
+        }
+    }
+    if {$plain} {
         continue
     }
     set nets {}

@@ -38,7 +38,7 @@ module pme_top (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  // Scan is stitched after placement.
+  // The top's own flops join the chains after placement.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -46,6 +46,41 @@ module pme_top (
 );
 
   assign scan_out = '0;
+
+  // Scan path through the tiles
+  // Core chain k enters at scan_in[k], passes two head stages and then four
+  // tile chains: the north row west to east, then the south row east to west.
+  // The stitch after placement adds the top's own flops behind the last tile
+  // chain of each and ends the chain at scan_out[k]. The head stages keep the
+  // wire from the west edge to the first tile between flops.
+  localparam int TileChains  = 5;
+  localparam int NorthChains = 6 * TileChains;
+  localparam int AllChains   = 12 * TileChains;
+  localparam int CoreChains  = 15;
+
+  // Tile chain c of tile t is bit TileChains * t + c.
+  function automatic int loop_chain(int position);
+    return position < NorthChains ? position : AllChains + NorthChains - 1 - position;
+  endfunction
+
+  logic [1:0][CoreChains-1:0] scan_head;
+  logic [AllChains-1:0]       tile_scan_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [AllChains-1:0]       tile_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge core_clk) begin
+    scan_head[0] <= scan_in[CoreChains-1:0];
+    scan_head[1] <= scan_head[0];
+  end
+
+  for (genvar position = 0; position < AllChains; position++) begin : g_scan_loop
+    if (position % 4 == 0) begin : g_head
+      assign tile_scan_in[loop_chain(position)] = scan_head[1][position / 4];
+    end else begin : g_link
+      assign tile_scan_in[loop_chain(position)] = tile_scan_out[loop_chain(position - 1)];
+    end
+  end
 
   // resets
   logic rst_n;
@@ -430,8 +465,6 @@ module pme_top (
   );
 
   // tiles, north row 0 to 5 and south row 6 to 11
-  // Their scan outputs stay open until the chains are stitched.
-  /* verilator lint_off PINCONNECTEMPTY */
   pme_tile u_tile_0 (
     .core_clk   (core_clk),
     .rst_n      (tile_rst_n),
@@ -452,8 +485,8 @@ module pme_top (
     .cost       (tile_cost[15:0]),
     .cost_valid (tile_cost_valid[0]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[0*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[0*TileChains +: TileChains])
   );
 
   pme_tile u_tile_1 (
@@ -476,8 +509,8 @@ module pme_top (
     .cost       (tile_cost[31:16]),
     .cost_valid (tile_cost_valid[1]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[1*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[1*TileChains +: TileChains])
   );
 
   pme_tile u_tile_2 (
@@ -500,8 +533,8 @@ module pme_top (
     .cost       (tile_cost[47:32]),
     .cost_valid (tile_cost_valid[2]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[2*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[2*TileChains +: TileChains])
   );
 
   pme_tile u_tile_3 (
@@ -524,8 +557,8 @@ module pme_top (
     .cost       (tile_cost[63:48]),
     .cost_valid (tile_cost_valid[3]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[3*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[3*TileChains +: TileChains])
   );
 
   pme_tile u_tile_4 (
@@ -548,8 +581,8 @@ module pme_top (
     .cost       (tile_cost[79:64]),
     .cost_valid (tile_cost_valid[4]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[4*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[4*TileChains +: TileChains])
   );
 
   pme_tile u_tile_5 (
@@ -572,8 +605,8 @@ module pme_top (
     .cost       (tile_cost[95:80]),
     .cost_valid (tile_cost_valid[5]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[5*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[5*TileChains +: TileChains])
   );
 
   pme_tile u_tile_6 (
@@ -596,8 +629,8 @@ module pme_top (
     .cost       (tile_cost[111:96]),
     .cost_valid (tile_cost_valid[6]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[6*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[6*TileChains +: TileChains])
   );
 
   pme_tile u_tile_7 (
@@ -620,8 +653,8 @@ module pme_top (
     .cost       (tile_cost[127:112]),
     .cost_valid (tile_cost_valid[7]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[7*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[7*TileChains +: TileChains])
   );
 
   pme_tile u_tile_8 (
@@ -644,8 +677,8 @@ module pme_top (
     .cost       (tile_cost[143:128]),
     .cost_valid (tile_cost_valid[8]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[8*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[8*TileChains +: TileChains])
   );
 
   pme_tile u_tile_9 (
@@ -668,8 +701,8 @@ module pme_top (
     .cost       (tile_cost[159:144]),
     .cost_valid (tile_cost_valid[9]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[9*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[9*TileChains +: TileChains])
   );
 
   pme_tile u_tile_10 (
@@ -692,8 +725,8 @@ module pme_top (
     .cost       (tile_cost[175:160]),
     .cost_valid (tile_cost_valid[10]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[10*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[10*TileChains +: TileChains])
   );
 
   pme_tile u_tile_11 (
@@ -716,9 +749,8 @@ module pme_top (
     .cost       (tile_cost[191:176]),
     .cost_valid (tile_cost_valid[11]),
     .scan_en    (scan_en),
-    .scan_in    (5'd0),
-    .scan_out   ()
+    .scan_in    (tile_scan_in[11*TileChains +: TileChains]),
+    .scan_out   (tile_scan_out[11*TileChains +: TileChains])
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
