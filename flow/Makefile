@@ -116,7 +116,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
 	$(call place_and_route,$(FLOW)/pme_top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
 $(TOP)/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) $(TOP_SETUP) $(FLOW)/pme_top/place.tcl \
-		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/common/scan_stitch.tcl $(TILE)/3_place_scan.txt \
+		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/pme_top/test_trees.tcl $(FLOW)/common/scan_stitch.tcl \
+		$(TILE)/3_place_scan.txt \
 		$(FLOW)/common/reports.tcl FORCE
 	$(stamp)
 $(TOP)/3_place.odb: $(TOP)/3_place.sum

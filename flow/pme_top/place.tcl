@@ -170,6 +170,7 @@ add_fanin_logic $loop_group {u_hyp_gen.* u_min12.* u_spine_regs.*}
 # Global placement
 global_placement -timing_driven -density $place_density
 source $root/flow/common/scan_stitch.tcl
+source [file join [file dirname [info script]] test_trees.tcl]
 
 # Repair and legalize
 estimate_parasitics -placement
