@@ -43,8 +43,10 @@ DRIVER_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 # Scan chains
 # A synchronizer's first stage stays plain and off the chains. A flop with an
-# asynchronous clear joins through an AO22 scan mux on B1.
+# asynchronous clear joins through an AO22 scan mux on B1. The top's head
+# stages are plain flops of the RTL's scan path and join on D.
 OFF_CHAIN = re.compile(r"sync\.stage1\$")
+HEAD_STAGE = re.compile(r"^scan_head\\?\[")
 CHAIN_BALANCE = 0.01
 
 # Edges and orientations
@@ -440,7 +442,12 @@ class Flow:
             raise Unreadable(f"cannot evaluate '{word}' from {self.folder}")
 
     def signal_layers(self):
-        match = self.find("floorplan.tcl", r"set_routing_layers\b.*-signal\s+(M\d+)-(M\d+)")
+        word = self.find("floorplan.tcl", r"set_routing_layers\b.*-signal\s+(\S+)").group(1)
+        if word.startswith("$"):
+            word = self.setting(word[1:])
+        match = re.fullmatch(r"(M\d+)-(M\d+)", word)
+        if not match:
+            raise Unreadable(f"cannot read the signal layers '{word}' in {self.folder}")
         return match.group(1), match.group(2)
 
     def supply_grid(self):
@@ -477,6 +484,8 @@ class Flow:
             for word in re.findall(r"place_macro\b.*-orientation\s+(\S+)", paragraph):
                 if word.startswith("$"):
                     values.update(re.findall(rf"\bset\s+{word[1:]}\s+(\w+)", paragraph))
+                    for listed in re.findall(rf"\bforeach\b.*\s{word[1:]}\s+\{{([^}}]*)\}}", paragraph):
+                        values.update(listed.split())
                 else:
                     values.add(word)
             if not values or not values <= set(TCL_ORIENTATIONS):
@@ -801,8 +810,9 @@ class Check:
 
     def flop_classes(self):
         # A flop without a scan twin is plain for a reason only when its clear
-        # is driven by logic and not tied off, or when it is a synchronizer's
-        # first stage.
+        # is driven by logic and not tied off, when it is a synchronizer's
+        # first stage, or when it is a head stage, which counts with the
+        # cleared flops as a chain flop without SI.
         scan, cleared, plain, first = [], [], [], []
         for name in self.design.components:
             pins = self.master(name).pins
@@ -810,6 +820,8 @@ class Check:
                 continue
             if "SE" in pins and "SI" in pins:
                 scan.append(name)
+            elif HEAD_STAGE.search(name):
+                cleared.append(name)
             elif OFF_CHAIN.search(name):
                 first.append(name)
             elif any(pin in pins and self.driven(self.design.pin_nets.get((name, pin)))
@@ -821,7 +833,9 @@ class Check:
 
     def flops(self):
         scan, cleared, plain, first = self.flop_classes()
-        figure = (f"{len(scan)} scan flops, {len(cleared)} with an asynchronous clear, "
+        heads = sum(1 for name in cleared if HEAD_STAGE.search(name))
+        figure = (f"{len(scan)} scan flops, {len(cleared) - heads} with an asynchronous clear, "
+                  f"{heads} head stages, "
                   f"{len(first)} synchronizer first stages, {len(plain)} plain")
         if plain:
             return False, f"{figure}, such as {plain[0]} ({self.master(plain[0]).name})"
@@ -858,6 +872,8 @@ class Check:
                 if re.fullmatch(r"scan_in\[\d+\]", pin):
                     loads.append((instance, pin))
             elif pin == "SI" and "SE" in master.pins:
+                loads.append((instance, pin))
+            elif pin == "D" and HEAD_STAGE.search(instance):
                 loads.append((instance, pin))
             elif pin == "B1" and master.name.startswith("AO22") and self.mux_flop(instance):
                 loads.append((instance, pin))
