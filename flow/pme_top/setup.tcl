@@ -65,6 +65,11 @@ set hold_margin 5
 set cts_early_macros {fakeram_256x64 fakeram7_256x256}
 set cts_macro_clock_pin clk
 set cts_macro_advance 60
+set cts_macro_window 30
+set cts_macro_buffer BUFx12f_ASAP7_75t_L
+# The buffer with the wire from its tree net adds about 50 ps at SS.
+set cts_macro_buffer_delay 50
+set cts_macro_radius 80
 
 # Routing
 set signal_layers M2-M7
