@@ -18,6 +18,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+if {[info exists cts_gate_span]} {
+    source $root/flow/common/gate_split.tcl
+}
+
 # Clock tree
 # Clock wires are estimated on M5, where the tree mostly runs, in place of the
 # platform's average of all layers.

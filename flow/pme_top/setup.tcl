@@ -56,10 +56,19 @@ set place_density 0.55
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_max_skew 30
+# The tree builder holds back about 70 ps of its skew limit for what
+# legalizing and routing add. At 30 ps that reserve took the whole limit, which
+# then bound nothing, and the tree spent up to 100 ps of skew on purpose
+# between neighbouring branches, the stream input registers among them. At 80
+# ps the limit binds and leaves no skew on purpose.
+set cts_max_skew 80
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 5
+# Clock gates whose registers spread over more than 120 um of the spine get a
+# copy for each 120 um (window loader step and record gates, register port
+# active gate and others).
+set cts_gate_span 120
 # The SRAMs are clocked 60 ps ahead of the flops, which their read paths
 # allow, for the 50 ps of hold that their inputs ask (design review R12).
 set cts_early_macros {fakeram_256x64 fakeram7_256x256}
