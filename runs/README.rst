@@ -210,6 +210,17 @@ below the table say what each deciding run showed.
      - not run
      - not reached
      - not reached
+   * - 18
+     - pme_top of run 16, clock tree with split gates and SRAM clock buffers
+     - 82f126c
+     - GDS, sign-off clocks only
+     - 0 (worst +8.1)
+     - 0
+     - +15.8 / +5.5
+     - 0 on the tracks
+     - 4 (router)
+     - 80,622
+     - 124,813 (76%)
 
 Records
 -------
@@ -221,4 +232,5 @@ Records
 * ``06_top_loop_gap.rst``: the loop given the spine's whole height, three RTL fixes, and the top within the target
 * ``07_top_cells_routability.rst``: the top's cells by unit, the dead row store columns, and the row stores rearranged so that the top routes globally without overflow
 * ``08_first_full_pass.rst``: both levels through the clock tree, routing and GDS, the SRAMs clocked early, and the first whole sign-off runs
+* ``10_top_clock_tree.rst``: where the top's hold buffers came from, and the clock tree's skew limit, split clock gates and SRAM clock buffers that take 39% of them away and pass the port skew
 * ``signoff_excerpts.rst``: the sign-off command's lines from the CI sequence
