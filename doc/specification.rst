@@ -673,10 +673,41 @@ Power is about 93 mW in SRAMs (26 x 2.5 and 4 x 7) and an estimated 100 to
 150 mW of logic, so about 1.4 W/mm2. The 2% static drop is split as 0.5%
 inside a tile and 1.5% at the top.
 
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the middle of the west edge. The top's tree is built
+by the tree builder over the top's flops, clock gates and the twelve tile
+clock pins, and it is balanced to the tiles' own insertion of about 240 ps at
+SS, so the tile pins are reached about 310 ps after the port and the top's
+flops about 545 ps after it (routed top, run 18). The tree's skew limit is
+80 ps because the builder holds back about 70 ps of it for legalizing and
+routing. With a smaller limit that reserve takes the whole limit, and the
+builder then spends up to 100 ps of skew on purpose between neighbouring
+branches.
+
+A clock gate gives its registers a subtree of their own. Where those
+registers spread along the spine, as behind the window loader's step gate
+(1,697 registers over 220 um) or the register port's active gate (515
+registers over 376 um), that subtree runs beside the main one, and every path
+between the two pays skew and derate on both. Before the tree is built,
+every gate whose registers spread over more than 120 um is therefore copied
+once for each 120 um, west to east, and each copy, with the same enable and
+test inputs, takes the registers of its stretch.
+
 Every SRAM input needs 50 ps of hold (55 ps with the derate), and every tile
-input is late by the tile's own insertion delay. The top's clock tree clocks
-the SRAMs early by that much where their read paths can afford it, and the
-hold buffers that remain are counted in the top's cells.
+input is late by the tile's own insertion delay. The SRAMs leave the clock
+net while the tree is built. Afterwards each gets a buffer of its own beside
+its clock pin, fed from an ungated tree net within 80 um whose driver
+arrives in a 30 ps window. The window is chosen so that the SRAM is clocked
+about 60 ps before the flops' mean. A 25 fF SRAM clock pin hung straight on
+a leaf net would slow that net by tens of picoseconds. The SRAMs' read
+paths allow the 60 ps, and their read data (at least 196 ps after the clock
+at FF) still reaches its registers after their hold edge.
+
+The stream and field registers at the west end are port registers, and
+their clock must arrive within 5% of the period (47 ps) of their mean at
+every corner. The hold buffers that remain are counted in the top's cells.
 
 Timing and threshold voltage
 ----------------------------
