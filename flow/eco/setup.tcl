@@ -18,23 +18,45 @@ set rvt_floor 0.32
 set slvt_limit 0.28
 
 # Share of RVT that the passes aim at
-# Both levels are well over the floor before any swap, and sign-off refuses
-# an ECO that leaves the layout as it was. The passes therefore go on while
-# cells with enough slack are left, which is where the leakage is saved.
-# ECO_RVT_GOAL stops them at a lower share.
+# Both levels are over the floor before any swap, so by default the passes
+# go on while cells with slack beyond their reserve are left.
 set rvt_goal 1.0
 if {[info exists ::env(ECO_RVT_GOAL)]} {
     set rvt_goal $::env(ECO_RVT_GOAL)
 }
 
+# Path classes and their setup reserves at SS (ps)
+# A path belongs to the first class that it starts or ends at. The reserve
+# is the slack that the class keeps after the ECO, or the frozen slack where
+# that was less. A cell takes the largest reserve of the classes whose
+# fan-in or fan-out cone holds it, and keep leaves a class's cells as they
+# are. The reserves are the largest shortfall of sign-off against the flow's
+# own timing in each class of the frozen top of run 16 (tile 29.0 ps, loop
+# 8.7, SRAM 7.2, other 8.3) and tile of run 15 (0.2), plus 10 ps for the
+# fresh extraction, rounded up to 5 ps.
+if {$design eq "pme_top"} {
+    set path_classes {
+        tile {get_cells -filter "ref_name == pme_tile" *}
+        sram {get_cells -filter "ref_name =~ fakeram*" *}
+        loop {get_cells -filter is_sequential {u_hyp_gen.* u_min12.*}}
+    }
+    set reserves {tile 40 sram 20 loop 20 other 20}
+} else {
+    # The top times the tile by its views, whose arcs follow the port paths
+    # and not their slack against the tile's own budgets, so the cells of
+    # those paths keep their masters.
+    set path_classes {
+        ports {concat [all_inputs] [all_outputs]}
+        lanes {get_cells -filter is_sequential g_lane*}
+    }
+    set reserves {ports keep lanes 10 other 10}
+}
+
 # Swap rules
-# A cell is swapped only with at least setup_guard of setup slack on every
-# pin, because sign-off times its own extraction and may read a few ps less.
-# After each pass the worst setup slack at SS may not fall below
-# min(frozen, setup_floor), nor hold at either corner below
-# min(frozen, hold_floor).
-set setup_guard 30.0
-set setup_floor 10.0
+# A candidate needs its reserve plus swap_step of setup slack on every pin,
+# which leaves room for the swaps on the same path. Hold at either corner
+# may not fall below min(frozen, hold_floor).
+set swap_step 20.0
 set hold_floor 5.0
 set pass_share 0.05
 set max_passes 20
