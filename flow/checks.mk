@@ -6,12 +6,13 @@ CHECKS_OUT := $(BUILD)/checks
 TILE_LEF := $(TILE)/views/pme_tile.lef
 
 .PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
-	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad
+	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad \
+	flat-timing-eco flat-timing-eco-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
-own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing
-own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad
+own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco
+own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad flat-timing-eco-bad
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
@@ -44,19 +45,30 @@ vt-mix-bad: $(TILE)/3_place.def
 
 # RVT floor after the leakage ECO
 # The final DEF of each ECO level must hold at least 32% RVT cells, besides
-# the SLVT bar. The bad case is the ECO tile with three of every four counted
-# RVT cells moved to their LVT masters.
+# the SLVT bar, and its mix is kept as vt_mix.rpt in the ECO folder. The bad
+# case is the ECO tile with three of every four counted RVT cells moved to
+# their LVT masters.
 RVT_FLOOR := 0.32
 VT_MIX_ECO := python3 $(CHECKS)/vt_mix.py --tile-lef $(BUILD)/pme_tile_eco/views/pme_tile.lef --rvt-floor $(RVT_FLOOR)
 BAD_RVT := $(CHECKS_OUT)/vt_mix_eco_bad
 
+# $(call vt_mix_report,LEVEL)
+define vt_mix_report
+	@def=$(BUILD)/$(1)_eco/6_final.def; report=$(BUILD)/$(1)_eco/vt_mix.rpt; \
+	if [ ! -f $$def ]; then echo "FAIL read: no ECO DEF $$def" | tee $$report; exit 1; fi; \
+	$(VT_MIX_ECO) $$def > $$report; status=$$?; cat $$report; exit $$status
+endef
+
+.PHONY: tile-eco-vt-mix top-eco-vt-mix
+tile-eco-vt-mix:
+	$(call vt_mix_report,pme_tile)
+top-eco-vt-mix:
+	$(call vt_mix_report,pme_top)
+
 vt-mix-eco:
 	@status=0; \
-	for level in pme_tile pme_top; do \
-	  def=$(BUILD)/$${level}_eco/6_final.def; \
-	  if [ -f $$def ]; then $(VT_MIX_ECO) $$def || status=1; \
-	  else echo "FAIL read: no ECO DEF $$def"; status=1; fi; \
-	done; \
+	$(MAKE) -f $(FLOW)/Makefile --no-print-directory tile-eco-vt-mix || status=1; \
+	$(MAKE) -f $(FLOW)/Makefile --no-print-directory top-eco-vt-mix || status=1; \
 	exit $$status
 
 vt-mix-eco-bad: $(BUILD)/pme_tile_eco/6_final.def
@@ -178,6 +190,30 @@ endef
 flat-timing:
 	@$(call flat_sessions,final,$(FLAT_TOP_NETLIST),$(FLAT_TILE_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_TILE_SPEF),$(FLAT_CLOCKS),$(FLAT_MODES),$(FLAT_CORNERS)); \
 	exit $$status
+
+# ECO levels
+# The ECO top with its twelve ECO tiles, each netlist with the SPEF that the
+# ECO extracted afresh. The bad case is the same top whose tiles have every
+# cell, flops and clock buffers included, moved to its RVT master, in func at
+# SS, and it must fail on setup.
+ECO_FLAT_TOP := $(BUILD)/pme_top_eco
+ECO_FLAT_TILE := $(BUILD)/pme_tile_eco
+BAD_ECO_TILE := $(FLAT_OUT)/eco_bad/pme_tile.v
+
+flat-timing-eco:
+	@$(call flat_sessions,eco,$(ECO_FLAT_TOP)/6_final.v,$(ECO_FLAT_TILE)/6_final.v,$(ECO_FLAT_TOP)/6_final.spef,$(ECO_FLAT_TILE)/6_final.spef,propagated,$(FLAT_MODES),$(FLAT_CORNERS)); \
+	exit $$status
+
+flat-timing-eco-bad:
+	@mkdir -p $(dir $(BAD_ECO_TILE))
+	@[ -f $(ECO_FLAT_TILE)/6_final.v ] || { echo "FAIL read: no $(ECO_FLAT_TILE)/6_final.v"; exit 1; }
+	@sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|SL) /\1R /' $(ECO_FLAT_TILE)/6_final.v > $(BAD_ECO_TILE)
+	@cmp -s $(ECO_FLAT_TILE)/6_final.v $(BAD_ECO_TILE) && { echo "no cell of the ECO tile was moved"; exit 1; } || true
+	@echo "flat timing of the ECO top with every tile cell made RVT, which must fail"
+	@$(call flat_sessions,eco_bad,$(ECO_FLAT_TOP)/6_final.v,$(BAD_ECO_TILE),$(ECO_FLAT_TOP)/6_final.spef,$(ECO_FLAT_TILE)/6_final.spef,propagated,func,slow); \
+	if [ $$status = 0 ]; then echo "flat timing passed a top whose tiles are all RVT"; exit 1; fi; \
+	grep -q "^FAIL setup func SS: worst slack -" $(FLAT_OUT)/eco_bad_func_SS.log \
+	  || { echo "flat timing failed for another reason"; exit 1; }
 
 # Trials on the placed levels
 # Their netlists are written from the placed databases. Without SPEF every
