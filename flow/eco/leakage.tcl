@@ -118,11 +118,13 @@ dict for {class query} $path_classes {
     }
     set cone [concat [get_fanin -to $sinks -flat -only_cells] [get_fanout -from $sources -flat -only_cells]]
     set reserve [dict get $reserves $class]
+    set held [dict create]
     foreach cell $cone {
         set name [get_full_name $cell]
         if {$name eq ""} {
             continue
         }
+        dict set held $name 1
         if {[dict exists $cell_reserve $name]} {
             dict set cell_reserve $name [stronger [dict get $cell_reserve $name] $reserve]
         } else {
@@ -130,7 +132,7 @@ dict for {class query} $path_classes {
         }
     }
     lappend class_lines [format "class %s: %d instances or ports, %d cells in its cones, reserve %s" \
-        $class [llength $objects] [llength $cone] [expr {$reserve eq "keep" ? "keep" : "$reserve ps"}]]
+        $class [llength $objects] [dict size $held] [expr {$reserve eq "keep" ? "keep" : "$reserve ps"}]]
 }
 
 proc reserve_of {name} {
