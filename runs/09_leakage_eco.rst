@@ -133,7 +133,8 @@ own 472 ps input budget. Our own sessions read 5.0 ps at the top with either
 tile's views, so they do not see this. The fix that we expect to work is to
 leave the tile's port paths (inputs to registers and registers to outputs)
 out of the tile's swaps, so that its views keep their timing, and then to run
-the top's ECO and sign-off again. That was not tried.
+the top's ECO and sign-off again. That was not tried here.
+``12_top_leakage_eco.rst`` records it, with a reserve for each path class.
 
 Not run
 -------

@@ -210,6 +210,28 @@ below the table say what each deciding run showed.
      - not run
      - not reached
      - not reached
+   * - 18
+     - pme_tile-eco, reserves by path class, port paths kept
+     - 2446156
+     - ECO, SIGNOFF PASS
+     - 0 (sign-off +15.8)
+     - 0
+     - +25.6 / +8.5 flow, +8.1 sign-off
+     - not run (no routing change)
+     - sign-off drc passes
+     - 24,821 (3,718 swapped, 74.6% RVT)
+     - 3,511 (54.1%)
+   * - 19
+     - pme_top-eco, reserves by path class, ECO tile views
+     - 2446156
+     - ECO, sign-off frozen and slack only
+     - 0 (sign-off +11.9)
+     - 0
+     - +15.3 / +5.5 flow, +6.0 sign-off
+     - not run (no routing change)
+     - not run
+     - 88,480 (11,135 swapped, 89.6% RVT)
+     - 125,634 (76%)
 
 Records
 -------
@@ -221,4 +243,5 @@ Records
 * ``06_top_loop_gap.rst``: the loop given the spine's whole height, three RTL fixes, and the top within the target
 * ``07_top_cells_routability.rst``: the top's cells by unit, the dead row store columns, and the row stores rearranged so that the top routes globally without overflow
 * ``08_first_full_pass.rst``: both levels through the clock tree, routing and GDS, the SRAMs clocked early, and the first whole sign-off runs
+* ``12_top_leakage_eco.rst``: the leakage ECO of both levels with a setup reserve per path class and the tile's port paths kept
 * ``signoff_excerpts.rst``: the sign-off command's lines from the CI sequence
