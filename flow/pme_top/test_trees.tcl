@@ -67,6 +67,7 @@ proc middle {points} {
 # net of the same name.
 proc take_over {net points master name x y} {
     set buffer [new_cell $master $name $x $y]
+    lappend ::test_tree_buffers $buffer
     set branch [odb::dbNet_create $::block ${name}_net]
     foreach point $points {
         set iterm [lindex $point 0]
@@ -166,10 +167,18 @@ proc port_net {name} {
     return $net
 }
 
+set test_tree_buffers {}
 test_tree [port_net scan_en] scan_en
 test_tree [port_net test_mode] test_mode
 set inverse [$block findNet scan_en_n]
 if {$inverse ne "NULL"} {
     test_tree $inverse scan_en_n
+}
+
+# Repair after placement removed a third of the leaf buffers and hung their
+# flops on the level above (85 loads on one buffer, 0.50 ns at SS), so the
+# trees' buffers are not to be touched. Repair may still buffer their nets.
+foreach buffer $test_tree_buffers {
+    $buffer setDoNotTouch 1
 }
 global_connect
