@@ -80,3 +80,34 @@ tile-eco-timing: $(TILE_ECO)/6_final.odb
 	$(call eco_timing,pme_tile)
 top-eco-timing: $(TOP_ECO)/6_final.odb
 	$(call eco_timing,pme_top)
+
+# Hand-off views of the ECO levels
+# As for the frozen levels, from each ECO database: GDS, LEF, Liberty at SS,
+# TT and FF, netlist, SPEF, the constraints of each mode and the level's
+# threshold-voltage report.
+TOP_ECO_VIEWS := $(addprefix $(TOP_ECO)/views/,pme_top.lef $(foreach corner,slow typical fast,pme_top_$(corner).lib))
+
+$(TOP_ECO)/views.sum: $(TOP_ECO)/6_final.odb $(FLOW)/eco/views.tcl FORCE
+	$(stamp)
+$(TOP_ECO_VIEWS) &: $(TOP_ECO)/views.sum
+	$(call place_and_route,$(FLOW)/eco/views.tcl,$(TOP_ECO)/views_slow.log,LEVEL=pme_top VIEW_CORNER=slow)
+	$(call place_and_route,$(FLOW)/eco/views.tcl,$(TOP_ECO)/views_typical.log,LEVEL=pme_top VIEW_CORNER=typical)
+	$(call place_and_route,$(FLOW)/eco/views.tcl,$(TOP_ECO)/views_fast.log,LEVEL=pme_top VIEW_CORNER=fast)
+
+# $(call eco_handoff,LEVEL,VIEWS)
+define eco_handoff
+	@mkdir -p $(BUILD)/$(1)_eco/handoff
+	$(call place_and_route,$(FLOW)/common/write_sdc.tcl,$(BUILD)/$(1)_eco/handoff_func.log,LEVEL=$(1) ECO=1 SDC_MODE=func)
+	$(call place_and_route,$(FLOW)/common/write_sdc.tcl,$(BUILD)/$(1)_eco/handoff_shift.log,LEVEL=$(1) ECO=1 SDC_MODE=shift)
+	cp $(BUILD)/$(1)_eco/$(1).gds $(2) $(BUILD)/$(1)_eco/vt_mix.rpt $(BUILD)/$(1)_eco/handoff/
+	cp $(BUILD)/$(1)_eco/6_final.v $(BUILD)/$(1)_eco/handoff/$(1).v
+	cp $(BUILD)/$(1)_eco/6_final.spef $(BUILD)/$(1)_eco/handoff/$(1).spef
+	@ls $(BUILD)/$(1)_eco/handoff
+endef
+
+.PHONY: eco-handoff tile-eco-handoff top-eco-handoff
+eco-handoff: tile-eco-handoff top-eco-handoff
+tile-eco-handoff: $(TILE_ECO)/pme_tile.gds $(TILE_ECO_VIEWS) tile-eco-vt-mix
+	$(call eco_handoff,pme_tile,$(TILE_ECO_VIEWS))
+top-eco-handoff: $(TOP_ECO)/pme_top.gds $(TOP_ECO_VIEWS) top-eco-vt-mix
+	$(call eco_handoff,pme_top,$(TOP_ECO_VIEWS))

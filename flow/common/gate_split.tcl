@@ -8,6 +8,31 @@
 # between the two pays skew and derate on both.
 set dbu [$block getDbUnitsPerMicron]
 set gate_copies 0
+
+# Leaves of the scan_en tree, for the copies' test enables
+# A copy's SE joins the nearest leaf, because the original's leaf can stand
+# hundreds of microns away, and repair after routing leaves the test nets
+# alone (7 SE pins of copies over the slew limit, up to 188%).
+set scan_leaves {}
+foreach leaf [$block getInsts] {
+    if {[string match scan_en_tree_0_* [$leaf getName]]} {
+        lassign [$leaf getLocation] x y
+        lappend scan_leaves [list [[$leaf findITerm Y] getNet] $x $y]
+    }
+}
+proc nearest_leaf {x y} {
+    set best NULL
+    set distance inf
+    foreach leaf $::scan_leaves {
+        lassign $leaf net lx ly
+        set here [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$here < $distance} {
+            set distance $here
+            set best $net
+        }
+    }
+    return $best
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match ICG* [$master getName]]} {
@@ -61,8 +86,16 @@ foreach inst [$block getInsts] {
             incr sum_x $x
             incr sum_y $y
         }
-        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $copy setLocation $x $y
         $copy setPlacementStatus PLACED
+        set leaf [nearest_leaf $x $y]
+        set test [$copy findITerm SE]
+        if {$leaf ne "NULL" && [$test getNet] ne "NULL"} {
+            $test disconnect
+            $test connect $leaf
+        }
         incr gate_copies
     }
     puts [format "gate split: %s, %d registers over %.0f um, in %d parts" [$inst getName] [llength $sinks] $span $parts]

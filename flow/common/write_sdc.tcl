@@ -1,6 +1,10 @@
 # Constraints of the level that LEVEL names in the mode of SDC_MODE, as the
-# final layout reads them, written out for chip integration
+# final layout reads them, written out for chip integration; with ECO set,
+# those of the level's ECO database
 source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
+if {[info exists ::env(ECO)]} {
+    source $root/flow/eco/setup.tcl
+}
 
 read_views $corners $macro_views
 read_db $results/6_final.odb
