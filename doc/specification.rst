@@ -678,6 +678,83 @@ input is late by the tile's own insertion delay. The top's clock tree clocks
 the SRAMs early by that much where their read paths can afford it, and the
 hold buffers that remain are counted in the top's cells.
 
+Power grid
+----------
+
+The workload of run 16 draws 314.7 mW at TT, which is 450 mA on each rail at
+0.7 V. Sign-off counts 8.11 mW for each tile, 5.5 mW for each line SRAM and
+10 mW for each row store, and the rest is the top's own cells. It feeds each
+rail at its M9 pins and takes 0.463 ohm a square for M5, 0.38 for M6 and
+0.401 for M7 to M9. The top may drop 1.5% (10.5 mV) on each rail. The tile's
+own drop, 0.18% against its 0.5%, comes on top of that.
+
+=====  ====================================  ==========  =============
+layer  shapes                                width (um)  pitch (um)
+=====  ====================================  ==========  =============
+M1 M2  rails on every row                    0.018       0.54
+M5     straps over the logic                 0.12        5.4
+M5     straps over each SRAM (macro grid)    0.12        2.7
+M8     straps along x                        0.6         9.056
+M9     straps along y, and the supply pins   1.6         8.0
+=====  ====================================  ==========  =============
+
+The pitch is that of one rail. VDD and VSS straps stand in pairs, 0.072 um
+apart on M5 and 1.0 um apart on M8 and M9. Via stacks join every M5 strap,
+the tiles' M5 pins included, to each M8 strap that crosses it, with a 78 nm
+cut pitch on V5 to V7, and the M4 pins of the SRAMs reach the M5 straps over
+them.
+
+The tiles set where the M8 straps lie. Sign-off puts a tile's current, 11.6
+mA a rail, at the middle of each of its 15 M5 straps a rail, 0.77 mA each,
+so what counts is how far the nearest M8 crossing is from the tile's centre
+line. A 0.12 um M5 strap has 3.9 ohm/um. With the earlier 16 um mesh the
+nearest crossings in the south row were 6.7 um and 8.1 um away, 14 ohm in
+parallel, and that gave the 12.2 mV (1.74%) of run 16 under u_tile_11. Now a
+VDD strap runs just below the centre line of both tile rows and a VSS strap
+just above it, so the nearest cut is about 0.53 um away (2 ohm, or 1.6 mV).
+The rows are 217.35 um apart, and 24 steps give the pitch of 9.056 um.
+
+The M8 width comes from the via stacks. The M6 pad of a stack is as tall as
+the M8 strap it lands on, and M6 may be at most 640 nm tall and never an
+even multiple of 64 nm. The 1.6 um straps broke that (M6.W.2), and their
+stacks had 21 V7 cuts against 20 V6 cuts, so the end cuts stood outside the
+M7 pad (V7.M7.EN.1). On a 0.6 um strap the pad is 600 nm tall, and V6 and V7
+have 8 cuts each in the same rows, so every V7 cut has 11 nm of M7 above and
+below it. Note that the step count matters here too. Near 9 um, other counts
+leave some stacks part way on the end of a tile or SRAM strap, and those
+again have V7 cuts outside the pad (90 stacks at 22 steps, 14 at 19).
+
+A 0.6 um M8 strap has 0.67 ohm/um, so the M9 pitch is halved to 8 um and no
+point of M8 is more than 4 um from M9. The M8 strap on a tile's centre line
+takes most of that tile's current, 0.14 mA/um, and drops about 0.14 mA/um x
+0.67 ohm/um x (8 um)^2 / 8 = 0.75 mV between two M9 straps (3 mV at 16 um).
+
+A line SRAM draws 7.8 mA a rail through 56 M4 pins. At a 5.4 um pitch only
+two or three M5 straps a rail cross it, about 3 mA each. At 2.7 um there are
+six, and one of them drops about 1.3 mA / 42 um x 3.9 ohm/um x (9.056 um)^2
+/ 8 = 1.2 mV between two M8 straps. The logic keeps its straps at 5.4 um.
+Its worst place is the channel between the south tiles and the line SRAMs,
+whose short straps meet only one M8 pair.
+
+We checked the grid before routing with OpenROAD's analyze_power_grid, on
+run 16's placement and power with only the grid rebuilt. The table gives
+the worst drop in each kind of load.
+
+=========================  ========  ========
+load                       VDD (mV)  VSS (mV)
+=========================  ========  ========
+tiles                      3.4       5.3
+line SRAMs                 3.0       3.6
+row stores                 2.4       2.4
+logic                      5.7       5.6
+whole rail                 0.81%     0.79%
+=========================  ========  ========
+
+The stacks cost routing on M6, because each M6 pad blocks the M6 tracks
+under its M8 strap. That is 2 x 0.6 um of every 9.056 um, 13% of the M6
+tracks, against 20% with the 1.6 um straps at 16 um. The SRAM straps take
+about 13% of the M5 tracks over the SRAMs, twice as many as before.
+
 Timing and threshold voltage
 ----------------------------
 
