@@ -4,7 +4,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # M8 pitch
-# Sign-off feeds each tile at the middle of its M5 straps, so a VDD and a VSS
+# Sign-off feeds each tile at the middle of its M5 straps, so a VSS and a VDD
 # M8 strap run just below and above the centre line of both tile rows. The
 # straps are 0.6 um wide because the M6 pad of a via stack is as tall as the
 # M8 strap it lands on, and M6 may be at most 640 nm tall. 24 steps between
