@@ -710,9 +710,13 @@ so what counts is how far the nearest M8 crossing is from the tile's centre
 line. A 0.12 um M5 strap has 3.9 ohm/um. With the earlier 16 um mesh the
 nearest crossings in the south row were 6.7 um and 8.1 um away, 14 ohm in
 parallel, and that gave the 12.2 mV (1.74%) of run 16 under u_tile_11. Now a
-VDD strap runs just below the centre line of both tile rows and a VSS strap
-just above it, so the nearest cut is about 0.53 um away (2 ohm, or 1.6 mV).
-The rows are 217.35 um apart, and 24 steps give the pitch of 9.056 um.
+VSS strap runs just below the centre line of both tile rows and a VDD strap
+just above it, 1.0 um apart. The rows are 217.35 um apart, and 24 steps give
+the pitch of 9.056 um. Note that pdngen measures the offset to a strap's
+centre, so the gap between the pair sits 0.3 um below the line. The nearest
+VDD cut is therefore 0.2 um from it and the nearest VSS cut 0.8 um (0.9 and
+3.2 ohm, or 0.7 and 2.5 mV). Half the strap width added to the offset would
+centre the gap and bring both to about 1.6 mV.
 
 The M8 width comes from the via stacks. The M6 pad of a stack is as tall as
 the M8 strap it lands on, and M6 may be at most 640 nm tall and never an
@@ -733,8 +737,9 @@ A line SRAM draws 7.8 mA a rail through 56 M4 pins. At a 5.4 um pitch only
 two or three M5 straps a rail cross it, about 3 mA each. At 2.7 um there are
 six, and one of them drops about 1.3 mA / 42 um x 3.9 ohm/um x (9.056 um)^2
 / 8 = 1.2 mV between two M8 straps. The logic keeps its straps at 5.4 um.
-Its worst place is the channel between the south tiles and the line SRAMs,
-whose short straps meet only one M8 pair.
+Its worst places are the channel between the south tiles and the line
+SRAMs and the logic above and below the first row store, whose short straps
+meet only one or two M8 pairs.
 
 We checked the grid before routing with OpenROAD's analyze_power_grid, on
 run 16's placement and power with only the grid rebuilt. The table gives
@@ -749,6 +754,9 @@ row stores                 2.4       2.4
 logic                      5.7       5.6
 whole rail                 0.81%     0.79%
 =========================  ========  ========
+
+On the routed top with this grid the sign-off command read 0.73% on VDD and
+0.90% on VSS, both at clock buffers just beside the first row store.
 
 The stacks cost routing on M6, because each M6 pad blocks the M6 tracks
 under its M8 strap. That is 2 x 0.6 um of every 9.056 um, 13% of the M6
