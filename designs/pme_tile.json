@@ -12,7 +12,8 @@
     "seconds": 10,
     "plusargs": ["+test=stereo +seed=1", "+test=stereo +seed=0", "+test=flow +seed=2", "+test=flow +seed=0",
                  "+test=hand +seed=0", "+test=hand +seed=5", "+test=limits +seed=3", "+test=reset +seed=4",
-                 "+test=partial +seed=0", "+test=partial +seed=7", "+test=compare +seed=0"]
+                 "+test=partial +seed=0", "+test=partial +seed=7", "+test=compare +seed=0",
+                 "+test=upper +seed=6"]
   },
   "spec": "doc/specification.rst",
   "model": "model/pme_model.py",

@@ -438,18 +438,18 @@ class TileSet:
         self.records = []
         self.costs = []
 
-    def add(self, mode, threshold, candidate, beats, references, beat1=BEAT1_SENT):
-        if mode == m.STEREO:
+    def add(self, mode, threshold, candidate, beats, references, beat1=BEAT1_SENT, upper=False):
+        if mode == m.STEREO and not upper:
             assert candidate[3:] == (0, 0, 0)
         lines, cost = tile_record(mode, threshold, candidate, beats, references, beat1)
         self.records.append(lines)
         self.costs.append(cost)
 
-    def add_image(self, mode, threshold, images, x, y, anchor, candidate, weights):
+    def add_image(self, mode, threshold, images, x, y, anchor, candidate, weights, upper=False):
         reference, target = images
         beats = m.window_beats(target, x, y, anchor, mode)
         references = m.reference_beats(reference, x, y, weights)
-        self.add(mode, threshold, candidate, beats, references)
+        self.add(mode, threshold, candidate, beats, references, upper=upper)
 
     def write(self, path):
         words = [len(self.records)]
@@ -499,6 +499,29 @@ def tile_random(rng, mode, count):
             anchor = tuple(terms)
         candidate = tile_candidate(rng, anchor, mode, masks)
         tiles.add_image(mode, 0x300, images, x, y, anchor, candidate, weights)
+    return tiles
+
+
+def tile_upper(rng, count):
+    # Stereo candidates with t3 to t5 set, which the top never sends. The tile
+    # scores them by the position rule like flow ones, against a one-row window.
+    tiles = TileSet()
+    width, height = 48, 24
+    motion = Motion(3.0, 0.15, -0.1, centre=(24, 12), bend=0.001)
+    masks = [0x00FF, 0x07FF, 0x07FF, 0, 0, 0]
+    images = image_pair(rng, width, height, motion, m.STEREO)
+    weights = falling_weights(10.0)
+    for _ in range(count):
+        x = rng.choice((0, 1, width - 1, rng.randrange(width)))
+        y = rng.choice((0, height - 1, rng.randrange(height)))
+        anchor = near(rng, motion.truth(x, y, m.STEREO), m.STEREO, offset=128, slope=3000)
+        terms = list(tile_candidate(rng, anchor, m.STEREO, masks))
+        terms[3] = rng.choice((0, 16, -16, 40, -40, 64, -64, 100, -150, rng.randint(-2048, 2048)))
+        terms[4] = rng.choice((0, 0, rng.randint(-4000, 4000), rng.randint(-32768, 32767)))
+        terms[5] = rng.choice((0, 0, rng.randint(-4000, 4000), rng.randint(-32768, 32767)))
+        if terms[3:] == [0, 0, 0]:
+            terms[3] = 1
+        tiles.add_image(m.STEREO, 0x300, images, x, y, anchor, tuple(terms), weights, upper=True)
     return tiles
 
 
@@ -838,6 +861,7 @@ def write_tile_vectors():
         ("reset", tile_reset(random.Random(15))),
         ("partial", tile_partial(random.Random(16))),
         ("compare", tile_compare(random.Random(17))),
+        ("upper", tile_upper(random.Random(18), 160)),
     )
     for name, tiles in sets:
         tiles.write(os.path.join(folder, name + ".hex"))
