@@ -5,7 +5,7 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function mutant-proofs mutant-proof-check mutant-proof-check-loader place equiv early floorplan-check place-all views clean
+.PHONY: test model cases function mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views clean
 
 test: model cases function place equiv early floorplan-check
 
@@ -57,6 +57,32 @@ mutant-proof-check-loader:
 
 loader-proof-%:
 	$(call prove_mutant,window_loader,$(ROOT)/build/mutants/loader_$*,$(ROOT)/tb/mutants/$*.sed,$(ROOT)/build/mutants/window_loader.sdc,$(ROOT)/rtl/lib/pme_clock_gate.sv $(ROOT)/rtl/top/window_loader.sv,,core_clk,rst_n,scan_en=0)
+
+# The same mutants proved at the window loader's or the reference patch's
+# scope, with the top's input conditions (tb/formal/*_env.sv) as assumptions.
+# head_gate took 15 min, so these are not part of test either.
+SCOPE_head_gate := loader
+SCOPE_read_wait := patch
+SCOPE_ring_load := loader
+SCOPE_bad_pop := loader
+SCOPE_bad_fetch := patch
+PROOF_DEPTH ?= 4
+PROOF_TIMEOUT_S ?= 1800
+
+scope-proofs: $(addprefix scope-proof-,$(MUTANTS))
+
+scope-proof-%:
+	$(ROOT)/tb/formal/prove.sh $(SCOPE_$*) $(ROOT)/tb/mutants/$*.sed $(ROOT)/build/formal/$* $(PROOF_DEPTH) $(PROOF_TIMEOUT_S)
+
+# Two mutants that change an output must be found to differ (about a minute)
+scope-proof-check:
+	@mkdir -p $(ROOT)/build/formal
+	@for name in bad_pop bad_fetch; do \
+	  $(MAKE) -s -C $(ROOT) scope-proof-$$name PROOF_DEPTH=16 > $(ROOT)/build/formal/$$name.out 2>&1; \
+	  grep -q "MUTANT DIFFERS" $(ROOT)/build/formal/$$name.out \
+	    || { cat $(ROOT)/build/formal/$$name.out; echo "$$name was not found to differ"; exit 1; }; \
+	  echo "$$name differs, as it must"; \
+	done
 
 $(TILE_LIB):
 	$(FLOW) tile-views

@@ -1,0 +1,134 @@
+#!/usr/bin/env bash
+# Proves that a mutant of the window loader or the reference patch changes no output under the top's input conditions.
+# prove.sh loader|patch MUTATION.sed WORK [DEPTH] [TIMEOUT_S]
+set -euo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+scope=$1
+mutation=$(readlink -f "$2")
+mkdir -p "$3"
+work=$(readlink -f "$3")
+depth=${4:-24}
+timeout_s=${5:-1800}
+
+case $scope in
+    loader) module=window_loader ;;
+    patch)  module=ref_patch ;;
+    *) echo "PROOF ERROR: unknown scope $scope"; exit 1 ;;
+esac
+name=$(basename "$mutation" .sed)
+source=$root/rtl/top/$module.sv
+lemmas=$here/$name.svh
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# The sed script must change the module, or the proof is about the original.
+sed -f "$mutation" "$source" > "$work/mutated.sv"
+if cmp -s "$source" "$work/mutated.sv"; then
+    echo "PROOF ERROR: $name does not change $module"
+    exit 1
+fi
+diff "$source" "$work/mutated.sv" > "$work/mutation.diff" || true
+sed "s/^module $module\b/module ${module}_mutant/" "$work/mutated.sv" > "$work/${module}_mutant.sv"
+
+# Every register of the two copies must stay equal, except those that the
+# mutant's lemma file names on its 'differs' line.
+yosys -q -p "read_slang --no-implicit-memories $root/sim/ICGx1_ASAP7_75t_R.sv $root/rtl/lib/pme_clock_gate.sv $source --top $module;
+             proc; tee -q -o $work/registers.txt select -list t:\$*dff* %x:+[Q] t:\$*dff* %d" > "$work/registers.log" 2>&1 \
+    || { tail -5 "$work/registers.log"; exit 1; }
+differs=
+if [ -f "$lemmas" ]; then
+    differs=$(sed -n 's#^// differs: ##p' "$lemmas")
+fi
+{
+    echo '`ifndef LEMMA'
+    echo "always @(posedge core_clk) begin"
+    sed "s#^$module/##" "$work/registers.txt" | grep -v '^\$' | sed 's/^\(g_[^.]*\.[^.]*\).*/\1/; t; s/\..*//' | sort -u |
+        while read -r register; do
+            if printf '%s\n' $differs | grep -qxF -- "$register"; then
+                continue
+            fi
+            echo "  assert (u_original.$register == u_mutant.$register);"
+        done
+    echo "end"
+    echo '`endif'
+    if [ -f "$lemmas" ]; then
+        cat "$lemmas"
+    fi
+} > "$work/proof.svh"
+
+files="$root/sim/ICGx1_ASAP7_75t_R.sv $root/rtl/lib/pme_clock_gate.sv $source $work/${module}_mutant.sv
+       $here/formal_clock_stub.sv $here/${scope}_env.sv $here/${scope}_miter.sv"
+
+# write_job NAME ENGINE [DEFINE]
+# Every register starts from zero, the checker's included, and the first
+# cycles are reset cycles by assumption.
+write_job() {
+    {
+        echo "[options]"
+        echo "mode prove"
+        echo "multiclock on"
+        echo "depth $depth"
+        echo "timeout $timeout_s"
+        echo
+        echo "[engines]"
+        echo "$2"
+        echo
+        echo "[script]"
+        echo "read_slang --no-implicit-memories ${3:-} $(for file in $files; do printf '%s ' "$(basename "$file")"; done)--top ${scope}_miter"
+        echo "read_verilog -formal -overwrite formal_clock.v"
+        echo "prep -top ${scope}_miter"
+        echo "zinit -all"
+        echo "flatten"
+        echo "techmap t:\$shiftx t:\$bmux t:\$bwmux t:\$demux"
+        echo "opt -fast"
+        echo "setundef -undriven -zero"
+        echo "opt_clean"
+        echo
+        echo "[files]"
+        for file in $files $here/formal_clock.v $work/proof.svh; do echo "$file"; done
+    } > "$work/$1.sby"
+}
+
+# run NAME: prints the verdict and returns 0 for a proof, 1 for a difference, 2 otherwise
+run() {
+    local start status=0 result
+    start=$(date +%s)
+    (cd "$work" && sby -f "$1.sby" > "$1.log" 2>&1) || status=$?
+    result=$(grep -o 'DONE ([A-Z]*' "$work/$1.log" | tail -1 | sed 's/DONE (//' || true)
+    echo "  $1: ${result:-no result} (exit $status) in $(( $(date +%s) - start )) s"
+    case $result in
+        PASS) return 0 ;;
+        FAIL)
+            grep -o 'failed assertion.*' "$work/$1.log" | head -3 | sed 's/^/    /'
+            # Only a failed output comparison is a difference. A failed lemma
+            # says that the proof's own claims are wrong, which decides nothing.
+            if grep -q "failed assertion.*${scope}_miter.sv" "$work/$1.log"; then
+                return 1
+            fi
+            return 2 ;;
+        *)    return 2 ;;
+    esac
+}
+
+start=$(date +%s)
+status=0
+if [ -f "$lemmas" ] && grep -q '^`ifdef LEMMA' "$lemmas"; then
+    write_job lemma "abc pdr" "-D LEMMA"
+    run lemma || status=$?
+    if [ $status -eq 1 ]; then
+        status=2
+    fi
+fi
+if [ $status -eq 0 ]; then
+    write_job miter "smtbmc yices"
+    run miter || status=$?
+fi
+seconds=$(( $(date +%s) - start ))
+
+case $status in
+    0) echo "MUTANT PROVED $name at $module in $seconds s: no output differs" ;;
+    1) echo "MUTANT DIFFERS $name at $module in $seconds s: trace in $work/miter/engine_0"; exit 1 ;;
+    *) echo "MUTANT UNDECIDED $name at $module after $seconds s"; exit 1 ;;
+esac
