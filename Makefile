@@ -60,7 +60,7 @@ loader-proof-%:
 
 # The same mutants proved at the window loader's or the reference patch's
 # scope, with the top's input conditions (tb/formal/*_env.sv) as assumptions.
-# head_gate took 15 min, so these are not part of test either.
+# head_gate takes 12 to 15 min, so these are not part of test either.
 SCOPE_head_gate := loader
 SCOPE_read_wait := patch
 SCOPE_ring_load := loader
