@@ -40,3 +40,8 @@ define prove_mutant
 	@echo "mutant $(notdir $(basename $(3))) of $(1)"
 	@THREADS=$(THREADS) $(TOOLS)mutant_proof.sh $(1) $(2) $(3) $(4) "$(strip $(5))" "$(strip $(6))" "$(7)" "$(8)" "$(9)"
 endef
+
+# $(call bench_simulate,FILE LIST,LOG)
+# A shell command for one run of the top testbench: poppy takes the sources
+# and the plusargs from FILE LIST and exits 1 on $error.
+bench_simulate = poppy sim -f $(1) --top pme_tb --seed 1 --threads $(THREADS) > $(2) 2>&1
