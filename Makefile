@@ -5,9 +5,9 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views clean
+.PHONY: test model cases function conditions conditions-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views clean
 
-test: model cases function place equiv early floorplan-check
+test: model cases function conditions conditions-bad place equiv early floorplan-check
 
 # Reference model and its vectors
 model:
@@ -24,6 +24,47 @@ TOP_JOBS ?= 8
 function:
 	signoff run signoff/pme_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(OUT)/ci_tile_function
 	signoff run signoff/pme_top.toml --only lock,design,bench,coverage,mutants -j $(TOP_JOBS) --out $(OUT)/ci_top_function
+
+# Input conditions of the module-scope proofs, checked in every run of the
+# top testbench. The sign-off bench may not bind into the design, so these
+# runs are the project's own. The bad case ties the window loader's scan_en
+# high, which its func-mode condition must catch.
+CONDITIONS := $(ROOT)/build/conditions
+BENCH_RUNS := workload cases wide stress core_reset cfg_reset reset_sweep reset_random registers
+BENCH_SOURCES = $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_256x256.sv \
+	$(ROOT)/rtl/lib/*.sv $(ROOT)/rtl/tile/*.sv $(1) \
+	$(ROOT)/tb/formal/loader_env.sv $(ROOT)/tb/formal/patch_env.sv $(ROOT)/tb/pme_tb_source.sv \
+	$(ROOT)/tb/pme_tb.sv $(ROOT)/tb/pme_tb_conditions.sv
+
+# $(call bench_list,FILE,TOP RTL,RUN)
+define bench_list
+	@mkdir -p $(dir $(1))
+	@{ for file in $(call BENCH_SOURCES,$(2)); do echo $$file; done; \
+	  echo "+incdir+$(ROOT)/sim"; echo "+incdir+$(ROOT)/rtl/lib"; \
+	  echo "+case_dir=$(ROOT)/tests/cases"; echo "+test=$(3)"; } > $(1)
+endef
+
+conditions: $(addprefix conditions-,$(BENCH_RUNS))
+conditions-%:
+	$(call bench_list,$(CONDITIONS)/$*.f,$(ROOT)/rtl/top/*.sv,$*)
+	@cd $(CONDITIONS) && $(call bench_simulate,$*.f,$*.log) \
+	  || { tail -5 $(CONDITIONS)/$*.log; echo "conditions: $* failed"; exit 1; }
+	@grep -q "BENCH PASS" $(CONDITIONS)/$*.log || { echo "conditions: $* ended without BENCH PASS"; exit 1; }
+	@echo "conditions: $* passes with the input checks bound"
+
+conditions-bad:
+	@mkdir -p $(CONDITIONS)/bad_rtl
+	@for file in $(ROOT)/rtl/top/*.sv; do cp $$file $(CONDITIONS)/bad_rtl/; done
+	@sed -i "/window_loader u_window_loader/,/);/ s/(scan_en)/(1'b1)/" $(CONDITIONS)/bad_rtl/pme_top.sv
+	@! cmp -s $(ROOT)/rtl/top/pme_top.sv $(CONDITIONS)/bad_rtl/pme_top.sv \
+	  || { echo "conditions: the bad case changed nothing"; exit 1; }
+	$(call bench_list,$(CONDITIONS)/bad.f,$(CONDITIONS)/bad_rtl/*.sv,registers)
+	@echo "top bench with the window loader's scan_en tied high, which must fail"
+	@if cd $(CONDITIONS) && $(call bench_simulate,bad.f,bad.log); then \
+	  echo "conditions: the bench passed with a broken input condition"; exit 1; fi
+	@grep -q "window loader input condition 1" $(CONDITIONS)/bad.log \
+	  || { tail -5 $(CONDITIONS)/bad.log; echo "conditions: the bad case failed for another reason"; exit 1; }
+	@echo "conditions: the bad case fails on the func-mode condition, as it must"
 
 # Proofs that the top's surviving mutants change no output, and a mutant of
 # the ID register that must not pass as proved. These are not part of test.

@@ -51,8 +51,6 @@
   "bench": {
     "top": "pme_tb",
     "files": [
-      "tb/formal/loader_env.sv",
-      "tb/formal/patch_env.sv",
       "tb/pme_tb_source.sv",
       "tb/pme_tb.sv"
     ],

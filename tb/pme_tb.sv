@@ -1478,13 +1478,3 @@ module pme_tb;
   end
 
 endmodule
-
-// The input conditions that the mutant proofs assume, checked in every run
-bind window_loader loader_env u_input_check (
-  .core_clk, .rst_n, .scan_en, .mode, .width, .height, .frame_start, .field_valid, .field_pop,
-  .issue, .px_valid
-);
-
-bind ref_patch patch_env u_input_check (
-  .core_clk, .rst_n, .scan_en, .width, .height, .frame_start, .issue, .ref_ready
-);
