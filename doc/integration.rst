@@ -4,48 +4,100 @@ Atria-PME integration notes
 These notes are for the team that places the engine in the SoC. The
 behaviour at the ports and registers is in the interface document
 (*Atria-PME interface*), and the design behind it in the specification
-(*Atria-PME specification*).
+(*Atria-PME specification*). Figures come from the routed top of run 24 and
+its sign-off runs (runs/README.rst) unless a line says otherwise.
+
+What is delivered
+-----------------
+
+``make -f flow/Makefile handoff eco-handoff`` collects the views of each
+level in a folder of its own. The ECO levels are the ones to integrate; the
+frozen levels are kept so that the ECO can be rebuilt from them.
+
+==========================  ==================================================
+folder                      contents
+==========================  ==================================================
+build/pme_top_eco/handoff   ``pme_top.gds`` (the tiles merged in), ``pme_top.lef``,
+                            Liberty at SS, TT and FF (``pme_top_slow.lib``,
+                            ``_typical``, ``_fast``), ``pme_top.v``, ``pme_top.spef``,
+                            ``pme_top_func.sdc``, ``pme_top_shift.sdc`` and the
+                            threshold-voltage report ``vt_mix.rpt``
+build/pme_tile_eco/handoff  the same for the tile, for flat timing of the top
+build/pme_top/handoff       the frozen top, as above without ``vt_mix.rpt``
+build/pme_tile/handoff      the frozen tile
+==========================  ==================================================
+
+Each Liberty view holds one corner and was written in a session of its own,
+from constraints without the port driving cells. Paths through the SRAMs use
+their typical-only views at every corner, so those figures are estimates.
+
+Physical view
+-------------
+
+The top is 542.81 x 304.83 um (165,460 um2). Signals route on M2 to M7, and
+the supply mesh runs on M8 and M9 above it, so the SoC may route over the
+block only above M9. All 513 signal pins are on the west edge, on M4 and M6,
+beside the spine.
+
+Supply
+   VDD and VSS come in at the block's M9 pins: straps 1.6 um wide along y at
+   an 8 um pitch, VDD and VSS 1.0 um apart, over the whole block. The SoC's
+   grid must land on every M9 strap, or at least often enough along each
+   that no point of the block is further than 8 um from a feed. At the
+   sign-off workload (0.943 ns, about 700 mW) the top's own static drop is
+   0.73% on VDD and 0.90% on VSS fed over all its M9 pins, within its 1.5%
+   budget, and each tile adds 0.18% of its own within 0.5%. A feed that is
+   sparser than the pins adds to these.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` must run at 1.06 GHz or slower and ``cfg_clk`` at 250 MHz or
 slower. The two are asynchronous, and the only path between them is the
-register port's handshake inside the block. Both resets are active low,
-asynchronous, and must stay low for at least 20 ns while both clocks run.
-Each reset is synchronized inside the block, so the SoC needs no reset
-synchronizer of its own for them.
+register port's handshake inside the block. At SS the ``core_clk`` flops are
+clocked about 520 to 630 ps after the pin, and the 503 port registers at a
+mean of 515 ps, which the port budgets below already count from. The SoC's
+tree should reach the ``core_clk`` pin with no more skew against the DMA's
+flops than the port budgets leave.
 
-In scan shift both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are
-high, and ``test_mode`` holds both internal resets released. Chains 0 to 14
-shift on ``core_clk`` and chain 15 on ``cfg_clk``.
+Both resets are active low, asynchronous, and must stay low for at least
+20 ns while both clocks run. Each is synchronized inside the block, so the
+SoC needs no reset synchronizer of its own for them.
 
-Streams and the register port
------------------------------
+Port budgets
+------------
 
-The frame DMA sits beside the west edge, where all signal pins are. The
-block's timing assumes 377 ps of input delay and 424 ps of output delay on
-the streams, and 2.0 ns both ways on the register port, with a BUFx2 driver
-and a 4 fF load on every pin.
+Every pin is timed with a BUFx2 driver and a 4 fF load.
+
+=======================  ======  ===========  ============
+ports                    mode    input delay  output delay
+=======================  ======  ===========  ============
+``s_axis_*``, ``m_axis_*``  func    377 ps       424 ps
+``csr_*``                func    2.0 ns       2.0 ns
+``scan_in``, ``scan_out``  func    as their clock's other ports
+every port               shift   4.0 ns       4.0 ns
+=======================  ======  ===========  ============
+
+The frame DMA must sit beside the west edge to meet the stream budgets.
+
+Scan
+----
+
+In shift both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high,
+and ``test_mode`` holds both internal resets released. There are 16 chains.
+Chains 0 to 14 shift on ``core_clk``: each enters through two plain head
+stages, passes four tile chains and ends on the top's own flops, 3,350 or
+3,351 flops long. Chain 15 holds the 62 ``cfg_clk`` flops. A chain returns
+its input inverted when it holds an odd number of scan flops; the flow's
+``3_place_scan.txt`` gives each chain's length and polarity. ``scan_en``
+reaches its loads through a buffer tree of about 1,300 buffers, and it is
+timed in shift like the other ports, with 4.0 ns of input delay at 10 ns.
+
+Software
+--------
 
 Software writes the configuration, starts the reference, target and field
 streams at the same frame, and then sets CTRL.ENABLE. After a core reset it
 must do all of this again, because the reset clears the configuration. The
 result stream must be taken as it comes; the block stalls while
 ``m_axis_field_tready`` is low and loses nothing.
-
-Physical view
--------------
-
-The top routes signals on M1 to M7 and carries its supply mesh on M8 and M9,
-so the SoC's grid connects on M9 and may route over the block only above M9.
-All signal pins are on the west edge on M4 and M6.
-
-Hand-off views
---------------
-
-The hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
-netlist, SPEF and the SDC of each mode) come from the routed databases,
-which the flow does not build yet. Today the flow writes the tile's LEF and
-its Liberty views from the placed tile, for the top's placement. Figures
-that rest on the SRAMs' typical-only views are estimates.

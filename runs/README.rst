@@ -243,6 +243,61 @@ below the table say what each deciding run showed.
      - not run
      - 88,480 (11,135 swapped, 89.6% RVT)
      - 125,634 (76%)
+   * - 21
+     - pme_top, tile chains in the RTL, test-net trees (clock stage of run 16)
+     - 227a280
+     - GDS, sign-off equiv, rtl and electrical
+     - 0 (worst +2.6)
+     - 0
+     - +9.0 / +1.4
+     - 0 on the tracks
+     - 4 (router); 88 slew pins at SS
+     - 82,284
+     - 125,016 (76%)
+   * - 22
+     - run 21 with the clock tree of run 18 and the test trees kept from repair
+     - 1fc4393
+     - GDS, flow only
+     - -30.0 (outputs)
+     - -206.8
+     - +12.0 / -2.2
+     - 0 on the tracks
+     - 4 (router)
+     - 78,989
+     - 124,801 (76%)
+   * - 23
+     - run 22 with the power grid sized from the current
+     - 1fc4393 with the grid of 5589eea
+     - GDS, sign-off electrical and slack
+     - 0 (worst +3.7)
+     - 0
+     - +17.0 / +5.1
+     - 0 on the tracks
+     - 4 (router); 41 slew pins at SS on split gates' SE
+     - 79,093
+     - 124,726 (76%)
+   * - 24
+     - run 23 with each split gate's SE on the nearest scan_en leaf
+     - 5914bdc (flow equal to e1bc289)
+     - GDS, sign-off electrical and slack, then whole
+     - 0 (worst +26.8)
+     - 0
+     - +24.9 / +6.4
+     - 0 on the tracks
+     - 4 (router)
+     - 77,455 (9,602 hold buffers)
+     - 124,559 (76%)
+   * - 25
+     - run 24 with stronger test trees (10 loads, BUFx6f leaves), not taken
+     - e1bc289 and a local change
+     - GDS, sign-off electrical and slack
+     - 0 (worst +39.3)
+     - 0
+     - +18.6 / +4.1
+     - 0 on the tracks
+     - 4 (router)
+     - 80,731
+     - 125,040 (76%)
 
 Records
 -------
@@ -255,5 +310,7 @@ Records
 * ``07_top_cells_routability.rst``: the top's cells by unit, the dead row store columns, and the row stores rearranged so that the top routes globally without overflow
 * ``08_first_full_pass.rst``: both levels through the clock tree, routing and GDS, the SRAMs clocked early, and the first whole sign-off runs
 * ``10_top_clock_tree.rst``: where the top's hold buffers came from, and the clock tree's skew limit, split clock gates and SRAM clock buffers that take 39% of them away and pass the port skew
+* ``11_top_power_grid.rst``: the top's grid sized from the current, which halves the drop and removes the via-stack markers
 * ``12_top_leakage_eco.rst``: the leakage ECO of both levels with a setup reserve per path class and the tile's port paths kept
+* ``13_top_scan_path.rst``: the tile chains carried in the top's RTL, the test nets' buffer trees, and runs 21 to 25
 * ``signoff_excerpts.rst``: the sign-off command's lines from the CI sequence
