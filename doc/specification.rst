@@ -479,11 +479,11 @@ Modes and scan
    A hop of more than 8 um gets a buffer beside the flop that drives it, so
    that its wire stays off the flop's functional net. Unbuffered, a 38 um hop
    from a flop on the tile's worst path cost 35 ps of setup slack. The
-   placed tile of run 18 has 32 such buffers and the top 181.
+   placed tile of run 24 has 32 such buffers and the top 181.
 
    The flow writes each chain's length, polarity and wire, the latter
    estimated between cell centres and at the top without the tiles' own, to
-   ``3_place_scan.txt`` beside the placed database. In run 18 they are:
+   ``3_place_scan.txt`` beside the placed database. In run 24 they are:
 
    ===========  ==========================================  ===============
    chain        flops                                       wire
