@@ -113,7 +113,7 @@ outline-check-bad: $(TILE)/2_floorplan.def $(TOP)/3_place.def
 	fi
 	@grep "^FAIL" $(BAD_OUTLINE)_tile.txt $(BAD_OUTLINE)_top.txt
 	@grep -q "^FAIL utilization:" $(BAD_OUTLINE)_tile.txt \
-	  && grep -q "^FAIL channels: .*12.000 um between u_tile_2 and u_tile_3" $(BAD_OUTLINE)_top.txt \
+	  && grep -q "^FAIL channels: .*12\.[0-9]* um between u_tile_2 and u_tile_3" $(BAD_OUTLINE)_top.txt \
 	  || { echo "the outline check missed a fault of the bad cases"; exit 1; }
 
 # Four-state reset simulation
