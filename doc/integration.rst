@@ -44,8 +44,8 @@ Supply
    an 8 um pitch, VDD and VSS 1.0 um apart, over the whole block. The SoC's
    grid must land on every M9 strap, or at least often enough along each
    that no point of the block is further than 8 um from a feed. At the
-   sign-off workload (0.943 ns, about 700 mW) the top's own static drop is
-   0.73% on VDD and 0.90% on VSS fed over all its M9 pins, within its 1.5%
+   sign-off workload (0.943 ns, 313 mW at TT) the top's own static drop is
+   0.59% on VDD and 0.76% on VSS fed over all its M9 pins, within its 1.5%
    budget, and each tile adds 0.18% of its own within 0.5%. A feed that is
    sparser than the pins adds to these.
 
@@ -55,8 +55,9 @@ Clocks and resets
 ``core_clk`` must run at 1.06 GHz or slower and ``cfg_clk`` at 250 MHz or
 slower. The two are asynchronous, and the only path between them is the
 register port's handshake inside the block. At SS the ``core_clk`` flops are
-clocked about 520 to 630 ps after the pin, and the 503 port registers at a
-mean of 515 ps, which the port budgets below already count from. The SoC's
+clocked about 520 to 630 ps after the pin, and the 457 ``core_clk`` port
+registers at a mean of 546 ps within 25 ps of each other (sign-off), which
+the port budgets below already count from. The SoC's
 tree should reach the ``core_clk`` pin with no more skew against the DMA's
 flops than the port budgets leave.
 

@@ -89,3 +89,27 @@ The top of run 16, whole run:
            fail rule/M6.W.2: 783 of 'Max. vertical width of M6 : 640nm'
            fail rule/V7.M7.EN.1: 107 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
    SIGNOFF FAIL pme_top (not signed off): 23 passed; failed: equiv, rtl, ir, drc, clocks, electrical, record
+
+The top of run 24, whole run on a clean clone of commit e1bc289 (``--record``):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 160 s
+   PASS  rtl          6 of 6 items passed, 639 s
+   PASS  electrical   13 of 13 items passed, 1105 s
+   PASS  slack        42 of 42 items passed, 1113 s
+   PASS  ir           2 of 2 items passed, 1414 s
+   PASS  clocks       16 of 16 items passed, 1677 s
+   PASS  mutants      2 of 2 items passed, 1925 s
+   PASS  routing      6 of 6 items passed, 2035 s
+   PASS  drc          3 of 3 items passed, 2887 s
+           note: 194188 markers lie in 15 rules that stock blocks break too, and are not judged
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tile and the ECO tile, release runs on the same clone:
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
