@@ -184,3 +184,34 @@ and shift is checked afterwards by ``top-eco-timing`` and flat timing. Per
 class figures come from the worst path of each endpoint, so a class whose
 path to an endpoint is hidden behind a worse one of another class is not
 seen. The ``lock`` check was not applicable in the worktree.
+
+On the frozen top of run 24
+---------------------------
+
+The ECO ran again, unchanged, on the rebuilt top of run 24 (``make -f
+flow/Makefile eco`` on a clean clone of commit e1bc289). The reserves were
+not measured again on the new top; the ECO kept them and stopped when no
+cell had slack beyond its reserve plus 20 ps:
+
+::
+
+   frozen: RVT 78.0%, LVT 11.5%, SLVT 10.5% of 77455 cells
+   frozen setup at SS / hold at FF by class (ps): tile 77.3 / 25.2, sram 92.9 / 21.5, loop 33.0 / 6.4, other 26.8 / 6.4
+   eco: 10447 cells swapped to RVT; RVT 91.5%, LVT 4.9%, SLVT 3.6% of 77455 cells
+   eco setup at SS / hold at FF by class (ps): tile 41.4 / 25.2, sram 21.0 / 21.4, loop 25.0 / 6.4, other 20.2 / 6.4
+
+==================  ======  ======  ==============================================
+unit                swaps   unit    swaps
+==================  ======  ======  ==============================================
+u_tile_N ports      3,926   u_hyp_gen       1,056
+u_window_loader     1,394   u_line_buffer   1,014
+u_ref_patch         1,379   others          1,678
+==================  ======  ======  ==============================================
+
+The ECO tile is the one above (3,718 swaps, 74.6% RVT), and its release run
+is ``SIGNOFF PASS pme_tile-eco``. Flat timing of the ECO top with twelve ECO
+tiles passes every session (setup +8.7 ps at SS in func, hold +6.4 ps at FF),
+and so does the threshold-voltage report of each ECO level. The ECO top's
+first whole sign-off run failed its structure and crossing checks, because
+its configuration lacked the frozen top's unused-port and crossing entries;
+they were added and the run was started again.
