@@ -200,13 +200,18 @@ cell had slack beyond its reserve plus 20 ps:
    eco: 10447 cells swapped to RVT; RVT 91.5%, LVT 4.9%, SLVT 3.6% of 77455 cells
    eco setup at SS / hold at FF by class (ps): tile 41.4 / 25.2, sram 21.0 / 21.4, loop 25.0 / 6.4, other 20.2 / 6.4
 
-==================  ======  ======  ==============================================
-unit                swaps   unit    swaps
-==================  ======  ======  ==============================================
-u_tile_N ports      3,926   u_hyp_gen       1,056
-u_window_loader     1,394   u_line_buffer   1,014
-u_ref_patch         1,379   others          1,678
-==================  ======  ======  ==============================================
+===================  ======
+unit                 swaps
+===================  ======
+u_tile_N ports       3,926
+u_window_loader      1,394
+u_ref_patch          1,379
+u_hyp_gen            1,056
+u_line_buffer        1,014
+u_csr                548
+u_field_io           465
+others               665
+===================  ======
 
 The ECO tile is the one above (3,718 swaps, 74.6% RVT), and its release run
 is ``SIGNOFF PASS pme_tile-eco``. Flat timing of the ECO top with twelve ECO
