@@ -37,3 +37,17 @@ pme_top,setup_slack_ns,0.041978
 pme_top,synth_cells,44797
 pme_top,timed_endpoints,70833
 pme_top,wire_length_um,1.82857e+06
+pme_top-eco,bench_cycles_per_pixel,5
+pme_top-eco,cell_area_um2,11978.6
+pme_top-eco,core_area_um2,164550
+pme_top-eco,die_area_um2,165464
+pme_top-eco,excepted_endpoints,2566
+pme_top-eco,exceptions,9
+pme_top-eco,hold_slack_ns,0.005705
+pme_top-eco,max_delays_ns,6.743
+pme_top-eco,period_ns,0.943
+pme_top-eco,power_mw,311.276
+pme_top-eco,setup_slack_ns,0.022113
+pme_top-eco,synth_cells,44797
+pme_top-eco,timed_endpoints,70833
+pme_top-eco,wire_length_um,1.82857e+06

@@ -30,7 +30,7 @@ extracted parasitics after routing.
 | sign-off, tile | SIGNOFF PASS | `SIGNOFF PASS pme_tile` (release run) | run 15 layout, release run on run 24's build |
 | sign-off, top | SIGNOFF PASS | `SIGNOFF PASS pme_top`, 29 checks pass (whole run, recorded) | run 24 |
 | sign-off, tile ECO | SIGNOFF PASS | `SIGNOFF PASS pme_tile-eco` (release run) | runs/12_top_leakage_eco.rst |
-| sign-off, top ECO | SIGNOFF PASS | see "What is closed and what is open" | run 24 with its ECO |
+| sign-off, top ECO | SIGNOFF PASS | `SIGNOFF PASS pme_top-eco`, 30 checks pass, setup +22.1 ps, hold +5.7 ps (whole run, recorded) | run 24 with its ECO |
 | core_clk, tile | 943 ps at SS | setup +23.0 ps, hold +8.1 ps | sign-off |
 | core_clk, top | 943 ps at SS | setup +42.0 ps, hold +5.7 ps | sign-off, run 24 |
 | flat timing, top with twelve tiles | setup and hold at SS and FF, func and shift | frozen: setup +14.6 ps, hold +6.4 ps at FF; ECO: setup +8.7 ps, hold +6.4 ps; all eight sessions pass | `flat-timing`, `flat-timing-eco` |
@@ -65,14 +65,11 @@ tile and the top, each `SIGNOFF PASS` (run 24, runs/13_top_scan_path.rst,
 runs/10_top_clock_tree.rst, runs/11_top_power_grid.rst); flat timing of the
 top with its twelve routed tiles, frozen and ECO; the leakage ECO of both
 levels with a setup reserve per path class (runs/12_top_leakage_eco.rst) and
-the ECO tile signed off; the hand-off views of all four levels
+both ECO levels signed off (`SIGNOFF PASS pme_tile-eco`, `SIGNOFF PASS pme_top-eco`); the hand-off views of all four levels
 (doc/integration.rst).
 
 Open:
 
-- The ECO top (`pme_top-eco`) has had its ECO, its flat timing and its
-  threshold-voltage report, but its whole sign-off run was not finished
-  when this was written, so it is not signed off here.
 - Release 1.0 (`signoff run --release` on every configuration) has run on
   the tile and the ECO tile, both `SIGNOFF PASS`; it has not run on the top
   and the ECO top, so there is no release yet.
