@@ -5,7 +5,7 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function conditions conditions-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views clean
+.PHONY: test model cases function conditions conditions-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
 
 test: model cases function conditions conditions-bad place equiv early floorplan-check
 
