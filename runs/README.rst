@@ -298,6 +298,17 @@ below the table say what each deciding run showed.
      - 4 (router)
      - 80,731
      - 125,040 (76%)
+   * - 26
+     - release 1.0: both levels and their ECOs from a clean clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - 028c6e3
+     - GDS, ECO, release sign-off of all four
+     - 0 (sign-off +42.0, ECO +22.1)
+     - 0
+     - +24.1 / +5.7 (sign-off)
+     - 0 on the tracks
+     - 4 (router), sign-off DRC clean
+     - 77,455 (tile 24,821)
+     - 124,559 (76%)
 
 Records
 -------
@@ -313,4 +324,5 @@ Records
 * ``11_top_power_grid.rst``: the top's grid sized from the current, which halves the drop and removes the via-stack markers
 * ``12_top_leakage_eco.rst``: the leakage ECO of both levels with a setup reserve per path class and the tile's port paths kept
 * ``13_top_scan_path.rst``: the tile chains carried in the top's RTL, the test nets' buffer trees, and runs 21 to 25
-* ``signoff_excerpts.rst``: the sign-off command's lines from the CI sequence
+* ``14_release.rst``: release 1.0, one ``make signoff`` with release runs from a clean clone, its duration, memory and figures
+* ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence

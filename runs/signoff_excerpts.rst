@@ -1,10 +1,59 @@
 Sign-off report excerpts
 ========================
 
-Lines from the sign-off command's runs in ``make test`` on a clean clone of
-commit dfda7c5 (the CI sequence, 13 min 10 s), in the order they ran. The
-early runs read the tile's placed DEF and the top's synthesized netlist. No
-whole sign-off run has been made yet, so nothing here is signed off.
+Lines from the sign-off command's runs: the release runs of release 1.0,
+the partial runs of the CI sequence, and the whole runs that came before the
+release. Only a ``SIGNOFF PASS`` line is signed off.
+
+Release 1.0
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 028c6e3
+(run 26, ``14_release.rst``), one level after the other:
+
+.. code-block:: text
+
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.1118 period_ns=0.943 setup_slack_ns=0.023003 hold_slack_ns=0.008054 timed_endpoints=12206 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: bench_cycles_per_pixel=5 synth_cells=44797 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=11979 wire_length_um=1.8286e+06 power_mw=312.78 period_ns=0.943 setup_slack_ns=0.041978 hold_slack_ns=0.005705 timed_endpoints=70833 exceptions=9 excepted_endpoints=2566 max_delays_ns=6.743
+   SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.0567 period_ns=0.943 setup_slack_ns=0.015832 hold_slack_ns=0.008054 timed_endpoints=12206 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   figures: bench_cycles_per_pixel=5 synth_cells=44797 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=11979 wire_length_um=1.8286e+06 power_mw=311.28 period_ns=0.943 setup_slack_ns=0.022113 hold_slack_ns=0.005705 timed_endpoints=70833 exceptions=9 excepted_endpoints=2566 max_delays_ns=6.743
+   SIGNOFF PASS pme_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Some lines of the ECO top's release run, with the notes that say what a
+check left out:
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 532 s
+   PASS  lvs          7 of 7 items passed, 983 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: pme_tile
+   PASS  slack        42 of 42 items passed, 1221 s
+           note: paths that touch fakeram7_256x256, fakeram_256x64 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: pme_tile
+   PASS  power        4 of 4 items passed, 1255 s
+           note: each pme_tile counts with the 8.057 mW of its own run
+   PASS  ir           2 of 2 items passed, 1670 s
+           note: static, with ideal supplies: VDD over its 67 pin shapes on M9; VSS over its 68 pin shapes on M9
+   PASS  clocks       16 of 16 items passed, 1980 s
+   PASS  mutants      2 of 2 items passed, 2246 s
+           note: survivor 27 (all): rtl/top/window_loader.sv:261: u_window_loader.u_head_gate.enable stuck at 1
+           note: survivor 93 (control): rtl/top/ref_patch.sv:179: '!rst_n || frame_start' stuck at 0 as the condition of 'if (!rst_n || frame_start) begin', in the logic of u_ref_patch.read_wait
+           note: survivor 109 (control): rtl/top/window_loader.sv:1082: bit 4 of the value after 'ring_load[fetch_stage[5].beat] = 1'b1;' inverted in 'if (fetch_stage[6].extra_high) begin', in the logic of u_window_loader.ring_load
+   PASS  drc          3 of 3 items passed, 3301 s
+           note: the deck ran on 341 of the die's 1705 windows; --seed draws others
+           note: 194188 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The CI sequence
+---------------
+
+Lines from the partial runs in ``make test`` on a clean clone of commit
+dfda7c5 (13 min 10 s), in the order they ran. The early runs read the
+tile's placed DEF and the top's synthesized netlist. A partial run signs
+nothing off.
 
 Tile: lock, design, bench, coverage, mutants
 
@@ -61,8 +110,8 @@ Top: early run on the synthesized netlist
    figures: timed_endpoints=42921 exceptions=9 excepted_endpoints=2626 max_delays_ns=6.743
    SIGNOFF PARTIAL pme_top (not signed off): 4 passed; not applicable: placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
 
-First full pass
----------------
+Whole runs before the release
+-----------------------------
 
 The tile of run 15, whole run of the sign-off command (``--record``):
 
@@ -107,7 +156,8 @@ The top of run 24, whole run on a clean clone of commit e1bc289 (``--record``):
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The tile and the ECO tile, release runs on the same clone:
+The tile and the ECO tile, release runs on the same clone (before release
+1.0, whose runs are above):
 
 .. code-block:: text
 
