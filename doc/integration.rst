@@ -4,8 +4,9 @@ Atria-PME integration notes
 These notes are for the team that places the engine in the SoC. The
 behaviour at the ports and registers is in the interface document
 (*Atria-PME interface*), and the design behind it in the specification
-(*Atria-PME specification*). Figures come from the routed top of run 24 and
-its sign-off runs (runs/README.rst) unless a line says otherwise.
+(*Atria-PME specification*). Figures come from release 1.0 (commit 028c6e3,
+run 26): the hand-off folders that its ``make signoff`` wrote, and its
+release sign-off runs of the ECO levels, unless a line says otherwise.
 
 What is delivered
 -----------------
@@ -34,7 +35,7 @@ their typical-only views at every corner, so those figures are estimates.
 Physical view
 -------------
 
-The top is 542.81 x 304.83 um (165,460 um2). Signals route on M2 to M7, and
+The top is 542.81 x 304.83 um (165,464 um2). Signals route on M2 to M7, and
 the supply mesh runs on M8 and M9 above it, so the SoC may route over the
 block only above M9. All 513 signal pins are on the west edge, on M4 and M6,
 beside the spine.
@@ -44,8 +45,8 @@ Supply
    an 8 um pitch, VDD and VSS 1.0 um apart, over the whole block. The SoC's
    grid must land on every M9 strap, or at least often enough along each
    that no point of the block is further than 8 um from a feed. At the
-   sign-off workload (0.943 ns, 313 mW at TT) the top's own static drop is
-   0.59% on VDD and 0.76% on VSS fed over all its M9 pins, within its 1.5%
+   sign-off workload (0.943 ns, 311 mW at TT) the top's own static drop is
+   0.59% on VDD and 0.75% on VSS fed over all its M9 pins, within its 1.5%
    budget, and each tile adds 0.18% of its own within 0.5%. A feed that is
    sparser than the pins adds to these.
 
@@ -54,9 +55,10 @@ Clocks and resets
 
 ``core_clk`` must run at 1.06 GHz or slower and ``cfg_clk`` at 250 MHz or
 slower. The two are asynchronous, and the only path between them is the
-register port's handshake inside the block. At SS the ``core_clk`` flops are
-clocked about 520 to 630 ps after the pin, and the 457 ``core_clk`` port
-registers at a mean of 546 ps within 25 ps of each other (sign-off), which
+register port's handshake inside the block. At SS the top's own
+``core_clk`` flops are clocked 509 to 603 ps after the pin, and the 457
+``core_clk`` port registers at a mean of 546 ps within 25 ps of each other
+(sign-off), which
 the port budgets below already count from. The SoC's
 tree should reach the ``core_clk`` pin with no more skew against the DMA's
 flops than the port budgets leave.
