@@ -115,7 +115,10 @@ run() {
 start=$(date +%s)
 status=0
 if [ -f "$lemmas" ] && grep -q '^`ifdef LEMMA' "$lemmas"; then
-    write_job lemma "abc pdr" "-D LEMMA"
+    # PDR unless the lemma file names another engine, such as k-induction
+    # for hand-written invariants
+    engine=$(sed -n 's#^// lemma engine: ##p' "$lemmas")
+    write_job lemma "${engine:-abc pdr}" "-D LEMMA"
     run lemma || status=$?
     if [ $status -eq 1 ]; then
         status=2
