@@ -68,9 +68,28 @@ module loader_miter (
   );
 
 `ifndef LEMMA
+`ifdef VALID_WIN_DATA
+  // The tiles load win_data only with win_valid, so it is compared only then.
+  outputs_t original_seen;
+  outputs_t mutant_seen;
+
+  always_comb begin
+    original_seen = original;
+    mutant_seen   = mutant;
+    if (!original.win_valid) begin
+      original_seen.win_data = '0;
+      mutant_seen.win_data   = '0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    assert (original_seen == mutant_seen);
+  end
+`else
   always @(posedge core_clk) begin
     assert (original == mutant);
   end
+`endif
 `endif
 
   // registers that stay equal and the mutant's own lemmas

@@ -38,9 +38,20 @@ yosys -q -p "read_slang --no-implicit-memories $root/sim/ICGx1_ASAP7_75t_R.sv $r
              proc; tee -q -o $work/registers.txt select -list t:\$*dff* %x:+[Q] t:\$*dff* %d" > "$work/registers.log" 2>&1 \
     || { tail -5 "$work/registers.log"; exit 1; }
 differs=
+compare=
 if [ -f "$lemmas" ]; then
     differs=$(sed -n 's#^// differs: ##p' "$lemmas")
+    compare=$(sed -n 's#^// compare: ##p' "$lemmas")
 fi
+
+# A lemma file may weaken the output comparison of the loader miter to what
+# the tiles use, and the verdict then says so.
+defines=
+case $scope:$compare in
+    *:) ;;
+    "loader:win_data with win_valid") defines="-D VALID_WIN_DATA" ;;
+    *) echo "PROOF ERROR: $name asks for a comparison that $scope does not have: $compare"; exit 1 ;;
+esac
 {
     echo '`ifndef LEMMA'
     echo "always @(posedge core_clk) begin"
@@ -76,7 +87,7 @@ write_job() {
         echo "$2"
         echo
         echo "[script]"
-        echo "read_slang --no-implicit-memories ${3:-} $(for file in $files; do printf '%s ' "$(basename "$file")"; done)--top ${scope}_miter"
+        echo "read_slang --no-implicit-memories ${3:-} $defines $(for file in $files; do printf '%s ' "$(basename "$file")"; done)--top ${scope}_miter"
         echo "read_verilog -formal -overwrite formal_clock.v"
         echo "prep -top ${scope}_miter"
         echo "zinit -all"
@@ -130,8 +141,12 @@ if [ $status -eq 0 ]; then
 fi
 seconds=$(( $(date +%s) - start ))
 
+compared=
+if [ -n "$compare" ]; then
+    compared=" ($compare)"
+fi
 case $status in
-    0) echo "MUTANT PROVED $name at $module in $seconds s: no output differs" ;;
+    0) echo "MUTANT PROVED $name at $module in $seconds s: no output differs$compared" ;;
     1) echo "MUTANT DIFFERS $name at $module in $seconds s: trace in $work/miter/engine_0"; exit 1 ;;
     *) echo "MUTANT UNDECIDED $name at $module after $seconds s"; exit 1 ;;
 esac

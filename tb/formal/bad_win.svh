@@ -1,0 +1,2 @@
+// compare: win_data with win_valid
+// differs: win_data_n
