@@ -10,46 +10,69 @@ horizontal spine.
 
 ![Routed top level](doc/images/pme_top_route.png)
 
-The picture is the routed top of run 24 (commit 5914bdc, whose stage
-scripts equal this commit's), drawn by `make -f flow/Makefile
-doc-route-picture`: two rows of six tiles, the line SRAMs in facing pairs
-from the west-end logic, the row stores as two facing pairs at the east end
-of the spine with the loop beside them, and the M8 and M9 supply mesh over
-all of it.
+The picture is the routed top of release 1.0 (run 26, commit 028c6e3),
+drawn by `make -f flow/Makefile doc-route-picture`: two rows of six tiles,
+the line SRAMs in facing pairs from the west-end logic, the row stores as
+two facing pairs at the east end of the spine with the loop beside them,
+and the M8 and M9 supply mesh over all of it.
+
+## Release 1.0
+
+Release 1.0 is commit 028c6e3 (tag `release-1.0`). On a clean clone of it,
+`make signoff SIGNOFF_FLAGS=--release` built both levels and their leakage
+ECOs, ran the sign-off command in release mode on all four configurations
+and the project's own checks, and exited 0 after 2 h 25 min
+(runs/14_release.rst):
+
+    SIGNOFF PASS pme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pme_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pme_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO levels are the ones to integrate (doc/integration.rst). Commits
+after the release change no file that the release run reads, except the
+project's own rows of signoff/pending, which the sign-off command prints
+but does not judge.
 
 ## Targets and measured results
 
-Figures come from the sign-off command's whole runs on a clean clone of
-commit e1bc289 with the build of run 24 (runs/README.rst), whose stages
-equal that commit's, and from the project's own checks on those layouts.
-Slacks are at SS with 5% OCV and 28 ps setup and 8 ps hold uncertainty, on
-extracted parasitics after routing.
+Every figure comes from the release run of commit 028c6e3: the sign-off
+command's four reports, and the project's own checks (named in the source
+column) on the same layouts. Slacks are at SS and FF with 5% OCV and 28 ps
+setup and 8 ps hold uncertainty, on extracted parasitics after routing,
+worst over both modes unless a mode is named.
 
-| target | requirement | measured | source |
-|---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | `SIGNOFF PASS pme_tile` (release run) | run 15 layout, release run on run 24's build |
-| sign-off, top | SIGNOFF PASS | `SIGNOFF PASS pme_top`, 29 checks pass (whole run, recorded) | run 24 |
-| sign-off, tile ECO | SIGNOFF PASS | `SIGNOFF PASS pme_tile-eco` (release run) | runs/12_top_leakage_eco.rst |
-| sign-off, top ECO | SIGNOFF PASS | `SIGNOFF PASS pme_top-eco`, 30 checks pass, setup +22.1 ps, hold +5.7 ps (whole run, recorded) | run 24 with its ECO |
-| core_clk, tile | 943 ps at SS | setup +23.0 ps, hold +8.1 ps | sign-off |
-| core_clk, top | 943 ps at SS | setup +42.0 ps, hold +5.7 ps | sign-off, run 24 |
-| flat timing, top with twelve tiles | setup and hold at SS and FF, func and shift | frozen: setup +14.6 ps, hold +6.4 ps at FF; ECO: setup +8.7 ps, hold +6.4 ps; all eight sessions pass | `flat-timing`, `flat-timing-eco` |
-| throughput | 5.0 cycles per pixel | 5.000 (`FIGURE cycles_per_pixel`, workload run) | top testbench |
-| tile cells | about 30,000 (estimate); planned 60,000 (locked) | 22,364 from synthesis, 24,821 routed | run 15 |
-| top cells of its own | about 16,000 (estimate); planned 90,000 (locked) | 44,797 from synthesis, 77,455 routed (9,602 hold buffers, against 20,863 in run 16) | run 24 |
-| outlines | tile at most 6,905 um2, top at most 165,500 um2 | tile 83.00 x 83.16 um (6,902 um2); top 542.81 x 304.83 um (165,464 um2, 1.78:1), channels 8.15 um | sign-off goals, `outline-check` |
-| tile utilization | 54% at RTL freeze | 54.1% of the routed tile's core | `outline-check` |
-| threshold voltages | SLVT at most 28%; RVT at least 32% after the ECO | frozen: tile 8.6% SLVT, top 10.5%; ECO: tile 74.6% RVT and 6.4% SLVT, top 91.5% RVT and 3.6% SLVT | `vt-mix`, `vt-mix-eco` |
-| routability of the top | no overflow before detailed routing | 0 overflow on the tracks; the router closes to 4 markers, sign-off routing passes | run 24 |
-| scan | 5 chains in the tile, 16 at the top | 5 of 603 or 604 flops; 15 core chains of 3,350 or 3,351 and one of 62 `cfg_clk` flops; all pass the shift simulation on the routed netlists | `scan-sim` |
-| four-state reset | no control output unknown after reset | none, top and tile | `reset-x` |
-| static IR drop | tile 0.5%, top 1.5% | tile 0.18%; top 0.59% VDD, 0.76% VSS | sign-off |
-| DRC, LVS | no error class beyond a stock block's; LVS clean | both levels pass | sign-off |
-| slew, capacitance | Liberty's limits | both levels clean | sign-off |
-| port skew | registers on port paths within 5% of the period of the mean | tile 7.3 ps; top 25.2 ps at SS | sign-off |
-| equivalence | proved | both levels pass (top: 7,290 of 7,290 tile inputs, 14,095 registers against the RTL) | sign-off |
-| coverage | 90% of lines and branches | tile 100% / 100%; top 99.7% / 99.6% | sign-off |
-| mutants | 26 of 30 and 14 of 20 | tile 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (two survivors still without a proof, see tb/README.rst) | sign-off |
+| target | requirement | tile | tile, ECO | top | top, ECO | source |
+|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 30 checks | PASS, 31 checks | sign-off, release |
+| setup, func, SS | 943 ps (1.06 GHz) | +23.0 ps | +15.8 ps | +42.0 ps | +22.1 ps | sign-off |
+| setup, func, FF | met | +333.7 ps | +333.7 ps | +266.4 ps | +266.4 ps | sign-off |
+| setup, shift, SS | 10 ns | +4,748.5 ps | +4,748.5 ps | +376.0 ps | +137.7 ps | sign-off |
+| hold, SS | met | +24.8 ps | +24.8 ps | +24.1 ps | +24.1 ps | sign-off |
+| hold, FF | met | +8.1 ps | +8.1 ps | +5.7 ps | +5.7 ps | sign-off |
+| flat timing, top with twelve tiles | setup and hold at SS and FF, func and shift | | | setup +14.6 ps SS, hold +6.4 ps FF | setup +8.7 ps SS, hold +6.4 ps FF | `flat-timing`, `flat-timing-eco` |
+| RVT / LVT / SLVT share | SLVT at most 28%; RVT at least 32% after the ECO | 59.6 / 31.8 / 8.6% | 74.6 / 19.0 / 6.4% | 78.0 / 11.5 / 10.5% | 91.5 / 4.9 / 3.6% | `vt-mix`, `vt-mix-eco` |
+| cells swapped by the ECO | | | 3,718 | | 10,447 | ECO stage |
+| leakage at TT | recovered by the ECO | 28.5 uW | 23.3 uW | 4.06 mW | 3.93 mW | sign-off |
+| power at TT, workload | | 8.11 mW | 8.06 mW | 312.8 mW | 311.3 mW | sign-off |
+| static IR drop, VDD / VSS | tile 0.5%, top 1.5% | 0.18 / 0.18% | 0.18 / 0.18% | 0.59 / 0.76% | 0.59 / 0.75% | sign-off |
+| port skew, core_clk, SS | within 5% of the period (47.2 ps) of the mean | 7.3 ps | 7.3 ps | 25.2 ps | 25.2 ps | sign-off |
+| clock insertion of port registers, SS | | 224 ps | 224 ps | 546 ps | 546 ps | sign-off |
+| cells, routed | | 24,821 | 24,821 | 77,455 (9,602 hold buffers) | 77,455 | sign-off |
+| cells, synthesized | about 30,000 and 16,000 (estimates); locked `cells` setting 60,000 and 90,000, of which synthesis may reach 1.5 times | 22,364 | 22,364 | 44,797 | 44,797 | sign-off |
+| outline | tile at most 6,905 um2, top at most 165,500 um2 | 83.00 x 83.16 um, 6,902 um2 | same | 542.81 x 304.83 um, 165,464 um2 (1.78:1), channels 8.15 um | same | sign-off goals, `outline-check` |
+| utilization | tile 54% at RTL freeze | 54.1% of the core | same | 75.7% with the SRAMs | same | sign-off, `outline-check` |
+| throughput | 5.0 cycles per pixel | | | 5.000 | 5.000 | top testbench, workload run |
+| routability of the top | no overflow before detailed routing | | | 0 overflow on the tracks (all gcell edges have free tracks), router closes to 4 markers, sign-off DRC clean | same | router log, sign-off |
+| DRC, LVS | no error class beyond a stock block's; LVS clean | pass | pass | pass | pass | sign-off |
+| slew, capacitance | Liberty's limits | clean | clean | clean | clean | sign-off |
+| equivalence | proved | pass | pass | pass (7,290 of 7,290 tile inputs, 14,095 registers against the RTL) | pass | sign-off |
+| coverage, lines / branches | 90% | 100 / 100% | 100 / 100% | 99.7 / 99.6% | 99.7 / 99.6% | sign-off |
+| mutants, all / control | 85% / 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off |
+| scan | 5 chains in the tile, 16 at the top | 5 chains of 603 or 604 flops | | 15 core chains of 3,350 or 3,351, one of 62 `cfg_clk` flops | | `scan-sim` on the routed netlists |
+| four-state reset | no control output unknown after reset | none | | none | | `reset-x` |
+
+The top's three surviving mutants are treated under Open below.
 
 ## What is closed and what is open
 
@@ -61,26 +84,36 @@ runs 14 and 16 found the stitched tile inputs against RTL ties; the
 testbenches, with coverage on both levels in CI; the constraints of both
 levels in func and shift; the flow from RTL to GDS on both levels with its
 own checks; scan chains, their buffer trees and their shift simulation; the
-tile and the top, each `SIGNOFF PASS` (run 24, runs/13_top_scan_path.rst,
-runs/10_top_clock_tree.rst, runs/11_top_power_grid.rst); flat timing of the
-top with its twelve routed tiles, frozen and ECO; the leakage ECO of both
-levels with a setup reserve per path class (runs/12_top_leakage_eco.rst) and
-both ECO levels signed off (`SIGNOFF PASS pme_tile-eco`, `SIGNOFF PASS pme_top-eco`); the hand-off views of all four levels
-(doc/integration.rst).
+clock tree, power grid and test trees of the top (runs/10_top_clock_tree.rst,
+runs/11_top_power_grid.rst, runs/13_top_scan_path.rst); the leakage ECO of
+both levels with a setup reserve per path class (runs/12_top_leakage_eco.rst);
+flat timing of the top with its twelve routed tiles, frozen and ECO; the
+hand-off views of all four levels (doc/integration.rst); and release 1.0,
+in which all four configurations are `SIGNOFF PASS` in one `make signoff`
+with release runs (runs/14_release.rst).
 
 Open:
 
-- Release 1.0 (`signoff run --release` on every configuration) has run on
-  the tile and the ECO tile, both `SIGNOFF PASS`; it has not run on the top
-  and the ECO top, so there is no release yet.
-- `make signoff` was not run as one command: its steps were run one by one
-  (and some side by side) on a clean clone, as listed above.
-- The mutants `read_wait` and `ring_load` survive at the top without a
-  proof; `head_gate` is proved at the window loader's scope (signoff/pending,
-  tb/README.rst).
+- Three mutants survive the top's draw in every sign-off run (the mutant
+  check still passes, at 29 of 30 and 18 of 20). Two are proved harmless at
+  module scope under the top's input conditions, which every top bench run
+  checks: `head_gate` at the window loader and `read_wait` at the reference
+  patch (`make scope-proof-head_gate`, `make scope-proof-read_wait`).
+  `ring_load` has no complete proof. In simulation it changes the window
+  loader's `win_data` only while `win_valid` is low. The tiles' half of the
+  argument is proved (`tb/formal/prove_window_path.sh`: the spine registers
+  and a tile take `win_data` only with its valid), but the window loader's
+  half ends undecided at its 1,800 s budget (signoff/pending,
+  `mutant_proofs`; tb/README.rst, Proofs at module scope). These proofs ran
+  after the release and are not part of `make signoff`.
 - The project's own equivalence run of the synthesized top (`top-equiv`)
-  ends inconclusive at its 1,800 s budget; the sign-off command's proof of
-  the same netlist passes.
+  ends inconclusive at its 1,800 s budget (signoff/pending, `top_equiv`);
+  the sign-off command's proof of the same netlist passes.
+- The sign-off DRC deck checks a sample of windows (341 of the top's 1,705
+  and 36 of the tile's 81 in each run), as its note says. A second draw on
+  the release layouts (`--only drc --seed 2` on the ECO top and ECO tile)
+  passed too. How far the two draws overlap was not measured, and the
+  windows that neither drew were not checked.
 
 ## Layout of the repository
 
@@ -131,5 +164,6 @@ and the project's own checks on the routed layouts (threshold-voltage mix,
 outline, four-state reset, flat timing of both hierarchies, scan shift
 simulation), each with its bad case. It fails if any step fails.
 `SIGNOFF_FLAGS=--release` makes the sign-off runs release runs. A whole
-sign-off run of the top takes about an hour and up to 36 GB; run one at a
-time.
+sign-off run of the top takes about an hour and up to 36 GB, so the runs go
+one at a time. For release 1.0 the whole command took 2 h 25 min on 8
+threads, and its largest process held 21.7 GB.
