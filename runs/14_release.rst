@@ -74,22 +74,34 @@ Figures
 From the four release reports, in ps unless given otherwise. Shares of
 threshold voltage are from the own check ``vt-mix`` on the routed DEF.
 
-=========================  ============  ============  ============  ============
-figure                     tile          tile, ECO     top           top, ECO
-=========================  ============  ============  ============  ============
-setup, func, SS            +23.0         +15.8         +42.0         +22.1
-hold, func, FF             +8.1          +8.1          +5.7          +5.7
-setup, shift, SS           +4,748.5      +4,748.5      +376.0        +137.7
-RVT / LVT / SLVT (%)       59.6/31.8/8.6 74.6/19.0/6.4 78.0/11.5/10.5 91.5/4.9/3.6
-leakage at TT (uW)         28.5          23.3          4,055         3,928
-IR drop VDD / VSS (%)      0.18 / 0.18   0.18 / 0.18   0.59 / 0.76   0.59 / 0.75
-port skew, core_clk, SS    7.3           7.3           25.2          25.2
-=========================  ============  ============  ============  ============
+=======================  =============  =============  ==============  ============
+figure                   tile           tile, ECO      top             top, ECO
+=======================  =============  =============  ==============  ============
+setup, func, SS          +23.0          +15.8          +42.0           +22.1
+hold, func, FF           +8.1           +8.1           +5.7            +5.7
+setup, shift, SS         +4,748.5       +4,748.5       +376.0          +137.7
+RVT / LVT / SLVT (%)     59.6/31.8/8.6  74.6/19.0/6.4  78.0/11.5/10.5  91.5/4.9/3.6
+leakage at TT (uW)       28.5           23.3           4,055           3,928
+IR drop VDD / VSS (%)    0.18 / 0.18    0.18 / 0.18    0.59 / 0.76     0.59 / 0.75
+port skew, core_clk, SS  7.3            7.3            25.2            25.2
+=======================  =============  =============  ==============  ============
 
 Flat timing of the top with its twelve routed tiles (own check): frozen
 setup +14.6 ps at SS and hold +6.4 ps at FF, ECO setup +8.7 ps and hold
 +6.4 ps, all eight sessions pass. Scan shift passes on all 5 tile chains
 and all 16 top chains.
+
+The DRC deck checks a sample of windows: 341 of the top's 1,705 and 36 of
+the tile's 81 in each run. After the release we ran a second draw on the
+release layouts, ``signoff run ... --only drc --seed 2`` on the ECO top and
+the ECO tile. Both passed:
+
+::
+
+   PASS  drc          3 of 3 items passed, 2503 s   (pme_top-eco, seed 2)
+   PASS  drc          3 of 3 items passed, 372 s    (pme_tile-eco, seed 2)
+
+How far the two draws overlap was not measured.
 
 Not run here: the project's own equivalence run of the synthesized top
 (``top-equiv``, inconclusive at 1,800 s, a pending row of its own) and the
