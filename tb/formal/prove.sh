@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Proves that a mutant of the window loader or the reference patch changes no output under the top's input conditions.
-# prove.sh loader|patch MUTATION.sed WORK [DEPTH] [TIMEOUT_S]
+# prove.sh loader|patch MUTATION.sed WORK [DEPTH] [TIMEOUT_S], PROOF_THREADS jobs at once (4)
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
@@ -52,18 +52,36 @@ case $scope:$compare in
     "loader:win_data with win_valid") defines="-D VALID_WIN_DATA" ;;
     *) echo "PROOF ERROR: $name asks for a comparison that $scope does not have: $compare"; exit 1 ;;
 esac
+# The register claims belong to the miter job, or to the numbered lemma job
+# that the lemma file names on its 'register job' line.
+register_job=
+if [ -f "$lemmas" ]; then
+    register_job=$(sed -n 's#^// register job: ##p' "$lemmas")
+fi
 {
-    echo '`ifndef LEMMA'
+    if [ -n "$register_job" ]; then
+        echo "\`ifdef LEMMA_$register_job"
+        echo '  `define REGISTER_CLAIM(property) assert (property)'
+        echo "\`elsif PROVED_$register_job"
+        echo '  `define REGISTER_CLAIM(property) assume (property)'
+        echo '`else'
+        echo '  `define REGISTER_CLAIM(property)'
+        echo '`endif'
+        claim='`REGISTER_CLAIM('
+    else
+        echo '`ifndef LEMMA'
+        claim='assert ('
+    fi
     echo "always @(posedge core_clk) begin"
     sed "s#^$module/##" "$work/registers.txt" | grep -v '^\$' | sed 's/^\(g_[^.]*\.[^.]*\).*/\1/; t; s/\..*//' | sort -u |
         while read -r register; do
             if printf '%s\n' $differs | grep -qxF -- "$register"; then
                 continue
             fi
-            echo "  assert (u_original.$register == u_mutant.$register);"
+            echo "  ${claim}u_original.$register == u_mutant.$register);"
         done
     echo "end"
-    echo '`endif'
+    [ -n "$register_job" ] || echo '`endif'
     if [ -f "$lemmas" ]; then
         cat "$lemmas"
     fi
@@ -125,7 +143,44 @@ run() {
 
 start=$(date +%s)
 status=0
-if [ -f "$lemmas" ] && grep -q '^`ifdef LEMMA' "$lemmas"; then
+lemma_jobs=
+if [ -f "$lemmas" ]; then
+    lemma_jobs=$( (grep -o 'LEMMA_[0-9]*' "$lemmas" | sed 's/LEMMA_//'; echo $register_job) | grep . | sort -n -u | tr '\n' ' ')
+fi
+if [ -n "$lemma_jobs" ]; then
+    # Numbered lemma jobs: job N asserts its own claims and assumes those of
+    # the jobs before it, and the miter job assumes them all. No job waits
+    # for another's result, so up to PROOF_THREADS of them run at once.
+    proved=
+    for job in $lemma_jobs; do
+        engine=$(sed -n "s#^// lemma $job engine: ##p" "$lemmas")
+        [ -n "$engine" ] || engine=$(sed -n 's#^// lemma engine: ##p' "$lemmas")
+        write_job lemma_$job "${engine:-abc pdr}" "-D LEMMA -D LEMMA_$job$proved"
+        proved="$proved -D PROVED_$job"
+    done
+    write_job miter "smtbmc yices" "$proved"
+
+    threads=${PROOF_THREADS:-4}
+    for job in $lemma_jobs miter; do
+        [ "$job" = miter ] || job=lemma_$job
+        while [ "$(jobs -pr | wc -l)" -ge "$threads" ]; do
+            wait -n || true
+        done
+        { status=0; run $job > "$work/$job.verdict" 2>&1 || status=$?; echo $status > "$work/$job.status"; } &
+    done
+    wait
+    for job in $lemma_jobs; do
+        cat "$work/lemma_$job.verdict"
+        [ "$(cat "$work/lemma_$job.status")" -eq 0 ] || status=2
+    done
+    cat "$work/miter.verdict"
+
+    # A difference counts only where every lemma that the miter job assumed
+    # is proved.
+    if [ $status -eq 0 ]; then
+        status=$(cat "$work/miter.status")
+    fi
+elif [ -f "$lemmas" ] && grep -q '^`ifdef LEMMA' "$lemmas"; then
     # PDR unless the lemma file names another engine, such as k-induction
     # for hand-written invariants
     engine=$(sed -n 's#^// lemma engine: ##p' "$lemmas")
@@ -134,8 +189,11 @@ if [ -f "$lemmas" ] && grep -q '^`ifdef LEMMA' "$lemmas"; then
     if [ $status -eq 1 ]; then
         status=2
     fi
-fi
-if [ $status -eq 0 ]; then
+    if [ $status -eq 0 ]; then
+        write_job miter "smtbmc yices"
+        run miter || status=$?
+    fi
+else
     write_job miter "smtbmc yices"
     run miter || status=$?
 fi
