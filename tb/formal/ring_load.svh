@@ -1,6 +1,7 @@
 // compare: win_data with win_valid
-// differs: g_ring[4].word_n win_data_n
+// differs: g_ring[0].word_n g_ring[1].word_n g_ring[2].word_n g_ring[3].word_n g_ring[4].word_n win_data_n
 // lemma engine: smtbmc yices
+// register job: 1
 // The mutant loads channel 4's word into ring slot 4 wherever a flow extra
 // word loads slot 0, so its slot 4 may differ until the next load of slot 4.
 // stale is set from that load to the next one.
@@ -88,7 +89,101 @@ always_comb begin
                            u_original.right_held, u_original.shape.keep, u_original.shape.keep_half);
 end
 
-`ifdef LEMMA
+// The claims are proved by numbered jobs. Each job asserts its own claims and
+// assumes those of the jobs before it, and the miter job assumes them all.
+// Job 1 proves the register claims of the script.
+`ifdef LEMMA_2
+  `define CLAIM_2(property) assert (property)
+`elsif PROVED_2
+  `define CLAIM_2(property) assume (property)
+`else
+  `define CLAIM_2(property)
+`endif
+`ifdef LEMMA_3
+  `define CLAIM_3(property) assert (property)
+`elsif PROVED_3
+  `define CLAIM_3(property) assume (property)
+`else
+  `define CLAIM_3(property)
+`endif
+`ifdef LEMMA_4
+  `define CLAIM_4(property) assert (property)
+`elsif PROVED_4
+  `define CLAIM_4(property) assume (property)
+`else
+  `define CLAIM_4(property)
+`endif
+`ifdef LEMMA_5
+  `define CLAIM_5(property) assert (property)
+`elsif PROVED_5
+  `define CLAIM_5(property) assume (property)
+`else
+  `define CLAIM_5(property)
+`endif
+`ifdef LEMMA_6
+  `define CLAIM_6(property) assert (property)
+`elsif PROVED_6
+  `define CLAIM_6(property) assume (property)
+`else
+  `define CLAIM_6(property)
+`endif
+`ifdef LEMMA_7
+  `define CLAIM_7(property) assert (property)
+`elsif PROVED_7
+  `define CLAIM_7(property) assume (property)
+`else
+  `define CLAIM_7(property)
+`endif
+`ifdef LEMMA_8
+  `define CLAIM_8(property) assert (property)
+`elsif PROVED_8
+  `define CLAIM_8(property) assume (property)
+`else
+  `define CLAIM_8(property)
+`endif
+`ifdef LEMMA_9
+  `define CLAIM_9(property) assert (property)
+`elsif PROVED_9
+  `define CLAIM_9(property) assume (property)
+`else
+  `define CLAIM_9(property)
+`endif
+`ifdef LEMMA_10
+  `define CLAIM_10(property) assert (property)
+`elsif PROVED_10
+  `define CLAIM_10(property) assume (property)
+`else
+  `define CLAIM_10(property)
+`endif
+`ifdef LEMMA_11
+  `define CLAIM_11(property) assert (property)
+`elsif PROVED_11
+  `define CLAIM_11(property) assume (property)
+`else
+  `define CLAIM_11(property)
+`endif
+`ifdef LEMMA_12
+  `define CLAIM_12(property) assert (property)
+`elsif PROVED_12
+  `define CLAIM_12(property) assume (property)
+`else
+  `define CLAIM_12(property)
+`endif
+`ifdef LEMMA_13
+  `define CLAIM_13(property) assert (property)
+`elsif PROVED_13
+  `define CLAIM_13(property) assume (property)
+`else
+  `define CLAIM_13(property)
+`endif
+`ifdef LEMMA_14
+  `define CLAIM_14(property) assert (property)
+`elsif PROVED_14
+  `define CLAIM_14(property) assume (property)
+`else
+  `define CLAIM_14(property)
+`endif
+
 // copies of the loader's own types
 typedef struct packed {
   logic       read0;
@@ -240,21 +335,21 @@ endfunction
 // high extra word, which loads as the beat after the reading one is formed,
 // and in stereo by the reading beat or by beat 4's slot read, which loads
 // two steps before beat 3 is formed.
+function automatic logic beat_ready(input logic flow, input logic [10:0] frame_width, input lemma_plan_t plan,
+                                    input logic [2:0] beat);
+  if (!shape_takes_slot4(flow, frame_width, plan_shape(flow, plan, beat))) begin
+    return 1'b1;
+  end else if (flow) begin
+    return plan.extra && plan.extra_high && plan.reading && beat >= plan.reader + 3'd2 && plan.reader <= 3'd2;
+  end else begin
+    return plan.reading && beat > plan.reader || beat >= 3'd3 && plan_slot(plan, 3'd4);
+  end
+endfunction
+
 function automatic logic plan_ready(input logic flow, input logic [10:0] frame_width, input lemma_plan_t plan);
   plan_ready = 1'b1;
   for (int b = 0; b < 5; b++) begin
-    if (shape_takes_slot4(flow, frame_width, plan_shape(flow, plan, 3'(b)))) begin
-      if (flow) begin
-        if (!(plan.extra && plan.extra_high && plan.reading && 3'(b) >= plan.reader + 3'd2
-              && plan.reader <= 3'd2)) begin
-          plan_ready = 1'b0;
-        end
-      end else begin
-        if (!(plan.reading && 3'(b) > plan.reader || 3'(b) >= 3'd3 && plan_slot(plan, 3'd4))) begin
-          plan_ready = 1'b0;
-        end
-      end
-    end
+    plan_ready &= beat_ready(flow, frame_width, plan, 3'(b));
   end
 endfunction
 
@@ -289,75 +384,91 @@ always_comb begin
   forming   = u_original.flow ? 3'd6 : 3'd7;
 end
 
+// frame constants, head and draft
 always @(posedge core_clk) begin
   // the active set has reached the frame constants
-  assert (u_original.mode_copy == u_env.mode_1);
-  assert (u_original.width_copy == u_env.width_1);
-  assert (u_original.height_copy == u_env.height_1);
+  `CLAIM_2(u_original.mode_copy == u_env.mode_1);
+  `CLAIM_2(u_original.width_copy == u_env.width_1);
+  `CLAIM_2(u_original.height_copy == u_env.height_1);
   if (busy) begin
-    assert (u_env.settled_1 && u_env.settled_2);
+    `CLAIM_2(u_env.settled_1 && u_env.settled_2);
   end
   if (u_env.settled_1 && u_env.settled_2) begin
-    assert (u_original.flow == mode && u_original.mode_copy == mode);
-    assert (u_original.frame_width == width && u_original.frame_height == height);
-    assert (u_original.last_word == width[10:3] - 8'd1);
-    assert (u_original.last_column == width - 11'd1);
-    assert (u_original.second_last_column == width - 11'd2);
-    assert (u_original.last_row == height - 11'd1);
-    assert (u_original.column_offset == (mode ? 4'd5 : 4'd11));
+    `CLAIM_2(u_original.flow == mode && u_original.mode_copy == mode);
+    `CLAIM_2(u_original.frame_width == width && u_original.frame_height == height);
+    `CLAIM_2(u_original.last_word == width[10:3] - 8'd1);
+    `CLAIM_2(u_original.last_column == width - 11'd1);
+    `CLAIM_2(u_original.second_last_column == width - 11'd2);
+    `CLAIM_2(u_original.last_row == height - 11'd1);
+    `CLAIM_2(u_original.column_offset == (mode ? 4'd5 : 4'd11));
   end
 
   // head, draft and plan
   if (u_original.terms_fresh) begin
-    assert (field_valid && !u_original.field_pop);
+    `CLAIM_2(field_valid && !u_original.field_pop);
   end
   if (u_original.head_fresh) begin
-    assert (u_original.terms_fresh);
-    assert (u_original.head_anchor == u_original.anchor_next);
+    `CLAIM_2(u_original.terms_fresh);
+    `CLAIM_2(u_original.head_anchor == u_original.anchor_next);
   end
   if (u_original.draft_valid) begin
-    assert (u_original.head_fresh);
-    assert (plan_ready(u_original.flow, u_original.frame_width, plan_next));
+    `CLAIM_2(u_original.head_fresh);
   end
   if (u_original.terms_fresh && !u_original.draft_valid) begin
-    assert (u_original.near_top == (u_original.draft_y > 11'd7 ? 3'd7 : u_original.draft_y[2:0]));
-    assert (u_original.near_bottom == (u_original.last_row - u_original.draft_y > 11'd15 ? 4'd15
+    `CLAIM_2(u_original.near_top == (u_original.draft_y > 11'd7 ? 3'd7 : u_original.draft_y[2:0]));
+    `CLAIM_2(u_original.near_bottom == (u_original.last_row - u_original.draft_y > 11'd15 ? 4'd15
                                        : 4'(u_original.last_row - u_original.draft_y)));
   end
   if (u_env.settled_1 && u_env.settled_2) begin
-    assert (u_original.draft_x < u_original.frame_width && u_original.draft_y <= u_original.frame_height);
+    `CLAIM_2(u_original.draft_x < u_original.frame_width && u_original.draft_y <= u_original.frame_height);
   end else begin
-    assert (u_original.draft_x == 11'd0 && u_original.draft_y == 11'd0 && !busy);
+    `CLAIM_2(u_original.draft_x == 11'd0 && u_original.draft_y == 11'd0 && !busy);
   end
   if (u_original.gen_active) begin
-    assert (u_original.gen_beat <= 3'd4);
-    assert (plan_ready(u_original.flow, u_original.frame_width, plan));
+    `CLAIM_2(u_original.gen_beat <= 3'd4);
   end
+end
 
+// plans worked out from a legal anchor
+always @(posedge core_clk) begin
+  if (u_original.draft_valid) begin
+    `CLAIM_3(plan_ready(u_original.flow, u_original.frame_width, plan_next));
+  end
+  // one job a beat, because all five in one job gave no answer in 600 s
+  if (u_original.gen_active) begin
+    `CLAIM_4(beat_ready(u_original.flow, u_original.frame_width, plan, 3'd0));
+    `CLAIM_5(beat_ready(u_original.flow, u_original.frame_width, plan, 3'd1));
+    `CLAIM_6(beat_ready(u_original.flow, u_original.frame_width, plan, 3'd2));
+    `CLAIM_7(beat_ready(u_original.flow, u_original.frame_width, plan, 3'd3));
+    `CLAIM_8(beat_ready(u_original.flow, u_original.frame_width, plan, 3'd4));
+  end
+end
+
+always @(posedge core_clk) begin
   // The beats of the pixel being sent are in consecutive stages behind it.
   for (int j = 0; j < 4; j++) begin
     if (u_original.gen_active && u_original.gen_beat > 3'(j)) begin
-      assert (u_original.gen_wait == 2'd0);
-      assert (u_original.stage_valid[j]);
-      assert (beat[j] == u_original.gen_beat - 3'd1 - 3'(j));
-      assert (fetch[j].extra == plan_extra(u_original.flow, plan, beat[j]));
-      assert (fetch[j].extra_high == plan.extra_high);
-      assert (shape[j].keep == (plan.reading && beat[j] == plan.reader));
-      assert (fetch[j].slot == plan_slot(plan, beat[j]));
+      `CLAIM_9(u_original.gen_wait == 2'd0);
+      `CLAIM_9(u_original.stage_valid[j]);
+      `CLAIM_9(beat[j] == u_original.gen_beat - 3'd1 - 3'(j));
+      `CLAIM_9(fetch[j].extra == plan_extra(u_original.flow, plan, beat[j]));
+      `CLAIM_9(fetch[j].extra_high == plan.extra_high);
+      `CLAIM_9(shape[j].keep == (plan.reading && beat[j] == plan.reader));
+      `CLAIM_9(fetch[j].slot == plan_slot(plan, beat[j]));
     end
   end
   for (int k = 0; k < 8; k++) begin
     if (u_original.stage_valid[k]) begin
-      assert (beat[k] <= 3'd4);
-      assert (shape[k].first == (beat[k] == 3'd0));
+      `CLAIM_9(beat[k] <= 3'd4);
+      `CLAIM_9(shape[k].first == (beat[k] == 3'd0));
       if (beat[k] != 3'd0 && k < 7) begin
-        assert (u_original.stage_valid[k + 1] && beat[k + 1] == beat[k] - 3'd1);
+        `CLAIM_9(u_original.stage_valid[k + 1] && beat[k + 1] == beat[k] - 3'd1);
       end
       if (beat[k] != 3'd4) begin
         if (k == 0) begin
-          assert (u_original.gen_active && u_original.gen_wait == 2'd0 && u_original.gen_beat == beat[k] + 3'd1);
+          `CLAIM_9(u_original.gen_active && u_original.gen_wait == 2'd0 && u_original.gen_beat == beat[k] + 3'd1);
         end else begin
-          assert (u_original.stage_valid[k - 1] && beat[k - 1] == beat[k] + 3'd1);
+          `CLAIM_9(u_original.stage_valid[k - 1] && beat[k - 1] == beat[k] + 3'd1);
         end
       end
     end
@@ -365,7 +476,7 @@ always @(posedge core_clk) begin
 
   // The forming step's registers follow the beat in the stage before it.
   if (u_original.shape_valid) begin
-    assert (slot4_used == shape_takes_slot4(u_original.flow, u_original.frame_width, shape[forming]));
+    `CLAIM_9(slot4_used == shape_takes_slot4(u_original.flow, u_original.frame_width, shape[forming]));
   end
 
   // Every beat that will take slot 4 finds it loaded by then.
@@ -383,7 +494,7 @@ always @(posedge core_clk) begin
               high  = fetch[j].extra_high;
             end
           end
-          assert (found ? high : !stale);
+          `CLAIM_9(found ? high : !stale);
         end
       end else begin
         logic loaded;
@@ -402,59 +513,61 @@ always @(posedge core_clk) begin
             && plan_slot(plan, 3'd4)) begin
           loaded = 1'b1;
         end
-        assert (loaded);
+        `CLAIM_9(loaded);
       end
     end
   end
 
   // the lemma
   if (u_original.step && u_original.shape_valid) begin
-    assert (!(stale && slot4_used));
+    `CLAIM_9(!(stale && slot4_used));
   end
 
   // Pixels are sent whole: a pixel may issue with its first beat in the
   // output register or in the forming step, and the others follow.
   if (u_original.out_first) begin
-    assert (u_original.out_valid);
+    `CLAIM_9(u_original.out_valid);
   end
   if (!u_original.out_valid) begin
-    assert (!u_original.shape_valid || beat[forming] == 3'd0);
+    `CLAIM_9(!u_original.shape_valid || beat[forming] == 3'd0);
   end
   if (u_original.out_valid && u_original.send_count == 3'd0) begin
-    assert (u_original.out_first && u_original.shape_valid && beat[forming] == 3'd1);
+    `CLAIM_9(u_original.out_first && u_original.shape_valid && beat[forming] == 3'd1);
   end
   if (u_original.px_valid) begin
-    assert (u_original.send_count == 3'd0 && u_original.out_valid && u_original.out_first
+    `CLAIM_9(u_original.send_count == 3'd0 && u_original.out_valid && u_original.out_first
             && u_original.shape_valid && beat[forming] == 3'd1
             || u_original.send_count == 3'd1 && u_original.shape_valid && beat[forming] == 3'd0);
   end
   if (u_original.win_valid) begin
-    assert (u_original.win_beat <= 3'd4 && u_original.send_count == 3'd5 - u_original.win_beat);
-    assert (u_original.out_valid);
+    `CLAIM_9(u_original.win_beat <= 3'd4 && u_original.send_count == 3'd5 - u_original.win_beat);
+    `CLAIM_9(u_original.out_valid);
     if (u_original.win_beat != 3'd4) begin
-      assert (u_original.shape_valid && beat[forming] == u_original.win_beat + 3'd1);
-      assert (u_env.issues[u_original.win_beat]);
+      `CLAIM_9(u_original.shape_valid && beat[forming] == u_original.win_beat + 3'd1);
+      `CLAIM_9(u_env.issues[u_original.win_beat]);
     end else begin
-      assert (!u_original.shape_valid || beat[forming] == 3'd0);
+      `CLAIM_9(!u_original.shape_valid || beat[forming] == 3'd0);
     end
   end else begin
-    assert (u_original.send_count == 3'd0);
+    `CLAIM_9(u_original.send_count == 3'd0);
   end
 end
-`else
-// The lemmas, proved above on the original alone
+
+// Slot 4 may differ only while stale is set, and the output register only
+// while it holds no beat. Each quarter of the output register has a job of
+// its own, because the whole register or a half gave no answer in 600 s.
 always @(posedge core_clk) begin
-  if (u_original.step && u_original.shape_valid) begin
-    assume (!(stale && slot4_used));
-  end
-  if (u_original.win_valid) begin
-    assume (u_original.out_valid);
-  end
+  `CLAIM_10(u_original.g_ring[0].word_n == u_mutant.g_ring[0].word_n);
+  `CLAIM_10(u_original.g_ring[1].word_n == u_mutant.g_ring[1].word_n);
+  `CLAIM_10(u_original.g_ring[2].word_n == u_mutant.g_ring[2].word_n);
+  `CLAIM_10(u_original.g_ring[3].word_n == u_mutant.g_ring[3].word_n);
   if (!stale) begin
-    assert (u_original.g_ring[4].word_n == u_mutant.g_ring[4].word_n);
+    `CLAIM_10(u_original.g_ring[4].word_n == u_mutant.g_ring[4].word_n);
   end
   if (u_original.out_valid) begin
-    assert (u_original.win_data_n == u_mutant.win_data_n);
+    `CLAIM_11(u_original.win_data_n[47:0] == u_mutant.win_data_n[47:0]);
+    `CLAIM_12(u_original.win_data_n[95:48] == u_mutant.win_data_n[95:48]);
+    `CLAIM_13(u_original.win_data_n[143:96] == u_mutant.win_data_n[143:96]);
+    `CLAIM_14(u_original.win_data_n[191:144] == u_mutant.win_data_n[191:144]);
   end
 end
-`endif
