@@ -145,7 +145,8 @@ start=$(date +%s)
 status=0
 lemma_jobs=
 if [ -f "$lemmas" ]; then
-    lemma_jobs=$( (grep -o 'LEMMA_[0-9]*' "$lemmas" | sed 's/LEMMA_//'; echo $register_job) | grep . | sort -n -u | tr '\n' ' ')
+    lemma_jobs=$( (grep -o 'LEMMA_[0-9]*' "$lemmas" || true; echo "$register_job") | sed 's/LEMMA_//' | sort -n -u | tr '\n' ' ')
+    lemma_jobs=${lemma_jobs# }
 fi
 if [ -n "$lemma_jobs" ]; then
     # Numbered lemma jobs: job N asserts its own claims and assumes those of
