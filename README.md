@@ -95,17 +95,16 @@ with release runs (runs/14_release.rst).
 Open:
 
 - Three mutants survive the top's draw in every sign-off run (the mutant
-  check still passes, at 29 of 30 and 18 of 20). Two are proved harmless at
-  module scope under the top's input conditions, which every top bench run
-  checks: `head_gate` at the window loader and `read_wait` at the reference
-  patch (`make scope-proof-head_gate`, `make scope-proof-read_wait`).
-  `ring_load` has no complete proof. In simulation it changes the window
-  loader's `win_data` only while `win_valid` is low. The tiles' half of the
-  argument is proved (`tb/formal/prove_window_path.sh`: the spine registers
-  and a tile take `win_data` only with its valid), but the window loader's
-  half ends undecided at its 1,800 s budget (signoff/pending,
-  `mutant_proofs`; tb/README.rst, Proofs at module scope). These proofs ran
-  after the release and are not part of `make signoff`.
+  check still passes, at 29 of 30 and 18 of 20). Each is proved harmless
+  at its module's scope under the top's input conditions, which every top
+  bench run checks (`make scope-proofs`; tb/README.rst, Proofs at module
+  scope): `head_gate` at the window loader, `read_wait` at the reference
+  patch, and `ring_load` in two parts, the window loader with `win_data`
+  compared only while `win_valid` is high and the spine and tile, which
+  take `win_data` only then (`tb/formal/prove_window_path.sh`). The proofs
+  of the whole top still end without an answer, so the row stays in
+  signoff/pending (`mutant_proofs`). These proofs ran after the release
+  and are not part of `make signoff`.
 - The project's own equivalence run of the synthesized top (`top-equiv`)
   ends inconclusive at its 1,800 s budget (signoff/pending, `top_equiv`);
   the sign-off command's proof of the same netlist passes.
