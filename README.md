@@ -53,7 +53,7 @@ worst over both modes unless a mode is named.
 | flat timing, top with twelve tiles | setup and hold at SS and FF, func and shift | | | setup +14.6 ps SS, hold +6.4 ps FF | setup +8.7 ps SS, hold +6.4 ps FF | `flat-timing`, `flat-timing-eco` |
 | RVT / LVT / SLVT share | SLVT at most 28%; RVT at least 32% after the ECO | 59.6 / 31.8 / 8.6% | 74.6 / 19.0 / 6.4% | 78.0 / 11.5 / 10.5% | 91.5 / 4.9 / 3.6% | `vt-mix`, `vt-mix-eco` |
 | cells swapped by the ECO | | | 3,718 | | 10,447 | ECO stage |
-| leakage at TT | recovered by the ECO | 28.5 uW | 23.3 uW | 4.06 mW | 3.93 mW | sign-off |
+| leakage at TT, the top's SRAMs included | recovered by the ECO | 28.5 uW | 23.3 uW | 4.06 mW | 3.93 mW | sign-off |
 | power at TT, workload | | 8.11 mW | 8.06 mW | 312.8 mW | 311.3 mW | sign-off |
 | static IR drop, VDD / VSS | tile 0.5%, top 1.5% | 0.18 / 0.18% | 0.18 / 0.18% | 0.59 / 0.76% | 0.59 / 0.75% | sign-off |
 | port skew, core_clk, SS | within 5% of the period (47.2 ps) of the mean | 7.3 ps | 7.3 ps | 25.2 ps | 25.2 ps | sign-off |
