@@ -7,12 +7,44 @@ TILE_LEF := $(TILE)/views/pme_tile.lef
 
 .PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
 	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad \
-	flat-timing-eco flat-timing-eco-bad
+	flat-timing-eco flat-timing-eco-bad hold-buffers hold-buffers-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
 own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco
 own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad flat-timing-eco-bad
+
+# Hold buffers
+# Counted by the place that they serve, on the routed top and on the ECO top
+# where it has been built. Each report is kept beside its netlist. The bad case
+# is the top with the output of its first hold buffer left open.
+HOLD_BUFFERS := python3 $(CHECKS)/hold_buffers.py
+COUNT_LEVELS = $(TOP) $(patsubst %/6_final.v,%,$(wildcard $(BUILD)/pme_top_eco/6_final.v))
+BAD_COUNTS := $(CHECKS_OUT)/counts_bad
+
+hold-buffers:
+	@[ -f $(TOP)/6_final.v ] || { echo "FAIL read: no $(TOP)/6_final.v"; exit 1; }
+	@status=0; \
+	for level in $(COUNT_LEVELS); do \
+	  $(HOLD_BUFFERS) $$level/6_final.v > $$level/hold_buffers.rpt || status=1; \
+	  cat $$level/hold_buffers.rpt; \
+	done; \
+	exit $$status
+
+hold-buffers-bad:
+	@[ -f $(TOP)/6_final.v ] || { echo "FAIL read: no $(TOP)/6_final.v"; exit 1; }
+	@mkdir -p $(BAD_COUNTS)
+	@awk '!done && $$2 ~ /^hold[0-9]+$$/ { inside = 1 } \
+	  inside && sub(/\.Y\([^)]*\)/, ".Y()") { inside = 0; done = 1 } { print }' $(TOP)/6_final.v > $(BAD_COUNTS)/hold.v
+	@cmp -s $(TOP)/6_final.v $(BAD_COUNTS)/hold.v && { echo "no hold buffer output was opened"; exit 1; } || true
+	@echo "hold buffer count of a top whose first hold buffer drives nothing, which must fail"
+	@if $(HOLD_BUFFERS) $(BAD_COUNTS)/hold.v > $(BAD_COUNTS)/hold.txt; then \
+	  cat $(BAD_COUNTS)/hold.txt; echo "the hold buffer count passed a top with an open hold buffer"; exit 1; \
+	fi
+	@grep -q "^FAIL follow: hold[0-9]* reaches no load" $(BAD_COUNTS)/hold.txt \
+	  && grep -q "^FAIL total:" $(BAD_COUNTS)/hold.txt \
+	  || { cat $(BAD_COUNTS)/hold.txt; echo "the hold buffer count failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_COUNTS)/hold.txt
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
