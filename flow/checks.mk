@@ -7,20 +7,30 @@ TILE_LEF := $(TILE)/views/pme_tile.lef
 
 .PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
 	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad \
-	flat-timing-eco flat-timing-eco-bad hold-buffers hold-buffers-bad
+	flat-timing-eco flat-timing-eco-bad buffer-counts hold-buffers hold-buffers-bad repair-buffers \
+	repair-buffers-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
 own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco
 own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad flat-timing-eco-bad
 
-# Hold buffers
-# Counted by the place that they serve, on the routed top and on the ECO top
-# where it has been built. Each report is kept beside its netlist. The bad case
-# is the top with the output of its first hold buffer left open.
+# Buffer counts
+# Hold buffers by the place that they serve, and timing and slew buffers by
+# the class of net that they drive, on the routed top and on the ECO top where
+# it has been built. Each report is kept beside its netlist. The bad cases are
+# the top with the output of its first hold buffer left open, and the top with
+# one timing buffer's statement damaged.
 HOLD_BUFFERS := python3 $(CHECKS)/hold_buffers.py
+REPAIR_BUFFERS := python3 $(CHECKS)/repair_buffers.py
 COUNT_LEVELS = $(TOP) $(patsubst %/6_final.v,%,$(wildcard $(BUILD)/pme_top_eco/6_final.v))
 BAD_COUNTS := $(CHECKS_OUT)/counts_bad
+
+buffer-counts:
+	@status=0; \
+	$(MAKE) -f $(FLOW)/Makefile --no-print-directory hold-buffers || status=1; \
+	$(MAKE) -f $(FLOW)/Makefile --no-print-directory repair-buffers || status=1; \
+	exit $$status
 
 hold-buffers:
 	@[ -f $(TOP)/6_final.v ] || { echo "FAIL read: no $(TOP)/6_final.v"; exit 1; }
@@ -28,6 +38,15 @@ hold-buffers:
 	for level in $(COUNT_LEVELS); do \
 	  $(HOLD_BUFFERS) $$level/6_final.v > $$level/hold_buffers.rpt || status=1; \
 	  cat $$level/hold_buffers.rpt; \
+	done; \
+	exit $$status
+
+repair-buffers:
+	@[ -f $(TOP)/6_final.v ] || { echo "FAIL read: no $(TOP)/6_final.v"; exit 1; }
+	@status=0; \
+	for level in $(COUNT_LEVELS); do \
+	  $(REPAIR_BUFFERS) $$level/6_final.v $$level/6_final.def > $$level/repair_buffers.rpt || status=1; \
+	  cat $$level/repair_buffers.rpt; \
 	done; \
 	exit $$status
 
@@ -45,6 +64,21 @@ hold-buffers-bad:
 	  && grep -q "^FAIL total:" $(BAD_COUNTS)/hold.txt \
 	  || { cat $(BAD_COUNTS)/hold.txt; echo "the hold buffer count failed for another reason"; exit 1; }
 	@grep "^FAIL" $(BAD_COUNTS)/hold.txt
+
+# The damaged statement has lost the parenthesis before its pins.
+repair-buffers-bad:
+	@[ -f $(TOP)/6_final.v ] || { echo "FAIL read: no $(TOP)/6_final.v"; exit 1; }
+	@mkdir -p $(BAD_COUNTS)
+	@awk '!done && $$2 ~ /^rebuffer[0-9]+$$/ && sub(/ \(\./, " .") { done = 1 } { print }' \
+	  $(TOP)/6_final.v > $(BAD_COUNTS)/repair.v
+	@cmp -s $(TOP)/6_final.v $(BAD_COUNTS)/repair.v && { echo "no timing buffer was damaged"; exit 1; } || true
+	@echo "timing and slew buffer count of a top with a damaged buffer statement, which must fail"
+	@if $(REPAIR_BUFFERS) $(BAD_COUNTS)/repair.v $(TOP)/6_final.def > $(BAD_COUNTS)/repair.txt; then \
+	  cat $(BAD_COUNTS)/repair.txt; echo "the timing and slew buffer count passed a damaged netlist"; exit 1; \
+	fi
+	@grep -q "^FAIL read: .*:[0-9]*: cannot read '[A-Za-z0-9_]* rebuffer[0-9]* \.A(" $(BAD_COUNTS)/repair.txt \
+	  || { cat $(BAD_COUNTS)/repair.txt; echo "the timing and slew buffer count failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_COUNTS)/repair.txt
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
