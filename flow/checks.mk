@@ -8,7 +8,7 @@ TILE_LEF := $(TILE)/views/pme_tile.lef
 .PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
 	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad \
 	flat-timing-eco flat-timing-eco-bad buffer-counts hold-buffers hold-buffers-bad repair-buffers \
-	repair-buffers-bad
+	repair-buffers-bad power-groups power-groups-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
@@ -79,6 +79,43 @@ repair-buffers-bad:
 	@grep -q "^FAIL read: .*:[0-9]*: cannot read '[A-Za-z0-9_]* rebuffer[0-9]* \.A(" $(BAD_COUNTS)/repair.txt \
 	  || { cat $(BAD_COUNTS)/repair.txt; echo "the timing and slew buffer count failed for another reason"; exit 1; }
 	@grep "^FAIL" $(BAD_COUNTS)/repair.txt
+
+# Power by group and unit
+# The sign-off command's per-instance power table of the top, and of the ECO
+# top where it has been signed off, beside the netlist that was signed off and
+# the run's report. The bad case is the top's table with the total_w column
+# renamed.
+POWER_GROUPS := python3 $(CHECKS)/power_groups.py
+SIGNOFF_OUT := $(BUILD)/signoff
+POWER_LEVELS = pme_top $(if $(wildcard $(SIGNOFF_OUT)/pme_top_eco/power/instances.tsv),pme_top_eco)
+
+power-groups:
+	@[ -f $(SIGNOFF_OUT)/pme_top/power/instances.tsv ] \
+	  || { echo "FAIL read: no $(SIGNOFF_OUT)/pme_top/power/instances.tsv"; exit 1; }
+	@status=0; \
+	for level in $(POWER_LEVELS); do \
+	  run=$(SIGNOFF_OUT)/$$level; \
+	  $(POWER_GROUPS) $$run/power/instances.tsv $(BUILD)/$$level/6_final.v $$run/report.json \
+	    > $$run/power_groups.rpt || status=1; \
+	  cat $$run/power_groups.rpt; \
+	done; \
+	exit $$status
+
+power-groups-bad:
+	@[ -f $(SIGNOFF_OUT)/pme_top/power/instances.tsv ] \
+	  || { echo "FAIL read: no $(SIGNOFF_OUT)/pme_top/power/instances.tsv"; exit 1; }
+	@mkdir -p $(BAD_COUNTS)
+	@sed '1s/\ttotal_w$$/\ttotal_mw/' $(SIGNOFF_OUT)/pme_top/power/instances.tsv > $(BAD_COUNTS)/instances.tsv
+	@cmp -s $(SIGNOFF_OUT)/pme_top/power/instances.tsv $(BAD_COUNTS)/instances.tsv \
+	  && { echo "no column of the power table was renamed"; exit 1; } || true
+	@echo "power groups of a table with a renamed column, which must fail"
+	@if $(POWER_GROUPS) $(BAD_COUNTS)/instances.tsv $(TOP)/6_final.v $(SIGNOFF_OUT)/pme_top/report.json \
+	    > $(BAD_COUNTS)/power.txt; then \
+	  cat $(BAD_COUNTS)/power.txt; echo "the power groups passed a table with a renamed column"; exit 1; \
+	fi
+	@grep -q "^FAIL read: .*the header is .*total_mw" $(BAD_COUNTS)/power.txt \
+	  || { cat $(BAD_COUNTS)/power.txt; echo "the power groups failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_COUNTS)/power.txt
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
