@@ -7,12 +7,115 @@ TILE_LEF := $(TILE)/views/pme_tile.lef
 
 .PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
 	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad \
-	flat-timing-eco flat-timing-eco-bad
+	flat-timing-eco flat-timing-eco-bad buffer-counts hold-buffers hold-buffers-bad repair-buffers \
+	repair-buffers-bad power-groups power-groups-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
 own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco
 own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad flat-timing-eco-bad
+
+# Buffer counts
+# Hold buffers by the place that they serve, and timing and slew buffers by
+# the class of net that they drive, on the routed top and on the ECO top where
+# it has been built. Each report is kept beside its netlist. The bad cases are
+# the top with the output of its first hold buffer left open, and the top with
+# one timing buffer's statement damaged.
+HOLD_BUFFERS := python3 $(CHECKS)/hold_buffers.py
+REPAIR_BUFFERS := python3 $(CHECKS)/repair_buffers.py
+COUNT_LEVELS = $(TOP) $(patsubst %/6_final.v,%,$(wildcard $(BUILD)/pme_top_eco/6_final.v))
+BAD_COUNTS := $(CHECKS_OUT)/counts_bad
+
+buffer-counts:
+	@status=0; \
+	$(MAKE) -f $(FLOW)/Makefile --no-print-directory hold-buffers || status=1; \
+	$(MAKE) -f $(FLOW)/Makefile --no-print-directory repair-buffers || status=1; \
+	exit $$status
+
+hold-buffers:
+	@[ -f $(TOP)/6_final.v ] || { echo "FAIL read: no $(TOP)/6_final.v"; exit 1; }
+	@status=0; \
+	for level in $(COUNT_LEVELS); do \
+	  $(HOLD_BUFFERS) $$level/6_final.v > $$level/hold_buffers.rpt || status=1; \
+	  cat $$level/hold_buffers.rpt; \
+	done; \
+	exit $$status
+
+repair-buffers:
+	@[ -f $(TOP)/6_final.v ] || { echo "FAIL read: no $(TOP)/6_final.v"; exit 1; }
+	@status=0; \
+	for level in $(COUNT_LEVELS); do \
+	  $(REPAIR_BUFFERS) $$level/6_final.v $$level/6_final.def > $$level/repair_buffers.rpt || status=1; \
+	  cat $$level/repair_buffers.rpt; \
+	done; \
+	exit $$status
+
+hold-buffers-bad:
+	@[ -f $(TOP)/6_final.v ] || { echo "FAIL read: no $(TOP)/6_final.v"; exit 1; }
+	@mkdir -p $(BAD_COUNTS)
+	@awk '!done && $$2 ~ /^hold[0-9]+$$/ { inside = 1 } \
+	  inside && sub(/\.Y\([^)]*\)/, ".Y()") { inside = 0; done = 1 } { print }' $(TOP)/6_final.v > $(BAD_COUNTS)/hold.v
+	@cmp -s $(TOP)/6_final.v $(BAD_COUNTS)/hold.v && { echo "no hold buffer output was opened"; exit 1; } || true
+	@echo "hold buffer count of a top whose first hold buffer drives nothing, which must fail"
+	@if $(HOLD_BUFFERS) $(BAD_COUNTS)/hold.v > $(BAD_COUNTS)/hold.txt; then \
+	  cat $(BAD_COUNTS)/hold.txt; echo "the hold buffer count passed a top with an open hold buffer"; exit 1; \
+	fi
+	@grep -q "^FAIL follow: hold[0-9]* reaches no load" $(BAD_COUNTS)/hold.txt \
+	  && grep -q "^FAIL total:" $(BAD_COUNTS)/hold.txt \
+	  || { cat $(BAD_COUNTS)/hold.txt; echo "the hold buffer count failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_COUNTS)/hold.txt
+
+# The damaged statement has lost the parenthesis before its pins.
+repair-buffers-bad:
+	@[ -f $(TOP)/6_final.v ] || { echo "FAIL read: no $(TOP)/6_final.v"; exit 1; }
+	@mkdir -p $(BAD_COUNTS)
+	@awk '!done && $$2 ~ /^rebuffer[0-9]+$$/ && sub(/ \(\./, " .") { done = 1 } { print }' \
+	  $(TOP)/6_final.v > $(BAD_COUNTS)/repair.v
+	@cmp -s $(TOP)/6_final.v $(BAD_COUNTS)/repair.v && { echo "no timing buffer was damaged"; exit 1; } || true
+	@echo "timing and slew buffer count of a top with a damaged buffer statement, which must fail"
+	@if $(REPAIR_BUFFERS) $(BAD_COUNTS)/repair.v $(TOP)/6_final.def > $(BAD_COUNTS)/repair.txt; then \
+	  cat $(BAD_COUNTS)/repair.txt; echo "the timing and slew buffer count passed a damaged netlist"; exit 1; \
+	fi
+	@grep -q "^FAIL read: .*:[0-9]*: cannot read '[A-Za-z0-9_]* rebuffer[0-9]* \.A(" $(BAD_COUNTS)/repair.txt \
+	  || { cat $(BAD_COUNTS)/repair.txt; echo "the timing and slew buffer count failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_COUNTS)/repair.txt
+
+# Power by group and unit
+# The sign-off command's per-instance power table of the top, and of the ECO
+# top where it has been signed off, beside the netlist that was signed off and
+# the run's report. The bad case is the top's table with the total_w column
+# renamed.
+POWER_GROUPS := python3 $(CHECKS)/power_groups.py
+SIGNOFF_OUT := $(BUILD)/signoff
+POWER_LEVELS = pme_top $(if $(wildcard $(SIGNOFF_OUT)/pme_top_eco/power/instances.tsv),pme_top_eco)
+
+power-groups:
+	@[ -f $(SIGNOFF_OUT)/pme_top/power/instances.tsv ] \
+	  || { echo "FAIL read: no $(SIGNOFF_OUT)/pme_top/power/instances.tsv"; exit 1; }
+	@status=0; \
+	for level in $(POWER_LEVELS); do \
+	  run=$(SIGNOFF_OUT)/$$level; \
+	  $(POWER_GROUPS) $$run/power/instances.tsv $(BUILD)/$$level/6_final.v $$run/report.json \
+	    > $$run/power_groups.rpt || status=1; \
+	  cat $$run/power_groups.rpt; \
+	done; \
+	exit $$status
+
+power-groups-bad:
+	@[ -f $(SIGNOFF_OUT)/pme_top/power/instances.tsv ] \
+	  || { echo "FAIL read: no $(SIGNOFF_OUT)/pme_top/power/instances.tsv"; exit 1; }
+	@mkdir -p $(BAD_COUNTS)
+	@sed '1s/\ttotal_w$$/\ttotal_mw/' $(SIGNOFF_OUT)/pme_top/power/instances.tsv > $(BAD_COUNTS)/instances.tsv
+	@cmp -s $(SIGNOFF_OUT)/pme_top/power/instances.tsv $(BAD_COUNTS)/instances.tsv \
+	  && { echo "no column of the power table was renamed"; exit 1; } || true
+	@echo "power groups of a table with a renamed column, which must fail"
+	@if $(POWER_GROUPS) $(BAD_COUNTS)/instances.tsv $(TOP)/6_final.v $(SIGNOFF_OUT)/pme_top/report.json \
+	    > $(BAD_COUNTS)/power.txt; then \
+	  cat $(BAD_COUNTS)/power.txt; echo "the power groups passed a table with a renamed column"; exit 1; \
+	fi
+	@grep -q "^FAIL read: .*the header is .*total_mw" $(BAD_COUNTS)/power.txt \
+	  || { cat $(BAD_COUNTS)/power.txt; echo "the power groups failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_COUNTS)/power.txt
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
