@@ -41,6 +41,10 @@ set_wire_rc -clock -layer M5
 
 # Repair
 estimate_parasitics -placement
+if {[info exists scan_restitch] && $scan_restitch} {
+    source [file join [file dirname [info script]] scan_restitch.tcl]
+    estimate_parasitics -placement
+}
 repair_design_free
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement

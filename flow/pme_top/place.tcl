@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $root/flow/common/reports.tcl
 
 open_stage $results/2_floorplan.odb
+hook pre_place
 
 # Port buffers
 buffer_ports -inputs -outputs

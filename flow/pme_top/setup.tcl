@@ -79,6 +79,8 @@ set cts_macro_buffer BUFx12f_ASAP7_75t_L
 # The buffer with the wire from its tree net adds about 50 ps at SS.
 set cts_macro_buffer_delay 50
 set cts_macro_radius 80
+# The top's own flops are stitched again in the tree's order once it is built
+set scan_restitch 1
 
 # Routing
 set signal_layers M2-M7
