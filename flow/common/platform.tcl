@@ -90,6 +90,9 @@ proc read_constraints {} {
     }
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
+    if {[info exists ::hold_cells] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        unset_dont_use [get_lib_cells $::hold_cells]
+    }
 }
 
 # Design repair with the test ports free

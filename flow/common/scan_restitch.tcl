@@ -25,7 +25,7 @@ proc driver_of {net} {
 
 # Repair may put inverter pairs on a hop as well as buffers
 proc is_buffer {inst} {
-    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc center_of {iterm} {
@@ -74,7 +74,7 @@ proc chain_source {iterm} {
             }
             return $driver
         }
-        if {[string match INV* [[$inst getMaster] getName]]} {
+        if {[regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
             incr inverters
         }
         set net [[$inst findITerm A] getNet]

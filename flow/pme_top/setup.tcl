@@ -65,6 +65,9 @@ set cts_max_skew 80
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set hold_margin 5
+# From the clock tree on, hold repair may use the delay cells, in place of
+# strings of BUFx2 and BUFx4 cells
+set hold_cells {*/HB*xp67_ASAP7_75t_*}
 # Clock gates whose registers spread over more than 120 um of the spine get a
 # copy for each 120 um (window loader step and record gates, register port
 # active gate and others).
