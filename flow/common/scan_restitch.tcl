@@ -122,7 +122,7 @@ proc hop_net {net x y hop} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    set hop_net [odb::dbNet_create $::block $name]
+    set hop_net [odb::dbNet_create $::block ${name}_net]
     [$inst findITerm Y] connect $hop_net
     return $hop_net
 }
