@@ -309,6 +309,94 @@ below the table say what each deciding run showed.
      - 4 (router), sign-off DRC clean
      - 77,455 (tile 24,821)
      - 124,559 (76%)
+   * - 27
+     - pme_top, no crosstalk repair (trial)
+     - 634aea4 and a hook
+     - routed, flow report
+     - 0 (+34.5)
+     - 0
+     - +18.5 / +5.8
+     - not checked
+     - 4 (router)
+     - 72,714
+     - not recorded
+   * - 28
+     - pme_top, restitch by arrival windows (trial)
+     - 634aea4 and the restitch
+     - routed, flow report
+     - 0 (+13.0)
+     - 0
+     - +20.5 / +6.1
+     - not checked
+     - 4 (router)
+     - 74,518
+     - not recorded
+   * - 29
+     - pme_top, runs 27 and 28 together (trial)
+     - 634aea4 and both
+     - routed, flow report
+     - 0 (+29.4)
+     - 0
+     - +27.0 / +8.5
+     - not checked
+     - 4 (router)
+     - 68,980
+     - not recorded
+   * - 30
+     - pme_top, restitch in the tree's order, no crosstalk repair (trial)
+     - 634aea4 and the changes of b7cbccd
+     - routed, flow report
+     - 0 (+31.0)
+     - 0
+     - +21.1 / +3.8
+     - 0 on the tracks
+     - 4 (router)
+     - 68,474
+     - not recorded
+   * - 31
+     - pme_top, run 30 with setup repair on global routes for failing paths only (trial, not taken)
+     - 634aea4, run 30 and a hook
+     - routed, flow report
+     - 0 (+1.1)
+     - 0
+     - +14.4 / +7.2
+     - not checked
+     - 4 (router)
+     - 69,974
+     - not recorded
+   * - 32
+     - pme_top, run 30 with delay cells for hold from the clock tree on (trial)
+     - 634aea4 and the changes of c103793
+     - routed, flow report
+     - 0 (+25.1)
+     - 0
+     - +27.2 / +9.8
+     - 0 on the tracks
+     - 4 (router)
+     - 66,635
+     - not recorded
+   * - 33
+     - pme_top, run 32 without hold repair at the clock stage (trial, not taken)
+     - 634aea4, run 32 and a change
+     - routed, flow report
+     - 0 (+14.3)
+     - 0
+     - +33.5 / +6.0
+     - not checked
+     - 4 (router)
+     - 68,710
+     - not recorded
+   * - 34
+     - pme_top and its ECO, the recovery
+     - ab9d32d
+     - GDS, ECO, partial sign-off (slack, electrical, clocks, power, equiv)
+     - 0 (sign-off +33.5, ECO +28.8)
+     - 0
+     - +26.6 / +9.0 (sign-off)
+     - 0 on the tracks
+     - 4 (router), sign-off DRC not run
+     - 66,635 (tile 24,821)
+     - not recorded
 
 Records
 -------
@@ -325,4 +413,5 @@ Records
 * ``12_top_leakage_eco.rst``: the leakage ECO of both levels with a setup reserve per path class and the tile's port paths kept
 * ``13_top_scan_path.rst``: the tile chains carried in the top's RTL, the test nets' buffer trees, and runs 21 to 25
 * ``14_release.rst``: release 1.0, one ``make signoff`` with release runs from a clean clone, its duration, memory and figures
+* ``15_top_recovery.rst``: what release 1.0's buffers served, no crosstalk repair at the top, the restitch after the clock tree and delay cells for hold, runs 27 to 34
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence

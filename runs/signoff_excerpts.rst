@@ -163,3 +163,39 @@ The tile and the ECO tile, release runs on the same clone (before release
 
    SIGNOFF PASS pme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS pme_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+Run 34, the recovery at the top (partial runs)
+----------------------------------------------
+
+Commit ab9d32d, ``signoff run signoff/pme_top.toml --only slack,electrical,clocks,power,equiv``
+and ``signoff run signoff/pme_top_eco.toml --only slack,clocks,power``, with power run
+again on its own once the tile's reports were in the build folder
+(runs/15_top_recovery.rst). These are not sign-off runs. The list of
+checks not run is cut short in each verdict line.
+
+::
+
+   PASS  equiv        6 of 6 items passed, 66 s
+   PASS  electrical   13 of 13 items passed, 712 s
+   PASS  slack        42 of 42 items passed, 713 s
+   ERROR power        0 of 1 items passed, 798 s
+           error run: macro.report: there is no file build/signoff/pme_tile/report.json
+   PASS  clocks       16 of 16 items passed, 1213 s
+   figures: period_ns=0.943 setup_slack_ns=0.033547 hold_slack_ns=0.009
+   SIGNOFF FAIL pme_top (not signed off): 4 passed; failed: power; not run: the rest
+
+   PASS  power        4 of 4 items passed, 486 s
+   figures: power_mw=310.47
+   SIGNOFF PARTIAL pme_top (not signed off): 1 passed; not run: the rest
+
+   PASS  slack        42 of 42 items passed, 705 s
+   ERROR power        0 of 1 items passed, 794 s
+           error run: macro.report: there is no file build/signoff/pme_tile_eco/report.json
+   PASS  clocks       16 of 16 items passed, 1213 s
+   figures: period_ns=0.943 setup_slack_ns=0.028775 hold_slack_ns=0.009
+   SIGNOFF FAIL pme_top-eco (not signed off): 2 passed; failed: power; not run: the rest
+
+   PASS  power        4 of 4 items passed, 496 s
+   figures: power_mw=309.45
+   SIGNOFF PARTIAL pme_top-eco (not signed off): 1 passed; not run: the rest
+
