@@ -14,11 +14,22 @@ The picture is the routed top of release 1.0 (run 26, commit 028c6e3),
 drawn by `make -f flow/Makefile doc-route-picture`: two rows of six tiles,
 the line SRAMs in facing pairs from the west-end logic, the row stores as
 two facing pairs at the east end of the spine with the loop beside them,
-and the M8 and M9 supply mesh over all of it.
+and the M8 and M9 supply mesh over all of it. The top after the recovery
+below (run 34, commit ab9d32d) is in doc/images/pme_top_route_recovery.png.
+
+## Releases
+
+| release | commit | what changed | sign-off |
+|---|---|---|---|
+| 1.0 | 028c6e3 | first release of both levels and their leakage ECOs | `SIGNOFF PASS` pme_tile, pme_top, pme_tile-eco, pme_top-eco (release runs) |
+| 1.1 | not made | area and power recovery at the top (below) | release run not started yet |
+
+Each release is named by its commit. Release 1.0's commit still builds as
+it is.
 
 ## Release 1.0
 
-Release 1.0 is commit 028c6e3 (tag `release-1.0`). On a clean clone of it,
+Release 1.0 is commit 028c6e3. On a clean clone of it,
 `make signoff SIGNOFF_FLAGS=--release` built both levels and their leakage
 ECOs, ran the sign-off command in release mode on all four configurations
 and the project's own checks, and exited 0 after 2 h 25 min
@@ -33,6 +44,38 @@ The ECO levels are the ones to integrate (doc/integration.rst). Commits
 after the release change no file that the release run reads, except the
 project's own rows of signoff/pending, which the sign-off command prints
 but does not judge.
+
+## Recovery at the top, toward release 1.1
+
+The flow of this commit builds a smaller top than release 1.0 from the same
+RTL and the same tile (runs/15_top_recovery.rst). The router no longer adds
+buffers against crosstalk at the top, which no limit asks for; the top's
+own flops are stitched again after the clock tree in the tree's order; and
+hold repair may use the delay cells once the tree is built. The tile's
+layout is unchanged, byte for byte. The figures below are from run 34 on
+commit ab9d32d, with partial sign-off runs (`--only`), so they are not a
+sign-off: release 1.1 needs its release run, which must start first in a
+session and has not been run.
+
+| figure | release 1.0, top | run 34, top | release 1.0, top ECO | run 34, top ECO | source |
+|---|---|---|---|---|---|
+| cells, routed | 77,455 | 66,635 | 77,455 | 66,635 | flow report |
+| hold buffers | 9,602 | 3,568 | 9,602 | 3,568 | `hold-buffers` |
+| timing and slew buffers | 19,621 | 15,844 | 19,621 | 15,844 | `repair-buffers` |
+| power at TT, workload | 312.78 mW | 310.47 mW | 311.28 mW | 309.45 mW | sign-off power |
+| the top's own standard cells | 32.82 mW | 30.51 mW | 31.98 mW | 30.15 mW | `power-groups` |
+| setup, func, SS | +42.0 ps | +33.5 ps | +22.1 ps | +28.8 ps | sign-off slack |
+| hold, FF | +5.7 ps | +9.0 ps | +5.7 ps | +9.0 ps | sign-off slack |
+| clock insertion of port registers, SS | 546 ps | 502 ps | 546 ps | 502 ps | sign-off clocks |
+| port skew, core_clk, SS (at most 47.2 ps) | 25.2 ps | 34.7 ps | 25.2 ps | 34.7 ps | sign-off clocks |
+| RVT / LVT / SLVT | 78.0 / 11.5 / 10.5% | 75.7 / 12.3 / 11.9% | 91.5 / 4.9 / 3.6% | 82.7 / 9.0 / 8.4% | `vt-mix`, `vt-mix-eco` |
+| flat timing, setup SS / hold FF | +14.6 / +6.4 ps | +16.7 / +8.5 ps | +8.7 / +6.4 ps | +10.0 / +8.5 ps | `flat-timing`, `flat-timing-eco` |
+| scan shift, 16 chains | pass | pass | | | `scan-sim` on the routed netlists |
+
+Slack, electrical, clocks and equivalence passed in the sign-off command's
+runs on run 34's top, and slack, clocks and power on its ECO top. Port skew
+and the top's setup slack at SS are worse than release 1.0's and still
+within their limits; runs/15_top_recovery.rst gives what is known of why.
 
 ## Targets and measured results
 
@@ -108,6 +151,25 @@ Open:
 - The project's own equivalence run of the synthesized top (`top-equiv`)
   ends inconclusive at its 1,800 s budget (signoff/pending, `top_equiv`);
   the sign-off command's proof of the same netlist passes.
+- Release 1.1 is not made (signoff/pending, `release_1_1`). The recovery of
+  commit ab9d32d passed the sign-off command's slack, electrical, clocks,
+  power and equivalence checks on the top and slack, clocks and power on
+  the ECO top, and the project's own checks, but DRC, LVS, IR drop, the
+  bench and the rest of the sign-off command were not run on its layout.
+  Its release run must start first in a session.
+- After the recovery the leakage ECO swaps 4,607 cells to RVT at the top,
+  against 10,447 in release 1.0, and ends at 82.7% RVT against 91.5%
+  (the floor is 32%). Most of release 1.0's swaps were crosstalk and hold
+  buffers with slack to spare, and those buffers are gone; the ECO stops
+  when no cell has slack beyond its path class's reserve.
+- The top still has 3,568 hold buffers, most on the D pins of `u_hyp_gen`,
+  `u_spine_regs` and `u_csr` (2,277), which are padded at global route
+  where the routed clock moves their skew. Their cause was not traced
+  further (runs/15_top_recovery.rst).
+- The locked testbench keeps `tb/formal/bad_ring.svh` as a file that holds
+  the text `ring_load.svh`, where it was a link, so the proof script's bad
+  case `bad_ring` no longer reads the ring_load lemmas. The file follows
+  the lock, and that bad case is a listed miss until the lock changes.
 - The sign-off DRC deck checks a sample of windows (341 of the top's 1,705
   and 36 of the tile's 81 in each run), as its note says. A second draw on
   the release layouts (`--only drc --seed 2` on the ECO top and ECO tile)
