@@ -166,10 +166,6 @@ Open:
   `u_spine_regs` and `u_csr` (2,277), which are padded at global route
   where the routed clock moves their skew. Their cause was not traced
   further (runs/15_top_recovery.rst).
-- The locked testbench keeps `tb/formal/bad_ring.svh` as a file that holds
-  the text `ring_load.svh`, where it was a link, so the proof script's bad
-  case `bad_ring` no longer reads the ring_load lemmas. The file follows
-  the lock, and that bad case is a listed miss until the lock changes.
 - The sign-off DRC deck checks a sample of windows (341 of the top's 1,705
   and 36 of the tile's 81 in each run), as its note says. A second draw on
   the release layouts (`--only drc --seed 2` on the ECO top and ECO tile)
