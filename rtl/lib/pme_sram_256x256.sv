@@ -1,6 +1,12 @@
 // Row store SRAM, 256 words of 256 bits
+// The macro's clock runs through a clock gate of its own that opens in
+// exactly the cycles in which ce_in is high, since the macro draws its clock
+// pin energy on every edge whatever ce_in is. ce_in keeps its own connection,
+// so a gate that opened too often would cost power but never data. In shift
+// the test enable opens the gate.
 module pme_sram_256x256 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -8,8 +14,17 @@ module pme_sram_256x256 (
   output logic [255:0] read_data
 );
 
+  logic macro_clk;
+
+  pme_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x256 u_ram (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

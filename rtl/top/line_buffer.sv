@@ -50,6 +50,7 @@ module line_buffer (
 
       pme_sram_256x64 u_sram (
         .clk        (core_clk),
+        .scan_en    (scan_en),
         .enable     (write_hit || tgt_read_enable[LINE]),
         .write      (write_hit),
         .address    (write_hit ? tgt_write_address : tgt_read_address[8*LINE +: 8]),
@@ -65,6 +66,7 @@ module line_buffer (
 
       pme_sram_256x64 u_sram (
         .clk        (core_clk),
+        .scan_en    (scan_en),
         .enable     (write_hit || ref_read_enable[LINE]),
         .write      (write_hit),
         .address    (write_hit ? ref_write_address : ref_read_address),

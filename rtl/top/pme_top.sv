@@ -379,6 +379,7 @@ module pme_top (
 
   row_store u_row_store (
     .core_clk    (core_clk),
+    .scan_en     (scan_en),
     .read        (row_read),
     .read_column (row_read_column),
     .read_hyp    (row_read_hyp),

@@ -1,6 +1,7 @@
 // Row store: four 256x256 SRAMs holding the hypotheses of the row above
 module row_store (
   input  logic         core_clk,
+  input  logic         scan_en,
   input  logic         read,
   input  logic [10:0]  read_column,
   output logic [95:0]  read_hyp,
@@ -28,6 +29,7 @@ module row_store (
 
     pme_sram_256x256 u_sram (
       .clk        (core_clk),
+      .scan_en    (scan_en),
       .enable     (write_hit || read_hit),
       .write      (write_hit),
       .address    (write_hit ? write_word[7:0] : read_column[8:1]),
