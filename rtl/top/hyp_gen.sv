@@ -176,6 +176,14 @@ module hyp_gen (
     last_column <= width - 11'd1;
   end
 
+  // The registers behind the row store's clock gate enables also clear on
+  // the top's reset, a cycle before the local copy does. On the copy alone
+  // they would stay unknown through the first cycle of reset, and the gates
+  // would pass an unknown edge. They still release with the copy.
+  logic enable_reset_n;
+
+  assign enable_reset_n = reset_n && rst_n;
+
   // state
   logic [2:0]       gap;
   logic             second_beat;
@@ -713,7 +721,7 @@ module hyp_gen (
   logic win_last;
 
   always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
+    if (!enable_reset_n) begin
       win_valid <= 1'b0;
     end else begin
       win_valid <= min_valid;
@@ -792,7 +800,7 @@ module hyp_gen (
   assign row_read_column = read_column;
 
   always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
+    if (!enable_reset_n) begin
       above_valid <= 1'b0;
       read_wait <= 1'b0;
       read_column <= 11'd1;
