@@ -551,8 +551,116 @@ Clock gates
    reference, candidate and lane registers, the generator's wide registers
    (own hypotheses, the row above and the moved winners), the field FIFO
    entries, the configuration registers and active set, the reference
-   patch's word and sample registers, the window loader's pipeline and the
-   line buffer's read data registers. Their test enable is ``scan_en``.
+   patch's word and sample registers, the window loader's pipeline, the
+   line buffer's read data registers and every SRAM (section *SRAM clock
+   gating*). Their test enable is ``scan_en``.
+
+SRAM clock gating
+-----------------
+
+The macros draw their clock pin energy on every clock edge, whatever
+``ce_in`` is. Every SRAM wrapper therefore clocks its macro through a clock
+gate of its own, behind the project's clock gate wrapper. The gate's enable
+is the wrapper's ``enable``, which is also the macro's ``ce_in``, and its test
+enable is ``scan_en``. In func the macro's clock pin pulses in exactly the
+cycles in which ``ce_in`` is high. ``ce_in`` keeps its own connection, so a
+gate that opens too often costs power but never data.
+
+Every enable is formed in the cycle of the access, from registers through a
+few gates. The depth below counts two-input gates from the registers to
+``ce_in`` in a generic mapping of the RTL, inverters left out. The library's
+wider gates take fewer levels, and the wire from the unit to the SRAM comes
+on top.
+
+====================  =============  ===================================  ===============================  =====
+SRAMs                 access         enable formed in                     from registers                   depth
+====================  =============  ===================================  ===============================  =====
+target lines (16)     read           the next step after a beat stage's   ``read_enable``, ``send_count``  5
+                                     request is registered                and ``out_valid`` of
+                                                                          window_loader
+target lines          stream write   the cycle after the beat is taken    ``write[0]`` and                 4
+                                                                          ``tgt_write_line`` of stream_in
+reference lines (10)  read           the cycle after ``fetch_go``         ``read_valid`` and               7
+                                                                          ``read_line`` of ref_patch
+reference lines       stream write   the cycle after the beat is taken    ``write[1]`` and                 4
+                                                                          ``ref_write_line`` of stream_in
+row store (4)         write          cycle 20 of a pixel in an odd        ``win_valid`` and ``tail_x`` of  4
+                                     column                               hyp_gen
+row store             read           cycle 0 of every pixel, or cycle 1   ``above_valid``, ``read_wait``,  5
+                                     when a write takes cycle 0           ``read_column``, ``win_valid``
+                                                                          and ``tail_x[0]`` of hyp_gen
+====================  =============  ===================================  ===============================  =====
+
+The reference read enables are the deepest, and they travel farthest, from
+the patch logic in the loop to the two reference lines at the west end of
+each row. The target read enables pass through ``step``, which also enables
+the window loader's pipeline gates and the line read registers, so it
+carries a large load.
+
+Timing and clock tree
+   A gate's latch closes at the rising edge of its clock input, so the
+   enable must be stable before that edge, which comes earlier than the
+   SRAM pin by the gate's delay and its output net. The gate is placed
+   beside its SRAM's clock pin. The top's tree balances the gate's clock
+   input so that the SRAM pin is still clocked in its 30 ps window about
+   60 ps before the flops' mean (section *Clock tree*), which keeps the SRAM
+   read paths and the 50 ps hold at the SRAM inputs as they were. The enable
+   paths lose the gate's delay against the check at the SRAM pin.
+
+   An enable that misses timing at placement is computed a cycle earlier
+   and registered beside its gate. None is formed that way at present, so
+   the table holds for every SRAM.
+
+Shift
+   In shift ``scan_en`` opens every gate, so the SRAMs are clocked on every
+   shift edge with whatever ``ce_in``, ``we_in`` and address the chains
+   happen to give. Their contents are undefined after shift, as they were
+   without the gates.
+
+Reset and power-up
+   After power-up a gate's latch is unknown until the first low phase of
+   ``core_clk``, and it then follows its enable. Every register that decides
+   an enable has a reset, so all enables are known from the end of the
+   first reset cycle (the first rising edge of ``core_clk`` with the
+   synchronized core reset low). From then on no SRAM's ``ce_in`` or gated
+   clock is unknown, and no SRAM sees an unknown edge.
+
+   The generator takes its resets from a registered copy of the core reset,
+   a cycle late. Its registers behind the row store enables therefore clear
+   on the core reset as well, and still release with the copy. Registers
+   that hold only a line or word index keep no reset or the late one,
+   because each matters only while its valid is high, and it is known by
+   then.
+
+   ==============================================  =============  ===============================================
+   register                                        unit           reset
+   ==============================================  =============  ===============================================
+   ``write[1:0]``                                  stream_in      core reset, to 0
+   ``tgt_write_line``, ``ref_write_line``          stream_in      none, used only with ``write``
+   ``read_enable``, ``send_count``, ``out_valid``  window_loader  core reset or frame start, to 0
+   ``read_valid``                                  ref_patch      core reset or frame start, to 0
+   ``read_line``                                   ref_patch      none, loaded with ``read_valid``
+   ``win_valid``, ``above_valid``, ``read_wait``   hyp_gen        core reset and the generator's copy of it, to 0
+   ``read_column``                                 hyp_gen        core reset and the generator's copy of it, to 1
+   ``tail_x``                                      hyp_gen        the generator's copy of core reset, to 0, used
+                                                                  only with ``win_valid``
+   ==============================================  =============  ===============================================
+
+Power
+   On the stereo workload at TT up to about 4.5 SRAMs' worth of clock
+   edges remain in an average cycle: 4 target line reads (four a slot on
+   each of the 5 lines in use), 0.125 reference line reads (one per 8 pixels
+   on 5 lines), 0.05 stream writes (one per 8 pixels on two filling lines)
+   and 0.3 row store accesses (one read a pixel and one write per two
+   pixels, section *Memories*). Both macros have the same clock pin energy
+   in Liberty, so one SRAM's worth is about 3.0 mW (89.6 mW over the 30
+   ungated SRAMs of the routed top of run 34), and the gated SRAMs should
+   draw about 13 mW. We estimate 12 to 15 mW.
+
+   The SRAMs' power on the workload at TT must be at most 25 mW, and the
+   total workload power at TT must be at least 55 mW below release 1.1's,
+   for the frozen design and for its ECO. The stated SRAM power of 2.5 and
+   7 mW stays the basis of the IR drop (section *Power grid*).
 
 Top-level units
 ---------------
@@ -713,7 +821,9 @@ arrives in a 30 ps window. The window is chosen so that the SRAM is clocked
 about 60 ps before the flops' mean. A 25 fF SRAM clock pin hung straight on
 a leaf net would slow that net by tens of picoseconds. The SRAMs' read
 paths allow the 60 ps, and their read data (at least 196 ps after the clock
-at FF) still reaches its registers after their hold edge.
+at FF) still reaches its registers after their hold edge. Each SRAM's own
+clock gate stands beside its clock pin, and the tree balances the gate's
+clock input to keep the pin in this window (section *SRAM clock gating*).
 
 The stream and field registers at the west end are port registers, and
 their clock must arrive within 5% of the period (47 ps) of their mean at
