@@ -5,8 +5,10 @@ The plan was reviewed before design work by reading the requirements and the
 plan alone and working concrete cases through it. Each finding below has a
 case that fails without its fix. The first table holds the findings of the
 first round (R1 to R14), the second those of a second reading of the plan
-(S1 to S4), and the third those found while the specification was made exact
-(D1). Every serious finding has a test or run. Where a run is named, it is a
+(S1 to S4), the third those found while the specification was made exact
+(D1), and the fourth those of the same review of the SRAM clock gates of
+release 1.2, on the requirements and the plan's section on them (R15 to
+R17). Every serious finding has a test or run. Where a run is named, it is a
 run of the top-level testbench (see the testbench notes) unless said
 otherwise. The cases flow, edges, slanted, frames, refchange and limits run
 inside the testbench runs ``cases`` and ``stress``.
@@ -230,3 +232,59 @@ Found while making the plan exact
      - Each line is read once per slot over the union of its beats' words
        (at most five), and every beat takes its pixels from that read.
      - run ``workload``: FIGURE cycles_per_pixel 5.000
+
+SRAM clock gating (release 1.2)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - A gate enable stuck at 1 (a wrong enable term, a mutant, or the test
+       enable high in func) still gives correct data, because ``ce_in``
+       keeps its own connection. No functional check sees it, and the SRAM
+       draws its ungated clock power again.
+     - serious
+     - Every own bench run checks at each SRAM that its clock pin pulses in
+       exactly the cycles in which ``ce_in`` is high, and a power count
+       fails when the SRAMs draw more than 25 mW on the workload.
+     - the bench check bound at each SRAM, in every own bench run on RTL
+       (``make sram-clocks``) and on netlists (``sram-clocks-netlist``),
+       with the bad case ``sram-clocks-bad`` (one enable held high); the
+       SRAM power count (``sram-power``, bad case ``sram-power-bad``), part
+       of ``make signoff``
+   * - R16
+     - The power estimate counted the row store as one read and half a
+       write per slot, where the plan's memory table gives one read and one
+       write per two pixels. Recounted with that table, stereo needs about
+       4.4 SRAMs' worth of clock edges in an average cycle.
+     - minor
+     - Text corrected (specification, *SRAM clock gating*). This design reads
+       the row store once a pixel (specification, *Memories*), which gives
+       about 4.5 SRAMs' worth, about 13 mW. The estimate of 12 to 15 mW,
+       the 25 mW target and the 55 mW saving stand.
+     - the measured access shares of each SRAM on the workload
+       (``make sram-access``)
+   * - R17
+     - An enable register without a reset, or with one that acts late,
+       leaves a gate's latch unknown in reset, so its SRAM sees unknown
+       clock edges while the four-state run, which checks only the control
+       outputs, still passes. The generator cleared the registers behind the
+       row store enables on its registered copy of the core reset, so the
+       row store's gated clocks were still unknown at the second edge of
+       reset.
+     - minor
+     - Every register that decides a gate enable has a reset, and the
+       generator's ``win_valid``, ``above_valid``, ``read_wait`` and
+       ``read_column`` clear on the core reset as well (specification,
+       *SRAM clock gating*).
+     - the four-state reset run (``make reset-x``), which checks each SRAM's
+       gated clock and ``ce_in`` for unknowns from the end of the first
+       reset cycle, with the bad case ``reset-x-enable-bad``, which takes
+       the reset off one enable register
