@@ -5,7 +5,7 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function conditions conditions-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
+.PHONY: test model cases function conditions conditions-bad sram-access sram-access-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
 
 test: model cases function conditions conditions-bad place equiv early floorplan-check
 
@@ -31,22 +31,23 @@ function:
 # high, which its func-mode condition must catch.
 CONDITIONS := $(ROOT)/build/conditions
 BENCH_RUNS := workload cases wide stress core_reset cfg_reset reset_sweep reset_random registers
+DESIGN_RTL := $(ROOT)/rtl/lib/*.sv $(ROOT)/rtl/tile/*.sv $(ROOT)/rtl/top/*.sv
 BENCH_SOURCES = $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_256x256.sv \
-	$(ROOT)/rtl/lib/*.sv $(ROOT)/rtl/tile/*.sv $(1) \
-	$(ROOT)/tb/formal/loader_env.sv $(ROOT)/tb/formal/patch_env.sv $(ROOT)/tb/pme_tb_source.sv \
-	$(ROOT)/tb/pme_tb.sv $(ROOT)/tb/pme_tb_conditions.sv
+	$(1) $(ROOT)/tb/formal/loader_env.sv $(ROOT)/tb/formal/patch_env.sv $(ROOT)/tb/pme_tb_source.sv \
+	$(ROOT)/tb/pme_tb.sv $(ROOT)/tb/pme_tb_conditions.sv $(2)
 
-# $(call bench_list,FILE,TOP RTL,RUN)
+# $(call bench_list,FILE,DESIGN RTL,RUN,MORE BENCH FILES,MORE PLUSARGS)
 define bench_list
 	@mkdir -p $(dir $(1))
-	@{ for file in $(call BENCH_SOURCES,$(2)); do echo $$file; done; \
+	@{ for file in $(call BENCH_SOURCES,$(2),$(4)); do echo $$file; done; \
 	  echo "+incdir+$(ROOT)/sim"; echo "+incdir+$(ROOT)/rtl/lib"; \
-	  echo "+case_dir=$(ROOT)/tests/cases"; echo "+test=$(3)"; } > $(1)
+	  echo "+case_dir=$(ROOT)/tests/cases"; echo "+test=$(3)"; \
+	  for word in $(5); do echo $$word; done; } > $(1)
 endef
 
 conditions: $(addprefix conditions-,$(BENCH_RUNS))
 conditions-%:
-	$(call bench_list,$(CONDITIONS)/$*.f,$(ROOT)/rtl/top/*.sv,$*)
+	$(call bench_list,$(CONDITIONS)/$*.f,$(DESIGN_RTL),$*)
 	@cd $(CONDITIONS) && $(call bench_simulate,$*.f,$*.log) \
 	  || { tail -5 $(CONDITIONS)/$*.log; echo "conditions: $* failed"; exit 1; }
 	@grep -q "BENCH PASS" $(CONDITIONS)/$*.log || { echo "conditions: $* ended without BENCH PASS"; exit 1; }
@@ -58,13 +59,58 @@ conditions-bad:
 	@sed -i "/window_loader u_window_loader/,/);/ s/(scan_en)/(1'b1)/" $(CONDITIONS)/bad_rtl/pme_top.sv
 	@! cmp -s $(ROOT)/rtl/top/pme_top.sv $(CONDITIONS)/bad_rtl/pme_top.sv \
 	  || { echo "conditions: the bad case changed nothing"; exit 1; }
-	$(call bench_list,$(CONDITIONS)/bad.f,$(CONDITIONS)/bad_rtl/*.sv,registers)
+	$(call bench_list,$(CONDITIONS)/bad.f,$(ROOT)/rtl/lib/*.sv $(ROOT)/rtl/tile/*.sv $(CONDITIONS)/bad_rtl/*.sv,registers)
 	@echo "top bench with the window loader's scan_en tied high, which must fail"
 	@if cd $(CONDITIONS) && $(call bench_simulate,bad.f,bad.log); then \
 	  echo "conditions: the bench passed with a broken input condition"; exit 1; fi
 	@grep -q "window loader input condition 1" $(CONDITIONS)/bad.log \
 	  || { tail -5 $(CONDITIONS)/bad.log; echo "conditions: the bad case failed for another reason"; exit 1; }
 	@echo "conditions: the bad case fails on the func-mode condition, as it must"
+
+# SRAM enable shares
+# The stereo workload and the flow case at full rate, with every SRAM's
+# enables, reads and writes counted at its macro and each read followed to
+# the register that takes its word. SRAM_POWER_TABLE may name the sign-off
+# power table of an ungated top, whose clock energy then gives the SRAM power
+# to expect with gated clocks. The bad case is the stereo log with one SRAM's
+# line missing, one twice and one damaged.
+SRAM_ACCESS := $(ROOT)/build/sram_access
+SRAM_ACCESS_BENCH := $(ROOT)/tb/pme_sram_access.sv $(ROOT)/tb/pme_sram_use.sv
+SRAM_ACCESS_SCRIPT := $(PYTHON) $(ROOT)/flow/checks/sram_access.py
+SRAM_POWER_TABLE ?=
+
+SRAM_ACCESS_TEST_stereo := workload
+SRAM_ACCESS_TEST_flow := cases
+SRAM_ACCESS_PLUSARGS_flow := +cases=flow
+
+$(SRAM_ACCESS)/%.log: FORCE
+	$(call bench_list,$(SRAM_ACCESS)/$*.f,$(DESIGN_RTL),$(SRAM_ACCESS_TEST_$*),$(SRAM_ACCESS_BENCH),$(SRAM_ACCESS_PLUSARGS_$*))
+	@cd $(SRAM_ACCESS) && $(call bench_simulate,$*.f,$*.log) \
+	  || { tail -5 $@; echo "sram-access: the $* run fails"; exit 1; }
+
+sram-access: $(SRAM_ACCESS)/stereo.log $(SRAM_ACCESS)/flow.log
+	@$(SRAM_ACCESS_SCRIPT) --use --run stereo=$(SRAM_ACCESS)/stereo.log --run flow=$(SRAM_ACCESS)/flow.log \
+	  $(if $(SRAM_POWER_TABLE),--power $(SRAM_POWER_TABLE)) > $(SRAM_ACCESS)/sram_access.rpt; \
+	  status=$$?; cat $(SRAM_ACCESS)/sram_access.rpt; exit $$status
+
+sram-access-bad:
+	@[ -f $(SRAM_ACCESS)/stereo.log ] || { echo "FAIL read: no $(SRAM_ACCESS)/stereo.log (make sram-access)"; exit 1; }
+	@awk '/^SRAM_ACCESS .*g_macro\[3\]\./ { next } /^SRAM_ACCESS .*g_macro\[4\]\./ { print } \
+	  /^SRAM_ACCESS .*g_macro\[5\]\./ { sub(/ reads=/, " reads: ") } { print }' \
+	  $(SRAM_ACCESS)/stereo.log > $(SRAM_ACCESS)/stereo_bad.log
+	@[ $$(diff $(SRAM_ACCESS)/stereo.log $(SRAM_ACCESS)/stereo_bad.log | grep -c "^[<>]") -eq 4 ] \
+	  || { echo "sram-access: the bad log did not change as it should"; exit 1; }
+	@echo "SRAM access count of a log with one line missing, one twice and one damaged, which must fail"
+	@if $(SRAM_ACCESS_SCRIPT) --use --run stereo=$(SRAM_ACCESS)/stereo_bad.log > $(SRAM_ACCESS)/bad.txt; then \
+	  cat $(SRAM_ACCESS)/bad.txt; echo "the SRAM access count passed a broken log"; exit 1; \
+	fi
+	@grep "^FAIL" $(SRAM_ACCESS)/bad.txt
+	@grep -q "^FAIL unparsed: .*g_macro\[5\]" $(SRAM_ACCESS)/bad.txt \
+	  && grep -q "^FAIL duplicate: .*g_macro\[4\]" $(SRAM_ACCESS)/bad.txt \
+	  && grep -q "^FAIL count: .* has 24 fakeram_256x64," $(SRAM_ACCESS)/bad.txt \
+	  || { echo "the SRAM access count missed a fault of the bad log"; exit 1; }
+
+FORCE:
 
 # Proofs that the top's surviving mutants change no output, and a mutant of
 # the ID register that must not pass as proved. These are not part of test.
