@@ -5,9 +5,9 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function conditions conditions-bad sram-access sram-access-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
+.PHONY: test model cases function conditions conditions-bad sram-clocks sram-clocks-bad sram-access sram-access-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
 
-test: model cases function conditions conditions-bad place equiv early floorplan-check
+test: model cases function conditions conditions-bad sram-clocks sram-clocks-bad place equiv early floorplan-check
 
 # Reference model and its vectors
 model:
@@ -66,6 +66,43 @@ conditions-bad:
 	@grep -q "window loader input condition 1" $(CONDITIONS)/bad.log \
 	  || { tail -5 $(CONDITIONS)/bad.log; echo "conditions: the bad case failed for another reason"; exit 1; }
 	@echo "conditions: the bad case fails on the func-mode condition, as it must"
+
+# SRAM clock pulses
+# Each SRAM's clock pin must pulse in exactly the core_clk cycles in which
+# its ce_in is high, checked at the macro models in every run of the top
+# testbench. The bad case holds the clock gate of row store SRAM 3 open.
+SRAM_CLOCKS := $(ROOT)/build/sram_clocks
+SRAM_CLOCKS_BAD := $(SRAM_CLOCKS)/bad_rtl
+SRAM_CLOCKS_VERDICT := ^SRAM CLOCKS PASS: 30 SRAMs, [1-9][0-9]* SRAM cycles checked
+
+sram-clocks: $(addprefix sram-clocks-,$(BENCH_RUNS))
+sram-clocks-%:
+	$(call bench_list,$(SRAM_CLOCKS)/$*.f,$(DESIGN_RTL),$*,$(ROOT)/tb/pme_sram_clocks.sv)
+	@cd $(SRAM_CLOCKS) && $(call bench_simulate,$*.f,$*.log); status=$$?; \
+	  grep -E "^(SRAM CLOCKS|SRAM_CLOCK FAULT)" $(SRAM_CLOCKS)/$*.log; \
+	  [ $$status -eq 0 ] && grep -q "BENCH PASS" $(SRAM_CLOCKS)/$*.log && grep -q "$(SRAM_CLOCKS_VERDICT)" $(SRAM_CLOCKS)/$*.log \
+	  || { grep -q "^SRAM CLOCKS" $(SRAM_CLOCKS)/$*.log || tail -5 $(SRAM_CLOCKS)/$*.log; \
+	       echo "sram-clocks: $* fails (log $(SRAM_CLOCKS)/$*.log)"; exit 1; }
+
+sram-clocks-bad:
+	@mkdir -p $(SRAM_CLOCKS_BAD)
+	@cp $(ROOT)/rtl/lib/*.sv $(ROOT)/rtl/top/*.sv $(SRAM_CLOCKS_BAD)/
+	@sed -i -e "s/^module pme_sram_256x256 (/module pme_sram_256x256 #(parameter bit HELD_OPEN = 1'b0) (/" \
+	  -e "/u_gate (/,/);/ s/(enable)/(enable || HELD_OPEN)/" $(SRAM_CLOCKS_BAD)/pme_sram_256x256.sv
+	@sed -i "s/pme_sram_256x256 u_sram (/pme_sram_256x256 #(.HELD_OPEN(s == 3)) u_sram (/" $(SRAM_CLOCKS_BAD)/row_store.sv
+	@[ $$(grep -c HELD_OPEN $(SRAM_CLOCKS_BAD)/pme_sram_256x256.sv) -eq 2 ] \
+	  && ! cmp -s $(ROOT)/rtl/top/row_store.sv $(SRAM_CLOCKS_BAD)/row_store.sv \
+	  || { echo "sram-clocks: the bad case did not change the row store as it should"; exit 1; }
+	$(call bench_list,$(SRAM_CLOCKS)/bad.f,$(ROOT)/rtl/tile/*.sv $(SRAM_CLOCKS_BAD)/*.sv,workload,$(ROOT)/tb/pme_sram_clocks.sv)
+	@echo "top bench with the clock gate of row store SRAM 3 held open, which must fail"
+	@if cd $(SRAM_CLOCKS) && $(call bench_simulate,bad.f,bad.log); then \
+	  grep "^SRAM CLOCKS" $(SRAM_CLOCKS)/bad.log; echo "sram-clocks: the bench passed with a gate held open"; exit 1; fi
+	@grep -E "^(SRAM CLOCKS|SRAM_CLOCK FAULT)" $(SRAM_CLOCKS)/bad.log
+	@grep -q "^SRAM CLOCKS FAIL: 30 of 30 SRAMs bound, 30 checked, 1 failing" $(SRAM_CLOCKS)/bad.log \
+	  && grep -q "^SRAM_CLOCK FAULT .*u_row_store\.g_bank\[3\]\.u_sram\.u_ram: 1 clock pulses with ce_in 0" $(SRAM_CLOCKS)/bad.log \
+	  && grep -q "BENCH PASS" $(SRAM_CLOCKS)/bad.log \
+	  || { tail -5 $(SRAM_CLOCKS)/bad.log; echo "sram-clocks: the bad case failed for another reason"; exit 1; }
+	@echo "sram-clocks: the bad case fails on row store SRAM 3 alone, as it must"
 
 # SRAM enable shares
 # The stereo workload and the flow case at full rate, with every SRAM's
