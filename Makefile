@@ -5,7 +5,7 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function conditions conditions-bad sram-clocks sram-clocks-bad sram-access sram-access-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
+.PHONY: test model cases function conditions conditions-bad sram-clocks sram-clocks-bad sram-clocks-netlist sram-clocks-netlist-bad sram-access sram-access-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
 
 test: model cases function conditions conditions-bad sram-clocks sram-clocks-bad place equiv early floorplan-check
 
@@ -103,6 +103,10 @@ sram-clocks-bad:
 	  && grep -q "BENCH PASS" $(SRAM_CLOCKS)/bad.log \
 	  || { tail -5 $(SRAM_CLOCKS)/bad.log; echo "sram-clocks: the bad case failed for another reason"; exit 1; }
 	@echo "sram-clocks: the bad case fails on row store SRAM 3 alone, as it must"
+
+# The same check on the synthesized and routed netlists of the top
+sram-clocks-netlist sram-clocks-netlist-bad:
+	$(FLOW) $@
 
 # SRAM enable shares
 # The stereo workload and the flow case at full rate, with every SRAM's
@@ -249,6 +253,8 @@ signoff:
 	done; \
 	$(FLOW) -k own-checks own-checks-bad || status=1; \
 	$(FLOW) -k scan-sim $(ROUTED_SCAN) || status=1; \
+	$(FLOW) -k sram-clocks-netlist sram-clocks-netlist-bad || status=1; \
+	$(MAKE) -C $(ROOT) -k sram-access sram-access-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed or missed; see above"; fi; \
 	exit $$status
 

@@ -6,9 +6,9 @@ CHECKS_OUT := $(BUILD)/checks
 TILE_LEF := $(TILE)/views/pme_tile.lef
 
 .PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
-	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad \
-	flat-timing-eco flat-timing-eco-bad buffer-counts hold-buffers hold-buffers-bad repair-buffers \
-	repair-buffers-bad power-groups power-groups-bad
+	reset-x reset-x-bad sram-clocks-netlist sram-clocks-netlist-bad flat-netlists-place flat-timing \
+	flat-timing-place flat-timing-bad flat-timing-eco flat-timing-eco-bad buffer-counts hold-buffers hold-buffers-bad \
+	repair-buffers repair-buffers-bad power-groups power-groups-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
@@ -260,6 +260,61 @@ reset-x-bad:
 	@grep -q "^unknown output: csr_rdata" $(RESET_X)/top_bad.log \
 	  && grep -q "^unknown output: cost_valid" $(RESET_X)/tile_bad.log \
 	  || { echo "the reset runs failed for another reason"; exit 1; }
+
+# SRAM clock pulses on netlists
+# The top testbench on each netlist of the top with the routed tile, without
+# specify blocks and from an unknown state, and the clock check bound to the
+# SRAM models. The bad case is the last netlist with the clock pin of row
+# store SRAM 3 moved to core_clk, ahead of its gate, on the workload run.
+SRAM_NETLIST_OUT := $(CHECKS_OUT)/sram_clocks
+SRAM_TOP_NETLISTS ?= $(TOP)/1_synth.v $(TOP)/6_final.v
+SRAM_TILE_NETLIST ?= $(TILE)/6_final.v
+SRAM_NETLIST_RUNS ?= workload cases wide stress core_reset cfg_reset reset_sweep reset_random registers
+NETLIST_BENCH := python3 $(CHECKS)/netlist_bench.py
+SRAM_CLOCK_BENCH := $(ROOT)/tb/pme_sram_clocks.sv
+SRAM_CLOCK_VERDICT := ^SRAM CLOCKS PASS: 30 SRAMs, [1-9][0-9]* SRAM cycles checked
+SRAM_BAD_NETLIST := $(SRAM_NETLIST_OUT)/bad/pme_top.v
+
+# $(call netlist_bench_run,FOLDER,RUN,TOP NETLIST): a shell command whose
+# status is that of the simulator
+netlist_bench_run = $(NETLIST_BENCH) $(1) $(2) $(3) $(SRAM_TILE_NETLIST) $(SRAM_CLOCK_BENCH) > /dev/null \
+	&& ( $(call scan_simulate,$(1)/run.f,pme_tb,$(1)/sim.log) )
+
+sram-clocks-netlist: $(addprefix sram-clocks-netlist-,$(SRAM_NETLIST_RUNS))
+
+sram-clocks-netlist-%:
+	@status=0; \
+	for netlist in $(SRAM_TOP_NETLISTS); do \
+	  folder=$(SRAM_NETLIST_OUT)/$$(basename $$netlist .v)_$*; \
+	  $(call netlist_bench_run,$$folder,$*,$$netlist); result=$$?; \
+	  verdict=$$(grep "^SRAM CLOCKS" $$folder/sim.log 2>/dev/null); \
+	  echo "$* on $$netlist: $${verdict:-no verdict}"; \
+	  grep "^SRAM_CLOCK FAULT" $$folder/sim.log 2>/dev/null | head -3; \
+	  if [ $$result -ne 0 ] || ! grep -q "BENCH PASS" $$folder/sim.log || ! grep -q "$(SRAM_CLOCK_VERDICT)" $$folder/sim.log; then \
+	    [ -n "$$verdict" ] || tail -5 $$folder/sim.log 2>/dev/null; \
+	    echo "FAIL sram_clocks: $* on $$netlist (log $$folder/sim.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+sram-clocks-netlist-bad:
+	@netlist=$(lastword $(SRAM_TOP_NETLISTS)); \
+	[ -f $$netlist ] || { echo "FAIL read: no $$netlist"; exit 1; }; \
+	mkdir -p $(dir $(SRAM_BAD_NETLIST)); \
+	awk '$$1 == "fakeram7_256x256" && $$2 == "\\u_row_store.g_bank[3].u_sram.u_ram" { inside = 1 } \
+	  inside && sub(/\.clk\([^)]*\)/, ".clk(core_clk)") { inside = 0 } { print }' $$netlist > $(SRAM_BAD_NETLIST); \
+	[ $$(diff $$netlist $(SRAM_BAD_NETLIST) | grep -c "^>") -eq 1 ] \
+	  || { echo "the clock pin of row store SRAM 3 was not found in $$netlist"; exit 1; }
+	@echo "workload on a netlist with the clock of row store SRAM 3 ahead of its gate, which must fail"
+	@if $(call netlist_bench_run,$(SRAM_NETLIST_OUT)/bad,workload,$(SRAM_BAD_NETLIST)); then \
+	  grep "^SRAM CLOCKS" $(SRAM_NETLIST_OUT)/bad/sim.log; echo "the netlist bench passed a bypassed gate"; exit 1; \
+	fi
+	@grep -E "^(SRAM CLOCKS|SRAM_CLOCK FAULT)" $(SRAM_NETLIST_OUT)/bad/sim.log
+	@grep -q "^SRAM CLOCKS FAIL: 30 of 30 SRAMs bound, 30 checked, 1 failing" $(SRAM_NETLIST_OUT)/bad/sim.log \
+	  && grep -q "^SRAM_CLOCK FAULT .*u_row_store\.g_bank\[3\]\.u_sram\.u_ram: 1 clock pulses with ce_in 0" \
+	    $(SRAM_NETLIST_OUT)/bad/sim.log \
+	  && grep -q "BENCH PASS" $(SRAM_NETLIST_OUT)/bad/sim.log \
+	  || { echo "the netlist bench failed for another reason"; exit 1; }
 
 # Flat timing
 # The routed top and tiles, at SS and FF, in func and shift, one session
