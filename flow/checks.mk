@@ -6,14 +6,14 @@ CHECKS_OUT := $(BUILD)/checks
 TILE_LEF := $(TILE)/views/pme_tile.lef
 
 .PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
-	reset-x reset-x-bad sram-clocks-netlist sram-clocks-netlist-bad flat-netlists-place flat-timing \
+	reset-x reset-x-bad reset-x-enable-bad sram-clocks-netlist sram-clocks-netlist-bad flat-netlists-place flat-timing \
 	flat-timing-place flat-timing-bad flat-timing-eco flat-timing-eco-bad buffer-counts hold-buffers hold-buffers-bad \
 	repair-buffers repair-buffers-bad power-groups power-groups-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
 own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco
-own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad flat-timing-eco-bad
+own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad reset-x-enable-bad flat-timing-bad flat-timing-eco-bad
 
 # Buffer counts
 # Hold buffers by the place that they serve, and timing and slew buffers by
@@ -220,11 +220,13 @@ outline-check-bad: $(TILE)/2_floorplan.def $(TOP)/3_place.def
 	  || { echo "the outline check missed a fault of the bad cases"; exit 1; }
 
 # Four-state reset simulation
-# The RTL of each level with the SRAM and clock-gate models of sim/. The bad
-# cases skip one reset: cfg_rst_n at the top and rst_n at the tile.
+# The RTL of each level with the SRAM and clock-gate models of sim/. At the
+# top, every SRAM's clock pin and ce_in are checked too. The bad cases skip
+# one reset: cfg_rst_n at the top and rst_n at the tile.
 RESET_X := $(CHECKS_OUT)/reset_x
 SIM_MODELS := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_256x256.sv
-RESET_X_TOP_FILES := $(SIM_MODELS) $(sort $(TILE_RTL) $(TOP_RTL)) $(ROOT)/tb/pme_reset_x_tb.sv
+RESET_X_BENCH := $(ROOT)/tb/pme_reset_x_tb.sv $(ROOT)/tb/pme_reset_x_sram.sv
+RESET_X_TOP_FILES := $(SIM_MODELS) $(sort $(TILE_RTL) $(TOP_RTL)) $(RESET_X_BENCH)
 RESET_X_TILE_FILES := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(TILE_RTL) $(ROOT)/tb/pme_tile_reset_x_tb.sv
 
 # $(call reset_x_run,NAME,TOP,FILES,PLUSARGS): the run's exit status is kept
@@ -241,12 +243,13 @@ reset-x:
 	@status=0; \
 	for run in top tile; do \
 	  echo "four-state reset run of the $$run"; \
-	  grep -E "^(X:|window|samples|payload|cost|unknown|RESET_X)" $(RESET_X)/$$run.log; \
+	  grep -E "^(X:|window|samples|payload|cost|unknown|RESET_X|SRAM_X)" $(RESET_X)/$$run.log; \
 	  if [ "$$(cat $(RESET_X)/$$run.status)" != 0 ] || ! grep -q "^RESET_X PASS" $(RESET_X)/$$run.log; then \
 	    grep -q "^RESET_X" $(RESET_X)/$$run.log || tail -20 $(RESET_X)/$$run.log; \
 	    echo "FAIL reset_x: the $$run run fails (log $(RESET_X)/$$run.log)"; status=1; \
 	  fi; \
 	done; \
+	grep -q "^SRAM_X PASS" $(RESET_X)/top.log || { echo "FAIL reset_x: the top run has no SRAM_X PASS"; status=1; }; \
 	exit $$status
 
 reset-x-bad:
@@ -260,6 +263,26 @@ reset-x-bad:
 	@grep -q "^unknown output: csr_rdata" $(RESET_X)/top_bad.log \
 	  && grep -q "^unknown output: cost_valid" $(RESET_X)/tile_bad.log \
 	  || { echo "the reset runs failed for another reason"; exit 1; }
+
+# The enable bad case keeps the window loader's read_enable through reset,
+# where the RTL clears it, so that the 16 target lines' ce_in and gate
+# enables are unknown until the first frame. The outputs stay known.
+RESET_X_ENABLE_BAD := $(RESET_X)/enable_bad
+RESET_X_LOADER := $(filter %/window_loader.sv,$(TOP_RTL))
+
+reset-x-enable-bad:
+	@mkdir -p $(RESET_X_ENABLE_BAD)
+	@cp $(RESET_X_LOADER) $(RESET_X_ENABLE_BAD)/window_loader.sv
+	@sed -i "s/read_enable <= '0;/read_enable <= read_enable;/" $(RESET_X_ENABLE_BAD)/window_loader.sv
+	@[ $$(diff $(RESET_X_LOADER) $(RESET_X_ENABLE_BAD)/window_loader.sv | grep -c "^>") -eq 1 ] \
+	  || { echo "the enable bad case did not change exactly one line of $(RESET_X_LOADER)"; exit 1; }
+	$(call reset_x_run,top_enable_bad,pme_reset_x_tb,$(filter-out $(RESET_X_LOADER),$(RESET_X_TOP_FILES)) $(RESET_X_ENABLE_BAD)/window_loader.sv,)
+	@echo "four-state reset run with the window loader's read_enable kept through reset, which must fail"
+	@grep -E "^(SRAM_X unknown|SRAM_X (PASS|FAIL)|RESET_X)" $(RESET_X)/top_enable_bad.log
+	@if [ "$$(cat $(RESET_X)/top_enable_bad.status)" = 0 ]; then echo "the enable bad case passed"; exit 1; fi
+	@[ $$(grep -c "^SRAM_X unknown at .*\.g_target\.u_sram\.u_ram: " $(RESET_X)/top_enable_bad.log) -eq 16 ] \
+	  && grep -q "^SRAM_X FAIL" $(RESET_X)/top_enable_bad.log && grep -q "^RESET_X PASS" $(RESET_X)/top_enable_bad.log \
+	  || { echo "the enable bad case failed for another reason"; exit 1; }
 
 # SRAM clock pulses on netlists
 # The top testbench on each netlist of the top with the routed tile, without
