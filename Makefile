@@ -79,9 +79,10 @@ sram-clocks: $(addprefix sram-clocks-,$(BENCH_RUNS))
 sram-clocks-%:
 	$(call bench_list,$(SRAM_CLOCKS)/$*.f,$(DESIGN_RTL),$*,$(ROOT)/tb/pme_sram_clocks.sv)
 	@cd $(SRAM_CLOCKS) && $(call bench_simulate,$*.f,$*.log); status=$$?; \
-	  grep -E "^(SRAM CLOCKS|SRAM_CLOCK FAULT)" $(SRAM_CLOCKS)/$*.log; \
+	  verdict=$$(grep "^SRAM CLOCKS" $(SRAM_CLOCKS)/$*.log); echo "$*: $${verdict:-no verdict}"; \
+	  grep "^SRAM_CLOCK FAULT" $(SRAM_CLOCKS)/$*.log | head -3; \
 	  [ $$status -eq 0 ] && grep -q "BENCH PASS" $(SRAM_CLOCKS)/$*.log && grep -q "$(SRAM_CLOCKS_VERDICT)" $(SRAM_CLOCKS)/$*.log \
-	  || { grep -q "^SRAM CLOCKS" $(SRAM_CLOCKS)/$*.log || tail -5 $(SRAM_CLOCKS)/$*.log; \
+	  || { [ -n "$$verdict" ] || tail -5 $(SRAM_CLOCKS)/$*.log; \
 	       echo "sram-clocks: $* fails (log $(SRAM_CLOCKS)/$*.log)"; exit 1; }
 
 sram-clocks-bad:

@@ -201,7 +201,9 @@ runs what CI runs (`.ci/run` installs pytest and calls it): the model's unit
 tests, a check that the committed test vectors equal a fresh run of their
 generator, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the nine top bench runs with the module-scope proofs' input checks bound
-(`make conditions`, and its bad case),
+(`make conditions`, and its bad case), the same runs with the check that
+each SRAM's clock pin pulses in exactly the cycles in which its ce_in is
+high (`make sram-clocks`, and its bad case),
 the tile through placement with the flow's checks and its scan shift
 simulation, equivalence of the tile's netlist
 with its RTL, `signoff run --early` on both levels, and the floorplan and
@@ -218,8 +220,10 @@ LEF, Liberty, netlist, SPEF and constraints in `build/LEVEL/handoff` (the ECO le
 rebuilds every level and its leakage ECO with their hand-off views, runs the
 sign-off command whole on the tile, the top, the ECO tile and the ECO top,
 and the project's own checks on the routed layouts (threshold-voltage mix,
-outline, four-state reset, flat timing of both hierarchies, scan shift
-simulation), each with its bad case. It fails if any step fails.
+outline, four-state reset with the SRAMs' clock pins and enables, flat timing
+of both hierarchies, scan shift simulation, the top bench's SRAM clock check
+on the synthesized and routed top, and the SRAM enable shares), each with its
+bad case. It fails if any step fails.
 `SIGNOFF_FLAGS=--release` makes the sign-off runs release runs. A whole
 sign-off run of the top takes about an hour and up to 36 GB, so the runs go
 one at a time. For release 1.0 the whole command took 2 h 25 min on 8
