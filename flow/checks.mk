@@ -6,14 +6,14 @@ CHECKS_OUT := $(BUILD)/checks
 TILE_LEF := $(TILE)/views/pme_tile.lef
 
 .PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
-	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad \
-	flat-timing-eco flat-timing-eco-bad buffer-counts hold-buffers hold-buffers-bad repair-buffers \
-	repair-buffers-bad power-groups power-groups-bad
+	reset-x reset-x-bad reset-x-enable-bad sram-clocks-netlist sram-clocks-netlist-bad flat-netlists-place flat-timing \
+	flat-timing-place flat-timing-bad flat-timing-eco flat-timing-eco-bad buffer-counts hold-buffers hold-buffers-bad \
+	repair-buffers repair-buffers-bad power-groups power-groups-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
 own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco
-own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad flat-timing-eco-bad
+own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad reset-x-enable-bad flat-timing-bad flat-timing-eco-bad
 
 # Buffer counts
 # Hold buffers by the place that they serve, and timing and slew buffers by
@@ -220,11 +220,13 @@ outline-check-bad: $(TILE)/2_floorplan.def $(TOP)/3_place.def
 	  || { echo "the outline check missed a fault of the bad cases"; exit 1; }
 
 # Four-state reset simulation
-# The RTL of each level with the SRAM and clock-gate models of sim/. The bad
-# cases skip one reset: cfg_rst_n at the top and rst_n at the tile.
+# The RTL of each level with the SRAM and clock-gate models of sim/. At the
+# top, every SRAM's clock pin and ce_in are checked too. The bad cases skip
+# one reset: cfg_rst_n at the top and rst_n at the tile.
 RESET_X := $(CHECKS_OUT)/reset_x
 SIM_MODELS := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/fakeram_256x64.sv $(ROOT)/sim/fakeram7_256x256.sv
-RESET_X_TOP_FILES := $(SIM_MODELS) $(sort $(TILE_RTL) $(TOP_RTL)) $(ROOT)/tb/pme_reset_x_tb.sv
+RESET_X_BENCH := $(ROOT)/tb/pme_reset_x_tb.sv $(ROOT)/tb/pme_reset_x_sram.sv
+RESET_X_TOP_FILES := $(SIM_MODELS) $(sort $(TILE_RTL) $(TOP_RTL)) $(RESET_X_BENCH)
 RESET_X_TILE_FILES := $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(TILE_RTL) $(ROOT)/tb/pme_tile_reset_x_tb.sv
 
 # $(call reset_x_run,NAME,TOP,FILES,PLUSARGS): the run's exit status is kept
@@ -241,12 +243,13 @@ reset-x:
 	@status=0; \
 	for run in top tile; do \
 	  echo "four-state reset run of the $$run"; \
-	  grep -E "^(X:|window|samples|payload|cost|unknown|RESET_X)" $(RESET_X)/$$run.log; \
+	  grep -E "^(X:|window|samples|payload|cost|unknown|RESET_X|SRAM_X)" $(RESET_X)/$$run.log; \
 	  if [ "$$(cat $(RESET_X)/$$run.status)" != 0 ] || ! grep -q "^RESET_X PASS" $(RESET_X)/$$run.log; then \
 	    grep -q "^RESET_X" $(RESET_X)/$$run.log || tail -20 $(RESET_X)/$$run.log; \
 	    echo "FAIL reset_x: the $$run run fails (log $(RESET_X)/$$run.log)"; status=1; \
 	  fi; \
 	done; \
+	grep -q "^SRAM_X PASS" $(RESET_X)/top.log || { echo "FAIL reset_x: the top run has no SRAM_X PASS"; status=1; }; \
 	exit $$status
 
 reset-x-bad:
@@ -260,6 +263,81 @@ reset-x-bad:
 	@grep -q "^unknown output: csr_rdata" $(RESET_X)/top_bad.log \
 	  && grep -q "^unknown output: cost_valid" $(RESET_X)/tile_bad.log \
 	  || { echo "the reset runs failed for another reason"; exit 1; }
+
+# The enable bad case keeps the window loader's read_enable through reset,
+# where the RTL clears it, so that the 16 target lines' ce_in and gate
+# enables are unknown until the first frame. The outputs stay known.
+RESET_X_ENABLE_BAD := $(RESET_X)/enable_bad
+RESET_X_LOADER := $(filter %/window_loader.sv,$(TOP_RTL))
+
+reset-x-enable-bad:
+	@mkdir -p $(RESET_X_ENABLE_BAD)
+	@cp $(RESET_X_LOADER) $(RESET_X_ENABLE_BAD)/window_loader.sv
+	@sed -i "s/read_enable <= '0;/read_enable <= read_enable;/" $(RESET_X_ENABLE_BAD)/window_loader.sv
+	@[ $$(diff $(RESET_X_LOADER) $(RESET_X_ENABLE_BAD)/window_loader.sv | grep -c "^>") -eq 1 ] \
+	  || { echo "the enable bad case did not change exactly one line of $(RESET_X_LOADER)"; exit 1; }
+	$(call reset_x_run,top_enable_bad,pme_reset_x_tb,$(filter-out $(RESET_X_LOADER),$(RESET_X_TOP_FILES)) $(RESET_X_ENABLE_BAD)/window_loader.sv,)
+	@echo "four-state reset run with the window loader's read_enable kept through reset, which must fail"
+	@grep -E "^(SRAM_X unknown|SRAM_X (PASS|FAIL)|RESET_X)" $(RESET_X)/top_enable_bad.log
+	@if [ "$$(cat $(RESET_X)/top_enable_bad.status)" = 0 ]; then echo "the enable bad case passed"; exit 1; fi
+	@[ $$(grep -c "^SRAM_X unknown at .*\.g_target\.u_sram\.u_ram: " $(RESET_X)/top_enable_bad.log) -eq 16 ] \
+	  && grep -q "^SRAM_X FAIL" $(RESET_X)/top_enable_bad.log && grep -q "^RESET_X PASS" $(RESET_X)/top_enable_bad.log \
+	  || { echo "the enable bad case failed for another reason"; exit 1; }
+
+# SRAM clock pulses on netlists
+# The top testbench on each netlist of the top with the routed tile, without
+# specify blocks and from an unknown state, and the clock check bound to the
+# SRAM models. The bad case is the last netlist with the clock pin of row
+# store SRAM 3 moved to core_clk, ahead of its gate, on the workload run.
+SRAM_NETLIST_OUT := $(CHECKS_OUT)/sram_clocks
+SRAM_TOP_NETLISTS ?= $(TOP)/1_synth.v $(TOP)/6_final.v
+SRAM_TILE_NETLIST ?= $(TILE)/6_final.v
+SRAM_NETLIST_RUNS ?= workload cases wide stress core_reset cfg_reset reset_sweep reset_random registers
+NETLIST_BENCH := python3 $(CHECKS)/netlist_bench.py
+SRAM_CLOCK_BENCH := $(ROOT)/tb/pme_sram_clocks.sv
+SRAM_CLOCK_VERDICT := ^SRAM CLOCKS PASS: 30 SRAMs, [1-9][0-9]* SRAM cycles checked
+SRAM_BAD_NETLIST := $(SRAM_NETLIST_OUT)/bad/pme_top.v
+
+# $(call netlist_bench_run,FOLDER,RUN,TOP NETLIST): a shell command whose
+# status is that of the simulator
+netlist_bench_run = $(NETLIST_BENCH) $(1) $(2) $(3) $(SRAM_TILE_NETLIST) $(SRAM_CLOCK_BENCH) > /dev/null \
+	&& ( $(call scan_simulate,$(1)/run.f,pme_tb,$(1)/sim.log) )
+
+sram-clocks-netlist: $(addprefix sram-clocks-netlist-,$(SRAM_NETLIST_RUNS))
+
+sram-clocks-netlist-%:
+	@status=0; \
+	for netlist in $(SRAM_TOP_NETLISTS); do \
+	  folder=$(SRAM_NETLIST_OUT)/$$(basename $$netlist .v)_$*; \
+	  $(call netlist_bench_run,$$folder,$*,$$netlist); result=$$?; \
+	  verdict=$$(grep "^SRAM CLOCKS" $$folder/sim.log 2>/dev/null); \
+	  echo "$* on $$netlist: $${verdict:-no verdict}"; \
+	  grep "^SRAM_CLOCK FAULT" $$folder/sim.log 2>/dev/null | head -3; \
+	  if [ $$result -ne 0 ] || ! grep -q "BENCH PASS" $$folder/sim.log || ! grep -q "$(SRAM_CLOCK_VERDICT)" $$folder/sim.log; then \
+	    [ -n "$$verdict" ] || tail -5 $$folder/sim.log 2>/dev/null; \
+	    echo "FAIL sram_clocks: $* on $$netlist (log $$folder/sim.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+sram-clocks-netlist-bad:
+	@netlist=$(lastword $(SRAM_TOP_NETLISTS)); \
+	[ -f $$netlist ] || { echo "FAIL read: no $$netlist"; exit 1; }; \
+	mkdir -p $(dir $(SRAM_BAD_NETLIST)); \
+	awk '$$1 == "fakeram7_256x256" && $$2 == "\\u_row_store.g_bank[3].u_sram.u_ram" { inside = 1 } \
+	  inside && sub(/\.clk\([^)]*\)/, ".clk(core_clk)") { inside = 0 } { print }' $$netlist > $(SRAM_BAD_NETLIST); \
+	[ $$(diff $$netlist $(SRAM_BAD_NETLIST) | grep -c "^>") -eq 1 ] \
+	  || { echo "the clock pin of row store SRAM 3 was not found in $$netlist"; exit 1; }
+	@echo "workload on a netlist with the clock of row store SRAM 3 ahead of its gate, which must fail"
+	@if $(call netlist_bench_run,$(SRAM_NETLIST_OUT)/bad,workload,$(SRAM_BAD_NETLIST)); then \
+	  grep "^SRAM CLOCKS" $(SRAM_NETLIST_OUT)/bad/sim.log; echo "the netlist bench passed a bypassed gate"; exit 1; \
+	fi
+	@grep -E "^(SRAM CLOCKS|SRAM_CLOCK FAULT)" $(SRAM_NETLIST_OUT)/bad/sim.log
+	@grep -q "^SRAM CLOCKS FAIL: 30 of 30 SRAMs bound, 30 checked, 1 failing" $(SRAM_NETLIST_OUT)/bad/sim.log \
+	  && grep -q "^SRAM_CLOCK FAULT .*u_row_store\.g_bank\[3\]\.u_sram\.u_ram: 1 clock pulses with ce_in 0" \
+	    $(SRAM_NETLIST_OUT)/bad/sim.log \
+	  && grep -q "BENCH PASS" $(SRAM_NETLIST_OUT)/bad/sim.log \
+	  || { echo "the netlist bench failed for another reason"; exit 1; }
 
 # Flat timing
 # The routed top and tiles, at SS and FF, in func and shift, one session
