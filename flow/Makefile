@@ -26,6 +26,7 @@ TOP_SETUP := $(COMMON) $(FLOW)/pme_top/setup.tcl
 	top-cts top-route top-final top-gds pictures ci clean FORCE
 # Stage files are never removed as intermediates.
 .SECONDARY:
+# The tile comes first, because the top takes its routed results as built.
 all: tile top
 tile: tile-views $(TILE)/pme_tile.gds
 top: $(TOP)/pme_top.gds $(TOP_VIEWS)
@@ -38,6 +39,20 @@ top: $(TOP)/pme_top.gds $(TOP_VIEWS)
 define stamp
 	@mkdir -p $(dir $@)
 	@sha256sum $(filter-out FORCE,$^) | sed 's| $(ROOT)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Stamps of results taken as built
+# A stage that reads another level's results names them here and not as
+# prerequisites. They are checksummed with its inputs, so the stage reruns
+# when they change, but make never rebuilds them for it, and a missing file
+# fails the stamp. The top takes the routed tile this way, because the clock
+# stage's scripts are shared and a change for the top alone would otherwise
+# route the tile again.
+# $(call built_stamp,FILES)
+define built_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) $(filter-out FORCE,$^) | sed 's| $(ROOT)/| |' > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -109,17 +124,17 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 top-equiv: $(TOP)/1_synth.v
 	$(call prove_synthesis,pme_top,$(TOP),$(TOP_RTL),$(SRAM_LIBS) $(TILE)/views_place/pme_tile_slow.lib,core_clk cfg_clk,core_rst_n cfg_rst_n)
 
-$(TOP)/2_floorplan.sum: $(TOP)/1_synth.v $(TOP_SDC) $(TILE_VIEWS) $(TOP_SETUP) $(FLOW)/pme_top/floorplan.tcl \
+$(TOP)/2_floorplan.sum: $(TOP)/1_synth.v $(TOP_SDC) $(TOP_SETUP) $(FLOW)/pme_top/floorplan.tcl \
 		$(FLOW)/pme_top/pdn.tcl $(FLOW)/common/scan_swap.tcl $(FLOW)/common/reports.tcl FORCE
-	$(stamp)
+	$(call built_stamp,$(TILE_VIEWS))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
 	$(call place_and_route,$(FLOW)/pme_top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
-$(TOP)/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) $(TOP_SETUP) $(FLOW)/pme_top/place.tcl \
+$(TOP)/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW)/pme_top/place.tcl \
 		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/pme_top/test_trees.tcl $(FLOW)/common/scan_stitch.tcl \
 		$(TILE)/3_place_scan.txt \
 		$(FLOW)/common/reports.tcl FORCE
-	$(stamp)
+	$(call built_stamp,$(TILE_VIEWS))
 $(TOP)/3_place.odb: $(TOP)/3_place.sum
 	$(call place_and_route,$(FLOW)/pme_top/place.tcl,$(TOP)/3_place.log)
 
@@ -167,8 +182,8 @@ $(TILE)/gds.sum: $(TILE)/6_final.odb $(FLOW)/common/gds.py FORCE
 $(TILE)/pme_tile.gds: $(TILE)/gds.sum
 	$(call merge_gds,pme_tile,$(CELL_LEFS),$(CELL_LAYOUTS))
 
-$(TOP)/gds.sum: $(TOP)/6_final.odb $(TILE)/pme_tile.gds $(FLOW)/common/gds.py FORCE
-	$(stamp)
+$(TOP)/gds.sum: $(TOP)/6_final.odb $(FLOW)/common/gds.py FORCE
+	$(call built_stamp,$(TILE)/pme_tile.gds)
 $(TOP)/pme_top.gds: $(TOP)/gds.sum
 	$(call merge_gds,pme_top,$(CELL_LEFS) $(SRAM_LEFS) $(TILE)/views/pme_tile.lef,$(CELL_LAYOUTS) $(TILE)/pme_tile.gds)
 

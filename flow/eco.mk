@@ -16,25 +16,18 @@ tile-eco-gds: $(TILE_ECO)/pme_tile.gds
 top-eco-gds: $(TOP_ECO)/pme_top.gds
 
 # ECO content stamps
-# The frozen database and SPEF are checksummed by the recipe and are no
-# prerequisites, so that an ECO target never rebuilds a frozen stage. A
-# missing frozen file fails the stamp.
-# $(call eco_stamp,FROZEN FILES)
-define eco_stamp
-	@mkdir -p $(dir $@)
-	@sha256sum $(1) $(filter-out FORCE,$^) | sed 's| $(ROOT)/| |' > $@.new || { rm -f $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
+# The frozen database and SPEF are taken as built, so that an ECO target
+# never rebuilds a frozen stage.
 
 # Swaps
 $(TILE_ECO)/6_final.sum: $(ECO_SCRIPTS) $(TILE_SETUP) $(TILE_SDC) FORCE
-	$(call eco_stamp,$(TILE)/6_final.odb $(TILE)/6_final.spef)
+	$(call built_stamp,$(TILE)/6_final.odb $(TILE)/6_final.spef)
 $(TILE_ECO)/6_final.odb: $(TILE_ECO)/6_final.sum
 	$(call place_and_route,$(FLOW)/eco/leakage.tcl,$(TILE_ECO)/6_final.log,LEVEL=pme_tile)
 	@tail -4 $(TILE_ECO)/6_final_eco.rpt
 
 $(TOP_ECO)/6_final.sum: $(TILE_ECO_VIEWS) $(ECO_SCRIPTS) $(TOP_SETUP) $(TOP_SDC) FORCE
-	$(call eco_stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef)
+	$(call built_stamp,$(TOP)/6_final.odb $(TOP)/6_final.spef)
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_final.sum
 	$(call place_and_route,$(FLOW)/eco/leakage.tcl,$(TOP_ECO)/6_final.log,LEVEL=pme_top)
 	@tail -4 $(TOP_ECO)/6_final_eco.rpt
