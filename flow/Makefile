@@ -132,6 +132,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
 
 $(TOP)/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW)/pme_top/place.tcl \
 		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/pme_top/test_trees.tcl $(FLOW)/common/scan_stitch.tcl \
+		$(FLOW)/common/macro_gates.tcl \
 		$(TILE)/3_place_scan.txt \
 		$(FLOW)/common/reports.tcl FORCE
 	$(call built_stamp,$(TILE_VIEWS))

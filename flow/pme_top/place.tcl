@@ -170,6 +170,17 @@ add_fanin_logic $loop_group {u_hyp_gen.* u_min12.* u_spine_regs.*}
 
 # Global placement
 global_placement -timing_driven -density $place_density
+
+# Macro clock gates
+# Each goes beside its macro's clock pin, where the clock stage joins the
+# gate's clock input to the tree.
+source $root/flow/common/macro_gates.tcl
+foreach inst [early_macros] {
+    set box [[$inst findITerm $cts_macro_clock_pin] getBBox]
+    set gate [macro_gate $inst]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setPlacementStatus PLACED
+}
 source $root/flow/common/scan_stitch.tcl
 source [file join [file dirname [info script]] test_trees.tcl]
 
@@ -184,6 +195,7 @@ write_db $results/3_place.odb
 write_def $results/3_place.def
 estimate_parasitics -placement
 report_stage 3_place
+report_macro_gates 3_place
 
 # Spine crossing
 source [file join [file dirname [info script]] spine_cut.tcl]

@@ -167,8 +167,73 @@ proc port_net {name} {
     return $net
 }
 
+# Test enables of the macro clock gates
+# Placement buffered scan_en before the gates were moved beside their macros.
+# Each gate's test enable is traced back to scan_en and taken off its old
+# net, and then joins the nearest net that carries scan_en, as the test enable
+# of a split gate's copy does. Joined to the tree's own net, the 30 gates
+# along the spine made a tree of nine levels.
+set scan_root [port_net scan_en]
+set macro_enables {}
+foreach inst [early_macros] {
+    set enable [[macro_gate $inst] findITerm SE]
+    set net [$enable getNet]
+    set inverted 0
+    while {$net ne "NULL" && $net ne $scan_root} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set inverted [expr {$inverted ^ [string match INV* [[[$driver getInst] getMaster] getName]]}]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net ne $scan_root || $inverted} {
+        error "test tree: the test enable of [[$enable getInst] getName] does not come from scan_en"
+    }
+    set net [$enable getNet]
+    $enable disconnect
+    while {$net ne $scan_root && ![llength [load_points $net]]} {
+        set driver [[driver_of $net] getInst]
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    lappend macro_enables $enable
+}
+
+# Nets that carry scan_en, behind an even count of inverters, with the place
+# of their drivers
+proc scan_en_nets {net inverted} {
+    set found {}
+    if {!$inverted} {
+        lappend found [list $net {*}[driver_point $net]]
+    }
+    foreach point [load_points $net] {
+        set inst [[lindex $point 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} {
+            continue
+        }
+        set branch [[$inst findITerm Y] getNet]
+        if {$branch ne "NULL" && ![llength [$branch getBTerms]]} {
+            lappend found {*}[scan_en_nets $branch [expr {$inverted ^ [string match INV* $master]}]]
+        }
+    }
+    return $found
+}
+set carriers [scan_en_nets $scan_root 0]
+foreach enable $macro_enables {
+    lassign [lrange [pin_point $enable] 1 2] x y
+    set best [lindex [lsort -real -index 0 [lmap carrier $carriers {
+        lassign $carrier net cx cy
+        list [expr {abs($cx - $x) + abs($cy - $y)}] $net
+    }]] 0 1]
+    $enable connect $best
+}
+
 set test_tree_buffers {}
-test_tree [port_net scan_en] scan_en
+test_tree $scan_root scan_en
 test_tree [port_net test_mode] test_mode
 set inverse [$block findNet scan_en_n]
 if {$inverse ne "NULL"} {
