@@ -148,7 +148,8 @@ top-check: $(TOP)/3_place.odb
 STAGE_INPUTS = $(ROOT)/constraints/%.sdc $(FLOW)/%/setup.tcl $(COMMON) $(FLOW)/common/reports.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 $(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb $(FLOW)/common/cts.tcl $(FLOW)/common/gate_split.tcl \
-		$(FLOW)/common/early_macros.tcl $(FLOW)/common/scan_restitch.tcl $(STAGE_INPUTS) FORCE
+		$(FLOW)/common/early_macros.tcl $(FLOW)/common/macro_gates.tcl $(FLOW)/common/scan_restitch.tcl \
+		$(STAGE_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum
 	$(call place_and_route,$(FLOW)/common/cts.tcl,$(@D)/4_cts.log,LEVEL=$*)
@@ -158,7 +159,8 @@ $(BUILD)/%/5_route.sum: $(BUILD)/%/4_cts.odb $(FLOW)/common/route.tcl $(STAGE_IN
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.sum
 	$(call place_and_route,$(FLOW)/common/route.tcl,$(@D)/5_route.log,LEVEL=$*)
 
-$(BUILD)/%/6_final.sum: $(BUILD)/%/5_route.odb $(FLOW)/common/final.tcl $(FLOW)/common/final_report.tcl $(STAGE_INPUTS) FORCE
+$(BUILD)/%/6_final.sum: $(BUILD)/%/5_route.odb $(FLOW)/common/final.tcl $(FLOW)/common/final_report.tcl \
+		$(FLOW)/common/macro_gates.tcl $(STAGE_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sum
 	$(call place_and_route,$(FLOW)/common/final.tcl,$(@D)/6_final.log,LEVEL=$*)

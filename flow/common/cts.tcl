@@ -6,16 +6,17 @@ open_stage $results/3_place.odb
 hook pre_cts
 
 # Macros clocked early
-# Their clock pins leave the net before the tree is built and join the tree
-# afterwards, at a net that arrives earlier than the flops.
+# Each is clocked through a clock gate of its own. The gate's clock input
+# leaves the net before the tree is built and joins the tree afterwards, at a
+# net that arrives earlier than the flops.
+source $root/flow/common/macro_gates.tcl
 set block [ord::get_db_block]
-set early_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $cts_early_macros} {
-        set pin [$inst findITerm $cts_macro_clock_pin]
-        lappend early_pins $pin [[$pin getNet] getName]
-        $pin disconnect
-    }
+set early_gates {}
+foreach inst [early_macros] {
+    set gate [macro_gate $inst]
+    set input [$gate findITerm CLK]
+    dict set early_gates $gate [list $inst [[$input getNet] getName]]
+    $input disconnect
 }
 
 if {[info exists cts_gate_span]} {
@@ -30,7 +31,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
 hook post_cts
-if {[llength $early_pins]} {
+if {[dict size $early_gates]} {
     source $root/flow/common/early_macros.tcl
 }
 
@@ -55,3 +56,6 @@ write_def $results/4_cts.def
 estimate_parasitics -placement
 report_stage 4_cts
 report_clocks 4_cts
+if {[dict size $early_gates]} {
+    report_macro_gates 4_cts
+}

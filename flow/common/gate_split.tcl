@@ -38,9 +38,10 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [$master getName]]} {
         continue
     }
+    # An early macro's gate is off the clock net here and stays whole
     set output [$inst findITerm GCLK]
     set gated [$output getNet]
-    if {$gated eq "NULL"} {
+    if {$gated eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
         continue
     }
     set sinks {}

@@ -74,14 +74,21 @@ set hold_cells {*/HB*xp67_ASAP7_75t_*}
 set cts_gate_span 120
 # The SRAMs are clocked 60 ps ahead of the flops, which their read paths
 # allow, for the 50 ps of hold that their inputs ask (design review R12).
+# Each SRAM is clocked through a gate of its own beside its clock pin, and
+# the gate's clock input joins the tree earlier by the delay of the gate and
+# its buffer.
 set cts_early_macros {fakeram_256x64 fakeram7_256x256}
 set cts_macro_clock_pin clk
 set cts_macro_advance 60
 set cts_macro_window 30
+# The sign-off holds clock pins to 60 ps of slew at TT, and the flow measures
+# at SS. An ICGx1 on a 25 fF SRAM pin gave about 290 ps there, so each gate
+# drives its SRAM through a buffer, which gives about 27 ps.
+set cts_macro_slew 60
 set cts_macro_buffer BUFx12f_ASAP7_75t_L
-# The buffer with the wire from its tree net adds about 50 ps at SS.
-set cts_macro_buffer_delay 50
 set cts_macro_radius 80
+# Gates whose SRAM misses the window are joined again, twice at most
+set cts_macro_passes 3
 # The top's own flops are stitched again in the tree's order once it is built
 set scan_restitch 1
 
