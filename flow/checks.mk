@@ -8,12 +8,13 @@ TILE_LEF := $(TILE)/views/pme_tile.lef
 .PHONY: own-checks own-checks-bad vt-mix vt-mix-bad vt-mix-eco vt-mix-eco-bad outline-check outline-check-bad \
 	reset-x reset-x-bad flat-netlists-place flat-timing flat-timing-place flat-timing-bad \
 	flat-timing-eco flat-timing-eco-bad buffer-counts hold-buffers hold-buffers-bad repair-buffers \
-	repair-buffers-bad power-groups power-groups-bad
+	repair-buffers-bad power-groups power-groups-bad sram-power sram-power-bad
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
-own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco
-own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad flat-timing-eco-bad
+own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco sram-power
+own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad flat-timing-bad flat-timing-eco-bad \
+	sram-power-bad
 
 # Buffer counts
 # Hold buffers by the place that they serve, and timing and slew buffers by
@@ -116,6 +117,37 @@ power-groups-bad:
 	@grep -q "^FAIL read: .*the header is .*total_mw" $(BAD_COUNTS)/power.txt \
 	  || { cat $(BAD_COUNTS)/power.txt; echo "the power groups failed for another reason"; exit 1; }
 	@grep "^FAIL" $(BAD_COUNTS)/power.txt
+
+# SRAM power
+# The Liberty power of the top's SRAMs in the sign-off's power table, on the
+# workload at TT, must stay within SRAM_POWER_LIMIT_MW, and the table must
+# hold exactly the SRAMs of SRAM_COUNTS. The bad case is the same table with
+# every SRAM's power ten times over, near the ungated SRAMs of release 1.1.
+SRAM_POWER := python3 $(CHECKS)/sram_power.py
+SRAM_POWER_TABLE ?= $(SIGNOFF_OUT)/pme_top/power/instances.tsv
+SRAM_POWER_LIMIT_MW := 25
+SRAM_COUNTS := fakeram_256x64=26 fakeram7_256x256=4
+BAD_SRAM_POWER := $(CHECKS_OUT)/sram_power_bad
+
+sram-power:
+	@$(SRAM_POWER) $(SRAM_POWER_TABLE) $(SRAM_POWER_LIMIT_MW) $(SRAM_COUNTS)
+
+# awk writes the products with all their digits, so that each row's parts
+# still add up to its total.
+sram-power-bad:
+	@[ -f $(SRAM_POWER_TABLE) ] || { echo "FAIL read: no $(SRAM_POWER_TABLE)"; exit 1; }
+	@mkdir -p $(BAD_SRAM_POWER)
+	@awk -F '\t' -v OFS='\t' -v CONVFMT=%.17g '$$2 ~ /^fakeram/ { for (i = 3; i <= 6; i++) $$i *= 10 } { print }' \
+	  $(SRAM_POWER_TABLE) > $(BAD_SRAM_POWER)/instances.tsv
+	@cmp -s $(SRAM_POWER_TABLE) $(BAD_SRAM_POWER)/instances.tsv && { echo "no SRAM row was changed"; exit 1; } || true
+	@echo "SRAM power of a table with every SRAM ten times over, which must fail"
+	@if $(SRAM_POWER) $(BAD_SRAM_POWER)/instances.tsv $(SRAM_POWER_LIMIT_MW) $(SRAM_COUNTS) \
+	    > $(BAD_SRAM_POWER)/power.txt; then \
+	  cat $(BAD_SRAM_POWER)/power.txt; echo "the SRAM power check passed SRAMs ten times over"; exit 1; \
+	fi
+	@grep -q "^FAIL power: 30 SRAMs draw" $(BAD_SRAM_POWER)/power.txt && ! grep -q "^FAIL \(read\|count\)" $(BAD_SRAM_POWER)/power.txt \
+	  || { cat $(BAD_SRAM_POWER)/power.txt; echo "the SRAM power check failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_SRAM_POWER)/power.txt
 
 # Threshold-voltage mix
 # Every stage DEF of both levels. The bad case is the placed tile with every
