@@ -706,14 +706,20 @@ once for each 120 um, west to east, and each copy, with the same enable and
 test inputs, takes the registers of its stretch.
 
 Every SRAM input needs 50 ps of hold (55 ps with the derate), and every tile
-input is late by the tile's own insertion delay. The SRAMs leave the clock
-net while the tree is built. Afterwards each gets a buffer of its own beside
-its clock pin, fed from an ungated tree net within 80 um whose driver
-arrives in a 30 ps window. The window is chosen so that the SRAM is clocked
-about 60 ps before the flops' mean. A 25 fF SRAM clock pin hung straight on
-a leaf net would slow that net by tens of picoseconds. The SRAMs' read
-paths allow the 60 ps, and their read data (at least 196 ps after the clock
-at FF) still reaches its registers after their hold edge.
+input is late by the tile's own insertion delay. Each SRAM is clocked
+through a clock gate of its own, which is placed beside the SRAM's clock
+pin. The gate's clock input leaves the clock net while the tree is built.
+Afterwards it joins an ungated tree net within 80 um whose driver arrives in
+a 30 ps window, chosen so that the SRAM is clocked about 60 ps before the
+flops' mean. The window allows for the delay from the tree net through the
+gate and a buffer to the SRAM pin, which the flow measures (75 to 105 ps at
+SS). The buffer is needed because the gate alone drives the 25 fF pin with
+about 290 ps of slew at SS (about 240 ps at TT by Liberty), and sign-off
+allows 60 ps at a clock pin at TT. A gate whose SRAM misses the window is joined again, twice at most. The SRAMs'
+read paths allow the 60 ps, and their read data (at least 196 ps after the
+clock at FF) still reaches its registers after their hold edge. The gate's
+enable must be set up before the gate's own clock, about 140 ps before the
+flops' mean.
 
 The stream and field registers at the west end are port registers, and
 their clock must arrive within 5% of the period (47 ps) of their mean at
