@@ -83,7 +83,8 @@ proc tree_tap {gate clock_root target} {
             }
         }
     }
-    if {$best eq ""} {
+    set inside [expr {$best ne ""}]
+    if {!$inside} {
         set best $latest
     }
     if {$best eq ""} {
@@ -91,14 +92,14 @@ proc tree_tap {gate clock_root target} {
             $clock_root $cts_macro_radius [$gate getName] $target]
     }
     dict incr taken [lindex $best 0]
-    return [lrange $best 0 5]
+    return [list [lrange $best 0 5] $inside]
 }
 
 # First joins, for the bare target
 set taken {}
 set joined {}
 dict for {gate entry} $early_gates {
-    set tap [tree_tap $gate [lindex $entry 1] $macro_target]
+    set tap [lindex [tree_tap $gate [lindex $entry 1] $macro_target] 0]
     [$gate findITerm CLK] connect [lindex $tap 0]
     dict set joined $gate $tap
 }
@@ -134,7 +135,14 @@ estimate_parasitics -placement
 # Joins again
 # A gate's pin and wire slow the net that it joins, so each gate whose macro
 # misses the window is joined again, for the target less its delay from the
-# tree as now measured, with the nets' arrivals as they now stand.
+# tree as now measured, with the nets' arrivals as they now stand. Where no
+# net within cts_macro_radius arrives in the window and the macro comes
+# early, one more cts_macro_pad goes in front of the gate instead.
+set pads 0
+set inputs {}
+dict for {gate entry} $early_gates {
+    dict set inputs $gate [$gate findITerm CLK]
+}
 for {set pass 1} {$pass < $cts_macro_passes} {incr pass} {
     set taps [lmap tap $taps {lreplace $tap 1 1 [get_property [get_pins [lindex $tap 5]] arrival_max_rise]}]
     set misses {}
@@ -142,28 +150,47 @@ for {set pass 1} {$pass < $cts_macro_passes} {incr pass} {
         set inst [lindex [dict get $early_gates $gate] 0]
         set arrival [get_property [get_pins [$inst getName]/$cts_macro_clock_pin] arrival_max_rise]
         set delay [expr {$arrival - [get_property [get_pins [lindex $tap 5]] arrival_max_rise]}]
-        if {$arrival > $macro_target || $arrival < $macro_target - $cts_macro_window} {
-            dict set misses $gate $delay
+        set early [expr {$arrival < $macro_target - $cts_macro_window}]
+        if {$early || $arrival > $macro_target} {
+            dict set misses $gate [list $delay $early]
         }
     }
     if {![dict size $misses]} {
         break
     }
-    dict for {gate delay} $misses {
-        set input [$gate findITerm CLK]
+    set padded 0
+    dict for {gate miss} $misses {
+        lassign $miss delay early
+        set input [dict get $inputs $gate]
         dict incr taken [$input getNet] -1
         $input disconnect
-        set tap [tree_tap $gate [lindex [dict get $early_gates $gate] 1] [expr {$macro_target - $delay}]]
+        lassign [tree_tap $gate [lindex [dict get $early_gates $gate] 1] [expr {$macro_target - $delay}]] tap inside
+        if {$early && !$inside} {
+            set name [$gate getName]_clock_pad_[incr pads]
+            set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cts_macro_pad] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            [$pad findITerm Y] connect $net
+            $input connect $net
+            $pad setLocation {*}[$gate getLocation]
+            $pad setPlacementStatus PLACED
+            set input [$pad findITerm A]
+            dict set inputs $gate $input
+            incr padded
+        }
         $input connect [lindex $tap 0]
         dict set joined $gate $tap
     }
+    if {$padded} {
+        detailed_placement
+    }
     estimate_parasitics -placement
-    puts "early macros: [dict size $misses] gates joined again"
+    puts "early macros: [dict size $misses] gates joined again, $padded of them behind one more $cts_macro_pad"
 }
 
 # Arrival at the macros, with their own wires
 set pins {}
-set inside 0
+set in_window 0
 dict for {gate entry} $early_gates {
     set name [[lindex $entry 0] getName]/$cts_macro_clock_pin
     set arrival [get_property [get_pins $name] arrival_max_rise]
@@ -171,7 +198,7 @@ dict for {gate entry} $early_gates {
     set tap [dict get $joined $gate]
     lappend pins $arrival
     if {$arrival <= $macro_target && $arrival >= $macro_target - $cts_macro_window} {
-        incr inside
+        incr in_window
     }
     puts [format "early macros: %s on %s at %.1f ps, target %.1f ps, %.1f ps from the tree, slew %.1f ps" $name \
         [[lindex $tap 0] getName] $arrival $macro_target \
@@ -180,6 +207,6 @@ dict for {gate entry} $early_gates {
         error [format "early macros: %s has %.1f ps of slew, over %.0f ps" $name $slew $cts_macro_slew]
     }
 }
-puts [format "early macros: %d macros at %.1f to %.1f ps, %d inside the window %.1f to %.1f ps, %d buffers" \
-    [llength $pins] [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $inside \
-    [expr {$macro_target - $cts_macro_window}] $macro_target $buffers]
+puts [format "early macros: %d macros at %.1f to %.1f ps, %d inside the window %.1f to %.1f ps, %d buffers, %d pads" \
+    [llength $pins] [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $in_window \
+    [expr {$macro_target - $cts_macro_window}] $macro_target $buffers $pads]

@@ -87,8 +87,11 @@ set cts_macro_window 30
 set cts_macro_slew 60
 set cts_macro_buffer BUFx12f_ASAP7_75t_L
 set cts_macro_radius 80
-# Gates whose SRAM misses the window are joined again, twice at most
-set cts_macro_passes 3
+# Gates whose SRAM misses the window are joined again, four times at most,
+# and an early one with no net in its window gets a buffer in front, about
+# 28 ps at SS.
+set cts_macro_passes 5
+set cts_macro_pad BUFx2_ASAP7_75t_L
 # The top's own flops are stitched again in the tree's order once it is built
 set scan_restitch 1
 
