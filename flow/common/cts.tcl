@@ -34,6 +34,9 @@ hook post_cts
 if {[dict size $early_gates]} {
     source $root/flow/common/early_macros.tcl
 }
+if {[info exists cts_port_margin]} {
+    source $root/flow/common/port_clocks.tcl
+}
 
 # Constraints with the tree built
 set ::clock_tree_built 1

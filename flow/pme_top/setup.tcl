@@ -92,6 +92,8 @@ set cts_macro_radius 80
 # 28 ps at SS.
 set cts_macro_passes 5
 set cts_macro_pad BUFx2_ASAP7_75t_L
+# Half the 47 ps that port registers may lie from their mean
+set cts_port_margin 24
 # The top's own flops are stitched again in the tree's order once it is built
 set scan_restitch 1
 
