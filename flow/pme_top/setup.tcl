@@ -102,6 +102,8 @@ set signal_layers M2-M7
 set clock_layers M2-M7
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 set route_iterations 64
+set route_shift_hold 1
+set route_shift_hold_cell HB1xp67_ASAP7_75t_R
 
 # Fill
 set fill_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
