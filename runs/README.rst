@@ -397,6 +397,50 @@ below the table say what each deciding run showed.
      - 4 (router), sign-off DRC not run
      - 66,635 (tile 24,821)
      - not recorded
+   * - 35
+     - pme_top, SRAMs clocked early through their gates
+     - 51ac123
+     - routed, partial sign-off (slack, clocks, power)
+     - 0 (sign-off +24.7)
+     - 0
+     - +17.3 / +0.8 (sign-off, shift at FF)
+     - 0 on the tracks
+     - 4 (router)
+     - 71,687
+     - 123,146 (75%)
+   * - 36
+     - pme_top, run 35 with pads to the window (trial)
+     - 0a856d3
+     - routed, flow report
+     - -1.9 (output ports)
+     - -3.7
+     - +14.2 / +5.1
+     - 0 on the tracks
+     - not checked
+     - 70,297
+     - not recorded
+   * - 37
+     - pme_top, run 36 with port clocks
+     - 6a671d3
+     - routed, partial sign-off (slack, clocks, power)
+     - 0 (sign-off +28.8)
+     - 0
+     - fails: -0.2 in shift at FF (sign-off)
+     - 0 on the tracks
+     - not checked
+     - 70,260
+     - 123,028 (75%)
+   * - 38
+     - pme_top and its ECO, run 37 with shift hold cells
+     - ff5d08a
+     - routed, ECO, partial sign-off (slack, clocks, power)
+     - 0 (sign-off +21.6, ECO +21.6)
+     - 0
+     - +26.3 / +5.9 (sign-off)
+     - 0 on the tracks
+     - 4 (router), sign-off DRC not run
+     - 70,803
+     - 123,060 (75%)
 
 Records
 -------
@@ -414,4 +458,5 @@ Records
 * ``13_top_scan_path.rst``: the tile chains carried in the top's RTL, the test nets' buffer trees, and runs 21 to 25
 * ``14_release.rst``: release 1.0, one ``make signoff`` with release runs from a clean clone, its duration, memory and figures
 * ``15_top_recovery.rst``: what release 1.0's buffers served, no crosstalk repair at the top, the restitch after the clock tree and delay cells for hold, runs 27 to 34
+* ``16_sram_clock_gates.rst``: the SRAMs clocked early through their own clock gates, pads to their window, port clocks kept together and shift hold at routing, runs 35 to 38
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence
