@@ -712,18 +712,22 @@ pin. The gate's clock input leaves the clock net while the tree is built.
 Afterwards it joins an ungated tree net within 80 um whose driver arrives in
 a 30 ps window, chosen so that the SRAM is clocked about 60 ps before the
 flops' mean. The window allows for the delay from the tree net through the
-gate and a buffer to the SRAM pin, which the flow measures (75 to 105 ps at
+gate and a buffer to the SRAM pin, which the flow measures (75 to 120 ps at
 SS). The buffer is needed because the gate alone drives the 25 fF pin with
 about 290 ps of slew at SS (about 240 ps at TT by Liberty), and sign-off
-allows 60 ps at a clock pin at TT. A gate whose SRAM misses the window is joined again, twice at most. The SRAMs'
-read paths allow the 60 ps, and their read data (at least 196 ps after the
-clock at FF) still reaches its registers after their hold edge. The gate's
-enable must be set up before the gate's own clock, about 140 ps before the
-flops' mean.
+allows 60 ps at a clock pin at TT. A gate whose SRAM misses the window is
+joined again, up to four times, and one that finds no net in its window
+within 80 um gets a small buffer (about 28 ps at SS) in front of it each
+time. The SRAMs' read paths allow the 60 ps, and their read data (at least
+196 ps after the clock at FF) still reaches its registers after their hold
+edge. The gate's enable must be set up before the gate's own clock, about
+140 ps before the flops' mean.
 
-The stream and field registers at the west end are port registers, and
-their clock must arrive within 5% of the period (47 ps) of their mean at
-every corner. The hold buffers that remain are counted in the top's cells.
+The stream and field registers at the west end are port registers, and their
+clock must arrive within 5% of the period (47 ps) of their mean at every
+corner. After the tree is built, a leaf or gate whose port registers arrive
+more than 24 ps before that mean gets a small buffer in front of it. The
+hold buffers that remain are counted in the top's cells.
 
 Power grid
 ----------
