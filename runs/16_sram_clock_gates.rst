@@ -141,13 +141,24 @@ the spine's candidate registers (2,769 on D of ``u_spine_regs`` against
 them at SS, where in run 34 they came 37 ps after them. Which placement step moved the registers was
 not traced.
 
+Other checks on run 38
+----------------------
+
+The scan shift simulation passed every chain of the routed top's netlist
+(``SCAN PASS``), flat timing of the routed top with its twelve tiles passed
+in func and shift at SS and FF (setup +10.0 ps and hold +5.7 ps at worst),
+the ECO's own timing sessions passed (setup +9.6 ps at SS, hold +5.7 ps at
+FF, frozen and ECO alike), and the placed top passed the floorplan check,
+the flow's check of the placed stage, the threshold-voltage mix and the
+outline check.
+
 What was not run
 ----------------
 
 On runs 35 to 38 the sign-off command's electrical, DRC, LVS, IR drop,
 grid, routing, placement, equivalence, bench, coverage, mutants,
 gate-level simulation and the other checks were not run, and no whole or
-release run was made. The scan shift simulation, flat timing and the ECO's
-own timing sessions were not run on the new layouts. The bench's check that
-each SRAM is clocked only while its ``ce_in`` is high belongs to the
-testbench, which this work did not change.
+release run was made. Flat timing of the ECO top, the GDS merge and the
+hand-off views were not run on the new layouts. The bench's check that each
+SRAM is clocked only while its ``ce_in`` is high belongs to the testbench,
+which this work did not change.
