@@ -36,11 +36,16 @@ network, 10.54 in the registers and 15.70 in the logic, of which the timing
 and slew buffers draw 12.05 and the hold buffers 0.58. The rest is the
 tiles (12 x 8.11 mW), the SRAMs' Liberty power (89.61 mW, all of it clock
 pin energy, which the model charges every cycle whatever ``ce_in`` is) and
-93.0 mW that the report adds on top of the table. That last figure equals
-the stated SRAM power of the specification's limits (26 x 2.5 + 4 x 7.0 mW),
-so the SRAMs appear to be counted twice; we only read the report and did
-not look further. So the top's own share is about 33 mW, not the 122 mW
-that taking the tiles and the stated SRAM power off the total suggests.
+93.0 mW that the report adds on top of the table. The sign-off command adds
+a macro's stated power from the configuration to each of its instances (its
+help on layout, power section), and the top's limits state 2.5 mW for each
+line SRAM and 7.0 mW for each row store, which the specification takes as
+the basis of the static IR drop. So the total counts every SRAM twice, once
+with its Liberty power in the table and once with its stated power
+(26 x 2.5 + 4 x 7.0 = 93.0 mW). Without the stated power the workload draws
+219.78 mW on release 1.0's top and 217.47 mW on run 34's. The top's own
+share is about 33 mW, not the 122 mW that taking the tiles and the stated
+SRAM power off the total suggests.
 
 The fixes
 ---------
@@ -176,10 +181,57 @@ the top fell from +42.0 to +33.5 ps: the sharper edges that the crosstalk
 repair bought were also faster, and the repair now stops nearer its target.
 Port skew rose from 25.2 to 34.7 ps against a limit of 47.2 ps. The port
 registers are clocked 44 ps earlier than in release 1.0 and the tree is
-built on another placement; which branch now sets the skew was not traced.
+built on another placement. The next section names the registers that set
+the skew.
 The ECO top keeps 82.7% RVT against 91.5%, because most of release 1.0's
 10,447 swaps were crosstalk and hold buffers with slack to spare, which
 are gone. Its setup at SS is better (+28.8 against +22.1 ps).
+
+Port skew of run 34
+-------------------
+
+The sign-off clocks check names the register that sets the skew at each
+corner. In release 1.0 it was an early one, in run 34 a late one:
+
+::
+
+   release 1.0  port_skew/func/SS/core_clk 0.02522 ns (at most 0.04715), u_field_io.out_head[110]$_DFF_P_/CLK at 0.5206, mean 0.5458
+   run 34       port_skew/func/SS/core_clk 0.034673 ns (at most 0.04715), scan_head[8]$_DFF_P_/CLK at 0.5364, mean 0.5017
+   run 34       port_skew/func/TT/core_clk 0.026726 ns (at most 0.04715), scan_head[10]$_DFF_P_/CLK at 0.4032, mean 0.3765
+
+To see the whole set we read both routed databases with the flow's own SPEF
+and SS views in the router's timer (a scratch script, not kept), took the
+registers in the fan-out of the core_clk input ports and the fan-in of the
+output ports, scan ports included, and walked each register's clock net
+back to the root. Its arrivals are about 25 ps later than the sign-off
+command's own extraction gives. On run 34 it finds the same latest
+register; on release 1.0 it finds ``scan_head[12]`` earliest, where the
+sign-off command named ``u_field_io.out_head[110]``. Against the mean
+of the 457 port registers:
+
+===================  ==================  ==================
+registers            release 1.0         run 34
+===================  ==================  ==================
+``scan_head[0:14]``  -24.4 to +25.5 ps   -17.7 to +28.5 ps
+latest               ``scan_head[10]``   ``scan_head[8]``
+earliest             ``scan_head[12]``   ``u_field_io.out_head[43]``, -23.5 ps
+===================  ==================  ==================
+
+The skew is set by the first head stage of the core scan chains
+(``scan_head``), not by the stream or field registers. The 15 head
+registers sit with their chains, at x = 68 to 315 um, not beside the
+scan_in pins at the west edge, and each hangs on whichever leaf of the
+tree is near it. In run 34, ten of the 15 are 11 to 28.5 ps late. The
+latest, ``scan_head[8]`` at (254.6, 90.5) um, is reached through 16
+buffers, from ``clkbuf_7_3__f_core_clk`` over three chained leaf buffers
+(``clkbuf_leaf_14``, ``_21`` and ``_31``) and ``clkbuf_11_7_0`` and
+``clkbuf_12_5__f`` to its leaf ``clkbuf_leaf_198_core_clk``. Three more of
+the late ones (``scan_head[3]``, ``[4]`` and ``[5]``) share the branch under
+``clkbuf_9_1__f_core_clk`` and ``clkbuf_11_9__f_core_clk``. The early side
+is the field output register behind its clock gate
+(``u_field_io.u_out_head_gate``), 21 to 23.5 ps early, as in release 1.0.
+Nothing of the layout was changed for this; a fix would place the head
+registers by the west edge or give them a leaf of their own.
 
 What was not run
 ----------------

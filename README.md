@@ -63,6 +63,7 @@ session and has not been run.
 | hold buffers | 9,602 | 3,568 | 9,602 | 3,568 | `hold-buffers` |
 | timing and slew buffers | 19,621 | 15,844 | 19,621 | 15,844 | `repair-buffers` |
 | power at TT, workload | 312.78 mW | 310.47 mW | 311.28 mW | 309.45 mW | sign-off power |
+| the same without the SRAMs' stated power (93.0 mW) | 219.78 mW | 217.47 mW | 218.28 mW | 216.45 mW | sign-off power less 26 x 2.5 + 4 x 7.0 mW |
 | the top's own standard cells | 32.82 mW | 30.51 mW | 31.98 mW | 30.15 mW | `power-groups` |
 | setup, func, SS | +42.0 ps | +33.5 ps | +22.1 ps | +28.8 ps | sign-off slack |
 | hold, FF | +5.7 ps | +9.0 ps | +5.7 ps | +9.0 ps | sign-off slack |
@@ -76,6 +77,12 @@ Slack, electrical, clocks and equivalence passed in the sign-off command's
 runs on run 34's top, and slack, clocks and power on its ECO top. Port skew
 and the top's setup slack at SS are worse than release 1.0's and still
 within their limits; runs/15_top_recovery.rst gives what is known of why.
+
+The sign-off command adds each macro's stated power from the configuration
+to its instances, beside the Liberty power in its table. The top's limits
+state 2.5 mW for a line SRAM and 7.0 mW for a row store, the specification's
+basis of the static IR drop, so the sign-off total counts every SRAM twice.
+The tables give the total with and without those 93.0 mW.
 
 ## Targets and measured results
 
@@ -98,6 +105,7 @@ worst over both modes unless a mode is named.
 | cells swapped by the ECO | | | 3,718 | | 10,447 | ECO stage |
 | leakage at TT, the top's SRAMs included | recovered by the ECO | 28.5 uW | 23.3 uW | 4.06 mW | 3.93 mW | sign-off |
 | power at TT, workload | | 8.11 mW | 8.06 mW | 312.8 mW | 311.3 mW | sign-off |
+| the same without the SRAMs' stated power | | 8.11 mW | 8.06 mW | 219.8 mW | 218.3 mW | sign-off, less 93.0 mW |
 | static IR drop, VDD / VSS | tile 0.5%, top 1.5% | 0.18 / 0.18% | 0.18 / 0.18% | 0.59 / 0.76% | 0.59 / 0.75% | sign-off |
 | port skew, core_clk, SS | within 5% of the period (47.2 ps) of the mean | 7.3 ps | 7.3 ps | 25.2 ps | 25.2 ps | sign-off |
 | clock insertion of port registers, SS | | 224 ps | 224 ps | 546 ps | 546 ps | sign-off |
