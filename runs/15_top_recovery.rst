@@ -6,8 +6,8 @@ counted its buffers on the release layout (run 26) with the new counting
 scripts (``make -f flow/Makefile buffer-counts power-groups``,
 flow/checks/README.rst), changed the flow at three causes, and rebuilt the
 top from its floorplan. The tile was not changed: its rebuilt DEF has the
-same SHA-256 as release 1.0's. Release 1.1 is not made yet. Its release run
-must start first in a session, and it has not been run.
+same SHA-256 as release 1.0's. Run 34's layout became release 1.1
+(runs/16_release_1_1.rst).
 
 What the buffers served
 -----------------------

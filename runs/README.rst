@@ -397,6 +397,17 @@ below the table say what each deciding run showed.
      - 4 (router), sign-off DRC not run
      - 66,635 (tile 24,821)
      - not recorded
+   * - 35
+     - release 1.1: run 34's layouts from a clean clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - b88943e
+     - GDS, ECO, release sign-off of all four
+     - 0 (sign-off +33.5, ECO +28.8)
+     - 0
+     - +26.6 / +9.0 (sign-off)
+     - 0 on the tracks
+     - 0 (sign-off routing), sign-off DRC clean
+     - 66,635 (tile 24,821)
+     - not recorded
 
 Records
 -------
@@ -414,4 +425,5 @@ Records
 * ``13_top_scan_path.rst``: the tile chains carried in the top's RTL, the test nets' buffer trees, and runs 21 to 25
 * ``14_release.rst``: release 1.0, one ``make signoff`` with release runs from a clean clone, its duration, memory and figures
 * ``15_top_recovery.rst``: what release 1.0's buffers served, no crosstalk repair at the top, the restitch after the clock tree and delay cells for hold, runs 27 to 34
+* ``16_release_1_1.rst``: release 1.1, the first start that the sign-off command refused, the recorded figures, and the release run's duration, memory and figures
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence

@@ -1,9 +1,54 @@
 Sign-off report excerpts
 ========================
 
-Lines from the sign-off command's runs: the release runs of release 1.0,
+Lines from the sign-off command's runs: the release runs of releases 1.0 and 1.1,
 the partial runs of the CI sequence, and the whole runs that came before the
 release. Only a ``SIGNOFF PASS`` line is signed off.
+
+Release 1.1
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit b88943e
+(run 35, ``16_release_1_1.rst``), one level after the other:
+
+.. code-block:: text
+
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.1118 period_ns=0.943 setup_slack_ns=0.023003 hold_slack_ns=0.008054 timed_endpoints=12206 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: bench_cycles_per_pixel=5 synth_cells=44797 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10193 wire_length_um=1.7713e+06 power_mw=310.47 period_ns=0.943 setup_slack_ns=0.033547 hold_slack_ns=0.009 timed_endpoints=70829 exceptions=9 excepted_endpoints=2562 max_delays_ns=6.743
+   SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.0567 period_ns=0.943 setup_slack_ns=0.015832 hold_slack_ns=0.008054 timed_endpoints=12206 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   figures: bench_cycles_per_pixel=5 synth_cells=44797 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10193 wire_length_um=1.7713e+06 power_mw=309.45 period_ns=0.943 setup_slack_ns=0.028775 hold_slack_ns=0.009 timed_endpoints=70829 exceptions=9 excepted_endpoints=2562 max_delays_ns=6.743
+   SIGNOFF PASS pme_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Some lines of the ECO top's release run, with the notes that say what a
+check left out:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 971 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: pme_tile
+   PASS  power        4 of 4 items passed, 1246 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each pme_tile counts with the 8.057 mW of its own run
+           note: the power of fakeram_256x64, fakeram7_256x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  ir           2 of 2 items passed, 1527 s
+           note: static, with ideal supplies: VDD over its 67 pin shapes on M9; VSS over its 68 pin shapes on M9
+   PASS  clocks       16 of 16 items passed, 1790 s
+   PASS  mutants      2 of 2 items passed, 1886 s
+           note: all: set aside by rule, without proof, and redrawn: 13, 15. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 27 (all): rtl/top/window_loader.sv:261: u_window_loader.u_head_gate.enable stuck at 1
+           note: survivor 93 (control): rtl/top/ref_patch.sv:179: '!rst_n || frame_start' stuck at 0 as the condition of 'if (!rst_n || frame_start) begin', in the logic of u_ref_patch.read_wait
+           note: survivor 109 (control): rtl/top/window_loader.sv:1082: bit 4 of the value after 'ring_load[fetch_stage[5].beat] = 1'b1;' inverted in 'if (fetch_stage[6].extra_high) begin', in the logic  ...
+   PASS  drc          3 of 3 items passed, 3261 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x256, fakeram_256x64
+           note: the deck ran on 341 of the die's 1705 windows; --seed draws others
+           note: 171752 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
 
 Release 1.0
 -----------

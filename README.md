@@ -8,24 +8,25 @@ cycles. The tile (`pme_tile`) is hardened once and placed twelve times; the
 top (`pme_top`) holds the tiles, 26 line SRAMs and 4 row store SRAMs along a
 horizontal spine.
 
-![Routed top level](doc/images/pme_top_route.png)
+![Routed top level](doc/images/pme_top_route_recovery.png)
 
-The picture is the routed top of release 1.0 (run 26, commit 028c6e3),
-drawn by `make -f flow/Makefile doc-route-picture`: two rows of six tiles,
-the line SRAMs in facing pairs from the west-end logic, the row stores as
-two facing pairs at the east end of the spine with the loop beside them,
-and the M8 and M9 supply mesh over all of it. The top after the recovery
-below (run 34, commit ab9d32d) is in doc/images/pme_top_route_recovery.png.
+The picture is the routed top of release 1.1, drawn from run 34 (commit
+ab9d32d), whose layout release 1.1 rebuilt byte for byte, by
+`make -f flow/Makefile doc-route-picture`: two rows of six tiles, the line
+SRAMs in facing pairs from the west-end logic, the row stores as two facing
+pairs at the east end of the spine with the loop beside them, and the M8
+and M9 supply mesh over all of it. Release 1.0's top (run 26, commit
+028c6e3) is in doc/images/pme_top_route.png.
 
 ## Releases
 
 | release | commit | what changed | sign-off |
 |---|---|---|---|
 | 1.0 | 028c6e3 | first release of both levels and their leakage ECOs | `SIGNOFF PASS` pme_tile, pme_top, pme_tile-eco, pme_top-eco (release runs) |
-| 1.1 | not made | area and power recovery at the top (below) | release run not started yet |
+| 1.1 | b88943e | area and power recovery at the top (below) | `SIGNOFF PASS` pme_tile, pme_top, pme_tile-eco, pme_top-eco (release runs) |
 
-Each release is named by its commit. Release 1.0's commit still builds as
-it is.
+Each release is named by its commit, and each release's commit still
+builds as it is. Release 1.1 is the one to integrate.
 
 ## Release 1.0
 
@@ -45,19 +46,28 @@ after the release change no file that the release run reads, except the
 project's own rows of signoff/pending, which the sign-off command prints
 but does not judge.
 
-## Recovery at the top, toward release 1.1
+## Release 1.1
 
-The flow of this commit builds a smaller top than release 1.0 from the same
-RTL and the same tile (runs/15_top_recovery.rst). The router no longer adds
-buffers against crosstalk at the top, which no limit asks for; the top's
-own flops are stitched again after the clock tree in the tree's order; and
-hold repair may use the delay cells once the tree is built. The tile's
-layout is unchanged, byte for byte. The figures below are from run 34 on
-commit ab9d32d, with partial sign-off runs (`--only`), so they are not a
-sign-off: release 1.1 needs its release run, which must start first in a
-session and has not been run.
+Release 1.1 builds a smaller top than release 1.0 from the same RTL and the
+same tile (runs/15_top_recovery.rst). The router no longer adds buffers
+against crosstalk at the top, which no limit asks for; the top's own flops
+are stitched again after the clock tree in the tree's order; and hold
+repair may use the delay cells once the tree is built. The tile's layout is
+unchanged, byte for byte. On a clean clone of commit b88943e,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt run 34's layouts byte for
+byte, ran the sign-off command in release mode on all four configurations
+and the project's own checks, and exited 0 after 2 h 11 min
+(runs/16_release_1_1.rst):
 
-| figure | release 1.0, top | run 34, top | release 1.0, top ECO | run 34, top ECO | source |
+    SIGNOFF PASS pme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS pme_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS pme_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The figures of release 1.1 below come from that run; those of release 1.0
+from its own release run.
+
+| figure | release 1.0, top | release 1.1, top | release 1.0, top ECO | release 1.1, top ECO | source |
 |---|---|---|---|---|---|
 | cells, routed | 77,455 | 66,635 | 77,455 | 66,635 | flow report |
 | hold buffers | 9,602 | 3,568 | 9,602 | 3,568 | `hold-buffers` |
@@ -73,10 +83,9 @@ session and has not been run.
 | flat timing, setup SS / hold FF | +14.6 / +6.4 ps | +16.7 / +8.5 ps | +8.7 / +6.4 ps | +10.0 / +8.5 ps | `flat-timing`, `flat-timing-eco` |
 | scan shift, 16 chains | pass | pass | | | `scan-sim` on the routed netlists |
 
-Slack, electrical, clocks and equivalence passed in the sign-off command's
-runs on run 34's top, and slack, clocks and power on its ECO top. Port skew
-and the top's setup slack at SS are worse than release 1.0's and still
-within their limits; runs/15_top_recovery.rst gives what is known of why.
+Port skew and the top's setup slack at SS are worse than release 1.0's and
+still within their limits. runs/15_top_recovery.rst gives why, and names
+the scan head registers that now set the port skew.
 
 The sign-off command adds each macro's stated power from the configuration
 to its instances, beside the Liberty power in its table. The top's limits
@@ -86,42 +95,44 @@ The tables give the total with and without those 93.0 mW.
 
 ## Targets and measured results
 
-Every figure comes from the release run of commit 028c6e3: the sign-off
-command's four reports, and the project's own checks (named in the source
-column) on the same layouts. Slacks are at SS and FF with 5% OCV and 28 ps
+Every figure comes from a release run, of commit 028c6e3 for release 1.0
+and of commit b88943e for release 1.1: the sign-off command's four reports,
+and the project's own checks (named in the source column) on the same
+layouts. The tile and the ECO tile are the same layouts in both releases,
+and their figures are the same. Slacks are at SS and FF with 5% OCV and 28 ps
 setup and 8 ps hold uncertainty, on extracted parasitics after routing,
 worst over both modes unless a mode is named.
 
-| target | requirement | tile | tile, ECO | top | top, ECO | source |
-|---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 30 checks | PASS, 31 checks | sign-off, release |
-| setup, func, SS | 943 ps (1.06 GHz) | +23.0 ps | +15.8 ps | +42.0 ps | +22.1 ps | sign-off |
-| setup, func, FF | met | +333.7 ps | +333.7 ps | +266.4 ps | +266.4 ps | sign-off |
-| setup, shift, SS | 10 ns | +4,748.5 ps | +4,748.5 ps | +376.0 ps | +137.7 ps | sign-off |
-| hold, SS | met | +24.8 ps | +24.8 ps | +24.1 ps | +24.1 ps | sign-off |
-| hold, FF | met | +8.1 ps | +8.1 ps | +5.7 ps | +5.7 ps | sign-off |
-| flat timing, top with twelve tiles | setup and hold at SS and FF, func and shift | | | setup +14.6 ps SS, hold +6.4 ps FF | setup +8.7 ps SS, hold +6.4 ps FF | `flat-timing`, `flat-timing-eco` |
-| RVT / LVT / SLVT share | SLVT at most 28%; RVT at least 32% after the ECO | 59.6 / 31.8 / 8.6% | 74.6 / 19.0 / 6.4% | 78.0 / 11.5 / 10.5% | 91.5 / 4.9 / 3.6% | `vt-mix`, `vt-mix-eco` |
-| cells swapped by the ECO | | | 3,718 | | 10,447 | ECO stage |
-| leakage at TT, the top's SRAMs included | recovered by the ECO | 28.5 uW | 23.3 uW | 4.06 mW | 3.93 mW | sign-off |
-| power at TT, workload | | 8.11 mW | 8.06 mW | 312.8 mW | 311.3 mW | sign-off |
-| the same without the SRAMs' stated power | | 8.11 mW | 8.06 mW | 219.8 mW | 218.3 mW | sign-off, less 93.0 mW |
-| static IR drop, VDD / VSS | tile 0.5%, top 1.5% | 0.18 / 0.18% | 0.18 / 0.18% | 0.59 / 0.76% | 0.59 / 0.75% | sign-off |
-| port skew, core_clk, SS | within 5% of the period (47.2 ps) of the mean | 7.3 ps | 7.3 ps | 25.2 ps | 25.2 ps | sign-off |
-| clock insertion of port registers, SS | | 224 ps | 224 ps | 546 ps | 546 ps | sign-off |
-| cells, routed | | 24,821 | 24,821 | 77,455 (9,602 hold buffers) | 77,455 | sign-off |
-| cells, synthesized | about 30,000 and 16,000 (estimates); locked `cells` setting 60,000 and 90,000, of which synthesis may reach 1.5 times | 22,364 | 22,364 | 44,797 | 44,797 | sign-off |
-| outline | tile at most 6,905 um2, top at most 165,500 um2 | 83.00 x 83.16 um, 6,902 um2 | same | 542.81 x 304.83 um, 165,464 um2 (1.78:1), channels 8.15 um | same | sign-off goals, `outline-check` |
-| utilization | tile 54% at RTL freeze | 54.1% of the core | same | 75.7% with the SRAMs | same | sign-off, `outline-check` |
-| throughput | 5.0 cycles per pixel | | | 5.000 | 5.000 | top testbench, workload run |
-| routability of the top | no overflow before detailed routing | | | 0 overflow on the tracks (all gcell edges have free tracks), router closes to 4 markers, sign-off DRC clean | same | router log, sign-off |
-| DRC, LVS | no error class beyond a stock block's; LVS clean | pass | pass | pass | pass | sign-off |
-| slew, capacitance | Liberty's limits | clean | clean | clean | clean | sign-off |
-| equivalence | proved | pass | pass | pass (7,290 of 7,290 tile inputs, 14,095 registers against the RTL) | pass | sign-off |
-| coverage, lines / branches | 90% | 100 / 100% | 100 / 100% | 99.7 / 99.6% | 99.7 / 99.6% | sign-off |
-| mutants, all / control | 85% / 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off |
-| scan | 5 chains in the tile, 16 at the top | 5 chains of 603 or 604 flops | | 15 core chains of 3,350 or 3,351, one of 62 `cfg_clk` flops | | `scan-sim` on the routed netlists |
-| four-state reset | no control output unknown after reset | none | | none | | `reset-x` |
+| target | requirement | tile | tile, ECO | top, 1.0 | top, 1.1 | top ECO, 1.0 | top ECO, 1.1 | source |
+|---|---|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | sign-off, release |
+| setup, func, SS | 943 ps (1.06 GHz) | +23.0 ps | +15.8 ps | +42.0 ps | +33.5 ps | +22.1 ps | +28.8 ps | sign-off |
+| setup, func, FF | met | +333.7 ps | +333.7 ps | +266.4 ps | +288.6 ps | +266.4 ps | +288.4 ps | sign-off |
+| setup, shift, SS | 10 ns | +4,748.5 ps | +4,748.5 ps | +376.0 ps | +439.0 ps | +137.7 ps | +311.0 ps | sign-off |
+| hold, SS | met | +24.8 ps | +24.8 ps | +24.1 ps | +26.6 ps | +24.1 ps | +26.6 ps | sign-off |
+| hold, FF | met | +8.1 ps | +8.1 ps | +5.7 ps | +9.0 ps | +5.7 ps | +9.0 ps | sign-off |
+| flat timing, top with twelve tiles | setup and hold at SS and FF, func and shift | | | setup +14.6 ps SS, hold +6.4 ps FF | setup +16.7 ps SS, hold +8.5 ps FF | setup +8.7 ps SS, hold +6.4 ps FF | setup +10.0 ps SS, hold +8.5 ps FF | `flat-timing`, `flat-timing-eco` |
+| RVT / LVT / SLVT share | SLVT at most 28%; RVT at least 32% after the ECO | 59.6 / 31.8 / 8.6% | 74.6 / 19.0 / 6.4% | 78.0 / 11.5 / 10.5% | 75.7 / 12.3 / 11.9% | 91.5 / 4.9 / 3.6% | 82.7 / 9.0 / 8.4% | `vt-mix`, `vt-mix-eco` |
+| cells swapped by the ECO | | | 3,718 | |  | 10,447 | 4,607 | ECO stage |
+| leakage at TT, the top's SRAMs included | recovered by the ECO | 28.5 uW | 23.3 uW | 4.06 mW | 3.97 mW | 3.93 mW | 3.95 mW | sign-off |
+| power at TT, workload | | 8.11 mW | 8.06 mW | 312.8 mW | 310.5 mW | 311.3 mW | 309.4 mW | sign-off |
+| the same without the SRAMs' stated power | | 8.11 mW | 8.06 mW | 219.8 mW | 217.5 mW | 218.3 mW | 216.4 mW | sign-off, less 93.0 mW |
+| static IR drop, VDD / VSS | tile 0.5%, top 1.5% | 0.18 / 0.18% | 0.18 / 0.18% | 0.59 / 0.76% | 0.49 / 0.76% | 0.59 / 0.75% | 0.49 / 0.75% | sign-off |
+| port skew, core_clk, SS | within 5% of the period (47.2 ps) of the mean | 7.3 ps | 7.3 ps | 25.2 ps | 34.7 ps | 25.2 ps | 34.7 ps | sign-off |
+| clock insertion of port registers, SS | | 224 ps | 224 ps | 546 ps | 502 ps | 546 ps | 502 ps | sign-off |
+| cells, routed | | 24,821 | 24,821 | 77,455 (9,602 hold buffers) | 66,635 (3,568 hold buffers) | 77,455 | 66,635 | sign-off |
+| cells, synthesized | about 30,000 and 16,000 (estimates); locked `cells` setting 60,000 and 90,000, of which synthesis may reach 1.5 times | 22,364 | 22,364 | 44,797 | 44,797 | 44,797 | 44,797 | sign-off |
+| outline | tile at most 6,905 um2, top at most 165,500 um2 | 83.00 x 83.16 um, 6,902 um2 | same | 542.81 x 304.83 um, 165,464 um2 (1.78:1), channels 8.15 um | same as 1.0 | same | same | sign-off goals, `outline-check` |
+| utilization | tile 54% at RTL freeze | 54.1% of the core | same | 75.7% with the SRAMs | 74.6% with the SRAMs | same | same | sign-off, `outline-check` |
+| throughput | 5.0 cycles per pixel | | | 5.000 | 5.000 | 5.000 | 5.000 | top testbench, workload run |
+| routability of the top | no overflow before detailed routing | | | 0 overflow on the tracks (all gcell edges have free tracks), router closes to 4 markers, sign-off DRC clean | 0 overflow on the tracks, sign-off routing and DRC clean | same | same | router log, sign-off |
+| DRC, LVS | no error class beyond a stock block's; LVS clean | pass | pass | pass | pass | pass | pass | sign-off |
+| slew, capacitance | Liberty's limits | clean | clean | clean | clean | clean | clean | sign-off |
+| equivalence | proved | pass | pass | pass (7,290 of 7,290 tile inputs, 14,095 registers against the RTL) | pass | pass | pass | sign-off |
+| coverage, lines / branches | 90% | 100 / 100% | 100 / 100% | 99.7 / 99.6% | 99.7 / 99.6% | 99.7 / 99.6% | 99.7 / 99.6% | sign-off |
+| mutants, all / control | 85% / 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off |
+| scan | 5 chains in the tile, 16 at the top | 5 chains of 603 or 604 flops | | 15 core chains of 3,350 or 3,351, one of 62 `cfg_clk` flops | 15 core chains of 3,350 or 3,351, one of 62 `cfg_clk` flops | |  | `scan-sim` on the routed netlists |
+| four-state reset | no control output unknown after reset | none | | none | none | |  | `reset-x` |
 
 The top's three surviving mutants are treated under Open below.
 
@@ -139,9 +150,10 @@ clock tree, power grid and test trees of the top (runs/10_top_clock_tree.rst,
 runs/11_top_power_grid.rst, runs/13_top_scan_path.rst); the leakage ECO of
 both levels with a setup reserve per path class (runs/12_top_leakage_eco.rst);
 flat timing of the top with its twelve routed tiles, frozen and ECO; the
-hand-off views of all four levels (doc/integration.rst); and release 1.0,
+hand-off views of all four levels (doc/integration.rst); release 1.0,
 in which all four configurations are `SIGNOFF PASS` in one `make signoff`
-with release runs (runs/14_release.rst).
+with release runs (runs/14_release.rst); and release 1.1, the recovered top,
+signed off the same way (runs/16_release_1_1.rst).
 
 Open:
 
@@ -159,12 +171,6 @@ Open:
 - The project's own equivalence run of the synthesized top (`top-equiv`)
   ends inconclusive at its 1,800 s budget (signoff/pending, `top_equiv`);
   the sign-off command's proof of the same netlist passes.
-- Release 1.1 is not made (signoff/pending, `release_1_1`). The recovery of
-  commit ab9d32d passed the sign-off command's slack, electrical, clocks,
-  power and equivalence checks on the top and slack, clocks and power on
-  the ECO top, and the project's own checks, but DRC, LVS, IR drop, the
-  bench and the rest of the sign-off command were not run on its layout.
-  Its release run must start first in a session.
 - After the recovery the leakage ECO swaps 4,607 cells to RVT at the top,
   against 10,447 in release 1.0, and ends at 82.7% RVT against 91.5%
   (the floor is 32%). Most of release 1.0's swaps were crosstalk and hold
