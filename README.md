@@ -93,6 +93,51 @@ state 2.5 mW for a line SRAM and 7.0 mW for a row store, the specification's
 basis of the static IR drop, so the sign-off total counts every SRAM twice.
 The tables give the total with and without those 93.0 mW.
 
+## Toward release 1.2: SRAM clock gates
+
+The RTL and flow of this commit are not release 1.1's. The SRAMs drew
+89.6 mW of release 1.1's 310.5 mW workload power at TT, all of it clock pin
+energy that the macro model charges on every edge whatever ce_in is. Each
+SRAM wrapper now clocks its macro through a clock gate of its own, open
+exactly while ce_in is high, with its test enable on scan_en (specification,
+section *SRAM clock gating*). This is an RTL change after the freeze, made
+for the power figure above; no port and nothing of the locked testbench
+changed. The flow places each gate beside its SRAM's clock pin and joins the
+gate's clock input to the tree so that the SRAM pin keeps its window about
+60 ps before the flops' mean (runs/17_sram_clock_gates.rst).
+
+On the stereo workload an SRAM is enabled in 3.19 of 30 SRAM-cycles on
+average (`make sram-access`), which predicts 13.0 mW of SRAM power. Run 39
+(commit ff5d08a, partial sign-off runs `--only slack,clocks,power`, not a
+sign-off) against release 1.1:
+
+| figure | release 1.1, top | run 39, top | release 1.1, top ECO | run 39, top ECO | source |
+|---|---|---|---|---|---|
+| power at TT, workload | 310.47 mW | 235.22 mW | 309.45 mW | 234.45 mW | sign-off power |
+| the same without the SRAMs' stated power (93.0 mW) | 217.47 mW | 142.22 mW | 216.45 mW | 141.45 mW | sign-off power less 93.0 mW |
+| SRAMs, Liberty power (at most 25 mW) | 89.62 mW | 13.12 mW | 89.62 mW | 13.12 mW | `sram-power` |
+| cells, routed | 66,635 | 70,803 | 66,635 | 70,803 | flow report |
+| hold buffers | 3,568 | 6,369 | 3,568 | 6,369 | `hold-buffers` |
+| setup, func, SS | +33.5 ps | +21.6 ps | +28.8 ps | +21.6 ps | sign-off slack |
+| hold, FF | +9.0 ps | +5.9 ps | +9.0 ps | +5.9 ps | sign-off slack |
+| clock insertion of port registers, SS | 502 ps | 557 ps | 502 ps | 557 ps | sign-off clocks |
+| port skew, core_clk, SS (at most 47.2 ps) | 34.7 ps | 32.7 ps | 34.7 ps | 32.7 ps | sign-off clocks |
+| RVT share | 75.7% | 73.9% | 82.7% | 77.6% | `vt-mix`, `vt-mix-eco` |
+
+Both power targets are met on run 39: the SRAMs draw 13.1 mW against at
+most 25 mW, and the workload 75.3 mW (ECO 75.0 mW) less than release 1.1
+against at least 55 mW. Hold buffers nearly doubled and setup at SS fell by
+12 ps, because the tree came out about 60 ps deeper on a placement that
+spread the registers wider; that cause was not traced further. The checks
+of the change pass on the RTL and on run 39's netlists: the SRAM clock
+check in all nine bench runs on the RTL (`make sram-clocks`) and on the
+synthesized, routed and ECO netlists (`sram-clocks-netlist`), the
+four-state reset run with each SRAM's clock pin and ce_in, the sign-off
+command's bench, coverage and mutants on the RTL, scan shift and flat
+timing of the routed top. DRC, LVS, IR drop, equivalence, gate-level
+simulation and the rest of the sign-off command were not run on run 39,
+and release 1.2 has no release run yet (signoff/pending, `release_1_2`).
+
 ## Targets and measured results
 
 Every figure comes from a release run, of commit 028c6e3 for release 1.0
@@ -140,9 +185,11 @@ The top's three surviving mutants are treated under Open below.
 
 Closed: the specification, interface, review table and integration notes;
 the reference model and its vectors; the RTL, frozen at commit fee2233 with
-one later change (commit 00eed6c), which carries the tile scan chains in the
+two later changes: commit 00eed6c, which carries the tile scan chains in the
 top's RTL in the stitch's order because the sign-off equivalence reports of
-runs 14 and 16 found the stitched tile inputs against RTL ties; the
+runs 14 and 16 found the stitched tile inputs against RTL ties, and the SRAM
+clock gates toward release 1.2 (commits 7176e2e and 1ec2625), for the SRAMs'
+clock power in release 1.1's power report; the
 testbenches, with coverage on both levels in CI; the constraints of both
 levels in func and shift; the flow from RTL to GDS on both levels with its
 own checks; scan chains, their buffer trees and their shift simulation; the
@@ -157,6 +204,20 @@ signed off the same way (runs/16_release_1_1.rst).
 
 Open:
 
+- Release 1.2 is not made (signoff/pending, `release_1_2`). The SRAM clock
+  gates meet their power targets on run 39 in partial sign-off runs only,
+  and the new flow has not yet rebuilt the tile; its layout must come out
+  byte for byte as release 1.1's, which no run of this commit has shown.
+- Run 39 has 6,369 hold buffers against release 1.1's 3,568 and 12 ps less
+  setup slack at SS, from a deeper clock tree on a wider placement
+  (runs/17_sram_clock_gates.rst). Which placement step moved the registers
+  was not traced.
+- A mutant that raises an SRAM's ce_in in cycles where nothing is read or
+  written (the sign-off draw set one aside by rule: the row store's
+  `read_hit` stuck at 1) opens the gate with it, so the SRAM clock check
+  passes. Only the power count could see it, and four always-enabled row
+  stores would stay under its 25 mW limit. `make sram-access` counts such
+  unused reads but does not fail on them.
 - Three mutants survive the top's draw in every sign-off run (the mutant
   check still passes, at 29 of 30 and 18 of 20). Each is proved harmless
   at its module's scope under the top's input conditions, which every top
