@@ -205,9 +205,10 @@ signed off the same way (runs/16_release_1_1.rst).
 Open:
 
 - Release 1.2 is not made (signoff/pending, `release_1_2`). The SRAM clock
-  gates meet their power targets on run 39 in partial sign-off runs only,
-  and the new flow has not yet rebuilt the tile; its layout must come out
-  byte for byte as release 1.1's, which no run of this commit has shown.
+  gates meet their power targets on run 39 in partial sign-off runs only.
+  The tile is unchanged: the flow of this commit rebuilt it from an empty
+  folder (`make -f flow/Makefile tile-gds`) to a DEF of the same SHA-256 as
+  release 1.1's.
 - Run 39 has 6,369 hold buffers against release 1.1's 3,568 and 12 ps less
   setup slack at SS, from a deeper clock tree on a wider placement
   (runs/17_sram_clock_gates.rst). Which placement step moved the registers
