@@ -52,6 +52,7 @@ endef
 # $(call built_stamp,FILES)
 define built_stamp
 	@mkdir -p $(dir $@)
+	@for file in $(1); do [ -f $$file ] || { echo "$@: $$file is missing; build that level first"; exit 1; }; done
 	@sha256sum $(1) $(filter-out FORCE,$^) | sed 's| $(ROOT)/| |' > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef

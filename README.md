@@ -106,10 +106,12 @@ changed. The flow places each gate beside its SRAM's clock pin and joins the
 gate's clock input to the tree so that the SRAM pin keeps its window about
 60 ps before the flops' mean (runs/17_sram_clock_gates.rst).
 
-On the stereo workload an SRAM is enabled in 3.19 of 30 SRAM-cycles on
-average (`make sram-access`), which predicts 13.0 mW of SRAM power. Run 39
+On the stereo workload 3.19 of the 30 SRAMs are enabled in an average
+cycle (`make sram-access`), which predicts 13.0 mW of SRAM power. Run 39
 (commit ff5d08a, partial sign-off runs `--only slack,clocks,power`, not a
-sign-off) against release 1.1:
+sign-off) was built before the generator's enable registers got their reset
+on the top's own reset (commit 1ec2625, design review R17), so this
+commit's top has not been laid out. Run 39 against release 1.1:
 
 | figure | release 1.1, top | run 39, top | release 1.1, top ECO | run 39, top ECO | source |
 |---|---|---|---|---|---|
