@@ -1,4 +1,4 @@
-SRAM clock gates at the top (runs 36 to 39)
+SRAM clock gates at the top (runs 36 to 40)
 ===========================================
 
 Release 1.2 clocks each of the top's 30 SRAMs through a clock gate of its
@@ -162,3 +162,12 @@ release run was made. Flat timing of the ECO top, the GDS merge and the
 hand-off views were not run on the new layouts. The bench's check that each
 SRAM is clocked only while its ``ce_in`` is high belongs to the testbench,
 which this work did not change.
+
+Run 40
+------
+
+Run 40 is the same flow with the generator's enable registers reset on the
+top's own reset (commit 1ec2625), built from an empty folder after the tile.
+Only the flow's own reports were read: 72,017 cells, 6,535 hold buffers
+(``hold-buffers``), setup +19.0 ps at SS and hold +14.3 ps at FF, and 78.9%
+RVT after the leakage ECO. No sign-off run was made on it.

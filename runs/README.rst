@@ -452,6 +452,17 @@ below the table say what each deciding run showed.
      - 4 (router), sign-off DRC not run
      - 70,803
      - 123,060 (75%)
+   * - 40
+     - pme_top and its ECO, run 39 with the generator's enable reset
+     - 09b7b4d
+     - routed, ECO, flow report
+     - 0 (flow +19.0)
+     - 0
+     - +40.0 / +14.3 (flow)
+     - not checked
+     - not checked
+     - 72,017
+     - 123,195 (75%)
 
 Records
 -------
@@ -470,5 +481,5 @@ Records
 * ``14_release.rst``: release 1.0, one ``make signoff`` with release runs from a clean clone, its duration, memory and figures
 * ``15_top_recovery.rst``: what release 1.0's buffers served, no crosstalk repair at the top, the restitch after the clock tree and delay cells for hold, runs 27 to 34
 * ``16_release_1_1.rst``: release 1.1, the first start that the sign-off command refused, the recorded figures, and the release run's duration, memory and figures
-* ``17_sram_clock_gates.rst``: the SRAMs clocked early through their own clock gates, pads to their window, port clocks kept together and shift hold at routing, runs 36 to 39
+* ``17_sram_clock_gates.rst``: the SRAMs clocked early through their own clock gates, pads to their window, port clocks kept together and shift hold at routing, runs 36 to 40
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence

@@ -110,8 +110,11 @@ On the stereo workload 3.19 of the 30 SRAMs are enabled in an average
 cycle (`make sram-access`), which predicts 13.0 mW of SRAM power. Run 39
 (commit ff5d08a, partial sign-off runs `--only slack,clocks,power`, not a
 sign-off) was built before the generator's enable registers got their reset
-on the top's own reset (commit 1ec2625, design review R17), so this
-commit's top has not been laid out. Run 39 against release 1.1:
+on the top's own reset (commit 1ec2625, design review R17). This commit's
+top was laid out once as run 40 (flow report only, no sign-off run): 72,017
+cells, 6,535 hold buffers, setup +19.0 ps at SS and hold +14.3 ps at FF by
+the flow's own extraction, and the leakage ECO at 78.9% RVT. Run 39 against
+release 1.1:
 
 | figure | release 1.1, top | run 39, top | release 1.1, top ECO | run 39, top ECO | source |
 |---|---|---|---|---|---|
@@ -136,9 +139,11 @@ check in all nine bench runs on the RTL (`make sram-clocks`) and on the
 synthesized, routed and ECO netlists (`sram-clocks-netlist`), the
 four-state reset run with each SRAM's clock pin and ce_in, the sign-off
 command's bench, coverage and mutants on the RTL, scan shift and flat
-timing of the routed top. DRC, LVS, IR drop, equivalence, gate-level
-simulation and the rest of the sign-off command were not run on run 39,
-and release 1.2 has no release run yet (signoff/pending, `release_1_2`).
+timing of the routed top, and the sign-off command's equivalence, RTL
+match and gate-level simulation of run 39 (`--only equiv,rtl,gatesim`,
+SIGNOFF PARTIAL, 3 passed). DRC, LVS, IR drop and the rest of the sign-off
+command were not run on run 39, and release 1.2 has no release run yet
+(signoff/pending, `release_1_2`).
 
 ## Targets and measured results
 
