@@ -5,18 +5,15 @@
 # gate whose port registers arrive at SS more than cts_port_margin before the
 # mean of their clock's port registers gets one more cts_macro_pad in front of
 # its clock input, in each of up to cts_macro_passes passes.
+# The scan inputs and outputs count as well, because sign-off times them in
+# func too. Their head flops set the port skew of releases 1.1 and 1.2.
 set port_inputs {}
 foreach port [all_inputs -no_clocks] {
-    if {![regexp {^(scan_en|test_mode|scan_in)} [get_full_name $port]]} {
+    if {![regexp {^(scan_en|test_mode)} [get_full_name $port]]} {
         lappend port_inputs $port
     }
 }
-set port_outputs {}
-foreach port [all_outputs] {
-    if {![regexp {^scan_out} [get_full_name $port]]} {
-        lappend port_outputs $port
-    }
-}
+set port_outputs [all_outputs]
 set port_registers {}
 foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
     dict set port_registers [get_name [get_property $pin instance]] 1
