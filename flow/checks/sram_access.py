@@ -10,12 +10,23 @@ MACROS = {"fakeram_256x64": 26, "fakeram7_256x256": 4}
 ACCESS = re.compile(r"SRAM_ACCESS (?P<path>.+?) macro=(?P<macro>\w+) cycles=(?P<cycles>\d+) "
                     r"reads=(?P<reads>\d+) writes=(?P<writes>\d+) unknown=(?P<unknown>\d+)")
 USE = re.compile(r"SRAM_USE (?P<path>.+?) reads=(?P<reads>\d+) untaken=(?P<untaken>\d+)"
-                 r"(?: dropped=(?P<dropped>\d+) unneeded=(?P<unneeded>\d+))?")
+                 r"(?: dropped=(?P<dropped>\d+) unneeded=(?P<unneeded>\d+))? reset=(?P<reset>\d+)"
+                 r"(?: first_row=(?P<first_row>\d+) last_pixel=(?P<last_pixel>\d+) frame_end=(?P<frame_end>\d+))?"
+                 r" other=(?P<other>\d+)")
 RESULTS = re.compile(r"case \S+: \d+ frames, (\d+) results match.*")
 PERIOD = re.compile(r"^create_clock -name core_clk -period (\S+)", re.M)
 SLOT = 5
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 BENCH_PREFIX = "pme_tb.dut."
+
+# SRAM groups, and the cycle classes that the bench gives each unused read
+GROUPS = {
+    "target lines": re.compile(r"u_line_buffer\.g_macro\[\d+\]\.g_target\.u_sram\.u_ram"),
+    "reference lines": re.compile(r"u_line_buffer\.g_macro\[\d+\]\.g_reference\.u_sram\.u_ram"),
+    "row store": re.compile(r"u_row_store\.g_bank\[\d+\]\.u_sram\.u_ram"),
+}
+STORE_FIELDS = ("dropped", "unneeded", "first_row", "last_pixel", "frame_end")
+CLASSES = ("reset", "first_row", "last_pixel", "frame_end")
 
 
 class Unusable(Exception):
@@ -84,10 +95,28 @@ def read_log(path, with_use):
             if use[name]["reads"] != access[name]["reads"]:
                 faults.append(f"use: {path}: {name} has {access[name]['reads']} reads at its pins "
                               f"and {use[name]['reads']} in SRAM_USE")
+        for name, entry in sorted(use.items()):
+            group = group_of(name)
+            store = group == "row store"
+            if group is None:
+                faults.append(f"use: {path}: {name} is in no SRAM group")
+            elif any((field in entry) != store for field in STORE_FIELDS):
+                faults.append(f"use: {path}: the SRAM_USE line of {name} does not have the fields of the {group}")
+                continue
+            unused = sum(entry.get(key, 0) for key in ("untaken", "dropped", "unneeded"))
+            classed = sum(entry.get(key, 0) for key in CLASSES + ("other",))
+            if classed != unused:
+                faults.append(f"use: {path}: {name} has {unused} unused reads and {classed} in its cycle classes")
     for name, entry in access.items():
         entry["unused"] = {key: use.get(name, {}).get(key) for key in ("untaken", "dropped", "unneeded")}
+        entry["classes"] = {key: use.get(name, {}).get(key, 0) for key in CLASSES + ("other",)}
         entry["results"] = results
     return access, faults
+
+
+def group_of(name):
+    found = [group for group, pattern in GROUPS.items() if pattern.fullmatch(name)]
+    return found[0] if len(found) == 1 else None
 
 
 def read_power(path):
