@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Enable shares of the top's SRAMs from bench logs, and their power with gated clocks."""
+"""Enable shares and unused reads of the top's SRAMs from bench logs, and their power with gated clocks."""
 
 import argparse
 import re
@@ -19,7 +19,8 @@ SLOT = 5
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 BENCH_PREFIX = "pme_tb.dut."
 
-# SRAM groups, and the cycle classes that the bench gives each unused read
+# SRAM groups of the specification's table, and the cycle classes that the
+# bench gives each unused read
 GROUPS = {
     "target lines": re.compile(r"u_line_buffer\.g_macro\[\d+\]\.g_target\.u_sram\.u_ram"),
     "reference lines": re.compile(r"u_line_buffer\.g_macro\[\d+\]\.g_reference\.u_sram\.u_ram"),
@@ -27,6 +28,8 @@ GROUPS = {
 }
 STORE_FIELDS = ("dropped", "unneeded", "first_row", "last_pixel", "frame_end")
 CLASSES = ("reset", "first_row", "last_pixel", "frame_end")
+SPEC_SECTION = "SRAM clock gating"
+SPEC_HEADER = ["SRAMs", "unused reads"]
 
 
 class Unusable(Exception):
@@ -119,6 +122,100 @@ def group_of(name):
     return found[0] if len(found) == 1 else None
 
 
+def read_spec(path, runs):
+    """(group, class) to {run: count} from the unused-read table of the specification's SRAM clock gating."""
+    try:
+        lines = Path(path).read_text(errors="replace").splitlines()
+    except OSError as error:
+        raise Unusable(f"{path}: {error.strerror}")
+    starts = [number for number in range(len(lines) - 1)
+              if lines[number] == SPEC_SECTION and re.fullmatch(r"-+", lines[number + 1])
+              and len(lines[number + 1]) == len(SPEC_SECTION)]
+    if len(starts) != 1:
+        raise Unusable(f"{path}: {len(starts)} sections titled '{SPEC_SECTION}'")
+    section = []
+    for number in range(starts[0] + 2, len(lines)):
+        title = lines[number]
+        underline = lines[number + 1] if number + 1 < len(lines) else ""
+        if title and "  " not in title and re.fullmatch(r"-+|=+", underline) and len(underline) == len(title):
+            break
+        section.append((number + 1, lines[number]))
+
+    # simple tables: a border, the header, a border, the rows, a border
+    border = re.compile(r" *=+( +=+)*")
+    tables = []
+    table = None
+    for number, line in section:
+        if border.fullmatch(line):
+            if table is None:
+                table = {"spans": [match.span() for match in re.finditer(r"=+", line)], "parts": [[]]}
+            elif len(table["parts"]) == 1:
+                table["parts"].append([])
+            else:
+                tables.append(table)
+                table = None
+        elif table is not None:
+            table["parts"][-1].append((number, line))
+
+    def cells(spans, line):
+        ends = [start for start, _ in spans[1:]] + [len(line)]
+        return [line[start:end].strip() for (start, _), end in zip(spans, ends)]
+
+    found = [table for table in tables if len(table["parts"]) == 2 and len(table["parts"][0]) == 1
+             and cells(table["spans"], table["parts"][0][0][1])[:2] == SPEC_HEADER]
+    if len(found) != 1:
+        raise Unusable(f"{path}: {len(found)} tables headed '{' '.join(SPEC_HEADER)}' in '{SPEC_SECTION}'")
+    table = found[0]
+    columns = cells(table["spans"], table["parts"][0][0][1])[2:]
+    for run in runs:
+        if run not in columns:
+            raise Unusable(f"{path}:{table['parts'][0][0][0]}: no column for the run {run} in the unused-read table")
+
+    expected = {}
+    for number, line in table["parts"][1]:
+        row = cells(table["spans"], line)
+        group = re.sub(r" \(\d+\)$", "", row[0])
+        cycles = row[1].replace(" ", "_")
+        if group not in GROUPS or cycles not in CLASSES + ("none",) or not all(re.fullmatch(r"\d+", value)
+                                                                             for value in row[2:]):
+            raise Unusable(f"{path}:{number}: cannot read '{line.strip()}'")
+        if (group, cycles) in expected:
+            raise Unusable(f"{path}:{number}: {group}, {row[1]} is listed twice")
+        counts = dict(zip(columns, (int(value) for value in row[2:])))
+        if cycles == "none" and any(counts.values()):
+            raise Unusable(f"{path}:{number}: {group} has no allowed cycles but counts them")
+        expected[(group, cycles)] = counts
+    for group in GROUPS:
+        rows = [cycles for listed, cycles in expected if listed == group]
+        if not rows or "none" in rows and len(rows) > 1:
+            raise Unusable(f"{path}: the unused-read table lists {group} {len(rows)} times")
+    return {key: counts for key, counts in expected.items() if key[1] != "none"}
+
+
+def check_unused(run, access, expected):
+    """Faults of one run: unused reads outside the allowed cycles of their group, and counts off the table."""
+    faults = []
+    totals = {key: 0 for key in expected}
+    for name, entry in sorted(access.items()):
+        group = group_of(name)
+        for cycles, count in entry["classes"].items():
+            if not count:
+                continue
+            if (group, cycles) in totals:
+                totals[(group, cycles)] += count
+            elif cycles == "other":
+                faults.append(f"unused: {run}: {name} has {count} reads whose word is not used, "
+                              f"in no allowed cycle")
+            else:
+                faults.append(f"unused: {run}: {name} has {count} unused reads in {cycles.replace('_', ' ')} "
+                              f"cycles, which are not allowed for {group}")
+    for (group, cycles), count in totals.items():
+        if count != expected[(group, cycles)][run]:
+            faults.append(f"allowed: {run}: {group}, {cycles.replace('_', ' ')}: {count} unused reads, "
+                          f"{expected[(group, cycles)][run]} specified")
+    return faults, totals
+
+
 def read_power(path):
     """Macro instance to (cell, internal W, leakage W), and the core_clk period of the run in ns."""
     try:
@@ -188,6 +285,20 @@ def print_table(runs):
                 print(f"unused reads of {name} in {run}: {parts} of {access[name]['reads']:,} reads")
 
 
+def print_unused(totals, expected, source):
+    print()
+    print(f"unused reads in the allowed cycles of each SRAM group, against the table of {source}")
+    heads = "".join(f" {run:>8} {'spec':>6}" for run, _ in totals)
+    print(f"{'SRAMs':<17} {'cycles':<11}{heads}")
+    for group, cycles in expected:
+        row = "".join(f" {counted[(group, cycles)]:>8} {expected[(group, cycles)][run]:>6}"
+                      for run, counted in totals)
+        print(f"{group:<17} {cycles.replace('_', ' '):<11}{row}")
+    bare = [group for group in GROUPS if not any(listed == group for listed, _ in expected)]
+    if bare:
+        print(f"no unused reads allowed: {', '.join(bare)}")
+
+
 def print_power(runs, macros, period_ns, source):
     """Clock energy per edge from the ungated table, charged in the enabled cycles alone."""
     for _, access in runs:
@@ -224,9 +335,14 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="NAME=LOG",
                         help="a bench log with one SRAM_ACCESS line per SRAM")
     parser.add_argument("--use", action="store_true", help="every SRAM must also have its SRAM_USE line")
+    parser.add_argument("--spec", metavar="SPECIFICATION.rst",
+                        help="the specification, whose section SRAM clock gating gives the allowed unused reads "
+                             "of each SRAM group and run (needs --use)")
     parser.add_argument("--power", metavar="INSTANCES.tsv",
                         help="the sign-off power table of an ungated top, with mode.sdc beside it")
     arguments = parser.parse_args()
+    if arguments.spec and not arguments.use:
+        parser.error("--spec needs --use")
 
     runs = []
     faults = []
@@ -249,6 +365,14 @@ def main():
             return 1
         print()
         print_table(runs)
+        if arguments.spec:
+            expected = read_spec(arguments.spec, [run for run, _ in runs])
+            totals = []
+            for run, access in runs:
+                found, counted = check_unused(run, access, expected)
+                faults += found
+                totals.append((run, counted))
+            print_unused(totals, expected, arguments.spec)
         if arguments.power:
             macros, period_ns = read_power(arguments.power)
             print_power(runs, {plain(name): value for name, value in macros.items()}, period_ns,
@@ -256,7 +380,12 @@ def main():
     except Unusable as error:
         print(f"FAIL read: {error}")
         return 1
-    print(f"PASS sram access: {sum(MACROS.values())} SRAMs in each of {len(runs)} runs")
+    if faults:
+        for fault in faults:
+            print(f"FAIL {fault}")
+        return 1
+    checked = ", every unused read in an allowed cycle, as many as specified" if arguments.spec else ""
+    print(f"PASS sram access: {sum(MACROS.values())} SRAMs in each of {len(runs)} runs{checked}")
     return 0
 
 
