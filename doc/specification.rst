@@ -646,6 +646,55 @@ Reset and power-up
                                                                   only with ``win_valid``
    ==============================================  =============  ===============================================
 
+Unused reads
+   An enable is meant for a write or for a read whose word is used. Every
+   line SRAM read is taken. A target line is read only in a step of the
+   window loader, and its data register loads at the next step. A reference
+   line's data register loads in the cycle after its read. The generator
+   reads the row store whenever ``above_next`` is free (no valid word, no
+   read waiting and no write in the cycle), and some of these reads have no
+   use. The table gives the cycles in which an SRAM may be enabled for such
+   a read, with their counts on the stereo workload (64 x 24) and the flow
+   case (48 x 16). A count is summed over the group's SRAMs, from the first
+   ``core_clk`` edge after the bench releases ``core_rst_n`` to the end of
+   the run.
+
+   =================  ============  ======  ====
+   SRAMs              unused reads  stereo  flow
+   =================  ============  ======  ====
+   target lines (16)  none          0       0
+   reference lines    none          0       0
+   row store (4)      reset         3       3
+   row store          first row     63      47
+   row store          last pixel    1       1
+   row store          frame end     2       2
+   =================  ============  ======  ====
+
+   In core reset the generator holds ``above_valid`` and ``read_wait``
+   clear, so ``row_read`` is high and SRAM 0 reads column 1 in every cycle
+   until the generator's own copy of the reset releases. ``above_next``
+   never loads these words, because ``read_wait`` stays clear. After the
+   bench's power-on reset that is three cycles, two while the synchronizer
+   releases and one for the copy.
+
+   The word that a pixel takes at its issue is column x + 1 of the row
+   above. In a frame's first row there is no row above, so the words of
+   all its pixels but the last are loaded and never used (W - 1 reads a
+   frame). The row's last pixel takes column 0 of its own row, the up
+   neighbour of the next row's first pixel. At the frame's last pixel that
+   word has no use either (one read a frame).
+
+   After the last pixel issues, the generator reads column 1 at once, and
+   again when ``frame_done`` restarts ``read_column``. The second read
+   drops the first word, and its own word goes to the next frame's first
+   pixel (a first-row read) or stays in ``above_next`` to the end of the
+   run. These are the frame end reads, one in every frame and one after the
+   run's last frame.
+
+   Both frames are narrower than 512 columns, so every row store read goes
+   to SRAM 0. ``make sram-access`` reads this table and fails on an unused
+   read in any other cycle and on a count that differs from it.
+
 Power
    On the stereo workload at TT up to about 4.5 SRAMs' worth of clock
    edges remain in an average cycle: 4 target line reads (four a slot on
