@@ -5,7 +5,7 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function conditions conditions-bad sram-clocks sram-clocks-bad sram-clocks-netlist sram-clocks-netlist-bad sram-access sram-access-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
+.PHONY: test model cases function conditions conditions-bad sram-clocks sram-clocks-bad sram-clocks-netlist sram-clocks-netlist-bad sram-access sram-access-bad sram-access-enable-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
 
 test: model cases function conditions conditions-bad sram-clocks sram-clocks-bad place equiv early floorplan-check
 
@@ -112,13 +112,16 @@ sram-clocks-netlist sram-clocks-netlist-bad:
 # SRAM enable shares
 # The stereo workload and the flow case at full rate, with every SRAM's
 # enables, reads and writes counted at its macro and each read followed to
-# the register that takes its word. SRAM_POWER_TABLE may name the sign-off
-# power table of an ungated top, whose clock energy then gives the SRAM power
-# to expect with gated clocks. The bad case is the stereo log with one SRAM's
-# line missing, one twice and one damaged.
+# the register that takes its word. An unused read must fall in a cycle that
+# the specification allows for its SRAM group, as often as its table says.
+# SRAM_POWER_TABLE may name the sign-off power table of an ungated top, whose
+# clock energy then gives the SRAM power to expect with gated clocks. One bad
+# case is the stereo log with one SRAM's line missing, one twice, one damaged
+# and one whose read classes come short, the other a copy of the RTL with the
+# row store's read_hit stuck at 1, which must fail on the row store alone.
 SRAM_ACCESS := $(ROOT)/build/sram_access
 SRAM_ACCESS_BENCH := $(ROOT)/tb/pme_sram_access.sv $(ROOT)/tb/pme_sram_use.sv
-SRAM_ACCESS_SCRIPT := $(PYTHON) $(ROOT)/flow/checks/sram_access.py
+SRAM_ACCESS_SCRIPT := $(PYTHON) $(ROOT)/flow/checks/sram_access.py --use --spec $(ROOT)/doc/specification.rst
 SRAM_POWER_TABLE ?=
 
 SRAM_ACCESS_TEST_stereo := workload
@@ -131,26 +134,63 @@ $(SRAM_ACCESS)/%.log: FORCE
 	  || { tail -5 $@; echo "sram-access: the $* run fails"; exit 1; }
 
 sram-access: $(SRAM_ACCESS)/stereo.log $(SRAM_ACCESS)/flow.log
-	@$(SRAM_ACCESS_SCRIPT) --use --run stereo=$(SRAM_ACCESS)/stereo.log --run flow=$(SRAM_ACCESS)/flow.log \
+	@$(SRAM_ACCESS_SCRIPT) --run stereo=$(SRAM_ACCESS)/stereo.log --run flow=$(SRAM_ACCESS)/flow.log \
 	  $(if $(SRAM_POWER_TABLE),--power $(SRAM_POWER_TABLE)) > $(SRAM_ACCESS)/sram_access.rpt; \
 	  status=$$?; cat $(SRAM_ACCESS)/sram_access.rpt; exit $$status
 
 sram-access-bad:
 	@[ -f $(SRAM_ACCESS)/stereo.log ] || { echo "FAIL read: no $(SRAM_ACCESS)/stereo.log (make sram-access)"; exit 1; }
 	@awk '/^SRAM_ACCESS .*g_macro\[3\]\./ { next } /^SRAM_ACCESS .*g_macro\[4\]\./ { print } \
-	  /^SRAM_ACCESS .*g_macro\[5\]\./ { sub(/ reads=/, " reads: ") } { print }' \
+	  /^SRAM_ACCESS .*g_macro\[5\]\./ { sub(/ reads=/, " reads: ") } \
+	  /^SRAM_USE .*g_bank\[0\]\./ { sub(/ frame_end=2 /, " frame_end=1 ") } { print }' \
 	  $(SRAM_ACCESS)/stereo.log > $(SRAM_ACCESS)/stereo_bad.log
-	@[ $$(diff $(SRAM_ACCESS)/stereo.log $(SRAM_ACCESS)/stereo_bad.log | grep -c "^[<>]") -eq 4 ] \
+	@[ $$(diff $(SRAM_ACCESS)/stereo.log $(SRAM_ACCESS)/stereo_bad.log | grep -c "^[<>]") -eq 6 ] \
 	  || { echo "sram-access: the bad log did not change as it should"; exit 1; }
-	@echo "SRAM access count of a log with one line missing, one twice and one damaged, which must fail"
-	@if $(SRAM_ACCESS_SCRIPT) --use --run stereo=$(SRAM_ACCESS)/stereo_bad.log > $(SRAM_ACCESS)/bad.txt; then \
+	@echo "SRAM access count of a log with one line missing, one twice, one damaged and one with a read class short, which must fail"
+	@if $(SRAM_ACCESS_SCRIPT) --run stereo=$(SRAM_ACCESS)/stereo_bad.log > $(SRAM_ACCESS)/bad.txt; then \
 	  cat $(SRAM_ACCESS)/bad.txt; echo "the SRAM access count passed a broken log"; exit 1; \
 	fi
 	@grep "^FAIL" $(SRAM_ACCESS)/bad.txt
 	@grep -q "^FAIL unparsed: .*g_macro\[5\]" $(SRAM_ACCESS)/bad.txt \
 	  && grep -q "^FAIL duplicate: .*g_macro\[4\]" $(SRAM_ACCESS)/bad.txt \
 	  && grep -q "^FAIL count: .* has 24 fakeram_256x64," $(SRAM_ACCESS)/bad.txt \
+	  && grep -q "^FAIL use: .* u_row_store\.g_bank\[0\]\.u_sram\.u_ram has 69 unused reads and 68 in its cycle classes$$" $(SRAM_ACCESS)/bad.txt \
 	  || { echo "the SRAM access count missed a fault of the bad log"; exit 1; }
+	@echo "sram-access: the bad log fails on each of its faults, as it must"
+
+SRAM_ACCESS_MUTANT := $(SRAM_ACCESS)/read_hit
+SRAM_ACCESS_MUTANT_RTL := $(addprefix $(SRAM_ACCESS_MUTANT)/rtl/,lib/*.sv tile/*.sv top/*.sv)
+
+sram-access-enable-bad:
+	@rm -rf $(SRAM_ACCESS_MUTANT)
+	@mkdir -p $(SRAM_ACCESS_MUTANT)
+	@cp -r $(ROOT)/rtl $(SRAM_ACCESS_MUTANT)/
+	@patch -s -p1 -d $(SRAM_ACCESS_MUTANT) < $(ROOT)/tb/mutants/read_hit.patch \
+	  && [ $$(diff -r $(ROOT)/rtl $(SRAM_ACCESS_MUTANT)/rtl | grep -c "^[<>]") -eq 2 ] \
+	  || { echo "sram-access: the read_hit mutant did not change the row store as it should"; exit 1; }
+	$(call bench_list,$(SRAM_ACCESS_MUTANT)/stereo.f,$(SRAM_ACCESS_MUTANT_RTL),$(SRAM_ACCESS_TEST_stereo),$(SRAM_ACCESS_BENCH),$(SRAM_ACCESS_PLUSARGS_stereo))
+	$(call bench_list,$(SRAM_ACCESS_MUTANT)/flow.f,$(SRAM_ACCESS_MUTANT_RTL),$(SRAM_ACCESS_TEST_flow),$(SRAM_ACCESS_BENCH),$(SRAM_ACCESS_PLUSARGS_flow))
+	@echo "SRAM access count of the RTL with the row store's read_hit stuck at 1, which must fail"
+	@cd $(SRAM_ACCESS_MUTANT) && for run in stereo flow; do \
+	  $(call bench_simulate,$$run.f,$$run.log) && grep -q "BENCH PASS" $$run.log \
+	  || { tail -5 $$run.log; echo "sram-access: the mutant's $$run run fails in the bench"; exit 1; }; \
+	done
+	@if $(SRAM_ACCESS_SCRIPT) --run stereo=$(SRAM_ACCESS_MUTANT)/stereo.log --run flow=$(SRAM_ACCESS_MUTANT)/flow.log \
+	  > $(SRAM_ACCESS_MUTANT)/check.txt; then \
+	  cat $(SRAM_ACCESS_MUTANT)/check.txt; echo "the SRAM access count passed the read_hit mutant"; exit 1; \
+	fi
+	@grep "^FAIL" $(SRAM_ACCESS_MUTANT)/check.txt
+	@! grep "^FAIL" $(SRAM_ACCESS_MUTANT)/check.txt | grep -v -e "u_row_store\.g_bank\[[0-3]\]\." -e ": row store, " \
+	  || { echo "the SRAM access count failed the read_hit mutant on another SRAM"; exit 1; }
+	@for run in stereo flow; do \
+	  for bank in 0 1 2 3; do \
+	    grep -q "^FAIL unused: $$run: u_row_store\.g_bank\[$$bank\]\.u_sram\.u_ram has [1-9][0-9]* reads whose word is not used, in no allowed cycle$$" \
+	      $(SRAM_ACCESS_MUTANT)/check.txt || { echo "the SRAM access count missed row store SRAM $$bank in $$run"; exit 1; }; \
+	  done; \
+	  grep -q "^FAIL allowed: $$run: row store, reset: 12 unused reads, 3 specified$$" $(SRAM_ACCESS_MUTANT)/check.txt \
+	    || { echo "the SRAM access count missed the reset reads of the mutant in $$run"; exit 1; }; \
+	done
+	@echo "sram-access: the read_hit mutant fails on the row store alone, as it must"
 
 FORCE:
 
@@ -255,7 +295,7 @@ signoff:
 	$(FLOW) -k own-checks own-checks-bad || status=1; \
 	$(FLOW) -k scan-sim $(ROUTED_SCAN) || status=1; \
 	$(FLOW) -k sram-clocks-netlist sram-clocks-netlist-bad || status=1; \
-	$(MAKE) -C $(ROOT) -k sram-access sram-access-bad || status=1; \
+	$(MAKE) -C $(ROOT) -k sram-access sram-access-bad sram-access-enable-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed or missed; see above"; fi; \
 	exit $$status
 
