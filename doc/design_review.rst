@@ -258,7 +258,11 @@ SRAM clock gating (release 1.2)
        (``make sram-clocks``) and on netlists (``sram-clocks-netlist``),
        with the bad case ``sram-clocks-bad`` (one enable held high); the
        SRAM power count (``sram-power``, bad case ``sram-power-bad``), part
-       of ``make signoff``
+       of ``make signoff``; for an enable that rises with its gate, the
+       unused-read check of ``make sram-access`` against the
+       specification's table (*SRAM clock gating*, *Unused reads*), with
+       the bad case ``sram-access-enable-bad`` (the row store's
+       ``read_hit`` stuck at 1), also part of ``make signoff``
    * - R16
      - The power estimate counted the row store as one read and half a
        write per slot, where the plan's memory table gives one read and one

@@ -223,9 +223,15 @@ Open:
 - A mutant that raises an SRAM's ce_in in cycles where nothing is read or
   written (the sign-off draw set one aside by rule: the row store's
   `read_hit` stuck at 1) opens the gate with it, so the SRAM clock check
-  passes. Only the power count could see it, and four always-enabled row
-  stores would stay under its 25 mW limit. `make sram-access` counts such
-  unused reads but does not fail on them.
+  passes, and four always-enabled row stores would stay under the power
+  count's 25 mW limit. `make sram-access` now fails on it. Every read whose
+  word is not used must fall in a cycle that the specification allows for
+  its SRAM group (section SRAM clock gating: the row store's reset, first
+  row, last pixel and frame end reads, none for the line SRAMs), as often
+  as its table says for the stereo workload and the flow case, and the bad
+  case `sram-access-enable-bad` fails on the row store alone. The check
+  runs on the RTL in `make signoff` only, not in the sign-off command's
+  mutant draw, and its counts hold for those two runs alone.
 - Three mutants survive the top's draw in every sign-off run (the mutant
   check still passes, at 29 of 30 and 18 of 20). Each is proved harmless
   at its module's scope under the top's input conditions, which every top
