@@ -88,10 +88,10 @@ figures are from ``--only slack,clocks,power``.
 run  change                      cells   hold   setup SS  hold       port skew  taken
 ===  ==========================  ======  =====  ========  =========  =========  ==========
 34   release 1.1, ungated        66,635  3,568  +33.5     +9.0       34.7       (before)
-35   gates, early through them   71,687  7,590  +24.7     +0.8       47.8 fail  superseded
-36   35 with pads to the window  70,297  6,093  -1.9 *    +5.1 *     not run    superseded
-37   36 with port clocks         70,260  5,827  +28.8     -0.2 fail  33.5       superseded
-38   37 with shift hold cells    70,803  6,369  +21.6     +5.9       32.7       built
+36   gates, early through them   71,687  7,590  +24.7     +0.8       47.8 fail  superseded
+37   36 with pads to the window  70,297  6,093  -1.9 *    +5.1 *     not run    superseded
+38   37 with port clocks         70,260  5,827  +28.8     -0.2 fail  33.5       superseded
+39   38 with shift hold cells    70,803  6,369  +21.6     +5.9       32.7       built
 ===  ==========================  ======  =====  ========  =========  =========  ==========
 
 Figures marked * are the flow's own final report. Hold is the sign-off's
