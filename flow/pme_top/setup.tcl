@@ -69,9 +69,11 @@ set hold_margin 5
 # strings of BUFx2 and BUFx4 cells
 set hold_cells {*/HB*xp67_ASAP7_75t_*}
 # Clock gates whose registers spread over more than 120 um of the spine get a
-# copy for each 120 um (window loader step and record gates, register port
-# active gate and others).
+# copy for each 120 um bin that holds registers (window loader step and record
+# gates, register port active gate and others). A gate of 20 registers or
+# fewer, a leaf's worth, stays whole.
 set cts_gate_span 120
+set cts_gate_whole 20
 # The SRAMs are clocked 60 ps ahead of the flops, which their read paths
 # allow, for the 50 ps of hold that their inputs ask (design review R12).
 # Each SRAM is clocked through a gate of its own beside its clock pin, and
