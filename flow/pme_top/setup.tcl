@@ -88,7 +88,10 @@ set cts_macro_window 30
 # drives its SRAM through a buffer, which gives about 27 ps.
 set cts_macro_slew 60
 set cts_macro_buffer BUFx12f_ASAP7_75t_L
-set cts_macro_radius 80
+# Once the tree came earlier, a line SRAM's gate found no net within 80 um
+# that arrived before its target (462 ps at SS), the nets nearby having
+# taken two gates each.
+set cts_macro_radius 120
 # Gates whose SRAM misses the window are joined again, four times at most,
 # and an early one with no net in its window gets a buffer in front, about
 # 28 ps at SS.
