@@ -52,6 +52,9 @@ set route_check_worst 5
 
 # Placement
 set place_density 0.55
+# Width of the register port tables' region east of the loop. Over the two
+# row stores there it holds about 2,500 um2 of free rows for 380 um2 of cells.
+set config_width 60
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
