@@ -102,6 +102,11 @@ set cts_macro_passes 5
 set cts_macro_pad BUFx2_ASAP7_75t_L
 # Half the 47 ps that port registers may lie from their mean
 set cts_port_margin 24
+# The tiles' clock pins are kept within 12 ps below their mean, half the
+# 24 ps that the routed tiles of release 1.1 spanned
+set cts_blocks {pme_tile}
+set cts_block_clock_pin core_clk
+set cts_block_margin 12
 # The top's own flops are stitched again in the tree's order once it is built
 set scan_restitch 1
 
