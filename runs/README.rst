@@ -463,6 +463,83 @@ below the table say what each deciding run showed.
      - not checked
      - 72,017
      - 123,195 (75%)
+   * - 43
+     - pme_top, wide clock gates split by 120 um bins (run 40's placement)
+     - 5a538e7
+     - routed, flow report
+     - 0 (flow +3.1)
+     - 0
+     - +30.8 / +9.7 (flow)
+     - not checked
+     - not checked
+     - 71,733
+     - 123,166 (75%)
+   * - 44
+     - pme_top, run 43 with the register port tables beside the first row store (trial)
+     - 5a538e7 and a region
+     - global route (stopped in detailed routing)
+     - -511.8 (global routes)
+     - -24,138
+     - -42.7 / -74.2 (global routes)
+     - 1,645 gcell edges over their adjusted capacity
+     - not run
+     - 74,306 at global route
+     - not recorded
+   * - 45
+     - pme_top, run 43 with the register port tables in the west region (trial)
+     - 5a538e7 and a region
+     - clock tree (stopped)
+     - -1338.1 (placement)
+     - -113,832 (placement)
+     - not reached
+     - not checked (spine cut 2,208 nets)
+     - not run
+     - not reached
+     - not recorded
+   * - 46
+     - pme_top, run 43 with the register port tables east of the loop
+     - 8c6ba52
+     - routed, flow report
+     - 0 (flow +0.7)
+     - 0
+     - +26.3 / +6.8 (flow)
+     - not checked (spine cut 2,065 nets)
+     - not checked
+     - 68,963
+     - 122,871 (75%)
+   * - 47
+     - pme_top, run 46 with the generator's candidate gate behind a BUFx2 (trial, not taken)
+     - 8c6ba52 and a change
+     - routed, flow report
+     - 0 (flow +5.4)
+     - 0
+     - +26.3 / +6.8 (flow)
+     - not checked
+     - not checked
+     - 68,707
+     - not recorded
+   * - 48
+     - pme_top and its ECO, run 46 with the tiles' clock pins kept together
+     - ee9ca10
+     - routed, ECO, partial sign-off (slack, clocks, power)
+     - 0 (sign-off +22.1, flow +20.7)
+     - 0
+     - +17.6 / +3.6 (sign-off)
+     - 0 (top-route-check)
+     - 4 (router)
+     - 69,781
+     - 122,945 (75%)
+   * - 49
+     - pme_top, run 48 with every clock gate at the middle of its registers (trial)
+     - ee9ca10 and a change
+     - clock tree (stopped)
+     - not reached
+     - not reached
+     - not reached
+     - not checked
+     - not run
+     - not reached
+     - not recorded
 
 Records
 -------
@@ -483,4 +560,5 @@ Records
 * ``16_release_1_1.rst``: release 1.1, the first start that the sign-off command refused, the recorded figures, and the release run's duration, memory and figures
 * ``17_sram_clock_gates.rst``: the SRAMs clocked early through their own clock gates, pads to their window, port clocks kept together and shift hold at routing, runs 36 to 40
 * ``18_gating_hold_trace.rst``: why run 40 took 2,967 more hold buffers than run 34 and lost setup, read from both builds without a new layout, and the fixes that the figures support
+* ``19_top_hold_recovery.rst``: clock gates split by bins, a region for the register port's tables and the tiles' clock pins kept together, runs 43 to 49, and what still keeps hold buffers, cells and setup from release 1.1's
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence
