@@ -560,5 +560,5 @@ Records
 * ``16_release_1_1.rst``: release 1.1, the first start that the sign-off command refused, the recorded figures, and the release run's duration, memory and figures
 * ``17_sram_clock_gates.rst``: the SRAMs clocked early through their own clock gates, pads to their window, port clocks kept together and shift hold at routing, runs 36 to 40
 * ``18_gating_hold_trace.rst``: why run 40 took 2,967 more hold buffers than run 34 and lost setup, read from both builds without a new layout, and the fixes that the figures support
-* ``19_top_hold_recovery.rst``: clock gates split by bins, a region for the register port's tables and the tiles' clock pins kept together, runs 43 to 49, and what still keeps hold buffers, cells and setup from release 1.1's
+* ``20_top_hold_recovery.rst``: clock gates split by bins, a region for the register port's tables and the tiles' clock pins kept together, runs 43 to 49, and what still keeps hold buffers, cells and setup from release 1.1's
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence
