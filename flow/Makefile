@@ -149,8 +149,7 @@ top-check: $(TOP)/3_place.odb
 STAGE_INPUTS = $(ROOT)/constraints/%.sdc $(FLOW)/%/setup.tcl $(COMMON) $(FLOW)/common/reports.tcl $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 $(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb $(FLOW)/common/cts.tcl $(FLOW)/common/gate_split.tcl \
-		$(FLOW)/common/early_macros.tcl $(FLOW)/common/macro_gates.tcl $(FLOW)/common/block_clocks.tcl \
-		$(FLOW)/common/port_clocks.tcl \
+		$(FLOW)/common/early_macros.tcl $(FLOW)/common/macro_gates.tcl $(FLOW)/common/port_clocks.tcl \
 		$(FLOW)/common/scan_restitch.tcl $(STAGE_INPUTS) FORCE
 	$(stamp)
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.sum

@@ -34,9 +34,6 @@ hook post_cts
 if {[dict size $early_gates]} {
     source $root/flow/common/early_macros.tcl
 }
-if {[info exists cts_block_margin]} {
-    source $root/flow/common/block_clocks.tcl
-}
 if {[info exists cts_port_margin]} {
     source $root/flow/common/port_clocks.tcl
 }

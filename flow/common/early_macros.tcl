@@ -21,8 +21,6 @@ set macro_target [expr {$flop_mean - $cts_macro_advance}]
 
 # Tree nets and their drivers' arrival and place
 # Nets behind a clock gate are named after the gate's output and are left out.
-# So are the leaves of the tiles' clock pins, which the tile clock step keeps
-# together: a gate joined there made its tile 20 ps later than the others.
 set taps {}
 set roots [lsort -unique [lmap entry [dict values $early_gates] {lindex $entry 1}]]
 foreach net [$block getNets] {
@@ -39,15 +37,12 @@ foreach net [$block getNets] {
         continue
     }
     set driver ""
-    set clocks_block 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
-            set clocks_block 1
         }
     }
-    if {$driver eq "" || $clocks_block} {
+    if {$driver eq ""} {
         continue
     }
     set inst [$driver getInst]

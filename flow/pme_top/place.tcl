@@ -138,34 +138,20 @@ set spine_y0 [lindex [extent $south_tiles] 3]
 set spine_y1 [lindex [extent $north_tiles] 1]
 
 # Stream, field and register port logic at the west end, beside the pins.
-# Registers that feed the strip are left free: the head of the field input
-# FIFO and the line write registers, which feed SRAMs along the whole spine.
-# The register port's tables have a region of their own, below.
+# Registers that feed the strip are left free: the mask and weight tables,
+# the active configuration, the head of the field input FIFO, and the line
+# write registers, which feed SRAMs along the whole spine.
 fence west [list [list [expr {[$core xMin] + $margin}] [expr {$spine_y0 + $margin}] \
         [expr {$line_x0 - $margin}] [expr {$spine_y1 - $margin}]]] \
     {u_csr.csr_* u_csr.done* u_csr.enable_reg* u_csr.frames*
      u_csr.height_reg* u_csr.hold_* u_csr.line_error* u_csr.mode_reg* u_csr.read_data*
-     u_csr.request* u_csr.threshold_reg* u_csr.width_reg* u_csr.u_*_sync*
+     u_csr.request* u_csr.threshold_reg* u_csr.width_reg* u_csr.u_*
      u_field_io.g_out_entry* u_field_io.in_column* u_field_io.in_count* u_field_io.in_open*
      u_field_io.in_ready* u_field_io.in_row* u_field_io.in_seeking* u_field_io.in_tail*
      u_field_io.out_* u_field_io.res_free* u_field_io.u_*
      u_stream_in.beat* u_stream_in.line* u_stream_in.row* u_stream_in.open* u_stream_in.ready*
      u_stream_in.seeking* u_stream_in.frame* u_stream_in.*rows_ready* u_stream_in.write
      u_stream_in.write_row_end*}
-
-# Register port tables east of the loop
-# The mask and weight tables, the active configuration that they load at
-# frame start, and the clock gates of all three stand east of the loop, over
-# the second and third row stores. The active masks feed the generator and
-# the active weights the reference patch logic, both in the loop. Left free,
-# the tables moved by 150 to 275 um from one synthesis to the next, and the
-# active configuration's 515 registers spread over 430 um. Around the first
-# row store they crowded the south channel and the loop's east edge, and at
-# the west end the active masks missed setup into the generator by 1.3 ns.
-fence config [list [list $loop_x1 [expr {$spine_y0 + $margin}] \
-        [expr {$loop_x1 + round($config_width * $dbu)}] [expr {$spine_y1 - $margin}]]] \
-    {u_csr.g_mask* u_csr.g_weight* u_csr.masks* u_csr.weights* u_csr.width*$_DFF_P_
-     u_csr.height*$_DFF_P_ u_csr.threshold*$_DFF_P_ u_csr.mode$_DFF_P_ u_csr.u_active_gate*}
 
 # Generator, minimum, the minimum's cost stage and the generator-side
 # candidate register in the spine between the first row store and the

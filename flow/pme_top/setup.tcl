@@ -52,9 +52,6 @@ set route_check_worst 5
 
 # Placement
 set place_density 0.55
-# Width of the register port tables' region east of the loop. Over the two
-# row stores there it holds about 2,500 um2 of free rows for 380 um2 of cells.
-set config_width 60
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -72,11 +69,9 @@ set hold_margin 5
 # strings of BUFx2 and BUFx4 cells
 set hold_cells {*/HB*xp67_ASAP7_75t_*}
 # Clock gates whose registers spread over more than 120 um of the spine get a
-# copy for each 120 um bin that holds registers (window loader step and record
-# gates, register port active gate and others). A gate of 20 registers or
-# fewer, a leaf's worth, stays whole.
+# copy for each 120 um (window loader step and record gates, register port
+# active gate and others).
 set cts_gate_span 120
-set cts_gate_whole 20
 # The SRAMs are clocked 60 ps ahead of the flops, which their read paths
 # allow, for the 50 ps of hold that their inputs ask (design review R12).
 # Each SRAM is clocked through a gate of its own beside its clock pin, and
@@ -91,10 +86,7 @@ set cts_macro_window 30
 # drives its SRAM through a buffer, which gives about 27 ps.
 set cts_macro_slew 60
 set cts_macro_buffer BUFx12f_ASAP7_75t_L
-# Once the tree came earlier, a line SRAM's gate found no net within 80 um
-# that arrived before its target (462 ps at SS), the nets nearby having
-# taken two gates each.
-set cts_macro_radius 120
+set cts_macro_radius 80
 # Gates whose SRAM misses the window are joined again, four times at most,
 # and an early one with no net in its window gets a buffer in front, about
 # 28 ps at SS.
@@ -102,11 +94,6 @@ set cts_macro_passes 5
 set cts_macro_pad BUFx2_ASAP7_75t_L
 # Half the 47 ps that port registers may lie from their mean
 set cts_port_margin 24
-# The tiles' clock pins are kept within 12 ps below their mean, half the
-# 24 ps that the routed tiles of release 1.1 spanned
-set cts_blocks {pme_tile}
-set cts_block_clock_pin core_clk
-set cts_block_margin 12
 # The top's own flops are stitched again in the tree's order once it is built
 set scan_restitch 1
 

@@ -172,8 +172,7 @@ proc port_net {name} {
 # Each gate's test enable is traced back to scan_en and taken off its old
 # net, and then joins the nearest net that carries scan_en, as the test enable
 # of a split gate's copy does. Joined to the tree's own net, the 30 gates
-# along the spine made a tree of nine levels. The trace passes clock
-# inverters too, which timing-driven placement may put on scan_en.
+# along the spine made a tree of nine levels.
 set scan_root [port_net scan_en]
 set macro_enables {}
 foreach inst [early_macros] {
@@ -182,10 +181,10 @@ foreach inst [early_macros] {
     set inverted 0
     while {$net ne "NULL" && $net ne $scan_root} {
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
             break
         }
-        set inverted [expr {$inverted ^ [regexp {^(CK)?INV} [[[$driver getInst] getMaster] getName]]}]
+        set inverted [expr {$inverted ^ [string match INV* [[[$driver getInst] getMaster] getName]]}]
         set net [[[$driver getInst] findITerm A] getNet]
     }
     if {$net ne $scan_root || $inverted} {
@@ -213,12 +212,12 @@ proc scan_en_nets {net inverted} {
     foreach point [load_points $net] {
         set inst [[lindex $point 0] getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV|CKINV)} $master]} {
+        if {![regexp {^(BUF|INV)} $master]} {
             continue
         }
         set branch [[$inst findITerm Y] getNet]
         if {$branch ne "NULL" && ![llength [$branch getBTerms]]} {
-            lappend found {*}[scan_en_nets $branch [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]]
+            lappend found {*}[scan_en_nets $branch [expr {$inverted ^ [string match INV* $master]}]]
         }
     }
     return $found
