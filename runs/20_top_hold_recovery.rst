@@ -202,3 +202,18 @@ not tried. For about 40 minutes, run 44's detailed routing went on beside
 later runs unnoticed, with four threads over the budget, until it was
 stopped; its log shared a file with run 48's first routing, which was
 therefore routed again (same DEF).
+
+Run 50 and the flow on main
+---------------------------
+
+Release 1.2 came in while these runs went on, with a port clock step that
+hangs late port leaves one level higher and counts the scan ports' registers
+(runs/19_release_1_2.rst). Run 50 is run 48's flow with that step, built
+from the same synthesized netlist. The step moved 2 leaves and added no pad.
+The flow's final report gave 70,060 cells, 5,708 hold buffers
+(``hold-buffers``) and +5.3 ps of setup at SS, against run 42's 71,676
+cells, 6,546 hold buffers and +16.5 ps. No sign-off run was made on it.
+Every target of this work is still missed, and setup is worse than release
+1.2's, so main takes the clock and placement steps of these runs back
+(commit 07fad3a) and keeps release 1.2's flow. The commits of runs 43 to 50
+stay in the history.

@@ -463,6 +463,28 @@ below the table say what each deciding run showed.
      - not checked
      - 72,017
      - 123,195 (75%)
+   * - 41
+     - pme_top and its ECO, run 40 rebuilt for the record
+     - a80427e
+     - GDS, ECO, sign-off of every check but drc with --record (fails)
+     - 0 (sign-off +23.8)
+     - 0
+     - +14.6 worst (sign-off)
+     - not checked
+     - sign-off DRC not run
+     - 72,017
+     - 123,195 (75%)
+   * - 42
+     - pme_top and its ECO, late port leaves hung one level higher
+     - d6ee50d
+     - GDS, ECO, record runs; release 1.2 (release run)
+     - 0 (sign-off +24.4, ECO +24.4)
+     - 0
+     - +27.4 / +8.4 (sign-off)
+     - not checked
+     - RELEASE_DRC
+     - 71,676
+     - not recorded
    * - 43
      - pme_top, wide clock gates split by 120 um bins (run 40's placement)
      - 5a538e7
@@ -540,6 +562,17 @@ below the table say what each deciding run showed.
      - not run
      - not reached
      - not recorded
+   * - 50
+     - pme_top, run 48's flow with release 1.2's port leaf step (run 42)
+     - caad00d
+     - routed, flow report; flow taken back after it
+     - 0 (flow +5.3)
+     - 0
+     - +27.4 / +7.4 (flow)
+     - not checked
+     - not checked
+     - 70,060
+     - 122,933 (75%)
 
 Records
 -------
@@ -560,5 +593,6 @@ Records
 * ``16_release_1_1.rst``: release 1.1, the first start that the sign-off command refused, the recorded figures, and the release run's duration, memory and figures
 * ``17_sram_clock_gates.rst``: the SRAMs clocked early through their own clock gates, pads to their window, port clocks kept together and shift hold at routing, runs 36 to 40
 * ``18_gating_hold_trace.rst``: why run 40 took 2,967 more hold buffers than run 34 and lost setup, read from both builds without a new layout, and the fixes that the figures support
+* ``19_release_1_2.rst``: release 1.2, the port skew that failed the first record, late port leaves hung one level higher, runs 41 and 42, and the release run
 * ``20_top_hold_recovery.rst``: clock gates split by bins, a region for the register port's tables and the tiles' clock pins kept together, runs 43 to 49, and what still keeps hold buffers, cells and setup from release 1.1's
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence
