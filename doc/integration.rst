@@ -4,9 +4,10 @@ Atria-PME integration notes
 These notes are for the team that places the engine in the SoC. The
 behaviour at the ports and registers is in the interface document
 (*Atria-PME interface*), and the design behind it in the specification
-(*Atria-PME specification*). Figures come from release 1.1 (commit b88943e,
-run 35): the hand-off folders that its ``make signoff`` wrote, and its
+(*Atria-PME specification*). Figures come from release 1.2 (commit d6ee50d,
+run 42): the hand-off folders that its ``make signoff`` wrote, and its
 release sign-off runs of the ECO levels, unless a line says otherwise.
+Release 1.2 is the one to integrate.
 
 What is delivered
 -----------------
@@ -45,8 +46,8 @@ Supply
    an 8 um pitch, VDD and VSS 1.0 um apart, over the whole block. The SoC's
    grid must land on every M9 strap, or at least often enough along each
    that no point of the block is further than 8 um from a feed. At the
-   sign-off workload (0.943 ns, 309 mW at TT) the top's own static drop is
-   0.49% on VDD and 0.75% on VSS fed over all its M9 pins, within its 1.5%
+   sign-off workload (0.943 ns, 235 mW at TT) the top's own static drop is
+   0.59% on VDD and 0.75% on VSS fed over all its M9 pins, within its 1.5%
    budget, and each tile adds 0.18% of its own within 0.5%. A feed that is
    sparser than the pins adds to these.
 
@@ -55,9 +56,10 @@ Clocks and resets
 
 ``core_clk`` must run at 1.06 GHz or slower and ``cfg_clk`` at 250 MHz or
 slower. The two are asynchronous, and the only path between them is the
-register port's handshake inside the block. At SS the 456 ``core_clk``
-port registers are clocked at a mean of 502 ps after the pin, within 35 ps
-of each other (sign-off), which the port budgets below already count from. The SoC's
+register port's handshake inside the block. At SS the 462 ``core_clk``
+port registers are clocked at a mean of 550 ps after the pin, none more than
+34.7 ps from that mean (sign-off), which the port budgets below already
+count from. The SoC's
 tree should reach the ``core_clk`` pin with no more skew against the DMA's
 flops than the port budgets leave.
 
@@ -70,14 +72,16 @@ Port budgets
 
 Every pin is timed with a BUFx2 driver and a 4 fF load.
 
-=======================  ======  ===========  ============
-ports                    mode    input delay  output delay
-=======================  ======  ===========  ============
-``s_axis_*``, ``m_axis_*``  func    377 ps       424 ps
-``csr_*``                func    2.0 ns       2.0 ns
-``scan_in``, ``scan_out``  func    as their clock's other ports
-every port               shift   4.0 ns       4.0 ns
-=======================  ======  ===========  ============
+============================  ======  ===========  ============
+ports                         mode    input delay  output delay
+============================  ======  ===========  ============
+``s_axis_*``, ``m_axis_*``    func    377 ps       424 ps
+``csr_*``                     func    2.0 ns       2.0 ns
+``scan_in``, ``scan_out``     func    like inputs  like outputs
+every port                    shift   4.0 ns       4.0 ns
+============================  ======  ===========  ============
+
+The scan ports take the budgets of their clock's other ports in func.
 
 The frame DMA must sit beside the west edge to meet the stream budgets.
 

@@ -64,3 +64,121 @@ The second try ran the sign-off command with ``--record`` until its clocks
 check failed. Its sink arrivals lay 30.7 ps earlier than the flow's on
 average, within 2.5 ps for every leaf, so the flow's spread carries over to
 sign-off's.
+
+A fourth idea, a delay cell at routing on every scan input whose hold at FF
+was under 25 ps, was tried with the first layout and found no such path: the
+flow's global-route estimate read ``scan_in[7]`` far above sign-off's
+figure. It was not kept.
+
+Run 42 is commit 135072a's flow on the same netlist and placement. Its
+layout went through the sign-off command with ``--record`` on the top and
+on the ECO top, every check but ``drc``, after whole runs of the tile and
+the ECO tile (``SIGNOFF PASS``, their record checks passing against
+release 1.1's rows). The ECO top started while the top's routing check was
+the only one left, at ``-j 6``.
+
+====================  =========================================  ========  ==========
+level                 verdict                                    time      peak RSS
+====================  =========================================  ========  ==========
+pme_tile              SIGNOFF PASS, 28 passed                    14 min    not taken
+pme_tile-eco          SIGNOFF PASS, 29 passed                    14 min    not taken
+pme_top               SIGNOFF PARTIAL, 28 passed, drc not run    38 min    17.5 GB
+pme_top-eco           SIGNOFF PARTIAL, 29 passed, drc not run    36 min    21.2 GB
+====================  =========================================  ========  ==========
+
+Commit d6ee50d holds the recorded file. Against release 1.1 the top's row
+moved in cell area (10,192.7 to 10,553.3 um2), wire length (1.771 to
+1.916 m), power (310.47 to 235.77 mW), setup slack (+33.5 to +24.4 ps) and
+hold slack (+9.0 to +8.4 ps).
+
+The release run
+---------------
+
+We cloned commit d6ee50d into an empty folder, pointed its ``build/`` at an
+empty cache folder, and ran
+
+::
+
+   make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_JOBS=8
+
+as one command on 2026-12-25, from 01:31 to 03:46 UTC. It exited 0 and every level is ``SIGNOFF PASS``:
+
+::
+
+   SIGNOFF PASS pme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pme_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pme_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each run's ``record`` check passed against commit d6ee50d's file. The own
+checks passed and their bad cases failed as they must. The scan shift
+simulation passed all 5 tile chains and all 16 top chains on the routed
+netlists, and the SRAM clock check passed the synthesized and routed top in
+all nine bench runs. The DEFs of the top and the ECO top have the same
+SHA-256 as run 42's build, and those of the tile and the ECO tile the same
+as release 1.1's.
+
+==========================  ===========  =========
+step                        wall time    end (UTC)
+==========================  ===========  =========
+build, ECO and hand-off     9 min        01:40
+sign-off, pme_tile          7 min        01:47
+sign-off, pme_top           55 min       02:42
+sign-off, pme_tile-eco      7 min        02:49
+sign-off, pme_top-eco       53 min       03:42
+own checks and scan         4 min        03:46
+whole command               2 h 15 min
+==========================  ===========  =========
+
+The largest single process held 21.8 GB (``/usr/bin/time``, maximum
+resident set). The machine's used memory, sampled every minute, peaked at
+28.1 GB, with a layout run and a CI run of other work beside it. The build
+folder took 20 GB. In each top run the DRC deck took most of the time
+(``drc`` passed at 3,315 s on the top and 3,166 s on the ECO top), on 341
+of the top's 1,705 windows.
+
+Figures
+-------
+
+From the four release reports, in ps unless given otherwise, beside
+release 1.1's. The tile and the ECO tile are unchanged.
+
+=============================  ================  ================  ================  ================
+figure                         top, 1.1          top, 1.2          top ECO, 1.1      top ECO, 1.2
+=============================  ================  ================  ================  ================
+setup, func, SS                +33.5             +24.4             +28.8             +24.4
+setup, shift, SS               +439.0            +411.9            +311.0            +411.9
+hold, FF                       +9.0              +8.4              +9.0              +8.4
+hold, SS                       +26.6             +26.9             +26.6             +29.1
+power at TT, workload          310.47 mW         235.77 mW         309.45 mW         235.08 mW
+the same less 93.0 mW          217.47 mW         142.77 mW         216.45 mW         142.08 mW
+SRAMs, Liberty power           89.62 mW          13.15 mW          89.62 mW          13.15 mW
+leakage at TT                  3.97 mW           3.99 mW           3.95 mW           3.98 mW
+IR drop, VDD / VSS             0.49 / 0.76%      0.59 / 0.76%      0.49 / 0.75%      0.59 / 0.75%
+port skew, SS                  34.7              34.7              34.7              34.7
+placed cells                   66,635            71,676            66,635            71,676
+hold buffers                   3,568             6,546             3,568             6,546
+cell area                      10,192.7 um2      10,553.3 um2      10,192.7 um2      10,553.3 um2
+wire length                    1.771 m           1.916 m           1.771 m           1.916 m
+=============================  ================  ================  ================  ================
+
+On the release build, ``flow/checks/hold_buffers.py`` counted 6,546 hold
+buffers on the top and on the ECO top (release 1.1: 3,568), and
+``flow/checks/sram_power.py`` put the SRAMs' Liberty power at 13.15 mW in
+the top's and the ECO top's power tables. The leakage ECO swapped 1,518
+cells to RVT (release 1.1: 4,607), from 72.3% to 74.4% RVT, because the
+top keeps less setup slack beyond each path class's reserve. Flat timing of
+the top with its twelve tiles gave setup +16.5 ps at SS and hold +8.5 ps at
+FF (ECO +10.0 and +8.5 ps). The picture doc/images/pme_top_route_1_2.png
+was drawn from this build by ``make -f flow/Makefile doc-route-picture``
+after the run had ended.
+
+What was not done
+-----------------
+
+The DRC deck's windows that this run did not draw were not checked, and no
+second draw (``--seed``) was made on release 1.2's layouts. The top's
+mutant survivors and the project's own top equivalence run are as in
+release 1.0 (signoff/pending). The hold buffers and setup margin that the
+gates cost are the subject of runs/18_gating_hold_trace.rst and
+runs/20_top_hold_recovery.rst.
