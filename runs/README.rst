@@ -482,7 +482,7 @@ below the table say what each deciding run showed.
      - 0
      - +27.4 / +8.4 (sign-off)
      - not checked
-     - RELEASE_DRC
+     - sign-off DRC clean (release run)
      - 71,676
      - not recorded
    * - 43
