@@ -16,7 +16,8 @@ takes only for the top's own ports):
 The RTL tied every tile's ``scan_in`` low and left its ``scan_out`` open,
 and the stitch after placement drove the 60 tile inputs from the chains, so
 the layout's netlist differed from the RTL at exactly those pins. We moved
-that part of the chains into the RTL. Each core chain now runs from
+that part of the chains into the RTL (commit 00eed6c, the first RTL change
+after the freeze at fee2233). Each core chain now runs from
 ``scan_in[k]`` through two head stages (``scan_head``) and four tile chains
 in the order that the stitch used before: the north row west to east, then
 the south row east to west. The floorplan leaves the head stages as plain

@@ -89,7 +89,8 @@ port skew, core_clk, SS  7.3            7.3            25.2            25.2
 Flat timing of the top with its twelve routed tiles (own check): frozen
 setup +14.6 ps at SS and hold +6.4 ps at FF, ECO setup +8.7 ps and hold
 +6.4 ps, all eight sessions pass. Scan shift passes on all 5 tile chains
-and all 16 top chains.
+and all 16 top chains. The picture ``doc/images/pme_top_route.png`` is the
+routed top of this build.
 
 The DRC deck checks a sample of windows: 341 of the top's 1,705 and 36 of
 the tile's 81 in each run. After the release we ran a second draw on the

@@ -7,7 +7,8 @@ scripts (``make -f flow/Makefile buffer-counts power-groups``,
 flow/checks/README.rst), changed the flow at three causes, and rebuilt the
 top from its floorplan. The tile was not changed: its rebuilt DEF has the
 same SHA-256 as release 1.0's. Run 34's layout became release 1.1
-(runs/16_release_1_1.rst).
+(runs/16_release_1_1.rst), and ``doc/images/pme_top_route_recovery.png``
+is its routed top.
 
 What the buffers served
 -----------------------

@@ -5,10 +5,13 @@ Release 1.2 clocks each of the top's 30 SRAMs through a clock gate of its
 own (commit 7176e2e), enabled by the SRAM's ``ce_in``. The routed top of
 release 1.1 (run 34) spent 89.6 mW of its 310.5 mW workload power on the
 SRAMs' Liberty power, all of it clock pin energy that the macro model
-charges on every edge. We changed the flow so that the SRAMs are still
-clocked early through their gates, rebuilt the top from synthesis on the
-tile of release 1.1, and ran the sign-off command's ``slack``, ``clocks``
-and ``power`` checks on the routed top and on its leakage ECO.
+charges on every edge. The gates are an RTL change after the freeze,
+made for that figure. No port of the top changed and no testbench file was
+edited, since the SRAM checks came as new files. We changed the flow so
+that the SRAMs are still clocked early through their gates, rebuilt the
+top from synthesis on the tile of release 1.1, and ran the sign-off
+command's ``slack``, ``clocks`` and ``power`` checks on the routed top and
+on its leakage ECO.
 
 The tile was not rebuilt. Its build folder was copied from release 1.1's,
 and its files have the same SHA-256 after every run. The top's stages now

@@ -182,3 +182,18 @@ mutant survivors and the project's own top equivalence run are as in
 release 1.0 (signoff/pending). The hold buffers and setup margin that the
 gates cost are the subject of runs/18_gating_hold_trace.rst and
 runs/20_top_hold_recovery.rst.
+
+The SRAM checks leave two gaps. A mutant that raises an SRAM's ``ce_in`` in
+cycles where nothing is read or written opens the gate with it, so the
+clock check passes it, and four row stores enabled in every cycle would
+still stay under the power count's 25 mW. The sign-off command's mutant
+draw set one such mutant aside by rule (the row store's ``read_hit`` stuck
+at 1). ``make sram-access`` fails it, because every unused read must fall in
+a cycle that the specification's table allows, as often as the table says.
+That check runs on the RTL in ``make signoff`` only, not in the mutant draw,
+and its counts hold for the stereo workload and the flow case alone. It also
+takes a line SRAM read as used once the line's data register loads, so a
+fault upstream of that register in the window loader or the reference patch
+(``read_enable`` held high in a step, say) raises the read and the load
+together and passes. Row store reads are followed into the generator and
+have no such gap.

@@ -217,3 +217,8 @@ Every target of this work is still missed, and setup is worse than release
 1.2's, so main takes the clock and placement steps of these runs back
 (commit 07fad3a) and keeps release 1.2's flow. The commits of runs 43 to 50
 stay in the history.
+
+With that, the clock stage on main splits a wide gate into equal counts
+again. The header of its split script still reads as if each copy kept to
+one span of 120 um, which an equal-count split does not do (run 40's fourth
+copy took 377 um).
