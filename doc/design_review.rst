@@ -8,7 +8,10 @@ first round (R1 to R14), the second those of a second reading of the plan
 (S1 to S4), the third those found while the specification was made exact
 (D1), and the fourth those of the same review of the SRAM clock gates of
 release 1.2, on the requirements and the plan's section on them (R15 to
-R17). Every serious finding has a test or run. Where a run is named, it is a
+R17). The fifth holds the findings on the spare cells of release 1.3 and on
+the ERROR_LINE register that release 1.4 builds from them in metal alone
+(R18 to R24). Every serious finding has a test or run. Where that test or
+run does not exist yet, the table says planned. Where a run is named, it is a
 run of the top-level testbench (see the testbench notes) unless said
 otherwise. The cases flow, edges, slanted, frames, refchange and limits run
 inside the testbench runs ``cases`` and ``stress``.
@@ -292,3 +295,91 @@ SRAM clock gating (release 1.2)
        gated clock and ``ce_in`` for unknowns from the end of the first
        reset cycle, with the bad case ``reset-x-enable-bad``, which takes
        the reset off one enable register
+
+Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
+---------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - The ERROR_LINE change needs 26 flops. Two-flop groups on a 30 um grid
+       over ``u_csr`` and ``u_stream_in`` and a 60 um grid around them give
+       about 9 groups there (18 flops and 18 AO22) against about 37
+       two-input selects, so release 1.4 would need new base layers.
+     - serious
+     - The spares around those units are sized from the change: at least 64
+       flops within 30 um, and twice each cell type that a trial mapping of
+       the change takes. The trial mapping runs on a trial build of release
+       1.3 before that base is released.
+     - planned: the spare count by type within 30 um of each unit on the
+       routed top, and the trial mapping's result, in the run record of
+       release 1.3
+   * - R19
+     - A metal-only join puts one more gate and a detour on the register
+       port's read data paths. These have been setup-critical (about +24 ps
+       by the review's reading, which names no run; on the ECO top of layout
+       run 48 the worst setup path is one of them, at +19.5 ps), after the leakage ECO
+       swapped cells there to RVT, which metal cannot undo. RVT spares would
+       be slower still.
+     - serious
+     - Spares are LVT. From release 1.3 on, the paths that the change
+       touches keep a setup reserve at SS in the base layout and in the
+       leakage ECO, sized from the trial mapping.
+     - planned: sign-off setup of ``pme_top-meco`` at SS and FF, with the
+       worst slack of the ERROR_LINE paths; the reserve's figures in the run
+       record of release 1.3
+   * - R20
+     - A line error arrives in the cycle of the write that clears
+       LINE_ERROR. The set wins and LINE_ERROR stays 1, but a capture gated
+       by the present flag misses the error and the write clears
+       ERROR_LINE. LINE_ERROR then reads 1 with ERROR_LINE 0, and every
+       later error is refused.
+     - serious
+     - ERROR_LINE follows LINE_ERROR's next state, not its present one.
+     - planned: bench cases with an error one cycle before, in and after the
+       clearing write, with the assertion that LINE_ERROR is set exactly
+       when ERROR_LINE holds an error
+   * - R21
+     - Mapping the whole fan-in cone of each changed read data bit takes in
+       the resynthesized read multiplexer, several hundred cells of types
+       that no spare provides.
+     - serious
+     - The ECO keeps the frozen logic and maps only the new logic, with the
+       spare masters as its library. The patched RTL is synthesized for the
+       equivalence check alone.
+     - planned: sign-off equivalence of ``pme_top-meco`` against the netlist
+       of the patched RTL, and the sign-off check that its base layers are
+       release 1.3's
+   * - R22
+     - The gate count took the resets as asynchronous at the flops, which a
+       spare flop without a reset pin could not follow. The design's flops
+       reset synchronously, so this does not arise, but the count left out
+       the reset term.
+     - minor
+     - ERROR_LINE resets synchronously, and the reset term is counted among
+       the change's gates.
+     - planned: a bench case with core reset while ERROR_LINE holds an
+       error, and the four-state reset run with ERROR_LINE's bits checked
+   * - R23
+     - A frame of 2,160 rows would wrap the 11-bit ROW field.
+     - minor
+     - None needed, because the height is clamped at 2,047 (interface,
+       *Registers*).
+     - planned: a bench case with an error on the last row
+   * - R24
+     - Spare flops drive the next scan input, so release 1.3 changes the
+       chain lengths, and dense groups at the west end would land on the
+       few chains there.
+     - minor
+     - Spare flops are spread evenly over the 15 core chains, and the chain
+       lengths that the checks expect are updated.
+     - planned: the scan shift simulation through every chain and the
+       floorplan and scan check, on releases 1.3 and 1.4 (both run on
+       release 1.2 today)
