@@ -59,8 +59,9 @@ Each route gives the same figures at FF whichever kind of session times it.
 The route made with both corners is the flow's own, since run 42's routing
 log reports the same 382 edges. On that route the hold repair found the same
 181 endpoints with both corners and with FF alone. It inserted 4,553
-buffers with both corners and 4,300 with FF alone, since the first also
-keeps the slow corner's checks. We did not trace that difference further.
+buffers with both corners and 4,300 with FF alone. The first also keeps
+the slow corner's checks, and we did not trace whether that is the whole
+difference.
 
 Each corner alone and both together
 -----------------------------------
