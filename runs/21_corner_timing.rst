@@ -16,7 +16,8 @@ so do the arrivals at all 14,134 register and macro clock pins on the final
 SPEF. The ends agree too, except for two small effects on port paths and
 on a few XOR cells (below). The 380.8 ps was the slow corner's arrival,
 read through a property that returns the latest arrival over all corners.
-No flow file was changed, and the top's flow was not run again.
+No flow file was changed. The unchanged flow, run again from the clock stage
+with four threads (run 51), rebuilt run 42's top byte for byte.
 
 Cause
 -----
@@ -166,23 +167,42 @@ estimates, so the port reference is picked from arrivals without wires.
 Fix and flow run
 ----------------
 
-We made no change to the flow. The stages already time each corner with
-its own views, so a run from the clock stage would repeat run 42. Its hold
-repair figures stand, as the flow logs and reports give them:
+We made no change to the flow, because the stages already time each corner
+with its own views. Run 42 was built with eight threads. To see that its
+hold repair figures stand for the flow as it is, we ran the clock, routing
+and final stages again (run 51) with ``make -f flow/Makefile top-cts
+top-route top-final`` and four threads, from an export of commit c723c36,
+whose flow files are those of this record's commit. The build was a copy of
+release 1.2's, with the content stamps of those three stages removed so
+that make ran them again. Every database, DEF, netlist, SPEF and report of
+the three stages came out byte for byte as run 42's, in about four minutes.
+The figures, as the flow logs and reports give them:
 
-====================================  ==============================
-figure                                release 1.2 (run 42)
-====================================  ==============================
-clock stage, hold ends under margin   1,057
-clock stage, hold buffers             1,826
-global routes, hold ends under        174
+====================================  ==============================  ==============================
+figure                                release 1.2 (run 42)            unchanged flow (run 51)
+====================================  ==============================  ==============================
+clock stage, hold ends under margin   1,057                           1,057
+clock stage, hold buffers             1,826                           1,826
+global routes, hold ends under        174                             174
 margin (after setup repair)
-global routes, hold buffers           4,531
-after detailed routing, hold buffers  186
-setup at SS, flow final report        +16.5 ps
-hold at FF, flow final report         +8.7 ps
-hold buffers and cells, sign-off      6,546 and 71,676
-====================================  ==============================
+global routes, hold buffers           4,531                           4,531
+after detailed routing, hold buffers  186                             186
+setup at SS, flow final report        +16.5 ps                        +16.5 ps
+hold at FF, flow final report         +8.7 ps                         +8.7 ps
+hold buffers (``hold-buffers``)       6,546                           6,546
+cells, flow final report              71,676                          71,676
+====================================  ==============================  ==============================
+
+Run 51's final report reads, as run 42's::
+
+   cells 71676, registers 14092, clock gates 198, ties 283, macros 42
+   setup worst slack 16.5 ps at SS
+   hold worst slack 27.4 ps at SS, 8.7 ps at FF
+   all flops: 14092, late arrival at SS 76.3 to 650.7 ps (mean 584.0, skew 574.4), early at FF 35.8 to 339.0 ps (skew 303.2)
+
+The clock report takes the late arrivals through the same property, which
+gives the slow corner's as its label says, and the early ones as the fast
+corner's.
 
 The tools notes said that the tiles' clock pins at FF came out with slow
 delays with both corners loaded. They now give the cause above.
@@ -208,4 +228,7 @@ What was not checked
   compared.
 * Why the hold repair with both corners inserted 253 more buffers on the
   same route was not traced.
-* The top's flow was not run, and the sign-off command was not run.
+* Run 51 was not signed off, and the sign-off command was not run on any
+  build. Its figures are those of run 42, whose release run passed.
+* Run 51 covers the top from the clock stage on. The stages before it were
+  taken from release 1.2's build as they stood.

@@ -573,6 +573,17 @@ below the table say what each deciding run showed.
      - not checked
      - 70,060
      - 122,933 (75%)
+   * - 51
+     - pme_top, release 1.2's flow from the clock stage with four threads (corner timing check)
+     - c723c36
+     - routed, flow report; equal to run 42 byte for byte
+     - 0 (flow +16.5)
+     - 0
+     - +27.4 / +8.7 (flow)
+     - not checked
+     - 4 (router)
+     - 71,676
+     - 123,133 (75%)
 
 Records
 -------
@@ -595,5 +606,5 @@ Records
 * ``18_gating_hold_trace.rst``: why run 40 took 2,967 more hold buffers than run 34 and lost setup, read from both builds without a new layout, and the fixes that the figures support
 * ``19_release_1_2.rst``: release 1.2, the port skew that failed the first record, late port leaves hung one level higher, runs 41 and 42, and the release run
 * ``20_top_hold_recovery.rst``: clock gates split by bins, a region for the register port's tables and the tiles' clock pins kept together, runs 43 to 49, and what still keeps hold buffers, cells and setup from release 1.1's
-* ``21_corner_timing.rst``: release 1.2's top timed with both corners in one session and with each alone, which agree at every clock pin, and why the gating trace read slow delays at FF
+* ``21_corner_timing.rst``: release 1.2's top timed with both corners in one session and with each alone, which agree at every clock pin, why the gating trace read slow delays at FF, and run 51, which rebuilt run 42 from the clock stage byte for byte
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence
