@@ -6,8 +6,7 @@ defined in one session. The gating hold trace read tile 10's clock pin at FF
 as 380.8 ps in such a session against 264.8 ps with the fast corner alone
 (run 34, on global routes), and took it to mean that the hold repair and the
 FF reports see the paths at the tiles with slow clock delays. We checked
-this on release 1.2's top (run 42) with scratch timing sessions and no new
-layout.
+this on release 1.2's top (run 42) with scratch timing sessions.
 
 A session of both corners gives each corner's own figures. At the twelve
 tile clock pins they equal those of a session of that corner alone to
@@ -216,7 +215,7 @@ corners of each session, then the database, the SPEF or the estimates, and
 the constraints with the tree built. They print each clock pin's arrival by
 corner and the worst path to every end. The fresh routes were made on
 the clock stage's database as the routing stage makes its first one, and
-saved.
+saved. Run 51 was compared with run 42 file by file (SHA-256).
 
 What was not checked
 --------------------
