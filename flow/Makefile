@@ -132,7 +132,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
 	$(call place_and_route,$(FLOW)/pme_top/floorplan.tcl,$(TOP)/2_floorplan.log)
 
 $(TOP)/3_place.sum: $(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_SETUP) $(FLOW)/pme_top/place.tcl \
-		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/pme_top/test_trees.tcl $(FLOW)/common/scan_stitch.tcl \
+		$(FLOW)/pme_top/spine_cut.tcl $(FLOW)/pme_top/test_trees.tcl $(FLOW)/pme_top/spares.tcl \
+		$(FLOW)/common/scan_stitch.tcl \
 		$(FLOW)/common/macro_gates.tcl \
 		$(TILE)/3_place_scan.txt \
 		$(FLOW)/common/reports.tcl FORCE

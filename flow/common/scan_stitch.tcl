@@ -13,6 +13,7 @@ set scan_plan [dict create \
     pme_top {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} cfg_clk {15}}]
 set chain_ports [dict get $scan_plan $design]
 set off_chain {*sync.stage1$*}
+set spare_flops {spare_*_flop_*}
 set tiles_per_chain 4
 set head_stages 2
 set edge_flops 2
@@ -270,9 +271,15 @@ dict for {clock ports} $chain_ports {
     }
     set flops [lmap flop $flops {expr {[dict exists $reserved [lindex $flop 0]] ? [continue] : $flop}}]
 
+    # Spare flops are dealt out evenly over the chains, west to east with the
+    # chains' stripes. Left to the stripes, the dense groups at the west end
+    # would all land on the few chains whose stripes lie there.
+    set spares [lmap flop $flops {expr {[string match $spare_flops [lindex $flop 0]] ? $flop : [continue]}}]
+    set flops [lmap flop $flops {expr {[string match $spare_flops [lindex $flop 0]] ? [continue] : $flop}}]
+
     set runs {}
     set places {}
-    set total [expr {[llength $flops] + ($head_stages + $edge_flops) * $count}]
+    set total [expr {[llength $flops] + [llength $spares] + ($head_stages + $edge_flops) * $count}]
     for {set index 0} {$index < $count} {incr index} {
         set run [lrange $loop [expr {$index * $tiles_per_chain}] [expr {($index + 1) * $tiles_per_chain - 1}]]
         lappend runs $run
@@ -295,11 +302,22 @@ dict for {clock ports} $chain_ports {
         dict set sizes $index [expr {$target - $length - $head_stages - $edge_flops}]
     }
     set by_place [lsort -real -index 1 $places]
-    set segments [stripes $flops [lmap place $by_place {dict get $sizes [lindex $place 0]}]]
-    foreach place $by_place segment $segments {
+    set spare_sizes [shares [llength $spares] $count]
+    set spare_segments [stripes $spares $spare_sizes]
+    set sizes_by_place [lmap place $by_place spare_size $spare_sizes {
+        expr {[dict get $sizes [lindex $place 0]] - $spare_size}
+    }]
+    set segments [stripes $flops $sizes_by_place]
+    foreach place $by_place segment $segments spare_segment $spare_segments {
         set index [lindex $place 0]
         set port [lindex $ports $index]
+        if {[llength $spare_segment]} {
+            set segment [stripe_order [concat $segment $spare_segment]]
+        }
         dict set orders $port [concat [lindex $runs $index] $segment [dict get $tails $port]]
+    }
+    if {[llength $spares]} {
+        puts "scan: [llength $spares] spare flops dealt out as [join $spare_sizes {, }] over the chains west to east"
     }
 }
 

@@ -181,6 +181,7 @@ foreach inst [early_macros] {
     $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $gate setPlacementStatus PLACED
 }
+source [file join [file dirname [info script]] spares.tcl]
 source $root/flow/common/scan_stitch.tcl
 source [file join [file dirname [info script]] test_trees.tcl]
 

@@ -53,6 +53,30 @@ set route_check_worst 5
 # Placement
 set place_density 0.55
 
+# Spare cells
+# A group holds the cells below, all LVT, and one tie cell. Unit groups sit
+# among the registers of u_stream_in and u_csr that the register port change
+# reads or loads (spare_units), as many as that change needs: twice each type
+# that its trial mapping takes, and at least 64 flops. Pitch groups cover the
+# rest of the spine.
+set spare_group {
+    flop SDFHx1_ASAP7_75t_L 2
+    nand2 NAND2x1_ASAP7_75t_L 4
+    nor2 NOR2x1_ASAP7_75t_L 2
+    inv INVx1_ASAP7_75t_L 2
+    ao22 AO22x1_ASAP7_75t_L 2
+    oai21 OAI21x1_ASAP7_75t_L 2
+    xor2 XOR2x1_ASAP7_75t_L 1
+    buf BUFx2_ASAP7_75t_L 1
+    delay HB1xp67_ASAP7_75t_L 1
+}
+set spare_units {u_stream_in.row* u_stream_in.line_error* u_stream_in.write* u_csr.read_data*
+    u_csr.line_error* u_csr.hold_*}
+set spare_unit_groups 36
+set spare_unit_pitch 10
+set spare_pitch 60
+set spare_clearance 4
+
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
