@@ -242,7 +242,7 @@ proc candidate {cell} {
     if {$inst eq "NULL"} {
         error "leakage: the database has no cell named $name"
     }
-    if {![counted [$inst getMaster]] || [rvt_twin [$inst getMaster]] eq "NULL"} {
+    if {![counted [$inst getMaster]] || [rvt_twin [$inst getMaster]] eq "NULL" || [string match $::spare_cells $name]} {
         return {}
     }
     set slacks [cell_slacks $cell]

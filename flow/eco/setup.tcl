@@ -38,9 +38,11 @@ if {$design eq "pme_top"} {
     set path_classes {
         tile {get_cells -filter "ref_name == pme_tile" *}
         sram {get_cells -filter "ref_name =~ fakeram*" *}
+        error_line {get_cells -filter is_sequential {u_csr.read_data* u_csr.line_error_flag* u_stream_in.row*
+            u_stream_in.line_error*}}
         loop {get_cells -filter is_sequential {u_hyp_gen.* u_min12.*}}
     }
-    set reserves {tile 40 sram 20 loop 20 other 20}
+    set reserves {tile 40 sram 20 error_line 40 loop 20 other 20}
 } else {
     # The top times the tile by its views, whose arcs follow the port paths
     # and not their slack against the tile's own budgets, so the cells of
@@ -60,3 +62,7 @@ set swap_step 20.0
 set hold_floor 5.0
 set pass_share 0.05
 set max_passes 20
+
+# Spare cells keep their LVT masters, since a metal-only change can never
+# swap them afterwards.
+set spare_cells {spare_*}
