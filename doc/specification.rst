@@ -887,6 +887,97 @@ corner. After the tree is built, a leaf or gate whose port registers arrive
 more than 24 ps before that mean gets a small buffer in front of it. The
 hold buffers that remain are counted in the top's cells.
 
+Spare cells
+-----------
+
+The top carries groups of idle cells so that a later change to its logic
+can be made in the metal layers alone. A group is a cluster of the cells
+below, placed together, with one tie cell that holds every spare input of
+the group low. The masters are LVT, the threshold voltage that synthesis
+picks first, because a spare can never be swapped later without touching
+the base layers, and the idle cells leak little. The delay cell is the only
+hold fix that a metal-only change has.
+
+=====  ====================  =====
+type   master                count
+=====  ====================  =====
+flop   SDFHx1_ASAP7_75t_L    2
+nand2  NAND2x1_ASAP7_75t_L   4
+nor2   NOR2x1_ASAP7_75t_L    2
+inv    INVx1_ASAP7_75t_L     2
+ao22   AO22x1_ASAP7_75t_L    2
+oai21  OAI21x1_ASAP7_75t_L   2
+xor2   XOR2x1_ASAP7_75t_L    1
+buf    BUFx2_ASAP7_75t_L     1
+delay  HB1xp67_ASAP7_75t_L   1
+tie    TIELOx1_ASAP7_75t_L   1
+=====  ====================  =====
+
+The groups are put in after global placement, before the scan chains are
+stitched. Two kinds cover the spine's standard-cell area, and none goes into
+the tile rows or within 6 um of a macro (its 2 um halo and 4 um more, so
+that no group lands in a pin channel). Unit groups sit among the registers
+that the ERROR_LINE change of release 1.4 reads or loads, since that change
+is known and sizes them. Their places are the centres of a clustering of
+those registers, so the groups follow where the registers are dense. Pitch
+groups cover the rest of the spine, one in each bin of about 60 x 60 um,
+at the free point nearest the bin's centre. A bin whose point lies within
+30 um of a unit group gets none.
+
+===========  ===================================
+unit         touched registers
+===========  ===================================
+u_stream_in  row*, line_error*, write*
+u_csr        read_data*, line_error_flag*, hold_*
+===========  ===================================
+
+The change takes up to 26 flops and about 60 gates. So the spares near its
+registers are counted, on the routed top, against the limits below. A spare
+is near a register when their centres lie within the unit reach of each
+other (Manhattan distance). The trial mapping is the ERROR_LINE change
+mapped onto the spares of a trial build of this base, and it gives the
+cells that the change takes by type.
+
+================  ======  ==============================================================
+limit             value   meaning
+================  ======  ==============================================================
+unit reach        30 um   how near a spare must be to a touched register to count
+unit flops        64      spare flops near the touched registers, at least
+unit type factor  2       cells of each type near them, at least this times the trial mapping's
+spine reach       95 um   largest distance from a standard-cell site of the spine to a spare flop
+================  ======  ==============================================================
+
+The spine reach follows from the pitch and the macros. Over the line SRAMs
+the groups can only stand in the logic strip between the two SRAM rows,
+since the 8 um channels along the tile rows lie in front of the tiles' pins
+and within the clearance. A channel site there is up to 42 um of SRAM, 6 um
+of clearance and 12 um of channel away from the strip across the spine, and
+up to 30 um along it from its bin's group, about 90 um in all.
+
+Every spare input but the flops' clock and scan pins is tied to the group's
+tie cell, and every output is left open. The combinational spares, the tie
+cells and their nets are dont_touch, so that no repair takes them. The
+spare flops stay free for the tree builder, which clocks them from an
+ungated ``core_clk`` leaf near them, because a dont_touch flop stops it.
+Their D is tied low and their scan enable is ``scan_en``. A spare flop
+holds 0 from the first clock edge, so the four-state reset run sees no
+unknown from it.
+
+The spare flops are stitched into the 15 core chains, so that a flop which
+a later change takes is already scanned and already flushed by the shift
+simulation. They are dealt out evenly, the first chains west to east taking
+one more where the count does not divide, and each chain's share is
+ordered with the top's flops of its stripe. Left to the stripes, the dense
+unit groups at the west end would all land on the few chains whose stripes
+lie there. The chains stay balanced within one flop, and the shift
+simulation takes their lengths from the stitch's report.
+
+Apart from their scan connections, no spare drives a net, so equivalence
+and the testbenches see no change. The leakage ECO leaves the spares at
+their LVT masters. The tile gets no spares, because it is at 54% with
+little room around the interpolators, and any tile change would be a new
+base for all twelve copies.
+
 Power grid
 ----------
 

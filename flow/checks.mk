@@ -12,9 +12,9 @@ TILE_LEF := $(TILE)/views/pme_tile.lef
 
 # The checks read what the build folder holds and name no stage target, so
 # that none of them starts a rebuild. A missing input fails the check.
-own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco sram-power
+own-checks: vt-mix vt-mix-eco outline-check reset-x flat-timing flat-timing-eco sram-power spares
 own-checks-bad: vt-mix-bad vt-mix-eco-bad outline-check-bad reset-x-bad reset-x-enable-bad flat-timing-bad flat-timing-eco-bad \
-	sram-power-bad
+	sram-power-bad spares-bad
 
 # Buffer counts
 # Hold buffers by the place that they serve, and timing and slew buffers by
@@ -463,3 +463,38 @@ flat-timing-bad: flat-netlists-place
 	if [ $$status = 0 ]; then echo "flat timing passed a top with a tile's clock open"; exit 1; fi; \
 	grep -q "^FAIL clocks: [1-9][0-9]* of" $(FLAT_OUT)/bad_func_SS.log \
 	  || { echo "flat timing failed for another reason"; exit 1; }
+
+# Spare cells
+# The routed top and ECO top against the specification's section Spare
+# cells, with the cells that the trial mapping of the register port change
+# takes. The bad case is the routed top without its unit groups, which must
+# fail on the flops near the touched registers.
+SPARES := python3 $(CHECKS)/spares.py --spec $(ROOT)/doc/specification.rst
+SPARE_MAPPING ?= $(ROOT)/eco/trial_mapping.txt
+BAD_SPARES := $(CHECKS_OUT)/spares_bad
+
+.PHONY: spares spares-bad
+spares:
+	@status=0; \
+	$(SPARES) --mapping $(SPARE_MAPPING) --tile-lef $(TILE_LEF) $(TOP)/6_final.def | tee $(TOP)/spares.rpt || status=1; \
+	$(SPARES) --mapping $(SPARE_MAPPING) --tile-lef $(BUILD)/pme_tile_eco/views/pme_tile.lef \
+	  $(BUILD)/pme_top_eco/6_final.def | tee $(BUILD)/pme_top_eco/spares.rpt || status=1; \
+	exit $$status
+
+spares-bad: $(TOP)/6_final.def $(TOP)/3_place_spares.txt
+	@mkdir -p $(dir $(BAD_SPARES))
+	@awk 'FNR == NR { if ($$3 == "unit") unit["spare_" $$2] = 1; next } \
+	  $$1 == "COMPONENTS" { inside = 1; $$2 = "COUNT" } $$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+	  inside && $$1 == "-" { split($$2, part, "_"); drop = (part[1] "_" part[2]) in unit } \
+	  !inside || !drop { print }' $(TOP)/3_place_spares.txt $< > $(BAD_SPARES).tmp
+	@count=$$(awk '$$1 == "COMPONENTS" { inside = 1; next } $$1 == "END" && $$2 == "COMPONENTS" { inside = 0 } \
+	  inside && $$1 == "-" { n++ } END { print n }' $(BAD_SPARES).tmp); \
+	  sed "s/^COMPONENTS COUNT ;/COMPONENTS $$count ;/" $(BAD_SPARES).tmp > $(BAD_SPARES).def
+	@echo "spare cells of a top without its unit groups, which must fail"
+	@if $(SPARES) --tile-lef $(TILE_LEF) $(BAD_SPARES).def > $(BAD_SPARES).txt; then \
+	  cat $(BAD_SPARES).txt; echo "the spare check passed a top without its unit groups"; exit 1; \
+	fi
+	@grep -q "^FAIL spares: .*spare flops within" $(BAD_SPARES).txt \
+	  || { cat $(BAD_SPARES).txt; echo "the spare check failed for another reason"; exit 1; }
+	@grep "^FAIL" $(BAD_SPARES).txt
+

@@ -249,6 +249,13 @@ dict for {clock ports} $chain_ports {
     if {[llength $loop] != $count * $tiles_per_chain} {
         error "scan: [llength $loop] tile chains for $count core chains"
     }
+
+    # Spare flops are dealt out evenly over the chains, west to east with the
+    # chains' stripes. Left to the stripes, the dense groups at the west end
+    # would all land on the few chains whose stripes lie there.
+    set spares [lmap flop $flops {expr {[string match $spare_flops [lindex $flop 0]] ? $flop : [continue]}}]
+    set flops [lmap flop $flops {expr {[string match $spare_flops [lindex $flop 0]] ? [continue] : $flop}}]
+
     # Each core chain ends on two of the top's flops beside its port, so that
     # the long wire from its stripe to the port runs between flops, with the
     # whole period. Ended on its stripe, a chain missed the func budget of
@@ -270,12 +277,6 @@ dict for {clock ports} $chain_ports {
         }
     }
     set flops [lmap flop $flops {expr {[dict exists $reserved [lindex $flop 0]] ? [continue] : $flop}}]
-
-    # Spare flops are dealt out evenly over the chains, west to east with the
-    # chains' stripes. Left to the stripes, the dense groups at the west end
-    # would all land on the few chains whose stripes lie there.
-    set spares [lmap flop $flops {expr {[string match $spare_flops [lindex $flop 0]] ? $flop : [continue]}}]
-    set flops [lmap flop $flops {expr {[string match $spare_flops [lindex $flop 0]] ? [continue] : $flop}}]
 
     set runs {}
     set places {}
