@@ -76,6 +76,9 @@ set spare_unit_groups 36
 set spare_unit_pitch 10
 set spare_pitch 60
 set spare_clearance 4
+# Unit groups among the read data registers at the west edge pushed the
+# stream and field port logic out, and the port input paths lost 25 ps.
+set spare_port_clearance 20
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

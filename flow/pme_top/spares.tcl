@@ -13,7 +13,8 @@ proc center_of {box} {
 
 # Spine area
 # The spine runs between the two tile rows. Macros keep their halo plus
-# spare_clearance free of spares, so that no group lands in a pin channel.
+# spare_clearance free of spares, so that no group lands in a pin channel,
+# and the port registers along the west edge keep spare_port_clearance.
 set tile_boxes {}
 set keep_out {}
 set keep [expr {round(($macro_halo + $spare_clearance) * $dbu)}]
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set spine_x0 [expr {[$core xMin] + $keep}]
+set spine_x0 [expr {[$core xMin] + round($spare_port_clearance * $dbu)}]
 set spine_x1 [expr {[$core xMax] - $keep}]
 set spine_y0 [$core yMin]
 set spine_y1 [$core yMax]
