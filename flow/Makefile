@@ -252,8 +252,10 @@ pictures: $(PICTURES)
 .PHONY: doc-picture doc-route-picture
 doc-picture: $(TOP)/3_place.png
 	convert $< -resize 800x -colors 256 $(ROOT)/doc/images/pme_top_place.png
-doc-route-picture: $(TOP)/6_final.png
-	convert $< -resize 800x -colors 256 $(ROOT)/doc/images/pme_top_route.png
+# The routed top with a ring round each spare group
+DOC_ROUTE_IMAGE ?= $(ROOT)/doc/images/pme_top_route.png
+doc-route-picture: $(TOP)/6_final.png $(FLOW)/common/spare_marks.py
+	python3 $(FLOW)/common/spare_marks.py $(TOP)/6_final.def $< $(DOC_ROUTE_IMAGE)
 # Congestion map of a placed top, 800 pixels wide for the documents. openroad
 # routes the DEF on its own for the picture. The defaults draw this build's
 # top; CONGESTION_DEF and CONGESTION_IMAGE draw another run's.

@@ -10,4 +10,9 @@ dict for {macro view} $macro_views {
     read_lef [dict get $view lef]
 }
 read_def $results/$::env(STAGE).def
-save_image -width 2400 $::env(PICTURE)
+
+# The picture covers the die exactly, so that marks can be drawn on it by place
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}] \
+    -width 2400 $::env(PICTURE)

@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Rings round the spare groups of a DEF on a picture that covers its die exactly."""
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "checks"))
+from layout import Unreadable, read_def  # noqa: E402
+
+SPARE = re.compile(r"spare_(\d+)_")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("picture", metavar="IN.png")
+    parser.add_argument("output", metavar="OUT.png")
+    parser.add_argument("--width", type=int, default=800, help="width of the output in pixels")
+    arguments = parser.parse_args()
+    try:
+        design = read_def(arguments.def_file)
+    except Unreadable as error:
+        print(f"spare marks: {error}")
+        return 1
+
+    groups = {}
+    for name, component in design.components.items():
+        match = SPARE.match(name)
+        if match and component["location"] is not None:
+            groups.setdefault(int(match.group(1)), []).append(component["location"])
+    if not groups:
+        print(f"spare marks: no spare cell in {arguments.def_file}")
+        return 1
+
+    x0, y0, x1, y1 = design.die
+    scale = arguments.width / (x1 - x0)
+    radius = 5
+    draws = []
+    for points in groups.values():
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        px, py = (x - x0) * scale, (y1 - y) * scale
+        draws += ["-draw", f"circle {px:.1f},{py:.1f} {px + radius:.1f},{py:.1f}"]
+    command = ["convert", arguments.picture, "-resize", f"{arguments.width}x", "-fill", "none",
+               "-stroke", "#00ff40", "-strokewidth", "2", *draws, "-colors", "256", arguments.output]
+    return subprocess.run(command).returncode
+
+
+if __name__ == "__main__":
+    sys.exit(main())
