@@ -79,6 +79,9 @@ set spare_clearance 4
 # Unit groups among the read data registers at the west edge pushed the
 # stream and field port logic out, and the port input paths lost 25 ps.
 set spare_port_clearance 20
+# Groups stand only where placed cells take less than this share of the
+# 10 x 10 um round them
+set spare_crowding 0.6
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

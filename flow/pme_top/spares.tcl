@@ -57,6 +57,38 @@ proc is_free {x y} {
     return 1
 }
 
+# Placed cell area in 2 um bins
+# A group goes where the cells around it leave room, since the legalizer
+# moved groups in crowded spots by up to 29 um.
+set bin [expr {2 * $dbu}]
+array set spare_use {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    lassign [center_of [$inst getBBox]] x y
+    set key [expr {int($x / $bin)}],[expr {int($y / $bin)}]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set spare_use($key) [expr {[info exists spare_use($key)] ? $spare_use($key) + $area : $area}]
+}
+
+# Share of the square of 5 x 5 bins round x y that placed cells take
+proc crowding {x y} {
+    set column [expr {int($x / $::bin)}]
+    set row [expr {int($y / $::bin)}]
+    set area 0.0
+    for {set i -2} {$i <= 2} {incr i} {
+        for {set j -2} {$j <= 2} {incr j} {
+            set key [expr {$column + $i}],[expr {$row + $j}]
+            if {[info exists ::spare_use($key)]} {
+                set area [expr {$area + $::spare_use($key)}]
+            }
+        }
+    }
+    expr {$area / (25.0 * 4.0)}
+}
+
 # Free point nearest to x y within the box, searched on a 1 um grid
 proc nearest_free {x y x0 y0 x1 y1} {
     set step $::dbu
@@ -66,7 +98,7 @@ proc nearest_free {x y x0 y0 x1 y1} {
     for {set py [expr {$y0 + $step / 2}]} {$py < $y1} {incr py $step} {
         for {set px [expr {$x0 + $step / 2}]} {$px < $x1} {incr px $step} {
             set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$distance < $best_distance && [is_free $px $py]} {
+            if {$distance < $best_distance && [is_free $px $py] && [crowding $px $py] < $::spare_crowding} {
                 set best [list $px $py]
                 set best_distance $distance
             }
@@ -192,8 +224,24 @@ set tie_master [$database findMaster $tie_low_cell]
 set report [open $results/3_place_spares.txt w]
 set group_index 0
 set spare_cells 0
+
+# The legalizer keeps cells that are not members out of a region, so a group
+# inside one joins the region's group. Left out, groups in the west region
+# were moved up to 29 um, out of it.
+proc region_group {x y} {
+    foreach region [$::block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return [$::block findGroup [$region getName]]
+            }
+        }
+    }
+    return NULL
+}
+
 foreach group $groups {
     lassign $group kind x y
+    set region_group [region_group $x $y]
     set prefix spare_${group_index}
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
     set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
@@ -201,6 +249,9 @@ foreach group $groups {
     $tie setLocation [expr {round($x)}] [expr {round($y)}]
     $tie setPlacementStatus PLACED
     $tie setDoNotTouch 1
+    if {$region_group ne "NULL"} {
+        $region_group addInst $tie
+    }
     foreach {type master_name count} $spare_group {
         set master [$database findMaster $master_name]
         if {$master eq "NULL"} {
@@ -223,6 +274,9 @@ foreach group $groups {
             }
             if {![$master isSequential]} {
                 $inst setDoNotTouch 1
+            }
+            if {$region_group ne "NULL"} {
+                $region_group addInst $inst
             }
             incr spare_cells
         }
