@@ -33,16 +33,22 @@ if {[info exists ::env(ECO_RVT_GOAL)]} {
 # are. The reserves are the largest shortfall of sign-off against the flow's
 # own timing in each class of the frozen top of run 16 (tile 29.0 ps, loop
 # 8.7, SRAM 7.2, other 8.3) and tile of run 15 (0.2), plus 10 ps for the
-# fresh extraction, rounded up to 5 ps.
+# fresh extraction, rounded up to 5 ps. The two error classes hold the paths
+# that the metal-only ERROR_LINE change touches, which metal cannot speed up
+# later. Their reserves are what the trial mapping of that change added at
+# SS: up to 83 ps on the read data paths through the join after the read
+# mux, and a few picoseconds of load on the row counters and the line error
+# flag.
 if {$design eq "pme_top"} {
     set path_classes {
         tile {get_cells -filter "ref_name == pme_tile" *}
         sram {get_cells -filter "ref_name =~ fakeram*" *}
-        error_line {get_cells -filter is_sequential {u_csr.read_data* u_csr.line_error_flag* u_stream_in.row*
+        error_read {get_cells -filter is_sequential u_csr.read_data*}
+        error_line {get_cells -filter is_sequential {u_csr.line_error_flag* u_stream_in.row*
             u_stream_in.line_error*}}
         loop {get_cells -filter is_sequential {u_hyp_gen.* u_min12.*}}
     }
-    set reserves {tile 40 sram 20 error_line 40 loop 20 other 20}
+    set reserves {tile 40 sram 20 error_read 90 error_line 40 loop 20 other 20}
 } else {
     # The top times the tile by its views, whose arcs follow the port paths
     # and not their slack against the tile's own budgets, so the cells of

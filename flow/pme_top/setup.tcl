@@ -72,7 +72,9 @@ set spare_group {
 }
 set spare_units {u_stream_in.row* u_stream_in.line_error* u_stream_in.write* u_csr.read_data*
     u_csr.line_error* u_csr.hold_*}
-set spare_unit_groups 36
+# The trial mapping of the change took 43 inverters, the scarcest type at two
+# a group, so 48 groups leave twice each type with some room.
+set spare_unit_groups 48
 set spare_unit_pitch 10
 set spare_pitch 60
 set spare_clearance 4
