@@ -79,12 +79,17 @@ address    name         access  reset         fields
 0x04       WIDTH        RW      1920          [10:0] image width
 0x05       HEIGHT       RW      1080          [10:0] image height
 0x06       THRESHOLD    RW      0xFFF         [11:0] THR, 8.4 format
+0x07       ERROR_LINE   RO      0             [10:0] ROW, [12] REF, [13] TGT
 0x08-0x0D  MASK0-MASK5  RW      0             [15:0] perturbation mask of term 0 to 5
 0x40-0x7F  WEIGHT0-63   RW      63            [5:0] support weight w/64
 =========  ===========  ======  ============  ==============================================
 
 Unused bits read zero. A configuration register reads the value last
 written, not the active value.
+
+ERROR_LINE is new in release 1.4 and is present only in the top's metal ECO
+level, pme_top-meco. In earlier releases and in the levels pme_top and
+pme_top-eco of every release, address 0x07 is unused and reads zero.
 
 CTRL.ENABLE
    While ENABLE is clear, no frame starts and the three input streams hold
@@ -96,6 +101,21 @@ STATUS
    output FIFO. LINE_ERROR is set when a pixel stream's ``tlast`` does not
    mark the last beat of a line, and is cleared by writing STATUS with bit 1
    set. FRAMES counts finished frames and wraps.
+
+ERROR_LINE
+   ERROR_LINE tells software which row to drop after a line error. It holds
+   the first line error since LINE_ERROR was last cleared: ROW is the row of
+   the beat whose ``tlast`` was wrong, counted from 0 at the frame's first
+   line, and REF or TGT is set for the stream that carried it. If both pixel
+   streams err in the same cycle, both bits are set and ROW is the target
+   stream's. For example, with WIDTH 64 (eight beats a line), a target beat
+   that carries ``tlast`` as the fourth beat of row 5 gives 0x2005.
+
+   ERROR_LINE takes an error only when that error sets LINE_ERROR from
+   clear or arrives in the cycle of the write that clears it. Later errors
+   leave it unchanged. It clears together with LINE_ERROR, so LINE_ERROR is
+   set exactly when REF or TGT is. Writes to it are ignored. Core reset
+   clears it, and ``cfg_rst_n`` alone leaves it unchanged.
 
 Frame configuration
    MODE, WIDTH, HEIGHT, THRESHOLD, the masks and the weight table are copied
@@ -112,8 +132,27 @@ ENABLE. The result stream must be taken as it comes. Each later frame starts
 by itself once the previous one has left the pipeline, as long as ENABLE is
 set and the streams deliver it.
 
+At pme_top-meco, software that finds LINE_ERROR set reads ERROR_LINE to
+learn which row to drop, and then clears LINE_ERROR. The clearing write
+also clears ERROR_LINE, so an error that arrives between that read and the
+write is lost (see the table below).
+
 Where requests meet
 -------------------
+
+The rows on ERROR_LINE count ``core_clk`` edges from two events. A register
+access is performed at its access edge, the third ``core_clk`` edge after
+the ``cfg_clk`` edge that takes its request. A read samples every register
+there, a write changes its register there, and ``csr_ack`` rises at the
+third ``cfg_clk`` edge after it. The port takes a request at the first
+``cfg_clk`` edge at which ``csr_req`` is high and ``csr_ack`` is low, but no
+earlier than the third edge after the previous ``csr_ack`` rose, and only
+while the port sees the core out of reset. A line error reaches LINE_ERROR
+and ERROR_LINE at its error edge, the ``core_clk`` edge after the one at
+which the beat with the wrong ``tlast`` transfers. These counts hold in the
+RTL, where a synchronizer takes exactly two edges. In silicon its first
+stage can take one edge more, which moves an access edge or the rise of
+``csr_ack`` one cycle of the receiving clock later.
 
 =======================================================  ==============================================================
 case                                                     outcome
@@ -142,6 +181,39 @@ request raised during ``cfg_rst_n``                      not taken; taken after 
 request raised in the first ``cfg_clk`` cycle after      taken, then performed once the core is out of reset
 either reset ends
 both resets together                                     as core reset; no access is performed during them
+line error one cycle before the write that clears        the write clears LINE_ERROR and ERROR_LINE with any earlier
+LINE_ERROR (error edge one ``core_clk`` cycle before     error, and both read zero until the next one. The error is
+the access edge of a STATUS write with bit 1 set)        lost
+line error in the cycle of the clearing write (error     the error wins over the clear. LINE_ERROR stays set and
+edge at the access edge)                                 ERROR_LINE takes the new error in place of the old one
+line error one cycle after the clearing write (error     the write clears both, and the error sets them again a cycle
+edge one cycle after the access edge)                    later. A read then finds LINE_ERROR set and ERROR_LINE
+                                                         holding the new error
+second line error while LINE_ERROR is set                ERROR_LINE keeps the first error. The second error's row is
+                                                         not kept and its stream bit is not added
+read of ERROR_LINE or STATUS meeting a line error        the read returns one whole value, the new one if the error
+                                                         edge comes before the access edge and the old one if it
+                                                         falls on the access edge or later. STATUS follows the same
+                                                         rule, so reads of STATUS and ERROR_LINE agree on whether an
+                                                         error is held, unless an error edge or a clearing write
+                                                         falls between their access edges
+core reset, alone or with ``cfg_rst_n``, while           LINE_ERROR and ERROR_LINE clear at the first ``core_clk``
+ERROR_LINE holds an error                                edge after ``core_rst_n`` falls. A read whose ``csr_ack``
+                                                         rises at one of the first three ``cfg_clk`` edges of the
+                                                         reset returns the value from before it, and every read
+                                                         performed after the reset returns zero until a new error
+``cfg_rst_n`` alone while ERROR_LINE holds an error      LINE_ERROR and ERROR_LINE keep their values, and errors are
+                                                         taken by the same rules during the reset. ``csr_rdata``
+                                                         reads zero from the reset on, and the next read of
+                                                         ERROR_LINE returns the value held then
+read of ERROR_LINE raised in the first ``cfg_clk``       performed once the port sees the core out of reset, and
+cycle after core reset ends                              returns zero, because no error can arrive before ENABLE is
+                                                         set and a frame starts
+read of ERROR_LINE raised in the first ``cfg_clk``       taken at the fifth ``cfg_clk`` edge after ``cfg_rst_n``
+cycle after ``cfg_rst_n`` alone ends                     rises, when the port's reset synchronizer and its view of
+                                                         core reset have both released. It returns the value held
+                                                         through the reset, or an error whose error edge came before
+                                                         its access edge if LINE_ERROR was clear
 =======================================================  ==============================================================
 
 Resets
