@@ -45,3 +45,8 @@ endef
 # A shell command for one run of the top testbench: poppy takes the sources
 # and the plusargs from FILE LIST and exits 1 on $error.
 bench_simulate = poppy sim -f $(1) --top pme_tb --seed 1 --threads $(THREADS) > $(2) 2>&1
+
+# $(call synthesis_counts,RESULTS)
+# A shell command that prints the cells and registers of a synthesized netlist
+# as two numbers, from the summary note of its log.
+synthesis_counts = sed -n 's/^Note: \[FLOW-040\] \([0-9]*\) cells, \([0-9]*\) of them registers.*/\1 \2/p' $(1)/1_synth.log
