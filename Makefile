@@ -5,7 +5,7 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function conditions conditions-bad sram-clocks sram-clocks-bad sram-clocks-netlist sram-clocks-netlist-bad sram-access sram-access-bad sram-access-enable-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
+.PHONY: test model cases function meco-rtl meco-project meco-function conditions conditions-bad sram-clocks sram-clocks-bad sram-clocks-netlist sram-clocks-netlist-bad sram-access sram-access-bad sram-access-enable-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
 
 test: model cases function conditions conditions-bad sram-clocks sram-clocks-bad place equiv early floorplan-check
 
@@ -298,6 +298,51 @@ signoff:
 	$(MAKE) -C $(ROOT) -k sram-access sram-access-bad sram-access-enable-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed or missed; see above"; fi; \
 	exit $$status
+
+# Release 1.4: ERROR_LINE as a metal ECO of the top
+# eco/error_line.patch goes onto a copy of rtl/ in build/meco, never onto rtl/
+# itself. build/meco is laid out as a project of its own, with design.json
+# naming the patched files, so that the sign-off command's bench, coverage and
+# mutants run there on the patched RTL with the locked testbench as it is.
+# The lock check stays with make function, because it compares the
+# repository and not the copy.
+MECO := $(ROOT)/build/meco
+MECO_PATCH := $(ROOT)/eco/error_line.patch
+MECO_RTL := $(MECO)/rtl/lib/*.sv $(MECO)/rtl/tile/*.sv $(MECO)/rtl/top/*.sv
+MECO_PROJECT := design.json signoff/pme_top.toml signoff/pme_top.limits.toml signoff/pending \
+	doc/specification.rst model tb sim tests/cases flow/pme_top/setup.tcl constraints/pme_top.sdc
+
+meco-rtl:
+	@rm -rf $(MECO)/rtl
+	@mkdir -p $(MECO)
+	@cp -r $(ROOT)/rtl $(MECO)/
+	@patch -p1 -N -F0 --no-backup-if-mismatch -d $(MECO) < $(MECO_PATCH) > $(MECO)/patch.log 2>&1 \
+	  && ! grep -qiE "offset|fuzz|fail|ignor|reversed|malformed" $(MECO)/patch.log \
+	  || { cat $(MECO)/patch.log; echo "meco-rtl: $(MECO_PATCH) does not apply cleanly to rtl/"; exit 1; }
+	@cat $(MECO)/patch.log
+	@yosys -q -l $(MECO)/elaborate.log -p "read_slang --no-implicit-memories $(wildcard $(ROOT)/sim/*.sv) \
+	  -I $(MECO)/rtl/lib $$(echo $(MECO_RTL)) --top pme_top; hierarchy -check -top pme_top" > /dev/null \
+	  && grep -q "Build succeeded: 0 errors, 0 warnings" $(MECO)/elaborate.log \
+	  || { grep -iE "error|warning" $(MECO)/elaborate.log | head -20; echo "meco-rtl: the patched RTL does not elaborate cleanly"; exit 1; }
+	@for tree in $(ROOT) $(MECO); do \
+	  cd $$tree && verilator --lint-only -Wall -Wno-fatal --top-module pme_top -I$(ROOT)/sim -Irtl/lib \
+	    $(ROOT)/sim/*.sv rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv 2>&1 | grep "^%" | sed 's/:[0-9]*:[0-9]*:/:/' | sort; \
+	done > $(MECO)/lint.txt
+	@[ -s $(MECO)/lint.txt ] && ! grep -q "^%Error" $(MECO)/lint.txt && [ -z "$$(sort $(MECO)/lint.txt | uniq -u)" ] \
+	  || { sort $(MECO)/lint.txt | uniq -u; echo "meco-rtl: the lint of the patched RTL differs from that of rtl/"; exit 1; }
+	@echo "meco-rtl: build/meco/rtl is rtl/ with $(notdir $(MECO_PATCH)), elaborates without a warning, and lints as rtl/ does"
+
+meco-project: meco-rtl
+	@cd $(ROOT) && for path in $(MECO_PROJECT); do \
+	  rm -rf $(MECO)/$$path; mkdir -p $(MECO)/$$(dirname $$path); cp -r $$path $(MECO)/$$path; done
+	@cd $(MECO) && for file in $$(ls rtl/top/*.sv); do grep -q "\"$$file\"" design.json || \
+	  sed -i "s|\"rtl/top/pme_top.sv\"|\"$$file\",\n    &|" design.json; done
+	@cd $(MECO) && for file in $$(ls rtl/*/*.sv); do [ $$(grep -o "\"$$file\"" design.json | wc -l) -eq 1 ] \
+	  || { echo "meco: design.json of the copy does not name $$file once"; exit 1; }; done
+
+meco-function: meco-project
+	cd $(MECO) && signoff run signoff/pme_top.toml --only design,bench,coverage,mutants -j $(TOP_JOBS) --out $(MECO)/function
+	$(MAKE) -C $(ROOT) DESIGN_RTL="$(MECO_RTL)" CONDITIONS=$(MECO)/conditions conditions
 
 clean:
 	$(FLOW) clean
