@@ -5,7 +5,7 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function meco-rtl meco-project meco-function conditions conditions-bad sram-clocks sram-clocks-bad sram-clocks-netlist sram-clocks-netlist-bad sram-access sram-access-bad sram-access-enable-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
+.PHONY: test model cases function meco-rtl meco-project meco-function meco-synth conditions conditions-bad sram-clocks sram-clocks-bad sram-clocks-netlist sram-clocks-netlist-bad sram-access sram-access-bad sram-access-enable-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
 
 test: model cases function conditions conditions-bad sram-clocks sram-clocks-bad place equiv early floorplan-check
 
@@ -343,6 +343,31 @@ meco-project: meco-rtl
 meco-function: meco-project
 	cd $(MECO) && signoff run signoff/pme_top.toml --only design,bench,coverage,mutants -j $(TOP_JOBS) --out $(MECO)/function
 	$(MAKE) -C $(ROOT) DESIGN_RTL="$(MECO_RTL)" CONDITIONS=$(MECO)/conditions conditions
+
+# The patched top, synthesized as the flow synthesizes the top, is the
+# reference of the ECO's equivalence check and is not laid out. The new logic
+# stands in two modules of its own, which are also synthesized alone for
+# their cell and register counts. The joins into read_data are not among
+# them, and error_line's unused word bits come out as tie cells at its ports.
+MECO_TILE_LIB ?= $(ROOT)/build/pme_tile/views_place/pme_tile_slow.lib
+MECO_FILES = $(wildcard $(MECO)/rtl/lib/*.sv $(MECO)/rtl/tile/*.sv $(MECO)/rtl/top/*.sv)
+MECO_UNITS := $(MECO)/units
+MECO_UNIT_SDC := $(MECO_UNITS)/core_clk.sdc
+
+meco-synth: meco-rtl
+	@[ -f $(MECO_TILE_LIB) ] || { echo "meco-synth: no $(MECO_TILE_LIB); build the tile's views first"; exit 1; }
+	$(call synthesize,pme_top,$(MECO)/synth,$(ROOT)/constraints/pme_top.sdc,$(MECO_FILES),$(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_256x256.lib $(MECO_TILE_LIB),core_rst_n cfg_rst_n)
+	@mkdir -p $(MECO_UNITS)
+	@echo 'create_clock -name core_clk -period 0.943 [get_ports core_clk]' > $(MECO_UNIT_SDC)
+	$(call synthesize,error_line,$(MECO_UNITS)/error_line,$(MECO_UNIT_SDC),$(MECO)/rtl/top/error_line.sv,,rst_n)
+	$(call synthesize,line_error_row,$(MECO_UNITS)/line_error_row,$(MECO_UNIT_SDC),$(MECO)/rtl/top/line_error_row.sv,,)
+	@cd $(MECO_UNITS) && for unit in error_line line_error_row; do \
+	  counts=$$($(call synthesis_counts,$$unit)); \
+	  [ $$(echo $$counts | wc -w) -eq 2 ] || { echo "meco-synth: no cell and register count for $$unit"; exit 1; }; \
+	  set -- $$counts; echo "$$unit: $$1 cells, $$2 registers"; grep -E "^ +[0-9]+ +[0-9.]+ +[A-Z]" $$unit/synth_cells.txt; \
+	done > new_logic.txt
+	@cat $(MECO_UNITS)/new_logic.txt
+	@echo "meco-synth: the patched top is $(MECO)/synth/1_synth.v, the new logic's counts are in $(MECO_UNITS)/new_logic.txt"
 
 clean:
 	$(FLOW) clean

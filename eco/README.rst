@@ -47,6 +47,12 @@ target               what it does
                      RTL and the locked testbench as it is, and then the nine top
                      bench runs in the simulator with the input checks bound, as
                      ``make conditions`` does.
+``meco-synth``       synthesizes the patched top as the flow synthesizes the top,
+                     into build/meco/synth, as the reference of the ECO's equivalence
+                     check and not for layout. It also synthesizes the two new
+                     modules alone and lists their cells in
+                     build/meco/units/new_logic.txt. ``MECO_TILE_LIB`` names the
+                     tile's Liberty if it is not in build/pme_tile.
 ===================  ==============================================================
 
 The lock check is left to ``make function``, because it compares the
