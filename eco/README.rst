@@ -17,11 +17,15 @@ The patch leaves every register and net of the frozen RTL as it is and puts
 the new logic in two modules of its own, so that the ECO can synthesize it
 alone:
 
-* ``line_error_row`` in ``stream_in`` registers the row and stream of a line
-  error beside ``line_error`` (``error_row``, ``error_ref``, ``error_tgt``).
-  It takes the row counters and the two streams' error terms, loads in every
-  cycle and has no reset, because its outputs are used only with
-  ``line_error``.
+* ``line_error_row`` in ``stream_in`` registers both streams' rows and
+  which stream erred beside ``line_error`` (``error_tgt_row``,
+  ``error_ref_row``, ``error_ref``, ``error_tgt``). It takes the row counters
+  and the two streams' error terms, loads in every cycle and has no reset,
+  because its outputs are used only with ``line_error``. It keeps both rows
+  rather than the erring one, because a select by the error terms sat on
+  their late path: on a trial build the spares for that select missed setup
+  at SS by 96 ps. ``error_line`` picks the row by the registered stream bits
+  instead, which arrive a cycle early.
 * ``error_line`` in ``csr`` holds ERROR_LINE with its synchronous core reset
   and its capture and clear terms from ``line_error``, ``line_error_flag``
   and ``clear_line_error``. It decodes ``hold_addr`` at 0x07 and gives the

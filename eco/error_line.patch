@@ -1,17 +1,18 @@
 ERROR_LINE (release 1.4): row and stream of the first line error at register 0x07, ORed into the read data after the frozen mux
 --- a/rtl/top/csr.sv
 +++ b/rtl/top/csr.sv
-@@ -23,6 +23,9 @@
+@@ -23,6 +23,10 @@ module csr (
    input  logic         frame_start,
    input  logic         frame_busy,
    input  logic         line_error,
-+  input  logic [10:0]  error_row,
++  input  logic [10:0]  error_tgt_row,
++  input  logic [10:0]  error_ref_row,
 +  input  logic         error_ref,
 +  input  logic         error_tgt,
    input  logic         frame_done,
  
    output logic         enable,
-@@ -231,6 +234,22 @@
+@@ -231,6 +235,23 @@ module csr (
      end
    end
  
@@ -22,7 +23,8 @@ ERROR_LINE (release 1.4): row and stream of the first line error at register 0x0
 +    .core_clk         (core_clk),
 +    .rst_n            (rst_n),
 +    .line_error       (line_error),
-+    .error_row        (error_row),
++    .error_tgt_row    (error_tgt_row),
++    .error_ref_row    (error_ref_row),
 +    .error_ref        (error_ref),
 +    .error_tgt        (error_tgt),
 +    .line_error_flag  (line_error_flag),
@@ -34,7 +36,7 @@ ERROR_LINE (release 1.4): row and stream of the first line error at register 0x0
    // read data, held for the cfg_clk side
    logic [31:0] register_value;
  
-@@ -260,7 +279,7 @@
+@@ -260,7 +281,7 @@ module csr (
  
    always_ff @(posedge core_clk) begin
      if (access && !hold_we) begin
@@ -43,16 +45,17 @@ ERROR_LINE (release 1.4): row and stream of the first line error at register 0x0
      end
    end
  
---- a/rtl/top/error_line.sv
+--- /dev/null
 +++ b/rtl/top/error_line.sv
-@@ -0,0 +1,50 @@
+@@ -0,0 +1,51 @@
 +// ERROR_LINE: row and stream of the first line error since LINE_ERROR was cleared
 +module error_line (
 +  input  logic        core_clk,
 +  input  logic        rst_n,
 +
 +  input  logic        line_error,
-+  input  logic [10:0] error_row,
++  input  logic [10:0] error_tgt_row,
++  input  logic [10:0] error_ref_row,
 +  input  logic        error_ref,
 +  input  logic        error_tgt,
 +  input  logic        line_error_flag,
@@ -74,7 +77,7 @@ ERROR_LINE (release 1.4): row and stream of the first line error at register 0x0
 +      ref_error <= 1'b0;
 +      tgt_error <= 1'b0;
 +    end else if (line_error && (!line_error_flag || clear_line_error)) begin
-+      row       <= error_row;
++      row       <= error_tgt ? error_tgt_row : error_ref_row;
 +      ref_error <= error_ref;
 +      tgt_error <= error_tgt;
 +    end else if (clear_line_error) begin
@@ -96,9 +99,9 @@ ERROR_LINE (release 1.4): row and stream of the first line error at register 0x0
 +  end
 +
 +endmodule
---- a/rtl/top/line_error_row.sv
+--- /dev/null
 +++ b/rtl/top/line_error_row.sv
-@@ -0,0 +1,23 @@
+@@ -0,0 +1,27 @@
 +// Row and stream of a line error, registered beside line_error
 +module line_error_row (
 +  input  logic        core_clk,
@@ -108,47 +111,54 @@ ERROR_LINE (release 1.4): row and stream of the first line error at register 0x0
 +  input  logic [10:0] tgt_row,
 +  input  logic [10:0] ref_row,
 +
-+  output logic [10:0] error_row,
++  output logic [10:0] error_tgt_row,
++  output logic [10:0] error_ref_row,
 +  output logic        error_ref,
 +  output logic        error_tgt
 +);
 +
 +  // These load in every cycle, because they are used only with line_error.
-+  // The target's row is kept when both streams err.
++  // Both rows are kept and csr picks one by the registered stream bits: a
++  // select by the error terms themselves sat on their late path, which a
++  // metal-only change could not close.
 +  always_ff @(posedge core_clk) begin
-+    error_row <= tgt_error ? tgt_row : ref_row;
-+    error_ref <= ref_error;
-+    error_tgt <= tgt_error;
++    error_tgt_row <= tgt_row;
++    error_ref_row <= ref_row;
++    error_ref     <= ref_error;
++    error_tgt     <= tgt_error;
 +  end
 +
 +endmodule
 --- a/rtl/top/pme_top.sv
 +++ b/rtl/top/pme_top.sv
-@@ -111,6 +111,9 @@
+@@ -111,6 +111,10 @@ module pme_top (
    logic         frame_start;
    logic         frame_busy;
    logic         line_error;
-+  logic [10:0]  error_row;
++  logic [10:0]  error_tgt_row;
++  logic [10:0]  error_ref_row;
 +  logic         error_ref;
 +  logic         error_tgt;
    logic         frame_done;
  
    csr u_csr (
-@@ -128,6 +131,9 @@
+@@ -128,6 +132,10 @@ module pme_top (
      .frame_start (frame_start),
      .frame_busy  (frame_busy),
      .line_error  (line_error),
-+    .error_row   (error_row),
++    .error_tgt_row (error_tgt_row),
++    .error_ref_row (error_ref_row),
 +    .error_ref   (error_ref),
 +    .error_tgt   (error_tgt),
      .frame_done  (frame_done),
      .enable      (enable),
      .mode        (mode),
-@@ -162,6 +168,9 @@
+@@ -162,6 +170,10 @@ module pme_top (
      .frame_start       (frame_start),
      .frame_busy        (frame_busy),
      .line_error        (line_error),
-+    .error_row         (error_row),
++    .error_tgt_row     (error_tgt_row),
++    .error_ref_row     (error_ref_row),
 +    .error_ref         (error_ref),
 +    .error_tgt         (error_tgt),
      .s_axis_ref_tdata  (s_axis_ref_tdata),
@@ -156,17 +166,18 @@ ERROR_LINE (release 1.4): row and stream of the first line error at register 0x0
      .s_axis_ref_tready (s_axis_ref_tready),
 --- a/rtl/top/stream_in.sv
 +++ b/rtl/top/stream_in.sv
-@@ -13,6 +13,9 @@
+@@ -13,6 +13,10 @@ module stream_in (
    output logic        frame_start,
    output logic        frame_busy,
    output logic        line_error,
-+  output logic [10:0] error_row,
++  output logic [10:0] error_tgt_row,
++  output logic [10:0] error_ref_row,
 +  output logic        error_ref,
 +  output logic        error_tgt,
  
    input  logic [63:0] s_axis_ref_tdata,
    input  logic        s_axis_ref_tvalid,
-@@ -206,4 +209,15 @@
+@@ -206,4 +210,16 @@ module stream_in (
      end
    end
  
@@ -176,7 +187,8 @@ ERROR_LINE (release 1.4): row and stream of the first line error at register 0x0
 +    .ref_error (error[1]),
 +    .tgt_row   (row[0]),
 +    .ref_row   (row[1]),
-+    .error_row (error_row),
++    .error_tgt_row (error_tgt_row),
++    .error_ref_row (error_ref_row),
 +    .error_ref (error_ref),
 +    .error_tgt (error_tgt)
 +  );
