@@ -1,3 +1,90 @@
+diff --git a/tb/README.rst b/tb/README.rst
+index 1055428..b0f2a4e 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -171,6 +171,82 @@ The field input carries ``tlast`` on the last pixel of each line, and a wrong
+ streams. Junk beats before ``tuser`` carry no ``tlast``. A STATUS write with
+ bit 1 clear must leave LINE_ERROR set.
+ 
++ERROR_LINE runs
++---------------
++
++The metal ECO level (pme_top-meco) adds ERROR_LINE at address 0x07, and two
++runs check it. They need the ECO's RTL, so they are not among the sign-off
++command's runs, and ``make meco-bench`` runs them and the nine runs above on
++a copy of the patched RTL.
++
++===========================  ===================================================================
++run                          checks
++===========================  ===================================================================
++``+test=error_line``         Frames of ``edges`` (16 x 16). The reset value, writes to 0x07
++                             ignored, and THRESHOLD and MASK0 beside it undisturbed. An error
++                             on each stream at rows 0, 7 or 8 and 15, with a missing and an
++                             extra ``tlast``, each read, cleared and captured again, and two
++                             more in the second frame. A second and a third error while
++                             LINE_ERROR is set, one of them in the next cycle. Both streams in
++                             one cycle, at rows 9 and 12 and at rows 12 and 15. The clearing
++                             write, a read of ERROR_LINE and a read of STATUS, each meeting an
++                             error edge from two cycles before to two cycles after its access
++                             edge. Core reset alone and with ``cfg_rst_n`` while an error is
++                             held, with a read raised in the first ``cfg_clk`` cycle after it,
++                             and a read in flight at eight delays into core reset.
++                             ``cfg_rst_n`` alone with an error during it, while an error is
++                             held and while none is, and the first read after it meeting an
++                             error edge from two cycles before to one after its access edge.
++``+test=error_line_tall``    One frame of 16 x 2,047 with random pixels and zero hypotheses,
++                             with an error on each stream at rows 0, 0x2AA, 0x555 and 0x7FE
++                             (the last), so that every ROW bit is seen at 0 and at 1.
++===========================  ===================================================================
++
++In the simulator ``error_line`` takes 2 s and ``error_line_tall`` 4 s.
++
++Timing an error
++~~~~~~~~~~~~~~~
++
++Both pixel sources have a limit in these runs, so a stream can be held in
++front of a chosen beat. The errors of a part are planted in the beat lists
++before it starts, by dropping ``tlast`` from the last beat of a row or adding
++it to the first, and the streams are then let through up to each error in
++turn. The engine takes a reference beat of row y only once the target
++stream has sent rows up to y + 1, and lets the target stream run about five
++rows ahead of the reference. So running one stream moves the other along,
++but never past a planted error, and two errors in one cycle need a target
++row two or more rows after the reference row.
++
++A model in the bench follows LINE_ERROR and ERROR_LINE at every ``core_clk``
++edge. An error reaches it at the edge after its beat transfers, and an access
++at the third ``core_clk`` edge after the ``cfg_clk`` edge at which the port
++takes the request. The bench works out that take edge from ``csr_req``,
++``csr_ack`` and the resets, and fails the run if ``csr_ack`` does not rise at
++the third ``cfg_clk`` edge after it, so a wrong guess cannot pass unnoticed.
++A take edge that meets a ``core_clk`` edge would leave the access edge in
++doubt, so these runs delay such a request by a ``cfg_clk`` cycle. After core
++reset the take edge is not known exactly, and a read there must find the same
++model value at both possible access edges.
++
++A timed trial holds the error beat and lets it go so that its error edge
++falls a chosen number of edges from the access edge, and then takes the
++offset that was actually seen. The run fails unless the clearing write and
++each kind of read met offsets -1, 0 and 1 (the trials repeat up to four
++times), and unless the first read after ``cfg_rst_n`` met -1 and 0. The
++expected value follows from the offset seen, by the rules of the interface.
++
++Every read of STATUS or ERROR_LINE is compared with the model at its access
++edge, and after every error, clear and reset the two are read as a pair. If
++no error edge and no clear falls between their access edges, LINE_ERROR must be set exactly when REF or TGT
++is, which is checked before the model's values. The check is made at every
++read pair and not in every cycle, because the bench stays at the ports.
++
++The tall frame has no model vectors, so its results are counted and their
++``tuser`` and ``tlast`` checked, but their data is not compared. The edge
++counts assume the default ``core_clk`` period, at which three ``core_clk``
++cycles fit into one ``cfg_clk`` cycle. Errors in junk beats before ``tuser``
++are not tested.
++
+ Coverage
+ --------
+ 
 diff --git a/tb/pme_tb.sv b/tb/pme_tb.sv
 index ab42a65..b84c192 100644
 --- a/tb/pme_tb.sv
