@@ -5,7 +5,7 @@ OUT := $(ROOT)/build/signoff
 PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 
-.PHONY: test model cases function meco-rtl meco-project meco-function meco-synth conditions conditions-bad sram-clocks sram-clocks-bad sram-clocks-netlist sram-clocks-netlist-bad sram-access sram-access-bad sram-access-enable-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
+.PHONY: test model cases function meco-rtl meco-project meco-function meco-synth meco-bench-tb meco-bench meco-bench-bad conditions conditions-bad sram-clocks sram-clocks-bad sram-clocks-netlist sram-clocks-netlist-bad sram-access sram-access-bad sram-access-enable-bad mutant-proofs mutant-proof-check mutant-proof-check-loader scope-proofs scope-proof-check place equiv early floorplan-check place-all views signoff clean
 
 test: model cases function conditions conditions-bad sram-clocks sram-clocks-bad place equiv early floorplan-check
 
@@ -368,6 +368,70 @@ meco-synth: meco-rtl
 	done > new_logic.txt
 	@cat $(MECO_UNITS)/new_logic.txt
 	@echo "meco-synth: the patched top is $(MECO)/synth/1_synth.v, the new logic's counts are in $(MECO_UNITS)/new_logic.txt"
+
+# ERROR_LINE cases of the metal ECO level. eco/error_line_tb.patch goes onto
+# a copy of tb/ in build/meco/bench, and the patched bench runs its two
+# ERROR_LINE runs and the nine runs of the bench on the patched RTL, with the
+# input checks bound. Each mutant in eco/mutants changes the ERROR_LINE logic
+# of a copy of that RTL and must make a run fail with the message on the
+# second line of its patch.
+MECO_BENCH := $(MECO)/bench
+MECO_TB_PATCH := $(ROOT)/eco/error_line_tb.patch
+MECO_BENCH_RUNS := error_line error_line_tall $(BENCH_RUNS)
+MECO_MUTANTS := $(basename $(notdir $(wildcard $(ROOT)/eco/mutants/*.patch)))
+
+# $(call meco_list,FILE,RTL FOLDER,RUN) is a shell command that writes the
+# run's file list for the patched bench
+meco_list = { for file in $(ROOT)/sim/ICGx1_ASAP7_75t_R.sv $(ROOT)/sim/fakeram_256x64.sv \
+	  $(ROOT)/sim/fakeram7_256x256.sv $(2)/lib/*.sv $(2)/tile/*.sv $(2)/top/*.sv $(ROOT)/tb/formal/loader_env.sv \
+	  $(ROOT)/tb/formal/patch_env.sv $(MECO_BENCH)/tb/pme_tb_source.sv $(MECO_BENCH)/tb/pme_tb.sv \
+	  $(MECO_BENCH)/tb/pme_tb_conditions.sv; do echo $$file; done; \
+	echo "+incdir+$(ROOT)/sim"; echo "+incdir+$(2)/lib"; echo "+case_dir=$(ROOT)/tests/cases"; \
+	echo "+test=$(3)"; } > $(1)
+
+meco-bench-tb: meco-rtl
+	@rm -rf $(MECO_BENCH)/tb
+	@mkdir -p $(MECO_BENCH)
+	@cp -r $(ROOT)/tb $(MECO_BENCH)/
+	@patch -p1 -N -F0 --no-backup-if-mismatch -d $(MECO_BENCH) < $(MECO_TB_PATCH) > $(MECO_BENCH)/patch.log 2>&1 \
+	  && ! grep -qiE "offset|fuzz|fail|ignor|reversed|malformed" $(MECO_BENCH)/patch.log \
+	  || { cat $(MECO_BENCH)/patch.log; echo "meco-bench: $(notdir $(MECO_TB_PATCH)) does not apply cleanly to tb/"; exit 1; }
+
+meco-bench: $(addprefix meco-bench-,$(MECO_BENCH_RUNS))
+	@echo "meco-bench: the ERROR_LINE runs and the nine bench runs pass on the patched RTL"
+
+$(addprefix meco-bench-,$(MECO_BENCH_RUNS)): meco-bench-%: meco-bench-tb
+	@$(call meco_list,$(MECO_BENCH)/$*.f,$(MECO)/rtl,$*)
+	@cd $(MECO_BENCH) && start=$$(date +%s); $(call bench_simulate,$*.f,$*.log); status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  [ $$status -eq 0 ] && grep -q "BENCH PASS" $*.log \
+	  || { tail -5 $*.log; echo "meco-bench: $* fails on the patched RTL (log $(MECO_BENCH)/$*.log)"; exit 1; }; \
+	  echo "meco-bench: $* passes in $$seconds s"
+
+meco-bench-bad: $(addprefix meco-mutant-,$(MECO_MUTANTS))
+	@echo "meco-bench-bad: the ERROR_LINE runs fail on each of the $(words $(MECO_MUTANTS)) mutants as they must"
+
+# A mutant is killed only by the failure that its patch names, so that one
+# failing for another reason, or not compiling, is not taken as killed.
+$(addprefix meco-mutant-,$(MECO_MUTANTS)): meco-mutant-%: meco-bench
+	@rm -rf $(MECO)/mutants/$*
+	@mkdir -p $(MECO)/mutants/$*
+	@cp -r $(MECO)/rtl $(MECO)/mutants/$*/
+	@patch -p1 -N -F0 --no-backup-if-mismatch -d $(MECO)/mutants/$* < $(ROOT)/eco/mutants/$*.patch \
+	  > $(MECO)/mutants/$*/patch.log 2>&1 \
+	  && ! grep -qiE "offset|fuzz|fail|ignor|reversed|malformed" $(MECO)/mutants/$*/patch.log \
+	  && [ $$(diff -rq $(MECO)/rtl $(MECO)/mutants/$*/rtl | wc -l) -eq 1 ] \
+	  || { cat $(MECO)/mutants/$*/patch.log; echo "meco-bench-bad: mutant $* does not change exactly one file of the patched RTL"; exit 1; }
+	@expected="$$(sed -n '2s/^Fails: //p' $(ROOT)/eco/mutants/$*.patch)"; \
+	  [ -n "$$expected" ] || { echo "meco-bench-bad: mutant $* names no failure on its second line"; exit 1; }; \
+	  cd $(MECO)/mutants/$* && for run in error_line error_line_tall; do \
+	    $(call meco_list,$$run.f,$(MECO)/mutants/$*/rtl,$$run); \
+	    if $(call bench_simulate,$$run.f,$$run.log); then continue; fi; \
+	    found=$$(grep -m1 -A1 "^BENCH FAIL" $$run.log | tail -1); \
+	    case "$$found" in *"$$expected"*) echo "mutant $*: $$run fails, $${found#*pme_tb.sv:[0-9]*: }"; exit 0;; esac; \
+	    tail -5 $$run.log; echo "meco-bench-bad: mutant $* fails $$run for another reason"; exit 1; \
+	  done; \
+	  echo "meco-bench-bad: mutant $* survives both ERROR_LINE runs"; exit 1
 
 clean:
 	$(FLOW) clean
