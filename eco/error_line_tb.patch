@@ -1,8 +1,8 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 1055428..b0f2a4e 100644
+index 1055428..e7e9941 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -171,6 +171,82 @@ The field input carries ``tlast`` on the last pixel of each line, and a wrong
+@@ -171,6 +171,84 @@ The field input carries ``tlast`` on the last pixel of each line, and a wrong
  streams. Junk beats before ``tuser`` carry no ``tlast``. A STATUS write with
  bit 1 clear must leave LINE_ERROR set.
  
@@ -37,7 +37,9 @@ index 1055428..b0f2a4e 100644
 +                             (the last), so that every ROW bit is seen at 0 and at 1.
 +===========================  ===================================================================
 +
-+In the simulator ``error_line`` takes 2 s and ``error_line_tall`` 4 s.
++In the simulator ``error_line`` takes 2 s and ``error_line_tall`` 4 s. Built
++with Verilator as the sign-off command builds the bench, they take 3 s and
++10 s.
 +
 +Timing an error
 +~~~~~~~~~~~~~~~
