@@ -114,6 +114,6 @@ mutant                    change                                            firs
 ``row_late`` shows why a read must meet a capture: it differs from the ECO
 only in the cycle after a capture, and only the read whose access edge
 falls there sees the torn word. ``row_bit10_low`` needs a row of 1,024 or
-more, which only the tall frame has. ``make meco-bench`` took 67 s, of which
-``meco-rtl`` took 42 s, and ``make meco-bench-bad`` 74 s with four threads
-for each simulation.
+more, which only the tall frame has. With four threads for each simulation,
+``make meco-bench`` took 67 s, 42 s of it in ``meco-rtl``, and ``make
+meco-bench-bad``, which runs both first, took 64 s and 74 s in two runs.
