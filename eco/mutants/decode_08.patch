@@ -2,7 +2,7 @@ ERROR_LINE decoded at 0x08, where MASK0 is
 Fails: reference error at row 0 of frame 0: LINE_ERROR 1 with ERROR_LINE 00000000
 --- a/rtl/top/error_line.sv
 +++ b/rtl/top/error_line.sv
-@@ -40,7 +40,7 @@
+@@ -41,7 +41,7 @@
    // and the mux stays as it was.
    always_comb begin
      error_line_word = '0;

@@ -2,7 +2,7 @@ Core reset leaves ERROR_LINE as it was; the registers start at zero instead
 Fails: first read after core reset: ERROR_LINE reads 0000200a, expected 00000000
 --- a/rtl/top/error_line.sv
 +++ b/rtl/top/error_line.sv
-@@ -14,14 +14,14 @@
+@@ -15,14 +15,14 @@
    output logic [31:0] error_line_word
  );
  

@@ -2,7 +2,7 @@ ROW is taken a cycle after REF and TGT, so a read one cycle after the capture se
 Fails: reference error at row 3 of frame 0 meeting a read: ERROR_LINE reads 00001000, expected 00001003
 --- a/rtl/top/error_line.sv
 +++ b/rtl/top/error_line.sv
-@@ -17,25 +17,39 @@
+@@ -18,25 +18,39 @@
    logic [10:0] row;
    logic        ref_error;
    logic        tgt_error;
@@ -18,7 +18,7 @@ Fails: reference error at row 3 of frame 0 meeting a read: ERROR_LINE reads 0000
        ref_error <= 1'b0;
        tgt_error <= 1'b0;
      end else if (line_error && (!line_error_flag || clear_line_error)) begin
--      row       <= error_row;
+-      row       <= error_tgt ? error_tgt_row : error_ref_row;
        ref_error <= error_ref;
        tgt_error <= error_tgt;
      end else if (clear_line_error) begin
@@ -32,7 +32,7 @@ Fails: reference error at row 3 of frame 0 meeting a read: ERROR_LINE reads 0000
 +
 +  always_ff @(posedge core_clk) begin
 +    row_load <= rst_n && capture;
-+    row_next <= error_row;
++    row_next <= error_tgt ? error_tgt_row : error_ref_row;
 +    if (!rst_n) begin
 +      row <= '0;
 +    end else if (row_load) begin
