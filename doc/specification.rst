@@ -954,6 +954,19 @@ and within the clearance. A channel site there is up to 42 um of SRAM, 6 um
 of clearance and 12 um of channel away from the strip across the spine, and
 up to 30 um along it from its bin's group, about 90 um in all.
 
+The trial mapping, on a trial build of this base with 36 unit groups, took
+180 cells: 37 flops, 35 NAND2, 13 NOR2, 46 inverters, 5 AO22, 32 OAI21 and
+12 buffers. Inverters are the scarcest type at two a group, and 92 of them
+near the touched registers need 46 groups, so the base has 48. A first
+draft of the change, which registered only the erring stream's row (26
+flops), missed setup at SS by 96 ps there, because its row select came from
+the late error terms, so the change keeps both streams' rows and selects
+one a cycle later. At SS the mapping took 20 ps from the paths through the
+nets that it touches and 26 ps from the paths into the read data
+registers. Those paths keep a setup reserve at SS in the base and in the
+leakage ECO, where they are path classes of their own: 90 ps into the read
+data registers, and 40 ps on the row counters and the line error flag.
+
 Every spare input but the flops' clock and scan pins is tied to the group's
 tie cell, and every output is left open. The combinational spares, the tie
 cells and their nets are dont_touch, so that no repair takes them. The
