@@ -12,6 +12,16 @@ define synthesize
 	  || { tail -20 $(2)/1_synth.log; exit 1; }
 endef
 
+# $(call synthesize_spares,RESULTS,TOP,RTL FILES,SDC,PARAMETERS,SPARE LIBERTY FOLDER)
+# The metal ECO's logic alone, on the spare masters of the given folder
+define synthesize_spares
+	@mkdir -p $(1)
+	@echo "synthesis of $(2) on the spare masters"
+	@RESULTS_DIR=$(1) TOP=$(2) RTL_FILES="$(strip $(3))" SDC_FILE=$(4) PARAMETERS="$(5)" SPARE_LIBS=$(6) \
+	  THREADS=$(THREADS) gatesyn $(TOOLS)meco_synth.tcl > $(1)/error_line_logic.log 2>&1 \
+	  || { tail -20 $(1)/error_line_logic.log; exit 1; }
+endef
+
 # Steps of laypnr's own that the stage scripts call by name (hook NAME)
 FLOW_HOOKS := $(abspath $(TOOLS)hooks)
 
