@@ -319,6 +319,9 @@ include $(FLOW)/checks.mk
 # Leakage ECO
 include $(FLOW)/eco.mk
 
+# Metal ECO of the top
+include $(FLOW)/meco.mk
+
 # Scan shift simulation
 # The stitched netlists are written from the placed databases unless
 # TILE_SCAN_NETLIST or TOP_SCAN_NETLIST names another, such as a routed one.

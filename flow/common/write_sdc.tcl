@@ -1,9 +1,12 @@
 # Constraints of the level that LEVEL names in the mode of SDC_MODE, as the
 # final layout reads them, written out for chip integration; with ECO set,
-# those of the level's ECO database
+# those of the level's ECO database, and with MECO those of the metal ECO top
 source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 if {[info exists ::env(ECO)]} {
     source $root/flow/eco/setup.tcl
+}
+if {[info exists ::env(MECO)]} {
+    source $root/flow/meco/setup.tcl
 }
 
 read_views $corners $macro_views

@@ -1,0 +1,120 @@
+# Metal ECO of the top (release 1.4), included from flow/Makefile
+# ERROR_LINE goes onto the spare cells of the leakage ECO top, by metal alone,
+# and the level is built in build/pme_top_meco. The leakage ECO's database
+# and SPEF are taken as built, as the ECO targets take the frozen levels.
+TOP_MECO := $(BUILD)/pme_top_meco
+MECO_COPY := $(BUILD)/meco
+MECO_PATCH := $(ROOT)/eco/error_line.patch
+MECO_SETUP := $(TOP_SETUP) $(FLOW)/meco/setup.tcl
+MECO_LOGIC_RTL := $(FLOW)/meco/error_line_logic.sv $(MECO_COPY)/rtl/top/error_line.sv \
+	$(MECO_COPY)/rtl/top/line_error_row.sv
+MECO_RTL = $(wildcard $(MECO_COPY)/rtl/top/*.sv) $(wildcard $(MECO_COPY)/rtl/lib/*.sv)
+TOP_MECO_VIEWS := $(addprefix $(TOP_MECO)/views/,pme_top.lef $(foreach corner,slow typical fast,pme_top_$(corner).lib))
+HELD_ROUTE_PASSES := 3
+
+.PHONY: top-meco top-meco-rtl top-meco-synth top-meco-logic top-meco-gds top-meco-views top-meco-timing \
+	top-meco-vt-mix top-meco-handoff
+
+top-meco: $(TOP_MECO)/6_final.odb
+top-meco-synth: $(TOP_MECO)/synth/1_synth.v
+top-meco-logic: $(TOP_MECO)/error_line_logic.v
+top-meco-gds: $(TOP_MECO)/pme_top.gds
+top-meco-views: $(TOP_MECO_VIEWS)
+
+# Patched RTL
+# The patch goes onto a copy of rtl/ in build/meco, never onto rtl/ itself.
+top-meco-rtl: $(MECO_COPY)/rtl/top/error_line.sv
+$(MECO_COPY)/rtl/top/error_line.sv $(MECO_COPY)/rtl/top/line_error_row.sv &: $(MECO_PATCH) $(TOP_RTL)
+	$(MAKE) -C $(ROOT) --no-print-directory meco-rtl
+
+# Whole patched top, for the sign-off equivalence check
+$(TOP_MECO)/synth/1_synth.sum: $(MECO_COPY)/rtl/top/error_line.sv $(TOP_SDC) $(ROOT)/tools/synth.tcl $(COMMON) FORCE
+	$(call built_stamp,$(TILE)/views_place/pme_tile_slow.lib $(MECO_RTL))
+$(TOP_MECO)/synth/1_synth.v: $(TOP_MECO)/synth/1_synth.sum
+	$(call synthesize,pme_top,$(TOP_MECO)/synth,$(TOP_SDC),$(MECO_RTL),$(SRAM_LIBS) $(TILE)/views_place/pme_tile_slow.lib,core_rst_n cfg_rst_n)
+
+# Frozen nets, the logic's budgets and the spare masters
+$(TOP_MECO)/frozen_nets.sum: $(FLOW)/meco/frozen_nets.tcl $(MECO_SETUP) $(TOP_SDC) FORCE
+	$(call built_stamp,$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.spef $(TILE_ECO_VIEWS))
+$(TOP_MECO)/frozen_nets.txt: $(TOP_MECO)/frozen_nets.sum
+	$(call place_and_route,$(FLOW)/meco/frozen_nets.tcl,$(TOP_MECO)/frozen_nets.log)
+
+# Logic on the spare masters alone
+$(TOP_MECO)/error_line_logic.v: $(TOP_MECO)/frozen_nets.txt $(MECO_LOGIC_RTL) $(FLOW)/meco/spare_lib.py \
+		$(ROOT)/tools/meco_synth.tcl
+	@rm -rf $(TOP_MECO)/spare_libs
+	@python3 $(FLOW)/meco/spare_lib.py $(TOP_MECO)/spare_masters.txt $(TOP_MECO)/spare_libs \
+	  $(wildcard $(LIB)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*)
+	$(call synthesize_spares,$(TOP_MECO),error_line_logic,$(MECO_LOGIC_RTL),$(TOP_MECO)/error_line_logic.sdc,$$(cat $(TOP_MECO)/error_line_logic.parameters),$(TOP_MECO)/spare_libs)
+
+# Spares taken and connected
+$(TOP_MECO)/6_1_spares.def: $(TOP_MECO)/error_line_logic.v $(FLOW)/meco/spares.tcl
+	$(call place_and_route,$(FLOW)/meco/spares.tcl,$(TOP_MECO)/6_1_spares.log)
+	@sed -n '1,/^nets touched/p' $(TOP_MECO)/spares.rpt
+
+# Held route, in passes that free the held nets beside what the last one
+# left; it fails if violations between nets are left after the last pass.
+$(TOP_MECO)/6_2_route.def: $(TOP_MECO)/6_1_spares.def $(FLOW)/meco/held_route.tcl
+	@rm -f $(TOP_MECO)/6_2_route_free.txt
+	@for pass in $$(seq $(HELD_ROUTE_PASSES)); do \
+	  $(call layout_command,$(FLOW)/meco/held_route.tcl) > $(TOP_MECO)/6_2_route_$$pass.log 2>&1 \
+	    || { tail -20 $(TOP_MECO)/6_2_route_$$pass.log; rm -f $@; exit 1; }; \
+	  grep "^held route:" $(TOP_MECO)/6_2_route_$$pass.log; \
+	  if grep -q "^held route: 0 violations between nets" $(TOP_MECO)/6_2_route_$$pass.log; then exit 0; fi; \
+	done; \
+	rm -f $@; echo "held route: violations between nets are left after pass $(HELD_ROUTE_PASSES), the last"; exit 1
+
+$(TOP_MECO)/6_final.def: $(TOP_MECO)/6_2_route.def $(FLOW)/meco/splice.py
+	python3 $(FLOW)/meco/splice.py $(TOP_MECO)/6_1_spares.def $(TOP_MECO)/6_2_route.def \
+	  $(TOP_MECO)/touched_nets.txt $@
+
+$(TOP_MECO)/6_final.odb: $(TOP_MECO)/6_final.def $(FLOW)/meco/final.tcl
+	$(call place_and_route,$(FLOW)/meco/final.tcl,$(TOP_MECO)/6_final.log)
+
+# Base from its DEF, as the timing compares it
+$(TOP_MECO)/base/6_final.sum: $(FLOW)/meco/final.tcl FORCE
+	$(call built_stamp,$(TOP_ECO)/6_final.def)
+$(TOP_MECO)/base/6_final.odb: $(TOP_MECO)/base/6_final.sum
+	$(call place_and_route,$(FLOW)/meco/final.tcl,$(TOP_MECO)/base_final.log,MECO_DEF=$(TOP_ECO)/6_final.def)
+
+# GDS through the frozen levels' merge, with the ECO tile
+$(TOP_MECO)/gds.sum: $(TOP_MECO)/6_final.def $(FLOW)/common/gds.py FORCE
+	$(call built_stamp,$(TILE_ECO)/pme_tile.gds $(TILE_ECO)/views/pme_tile.lef)
+$(TOP_MECO)/pme_top.gds: $(TOP_MECO)/gds.sum
+	$(call merge_gds,pme_top_meco,$(CELL_LEFS) $(SRAM_LEFS) $(TILE_ECO)/views/pme_tile.lef,$(CELL_LAYOUTS) $(TILE_ECO)/pme_tile.gds)
+
+# Views, one corner a session
+$(TOP_MECO_VIEWS) &: $(TOP_MECO)/6_final.odb $(FLOW)/meco/views.tcl
+	$(call place_and_route,$(FLOW)/meco/views.tcl,$(TOP_MECO)/views_slow.log,VIEW_CORNER=slow)
+	$(call place_and_route,$(FLOW)/meco/views.tcl,$(TOP_MECO)/views_typical.log,VIEW_CORNER=typical)
+	$(call place_and_route,$(FLOW)/meco/views.tcl,$(TOP_MECO)/views_fast.log,VIEW_CORNER=fast)
+
+# Timing of the base and the ECO in func and shift at SS and FF, one session
+# each. Any miss of the ECO fails; the base's figures are for comparison.
+top-meco-timing: $(TOP_MECO)/6_final.odb $(TOP_MECO)/base/6_final.odb $(FLOW)/meco/timing.tcl
+	@status=0; \
+	for stage in base meco; do for mode in func shift; do for corner in slow fast; do \
+	  log=$(TOP_MECO)/timing_$${stage}_$${mode}_$$corner.log; \
+	  MECO_STAGE=$$stage TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	    $(call layout_command,$(FLOW)/meco/timing.tcl) > $$log 2>&1 || { tail -20 $$log; status=1; }; \
+	  grep -E "^(PASS|FAIL) " $$log || { echo "FAIL $$stage $$mode $$corner: no figures in $$log"; status=1; }; \
+	done; done; done; \
+	cat $(TOP_MECO)/timing_*_*_*.rpt | grep -E "^(PASS|FAIL|touched|join) " > $(TOP_MECO)/6_final_timing.rpt || status=1; \
+	if ! grep -q "^PASS meco " $(TOP_MECO)/6_final_timing.rpt || grep -q "^FAIL meco " $(TOP_MECO)/6_final_timing.rpt; then status=1; fi; \
+	grep "^touched" $(TOP_MECO)/6_final_timing.rpt; \
+	exit $$status
+
+# Threshold-voltage mix, with the same bars as the leakage ECO
+top-meco-vt-mix: $(TOP_MECO)/6_final.def
+	@$(VT_MIX_ECO) $< > $(TOP_MECO)/vt_mix.rpt; status=$$?; cat $(TOP_MECO)/vt_mix.rpt; exit $$status
+
+# Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the
+# constraints of each mode and the threshold-voltage report
+top-meco-handoff: $(TOP_MECO)/pme_top.gds $(TOP_MECO_VIEWS) top-meco-vt-mix
+	@mkdir -p $(TOP_MECO)/handoff
+	$(call place_and_route,$(FLOW)/common/write_sdc.tcl,$(TOP_MECO)/handoff_func.log,LEVEL=pme_top MECO=1 SDC_MODE=func)
+	$(call place_and_route,$(FLOW)/common/write_sdc.tcl,$(TOP_MECO)/handoff_shift.log,LEVEL=pme_top MECO=1 SDC_MODE=shift)
+	cp $(TOP_MECO)/pme_top.gds $(TOP_MECO_VIEWS) $(TOP_MECO)/vt_mix.rpt $(TOP_MECO)/handoff/
+	cp $(TOP_MECO)/6_final.v $(TOP_MECO)/handoff/pme_top.v
+	cp $(TOP_MECO)/6_final.spef $(TOP_MECO)/handoff/pme_top.spef
+	@ls $(TOP_MECO)/handoff
