@@ -8,15 +8,13 @@ MECO_PATCH := $(ROOT)/eco/error_line.patch
 MECO_SETUP := $(TOP_SETUP) $(FLOW)/meco/setup.tcl
 MECO_LOGIC_RTL := $(FLOW)/meco/error_line_logic.sv $(MECO_COPY)/rtl/top/error_line.sv \
 	$(MECO_COPY)/rtl/top/line_error_row.sv
-MECO_RTL = $(wildcard $(MECO_COPY)/rtl/top/*.sv) $(wildcard $(MECO_COPY)/rtl/lib/*.sv)
 TOP_MECO_VIEWS := $(addprefix $(TOP_MECO)/views/,pme_top.lef $(foreach corner,slow typical fast,pme_top_$(corner).lib))
 HELD_ROUTE_PASSES := 3
 
-.PHONY: top-meco top-meco-rtl top-meco-synth top-meco-logic top-meco-gds top-meco-views top-meco-timing \
+.PHONY: top-meco top-meco-rtl top-meco-logic top-meco-gds top-meco-views top-meco-timing \
 	top-meco-vt-mix top-meco-handoff
 
 top-meco: $(TOP_MECO)/6_final.odb
-top-meco-synth: $(TOP_MECO)/synth/1_synth.v
 top-meco-logic: $(TOP_MECO)/error_line_logic.v
 top-meco-gds: $(TOP_MECO)/pme_top.gds
 top-meco-views: $(TOP_MECO_VIEWS)
@@ -27,12 +25,6 @@ top-meco-rtl: $(MECO_COPY)/rtl/top/error_line.sv
 $(MECO_COPY)/rtl/top/error_line.sv $(MECO_COPY)/rtl/top/line_error_row.sv &: $(MECO_PATCH) $(TOP_RTL)
 	$(MAKE) -C $(ROOT) --no-print-directory meco-rtl
 
-# Whole patched top, for the sign-off equivalence check
-$(TOP_MECO)/synth/1_synth.sum: $(MECO_COPY)/rtl/top/error_line.sv $(TOP_SDC) $(ROOT)/tools/synth.tcl $(COMMON) FORCE
-	$(call built_stamp,$(TILE)/views_place/pme_tile_slow.lib $(MECO_RTL))
-$(TOP_MECO)/synth/1_synth.v: $(TOP_MECO)/synth/1_synth.sum
-	$(call synthesize,pme_top,$(TOP_MECO)/synth,$(TOP_SDC),$(MECO_RTL),$(SRAM_LIBS) $(TILE)/views_place/pme_tile_slow.lib,core_rst_n cfg_rst_n)
-
 # Frozen nets, the logic's budgets and the spare masters
 $(TOP_MECO)/frozen_nets.sum: $(FLOW)/meco/frozen_nets.tcl $(MECO_SETUP) $(TOP_SDC) FORCE
 	$(call built_stamp,$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.spef $(TILE_ECO_VIEWS))
@@ -40,8 +32,10 @@ $(TOP_MECO)/frozen_nets.txt: $(TOP_MECO)/frozen_nets.sum
 	$(call place_and_route,$(FLOW)/meco/frozen_nets.tcl,$(TOP_MECO)/frozen_nets.log)
 
 # Logic on the spare masters alone
-$(TOP_MECO)/error_line_logic.v: $(TOP_MECO)/frozen_nets.txt $(MECO_LOGIC_RTL) $(FLOW)/meco/spare_lib.py \
-		$(ROOT)/tools/meco_synth.tcl
+$(TOP_MECO)/error_line_logic.sum: $(TOP_MECO)/frozen_nets.txt $(MECO_LOGIC_RTL) $(FLOW)/meco/spare_lib.py \
+		$(ROOT)/tools/meco_synth.tcl FORCE
+	$(stamp)
+$(TOP_MECO)/error_line_logic.v: $(TOP_MECO)/error_line_logic.sum
 	@rm -rf $(TOP_MECO)/spare_libs
 	@python3 $(FLOW)/meco/spare_lib.py $(TOP_MECO)/spare_masters.txt $(TOP_MECO)/spare_libs \
 	  $(wildcard $(LIB)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*)

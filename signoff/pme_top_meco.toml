@@ -9,7 +9,7 @@ patience = 3
 # testbench in build/meco (make meco-rtl, make meco-project), where the
 # testbench patch of ERROR_LINE goes.
 [files]
-synth = "build/pme_top_meco/synth/1_synth.v"
+synth = "build/meco/synth/1_synth.v"
 def = "build/pme_top_meco/6_final.def"
 gds = "build/pme_top_meco/pme_top.gds"
 
