@@ -59,3 +59,121 @@ The lock check is left to ``make function``, because it compares the
 repository and not the copy. The testbench has no run for ERROR_LINE yet, so
 ``meco-function`` shows only that the patch leaves the existing behaviour
 intact.
+
+Layout of the ECO
+-----------------
+
+The ECO is made on release 1.3's leakage ECO top (``build/pme_top_eco``),
+and every step writes only into ``build/pme_top_meco``. No cell is added,
+removed, moved or resized. The spare groups that release 1.3 placed
+(``flow/pme_top/spares.tcl``) supply every gate and flop.
+
+=====================  ==========================  ==========================================
+step                   script                      result
+=====================  ==========================  ==========================================
+frozen nets            flow/meco/frozen_nets.tcl   ``frozen_nets.txt``, budgets as an SDC
+logic on the spares    synthesis (see tools/)      ``error_line_logic.v``
+spares taken           flow/meco/spares.tcl        ``6_1_spares.def``, ``spares.rpt``
+held route             flow/meco/held_route.tcl    ``6_2_route.def``
+splice and extraction  flow/meco/splice.py,        ``6_final.def``, ``.odb``, ``.v``,
+                       final.tcl                   ``.spef``
+=====================  ==========================  ==========================================
+
+The frozen nets are found by the pins of the registers around the change,
+never by net name. The scan flops have only QN, so every register output
+comes in inverted:
+
+=========================  ==================================================
+input of the new logic     frozen net
+=========================  ==================================================
+``tgt_row_n``,             QN of ``u_stream_in.row[0]`` and ``row[1]``
+``ref_row_n``
+``tgt_error_term``,        the nets of each AND term of the gate that loads
+``ref_error_term``         ``u_stream_in.line_error``, told apart by the
+                           stream ports in their fan-in
+``line_error_n``           QN of ``u_stream_in.line_error``
+``line_error_flag_n``      QN of ``u_csr.line_error_flag``
+``request_seen_n``,        QN of ``u_csr.u_request_sync.stage2``,
+``done_n``                 ``u_csr.done``
+``hold_we_n``,             QN of the cfg_clk holding flops
+``hold_addr_n``,
+``hold_wdata_1_n``
+``rst_n``                  the OR after the core reset synchronizer
+``read_value_N``           D net of ``u_csr.read_data[N]``, N = 0 to 10, 12, 13
+=========================  ==================================================
+
+``flow/meco/error_line_logic.sv`` wraps the two new modules with these
+ports and repeats the patch's lines in ``csr``. It is synthesized with the
+spare masters as its only library, the plain flop standing for the spare
+scan flop. Each cell then takes the nearest free spare of its master, near
+the mean of the pins it connects to, in four rounds. The D pin of each
+``read_data`` register moves to the output of its join. A new flop drives
+its spare's scan chain net, which keeps its chain load, and constant inputs
+stay on the group's tie net.
+
+The router moves untouched neighbours to make way when it routes a
+change, even under dont_touch. On the trial build 344 nets moved, and one
+frozen path lost 4.5 ps at SS. The held route therefore runs in a scratch
+session from the DEF in which every other net is special, with its wires as
+special wires. Where those held wires leave violations, the nets within
+0.5 um of them are freed, and the route runs again, up to three passes.
+``splice.py`` then puts the wiring of the touched and freed nets into the
+spare step's DEF, whose other nets keep the base's wiring byte for byte.
+
+Running the layout
+------------------
+
+From the repository root, with release 1.3's levels in ``build``::
+
+   make -f flow/Makefile THREADS=4 top-meco top-meco-timing
+   make -f flow/Makefile THREADS=4 top-meco-handoff
+   make meco-synth
+   signoff run signoff/pme_top_meco.toml --only frozen --out build/signoff/meco_frozen
+
+``top-meco-timing`` times the base and the ECO, both read from their DEF
+with a fresh extraction, in func and shift at SS and FF, and fails on any
+miss of the ECO. ``6_final_timing.rpt`` also gives the touched paths and
+each joined bit through its frozen read mux. ``make meco-synth`` gives the
+reference of the equivalence check. The sign-off configuration
+``signoff/pme_top_meco.toml`` names the patched RTL and testbench in
+``build/meco`` through ``designs/pme_top_meco.json``, and the testbench
+patch for ERROR_LINE goes onto that copy.
+
+Results on the trial build
+--------------------------
+
+Release 1.3's trial build (``trial13a``) with the patch as first committed,
+whose ``line_error_row`` selects the erring stream's row:
+
+=============================  ===================  ===================
+figure                         base                 metal ECO
+=============================  ===================  ===================
+spares taken                   --                   155 (26 flops)
+cells added or moved           --                   0
+nets routed again              --                   239 touched, 80 freed
+setup at SS, func              +6.4 ps              -87.8 ps
+setup at SS, touched paths     +46.0 ps             -87.8 ps
+setup at SS, into read data    +136.8 ps            +29.7 ps
+hold at FF, touched paths      +10.3 ps             +15.2 ps
+setup and hold at FF           +251.5 / +8.0 ps     +249.6 / +7.9 ps
+RVT / SLVT share               77.1% / 12.7%        77.1% / 12.7%
+=============================  ===================  ===================
+
+Sign-off's frozen check passed with no cell added, removed, resized or
+moved, and its equivalence check proved the ECO's DEF equal to the
+patched top's synthesis.
+
+With that patch the level misses setup at SS on the 11 ``error_row`` flops
+of ``line_error_row``. Their mux is selected by ``error[0]``, which reaches the
+frozen ``line_error`` gate with 46 ps to spare, and the spares add a NAND, an
+inverter driving all eleven selects, an AO22 and an inverter after it.
+Synthesis, which sees no wire, put that path at +27 ps. Registering both
+row counters unmuxed and choosing in ``error_line`` by the registered
+``error_tgt`` would take 11 more flops (37 of the 72 in the unit groups).
+A trial of that form, synthesized for area alone, met on those flops and
+moved the miss to the clear decode into ``error_line`` (-94 ps) and one
+join (-4.8 ps). It has not been tried with the budgets that the stage now
+gives synthesis.
+
+The testbench, the whole sign-off run and the routing DRC of the ECO at
+sign-off have not been run on this level.
