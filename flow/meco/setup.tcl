@@ -25,6 +25,11 @@ set error_line_bits {0 1 2 3 4 5 6 7 8 9 10 12 13}
 set clock_margin 100
 set logic_netlist $results/error_line_logic.v
 
+# Spares
+# A touched net whose spares lie further than buffer_span (um) from its
+# driver gets spare buffers in front of its far spares.
+set buffer_span 40.0
+
 # Held route
 # Held nets within free_reach (um) of a violation that the held wires left
 # are freed for the next pass.

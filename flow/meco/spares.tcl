@@ -135,55 +135,58 @@ proc mean {points} {
 }
 
 # Placement by rounds
-# A cell goes to the mean of the pins that it connects to: frozen pins where
-# it has them, else the cells placed so far. Each round then takes the
-# nearest free spare of its master for each cell, the cells with the most
-# frozen pins first, and moves the means to the spares taken.
+# A cell with frozen pins goes to their mean, because the frozen paths are
+# the tight ones: a join placed at the mean of all its pins sat between its
+# read data register at the west edge and the new flops 50 um east, and its
+# read path lost 197 ps at SS. Any other cell goes to the mean of the cells
+# that it connects to, as placed in the round before. Each round takes the
+# nearest free spare of its master for each cell, the joins first and then
+# the cells with the most frozen pins.
 set place [dict create]
 for {set round 0} {$round < 4} {incr round} {
     set net_points [dict create]
     foreach cell $cells {
         lassign $cell name master pins
-        set point {}
-        if {[dict exists $place $name]} {
-            set point [lrange [dict get $place $name] 1 2]
+        if {![dict exists $place $name]} {
+            continue
         }
         foreach {pin net} $pins {
-            if {$pin eq "CLK"} {
-                continue
-            }
-            if {[dict exists $frozen_point $net]} {
-                dict lappend net_points $net [dict get $frozen_point $net]
-            }
-            if {$point ne {}} {
-                dict lappend net_points $net $point
+            if {$pin ne "CLK"} {
+                dict lappend net_points $net [lrange [dict get $place $name] 1 2]
             }
         }
     }
     set wanted {}
     foreach cell $cells {
         lassign $cell name master pins
-        set points {}
-        set fixed 0
+        set fixed {}
+        set neighbours {}
+        set join 0
         foreach {pin net} $pins {
-            if {$pin eq "CLK" || ![dict exists $net_points $net]} {
+            if {$pin eq "CLK"} {
                 continue
             }
             if {[dict exists $frozen_point $net]} {
-                lappend points [dict get $frozen_point $net]
-                incr fixed
-            } else {
-                lappend points {*}[dict get $net_points $net]
+                lappend fixed [dict get $frozen_point $net]
+            } elseif {[dict exists $net_points $net]} {
+                lappend neighbours {*}[dict get $net_points $net]
+            }
+            if {[regexp {^read_(value|data_d)_} $net]} {
+                set join 1
             }
         }
-        if {![llength $points]} {
-            set points [list [mean [dict values $frozen_point]]]
+        if {[llength $fixed]} {
+            set target [mean $fixed]
+        } elseif {[llength $neighbours]} {
+            set target [mean $neighbours]
+        } else {
+            set target [mean [dict values $frozen_point]]
         }
-        lappend wanted [list $name $master {*}[mean $points] $fixed]
+        lappend wanted [list $name $master {*}$target [llength $fixed] $join]
     }
     set taken [dict create]
     set place [dict create]
-    foreach entry [lsort -integer -decreasing -index 4 $wanted] {
+    foreach entry [lsort -integer -decreasing -index 5 [lsort -integer -decreasing -index 4 $wanted]] {
         lassign $entry name master x y
         set best {}
         set best_distance 1e30
@@ -279,12 +282,6 @@ foreach cell $cells {
     $inst setDoNotTouch $kept
     lappend distances [list [expr {(abs($x - $wanted_x) + abs($y - $wanted_y)) / $dbu}] [$inst getName] $name]
 }
-foreach group_net [$block getNets] {
-    if {[string match spare_*_tie_low [$group_net getName]]} {
-        $group_net setDoNotTouch 1
-    }
-}
-
 # Joins
 dict for {bit entry} $joins {
     if {![dict exists $net_of read_data_d_$bit]} {
@@ -295,6 +292,112 @@ dict for {bit entry} $joins {
     dict set touched [[$iterm getNet] getName] 1
     $iterm disconnect
     $iterm connect [dict get $net_of read_data_d_$bit]
+}
+
+# Long nets
+# Synthesis sees no wire, so a net of the new logic can span the spine with a
+# single x1 driver: on the trial the read enable drove 13 joins over 125 um
+# with a slew of 520 ps against the 320 ps limit, and still 485 ps with a
+# buffer in front of the far half alone. On a touched net whose spares lie
+# beyond buffer_span of its driver, those spares are split into two clusters
+# by place, and each cluster gets the nearest free spare buffer in front of
+# it. Loads of frozen cells never move.
+proc point_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    expr {$found ? [list $x $y] : [center [$iterm getInst]]}
+}
+proc distance {first second} {
+    expr {(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) / $::dbu}
+}
+proc clusters {loads} {
+    set points [lmap load $loads {point_of $load}]
+    set first [lindex $points 0]
+    set second $first
+    foreach point $points {
+        if {[distance $point $first] > [distance $second $first]} {
+            set second $point
+        }
+    }
+    for {set step 0} {$step < 10} {incr step} {
+        set groups [list {} {}]
+        foreach load $loads point $points {
+            set side [expr {[distance $point $first] <= [distance $point $second] ? 0 : 1}]
+            lset groups $side [concat [lindex $groups $side] [list $load]]
+        }
+        if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+            break
+        }
+        set first [mean [lmap load [lindex $groups 0] {point_of $load}]]
+        set second [mean [lmap load [lindex $groups 1] {point_of $load}]]
+    }
+    return $groups
+}
+
+set buffer_master [dict get [dict create {*}[concat {*}[lmap {type master count} $spare_group {list $type $master}]]] buf]
+set buffers 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {[string match spare_*_tie_low $name] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [point_of $iterm]
+        } elseif {[string match spare_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] ne "SI"} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq {} || [llength $loads] < 2
+            || [tcl::mathfunc::max {*}[lmap load $loads {distance [point_of $load] $driver}]] <= $buffer_span} {
+        continue
+    }
+    foreach group [clusters $loads] {
+        if {![llength $group]} {
+            continue
+        }
+        set centre [mean [lmap load $group {point_of $load}]]
+        set best {}
+        foreach spare [dict get $free $buffer_master] {
+            lassign $spare inst sx sy
+            if {![dict exists $taken [$inst getName]]
+                    && ($best eq {} || [distance [list $sx $sy] $centre] < [distance [lrange $best 1 2] $centre])} {
+                set best $spare
+            }
+        }
+        if {$best eq {}} {
+            error "spares: no free $buffer_master left for $name"
+        }
+        set buffer [lindex $best 0]
+        dict set taken [$buffer getName] 1
+        dict incr type_counts buf
+        set branch [odb::dbNet_create $block meco_buffer_[incr buffers]]
+        set kept [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
+        set input [$buffer findITerm A]
+        [$input getNet] setDoNotTouch 0
+        dict set touched [[$input getNet] getName] 1
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setDoNotTouch $kept
+        foreach load $group {
+            set inst [$load getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $load disconnect
+            $load connect $branch
+            $inst setDoNotTouch $kept
+        }
+        dict set touched [$branch getName] 1
+        lappend distances [list [distance [center $buffer] $centre] [$buffer getName] [$branch getName]]
+    }
+}
+foreach group_net [$block getNets] {
+    if {[string match spare_*_tie_low [$group_net getName]]} {
+        $group_net setDoNotTouch 1
+    }
 }
 
 # Freed cells
@@ -377,8 +480,8 @@ set lines {}
 foreach {type master count} $spare_group {
     lappend lines "$type [expr {[dict exists $type_counts $type] ? [dict get $type_counts $type] : 0}]"
 }
-lappend lines [format "spares: %d cells taken, %d of them flops" [llength $cells] \
-    [expr {[dict exists $type_counts flop] ? [dict get $type_counts flop] : 0}]]
+lappend lines [format "spares: %d cells taken, %d of them flops and %d buffers on long nets" \
+    [expr {[llength $cells] + $buffers}] [expr {[dict exists $type_counts flop] ? [dict get $type_counts flop] : 0}] $buffers]
 lappend lines [format "distance from a spare to the mean of its pins: largest %.1f um (%s for %s)" {*}[lindex $distances 0]]
 lappend lines [format "distance from a spare to the farthest pin of its nets: largest %.1f um (%s for %s, to %s)" {*}[lindex $reach 0]]
 lappend lines "frozen cells freed and tied: [llength $freed] [join $freed]"
