@@ -48,20 +48,22 @@ module error_line_logic #(
   output logic                 read_data_d_13
 );
 
-  // stream_in: row and stream of a line error, beside line_error
-  logic [10:0] error_row;
+  // stream_in: both rows and the stream of a line error, beside line_error
+  logic [10:0] error_tgt_row;
+  logic [10:0] error_ref_row;
   logic        error_ref;
   logic        error_tgt;
 
   line_error_row u_line_error_row (
-    .core_clk  (core_clk),
-    .tgt_error (&tgt_error_term),
-    .ref_error (&ref_error_term),
-    .tgt_row   (~tgt_row_n),
-    .ref_row   (~ref_row_n),
-    .error_row (error_row),
-    .error_ref (error_ref),
-    .error_tgt (error_tgt)
+    .core_clk      (core_clk),
+    .tgt_error     (&tgt_error_term),
+    .ref_error     (&ref_error_term),
+    .tgt_row       (~tgt_row_n),
+    .ref_row       (~ref_row_n),
+    .error_tgt_row (error_tgt_row),
+    .error_ref_row (error_ref_row),
+    .error_ref     (error_ref),
+    .error_tgt     (error_tgt)
   );
 
   // csr: access decode
@@ -84,7 +86,8 @@ module error_line_logic #(
     .core_clk         (core_clk),
     .rst_n            (rst_n),
     .line_error       (!line_error_n),
-    .error_row        (error_row),
+    .error_tgt_row    (error_tgt_row),
+    .error_ref_row    (error_ref_row),
     .error_ref        (error_ref),
     .error_tgt        (error_tgt),
     .line_error_flag  (!line_error_flag_n),
