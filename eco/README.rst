@@ -109,11 +109,15 @@ input of the new logic     frozen net
 ``flow/meco/error_line_logic.sv`` wraps the two new modules with these
 ports and repeats the patch's lines in ``csr``. It is synthesized with the
 spare masters as its only library, the plain flop standing for the spare
-scan flop. Each cell then takes the nearest free spare of its master, near
-the mean of the pins it connects to, in four rounds. The D pin of each
-``read_data`` register moves to the output of its join. A new flop drives
-its spare's scan chain net, which keeps its chain load, and constant inputs
-stay on the group's tie net.
+scan flop. Each cell then takes the nearest free spare of its master, in
+four rounds. A cell with frozen pins is placed near their mean, the joins
+first, because the frozen paths are the tight ones, and any other cell near
+the mean of the cells it connects to. The D pin of each ``read_data``
+register moves to the output of its join. A new flop drives its spare's
+scan chain net, which keeps its chain load, and constant inputs stay on the
+group's tie net. Synthesis sees no wire, so a touched net whose spares lie
+more than 40 um from its driver gets a spare buffer before each cluster of
+them.
 
 The router moves untouched neighbours to make way when it routes a
 change, even under dont_touch. On the trial build 344 nets moved, and one
@@ -146,38 +150,42 @@ patch for ERROR_LINE goes onto that copy.
 Results on the trial build
 --------------------------
 
-Release 1.3's trial build (``trial13a``) with the patch as first committed,
-whose ``line_error_row`` selects the erring stream's row:
+Release 1.3's trial build (``trial13a``), base and metal ECO both timed
+from their DEF:
 
-=============================  ===================  ===================
-figure                         base                 metal ECO
-=============================  ===================  ===================
-spares taken                   --                   155 (26 flops)
-cells added or moved           --                   0
-nets routed again              --                   239 touched, 80 freed
-setup at SS, func              +6.4 ps              -87.8 ps
-setup at SS, touched paths     +46.0 ps             -87.8 ps
-setup at SS, into read data    +136.8 ps            +29.7 ps
-hold at FF, touched paths      +10.3 ps             +15.2 ps
-setup and hold at FF           +251.5 / +8.0 ps     +249.6 / +7.9 ps
-RVT / SLVT share               77.1% / 12.7%        77.1% / 12.7%
-=============================  ===================  ===================
+==================================  ==================  ==================
+figure                              base                metal ECO
+==================================  ==================  ==================
+spares taken                                            180: 37 flops,
+                                                        12 buffers
+cells added, removed or moved                           0
+nets routed again                                       336: 264 touched,
+                                                        72 freed
+setup at SS, func                   +6.4 ps             +4.9 ps
+setup at SS, touched paths          +46.0 ps            +25.7 ps
+setup at SS, into read data         +136.8 ps           +110.4 ps
+hold at FF, touched paths           +10.3 ps            +8.4 ps
+setup and hold at FF, func          +251.5 / +8.0 ps    +250.5 / +7.9 ps
+setup at SS and FF, shift           +339.7 / +926.3 ps  +235.6 / +926.2 ps
+RVT and SLVT share                  77.1% and 12.7%     77.1% and 12.7%
+==================================  ==================  ==================
 
-Sign-off's frozen check passed with no cell added, removed, resized or
-moved, and its equivalence check proved the ECO's DEF equal to the
-patched top's synthesis.
+A read path through its join lost 26 to 61 ps at SS, the most on bit 13.
+The worst setup at SS now lies outside the change, on
+``u_field_io.res_free[3]``, whose path lost 1.5 ps with no net of it
+touched or moved. Coupling to new wires is the likely cause, which was not
+checked. Sign-off's frozen check passed with the base layers, pins, pin
+order and outline unchanged, and its equivalence check proved the ECO's DEF
+equal to the patched top's synthesis.
 
-With that patch the level misses setup at SS on the 11 ``error_row`` flops
-of ``line_error_row``. Their mux is selected by ``error[0]``, which reaches the
-frozen ``line_error`` gate with 46 ps to spare, and the spares add a NAND, an
-inverter driving all eleven selects, an AO22 and an inverter after it.
-Synthesis, which sees no wire, put that path at +27 ps. Registering both
-row counters unmuxed and choosing in ``error_line`` by the registered
-``error_tgt`` would take 11 more flops (37 of the 72 in the unit groups).
-A trial of that form, synthesized for area alone, met on those flops and
-moved the miss to the clear decode into ``error_line`` (-94 ps) and one
-join (-4.8 ps). It has not been tried with the budgets that the stage now
-gives synthesis.
+The patch as first committed selected the erring stream's row in
+``line_error_row``, by ``error[0]``. That select reaches the frozen
+``line_error`` gate with 46 ps to spare, and the spares added a NAND, an
+inverter driving all eleven selects, an AO22 and an inverter after it, so
+the 11 ``error_row`` flops missed setup at SS by 87.8 ps. Synthesis, which
+sees no wire, had put that path at +27 ps. The patch now keeps both rows
+and lets ``error_line`` choose by the registered stream bits, for 11 more
+flops.
 
 The testbench, the whole sign-off run and the routing DRC of the ECO at
 sign-off have not been run on this level.
