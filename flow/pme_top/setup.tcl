@@ -72,10 +72,18 @@ set spare_group {
 }
 set spare_units {u_stream_in.row* u_stream_in.line_error* u_stream_in.write* u_csr.read_data*
     u_csr.line_error* u_csr.hold_*}
-set spare_unit_groups 36
+# The trial mapping of the change took 43 inverters, the scarcest type at two
+# a group, so 48 groups leave twice each type with some room.
+set spare_unit_groups 48
 set spare_unit_pitch 10
 set spare_pitch 60
 set spare_clearance 4
+# Unit groups among the read data registers at the west edge pushed the
+# stream and field port logic out, and the port input paths lost 25 ps.
+set spare_port_clearance 20
+# Groups stand only where placed cells take less than this share of the
+# 10 x 10 um round them
+set spare_crowding 0.6
 
 # Clock tree
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
