@@ -121,3 +121,129 @@ falls there sees the torn word. ``row_bit10_low`` needs a row of 1,024 or
 more, which only the tall frame has. With four threads for each simulation,
 ``make meco-bench`` took 67 s, 42 s of it in ``meco-rtl``, and ``make
 meco-bench-bad``, which runs both first, took 64 s and 74 s in two runs.
+
+Layout of the ECO
+-----------------
+
+The ECO is made on release 1.3's leakage ECO top (``build/pme_top_eco``),
+and every step writes only into ``build/pme_top_meco``. No cell is added,
+removed, moved or resized. The spare groups that release 1.3 placed
+(``flow/pme_top/spares.tcl``) supply every gate and flop.
+
+=====================  ==========================  ==========================================
+step                   script                      result
+=====================  ==========================  ==========================================
+frozen nets            flow/meco/frozen_nets.tcl   ``frozen_nets.txt``, budgets as an SDC
+logic on the spares    synthesis (see tools/)      ``error_line_logic.v``
+spares taken           flow/meco/spares.tcl        ``6_1_spares.def``, ``spares.rpt``
+held route             flow/meco/held_route.tcl    ``6_2_route.def``
+splice and extraction  flow/meco/splice.py,        ``6_final.def``, ``.odb``, ``.v``,
+                       final.tcl                   ``.spef``
+=====================  ==========================  ==========================================
+
+The frozen nets are found by the pins of the registers around the change,
+never by net name. The scan flops have only QN, so every register output
+comes in inverted:
+
+=========================  ==================================================
+input of the new logic     frozen net
+=========================  ==================================================
+``tgt_row_n``,             QN of ``u_stream_in.row[0]`` and ``row[1]``
+``ref_row_n``
+``tgt_error_term``,        the nets of each AND term of the gate that loads
+``ref_error_term``         ``u_stream_in.line_error``, told apart by the
+                           stream ports in their fan-in
+``line_error_n``           QN of ``u_stream_in.line_error``
+``line_error_flag_n``      QN of ``u_csr.line_error_flag``
+``request_seen_n``,        QN of ``u_csr.u_request_sync.stage2``,
+``done_n``                 ``u_csr.done``
+``hold_we_n``,             QN of the cfg_clk holding flops
+``hold_addr_n``,
+``hold_wdata_1_n``
+``rst_n``                  the OR after the core reset synchronizer
+``read_value_N``           D net of ``u_csr.read_data[N]``, N = 0 to 10, 12, 13
+=========================  ==================================================
+
+``flow/meco/error_line_logic.sv`` wraps the two new modules with these
+ports and repeats the patch's lines in ``csr``. It is synthesized with the
+spare masters as its only library, the plain flop standing for the spare
+scan flop. Each cell then takes the nearest free spare of its master, in
+four rounds. A cell with frozen pins is placed near their mean, the joins
+first, because the frozen paths are the tight ones, and any other cell near
+the mean of the cells it connects to. The D pin of each ``read_data``
+register moves to the output of its join. A new flop drives its spare's
+scan chain net, which keeps its chain load, and constant inputs stay on the
+group's tie net. Synthesis sees no wire, so a touched net whose spares lie
+more than 40 um from its driver gets a spare buffer before each cluster of
+them.
+
+The router moves untouched neighbours to make way when it routes a
+change, even under dont_touch. On the trial build 344 nets moved, and one
+frozen path lost 4.5 ps at SS. The held route therefore runs in a scratch
+session from the DEF in which every other net is special, with its wires as
+special wires. Where those held wires leave violations, the nets within
+0.5 um of them are freed, and the route runs again, up to three passes.
+``splice.py`` then puts the wiring of the touched and freed nets into the
+spare step's DEF, whose other nets keep the base's wiring byte for byte.
+
+Running the layout
+------------------
+
+From the repository root, with release 1.3's levels in ``build``::
+
+   make -f flow/Makefile THREADS=4 top-meco top-meco-timing
+   make -f flow/Makefile THREADS=4 top-meco-handoff
+   make meco-synth
+   signoff run signoff/pme_top_meco.toml --only frozen --out build/signoff/meco_frozen
+
+``top-meco-timing`` times the base and the ECO, both read from their DEF
+with a fresh extraction, in func and shift at SS and FF, and fails on any
+miss of the ECO. ``6_final_timing.rpt`` also gives the touched paths and
+each joined bit through its frozen read mux. ``make meco-synth`` gives the
+reference of the equivalence check. The sign-off configuration
+``signoff/pme_top_meco.toml`` names the patched RTL and testbench in
+``build/meco`` through ``designs/pme_top_meco.json``, and the testbench
+patch for ERROR_LINE goes onto that copy.
+
+Results on the trial build
+--------------------------
+
+Release 1.3's trial build (``trial13a``), base and metal ECO both timed
+from their DEF:
+
+==================================  ==================  ==================
+figure                              base                metal ECO
+==================================  ==================  ==================
+spares taken                                            180: 37 flops,
+                                                        12 buffers
+cells added, removed or moved                           0
+nets routed again                                       336: 264 touched,
+                                                        72 freed
+setup at SS, func                   +6.4 ps             +4.9 ps
+setup at SS, touched paths          +46.0 ps            +25.7 ps
+setup at SS, into read data         +136.8 ps           +110.4 ps
+hold at FF, touched paths           +10.3 ps            +8.4 ps
+setup and hold at FF, func          +251.5 / +8.0 ps    +250.5 / +7.9 ps
+setup at SS and FF, shift           +339.7 / +926.3 ps  +235.6 / +926.2 ps
+RVT and SLVT share                  77.1% and 12.7%     77.1% and 12.7%
+==================================  ==================  ==================
+
+A read path through its join lost 26 to 61 ps at SS, the most on bit 13.
+The worst setup at SS now lies outside the change, on
+``u_field_io.res_free[3]``, whose path lost 1.5 ps with no net of it
+touched or moved. Coupling to new wires is the likely cause, which was not
+checked. Sign-off's frozen check passed with the base layers, pins, pin
+order and outline unchanged, and its equivalence check proved the ECO's DEF
+equal to the patched top's synthesis.
+
+The patch as first committed selected the erring stream's row in
+``line_error_row``, by ``error[0]``. That select reaches the frozen
+``line_error`` gate with 46 ps to spare, and the spares added a NAND, an
+inverter driving all eleven selects, an AO22 and an inverter after it, so
+the 11 ``error_row`` flops missed setup at SS by 87.8 ps. Synthesis, which
+sees no wire, had put that path at +27 ps. The patch now keeps both rows
+and lets ``error_line`` choose by the registered stream bits, for 11 more
+flops.
+
+The testbench, the whole sign-off run and the routing DRC of the ECO at
+sign-off have not been run on this level.
