@@ -42,7 +42,7 @@ $(TOP_MECO)/error_line_logic.v: $(TOP_MECO)/error_line_logic.sum
 	$(call synthesize_spares,$(TOP_MECO),error_line_logic,$(MECO_LOGIC_RTL),$(TOP_MECO)/error_line_logic.sdc,$$(cat $(TOP_MECO)/error_line_logic.parameters),$(TOP_MECO)/spare_libs)
 
 # Spares taken and connected
-$(TOP_MECO)/6_1_spares.def: $(TOP_MECO)/error_line_logic.v $(FLOW)/meco/spares.tcl
+$(TOP_MECO)/6_1_spares.def: $(TOP_MECO)/error_line_logic.v $(FLOW)/meco/spares.tcl $(TOP_MECO)/frozen_nets.sum
 	$(call place_and_route,$(FLOW)/meco/spares.tcl,$(TOP_MECO)/6_1_spares.log)
 	@sed -n '1,/^nets touched/p' $(TOP_MECO)/spares.rpt
 

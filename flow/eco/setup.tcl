@@ -37,18 +37,21 @@ if {[info exists ::env(ECO_RVT_GOAL)]} {
 # that the metal-only ERROR_LINE change touches, which metal cannot speed up
 # later. Their reserves are what the trial mapping of that change added at
 # SS: up to 83 ps on the read data paths through the join after the read
-# mux, and a few picoseconds of load on the row counters and the line error
-# flag.
+# mux, and 34 ps on the register port's write strobe, whose clear decode the
+# change taps, with 20 ps more for sign-off's reading. The port paths keep 40
+# ps, since sign-off read scan_in[9] to its head stage 14.5 ps worse than the
+# flow, and with 20 ps that path came out of the ECO at +11.4 ps.
 if {$design eq "pme_top"} {
     set path_classes {
         tile {get_cells -filter "ref_name == pme_tile" *}
         sram {get_cells -filter "ref_name =~ fakeram*" *}
+        ports {concat [all_inputs -no_clocks] [all_outputs]}
         error_read {get_cells -filter is_sequential u_csr.read_data*}
         error_line {get_cells -filter is_sequential {u_csr.line_error_flag* u_stream_in.row*
-            u_stream_in.line_error*}}
+            u_stream_in.line_error* u_csr.u_request_sync.stage2* u_csr.hold_*}}
         loop {get_cells -filter is_sequential {u_hyp_gen.* u_min12.*}}
     }
-    set reserves {tile 40 sram 20 error_read 90 error_line 40 loop 20 other 20}
+    set reserves {tile 40 ports 40 sram 20 error_read 90 error_line 60 loop 20 other 20}
 } else {
     # The top times the tile by its views, whose arcs follow the port paths
     # and not their slack against the tile's own budgets, so the cells of
