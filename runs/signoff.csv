@@ -24,30 +24,30 @@ pme_tile-eco,synth_cells,22364
 pme_tile-eco,timed_endpoints,12206
 pme_tile-eco,wire_length_um,136739
 pme_top,bench_cycles_per_pixel,5
-pme_top,cell_area_um2,10553.3
+pme_top,cell_area_um2,10569.3
 pme_top,core_area_um2,164550
 pme_top,die_area_um2,165464
 pme_top,excepted_endpoints,2614
 pme_top,exceptions,9
-pme_top,hold_slack_ns,0.008363
+pme_top,hold_slack_ns,0.007647
 pme_top,max_delays_ns,6.743
 pme_top,period_ns,0.943
-pme_top,power_mw,235.766
-pme_top,setup_slack_ns,0.024398
+pme_top,power_mw,235.637
+pme_top,setup_slack_ns,0.025036
 pme_top,synth_cells,44741
-pme_top,timed_endpoints,70927
-pme_top,wire_length_um,1.91606e+06
+pme_top,timed_endpoints,71175
+pme_top,wire_length_um,1.92103e+06
 pme_top-eco,bench_cycles_per_pixel,5
-pme_top-eco,cell_area_um2,10553.3
+pme_top-eco,cell_area_um2,10569.3
 pme_top-eco,core_area_um2,164550
 pme_top-eco,die_area_um2,165464
 pme_top-eco,excepted_endpoints,2614
 pme_top-eco,exceptions,9
-pme_top-eco,hold_slack_ns,0.008363
+pme_top-eco,hold_slack_ns,0.007647
 pme_top-eco,max_delays_ns,6.743
 pme_top-eco,period_ns,0.943
-pme_top-eco,power_mw,235.076
-pme_top-eco,setup_slack_ns,0.024398
+pme_top-eco,power_mw,234.7
+pme_top-eco,setup_slack_ns,0.016999
 pme_top-eco,synth_cells,44741
-pme_top-eco,timed_endpoints,70927
-pme_top-eco,wire_length_um,1.91606e+06
+pme_top-eco,timed_endpoints,71175
+pme_top-eco,wire_length_um,1.92103e+06
