@@ -40,7 +40,10 @@ if {[info exists ::env(ECO_RVT_GOAL)]} {
 # mux, and 34 ps on the register port's write strobe, whose clear decode the
 # change taps, with 20 ps more for sign-off's reading. The port paths keep 40
 # ps, since sign-off read scan_in[9] to its head stage 14.5 ps worse than the
-# flow, and with 20 ps that path came out of the ECO at +11.4 ps.
+# flow, and with 20 ps that path came out of the ECO at +11.4 ps. The SRAM
+# paths keep 30 ps, since sign-off, which has only typical views of the
+# SRAMs, read the write data into the reference line SRAMs 4.7 ps worse than
+# the flow and left +17.0 ps with 20.
 if {$design eq "pme_top"} {
     set path_classes {
         tile {get_cells -filter "ref_name == pme_tile" *}
@@ -51,7 +54,7 @@ if {$design eq "pme_top"} {
             u_stream_in.line_error* u_csr.u_request_sync.stage2* u_csr.hold_*}}
         loop {get_cells -filter is_sequential {u_hyp_gen.* u_min12.*}}
     }
-    set reserves {tile 40 ports 40 sram 20 error_read 90 error_line 60 loop 20 other 20}
+    set reserves {tile 40 ports 40 sram 30 error_read 90 error_line 60 loop 20 other 20}
 } else {
     # The top times the tile by its views, whose arcs follow the port paths
     # and not their slack against the tile's own budgets, so the cells of
