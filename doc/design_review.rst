@@ -318,9 +318,11 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
        flops within 30 um, and twice each cell type that a trial mapping of
        the change takes. The trial mapping runs on a trial build of release
        1.3 before that base is released.
-     - planned: the spare count by type within 30 um of each unit on the
-       routed top, and the trial mapping's result, in the run record of
-       release 1.3
+     - ``make -f flow/Makefile spares`` counts the spares by type within
+       30 um of each unit's touched registers on the routed top and ECO top
+       against twice the trial mapping (run 55: 96 flops, 96 inverters
+       against 48 taken), and the trial mappings are in the run record
+       *Spare cells at the top*. Its bad case drops the unit groups.
    * - R19
      - A metal-only join puts one more gate and a detour on the register
        port's read data paths. These have been setup-critical (about +24 ps
@@ -332,9 +334,9 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
      - Spares are LVT. From release 1.3 on, the paths that the change
        touches keep a setup reserve at SS in the base layout and in the
        leakage ECO, sized from the trial mapping.
-     - planned: sign-off setup of ``pme_top-meco`` at SS and FF, with the
-       worst slack of the ERROR_LINE paths; the reserve's figures in the run
-       record of release 1.3
+     - the reserves' figures are in the run record *Spare cells at the
+       top*. Planned: sign-off setup of ``pme_top-meco`` at SS and FF, with
+       the worst slack of the ERROR_LINE paths
    * - R20
      - A line error arrives in the cycle of the write that clears
        LINE_ERROR. The set wins and LINE_ERROR stays 1, but a capture gated
@@ -343,9 +345,11 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
        later error is refused.
      - serious
      - ERROR_LINE follows LINE_ERROR's next state, not its present one.
-     - planned: bench cases with an error one cycle before, in and after the
-       clearing write, with the assertion that LINE_ERROR is set exactly
-       when ERROR_LINE holds an error
+     - ``make meco-bench``: the ``error_line`` run puts the error edge from
+       two cycles before to two after the clearing write, requires -1, 0
+       and +1 to be seen, and checks at every read pair that LINE_ERROR is
+       set exactly when REF or TGT is. ``make meco-bench-bad`` kills the
+       mutant ``capture_flag_only``, which is this fault
    * - R21
      - Mapping the whole fan-in cone of each changed read data bit takes in
        the resynthesized read multiplexer, several hundred cells of types
@@ -355,8 +359,9 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
        spare masters as its library. The patched RTL is synthesized for the
        equivalence check alone.
      - planned: sign-off equivalence of ``pme_top-meco`` against the netlist
-       of the patched RTL, and the sign-off check that its base layers are
-       release 1.3's
+       of the patched RTL (``make meco-synth``), and the sign-off check that
+       its base layers are release 1.3's. Both passed with ``--only`` on a
+       trial build
    * - R22
      - The gate count took the resets as asynchronous at the flops, which a
        spare flop without a reset pin could not follow. The design's flops
@@ -365,14 +370,17 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
      - minor
      - ERROR_LINE resets synchronously, and the reset term is counted among
        the change's gates.
-     - planned: a bench case with core reset while ERROR_LINE holds an
-       error, and the four-state reset run with ERROR_LINE's bits checked
+     - ``make meco-bench``: core reset alone and with ``cfg_rst_n`` while
+       ERROR_LINE holds an error, and the mutant ``no_core_clear``. Planned:
+       the four-state reset run with ERROR_LINE's bits
    * - R23
      - A frame of 2,160 rows would wrap the 11-bit ROW field.
      - minor
      - None needed, because the height is clamped at 2,047 (interface,
        *Registers*).
-     - planned: a bench case with an error on the last row
+     - ``make meco-bench``: the ``error_line_tall`` run has a 2,047-row
+       frame with errors at rows 0, 0x2AA, 0x555 and 0x7FE, and kills the
+       mutant ``row_bit10_low``
    * - R24
      - Spare flops drive the next scan input, so release 1.3 changes the
        chain lengths, and dense groups at the west end would land on the
@@ -380,6 +388,8 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
      - minor
      - Spare flops are spread evenly over the 15 core chains, and the chain
        lengths that the checks expect are updated.
-     - planned: the scan shift simulation through every chain and the
-       floorplan and scan check, on releases 1.3 and 1.4 (both run on
-       release 1.2 today)
+     - on release 1.3 (run 55): the scan shift simulation through all 16
+       chains of the routed top, whose stitch deals 8 or 9 spare flops to
+       each core chain, and the floorplan and scan check of the placed top
+       (chains of 942 to 944 top flops besides their tile chains). Planned:
+       both on release 1.4's ECO netlist

@@ -585,6 +585,54 @@ below the table say what each deciding run showed.
      - 71,676
      - 123,133 (75%)
 
+   * - 52
+     - pme_top, 36 unit and 16 pitch spare groups after global placement
+     - 46f64a4
+     - routed, flow report
+     - 0 (flow +10.9)
+     - 0
+     - +28.9 / +8.9 (flow)
+     - not checked
+     - not checked
+     - 72,717
+     - not read
+
+   * - 53
+     - pme_top, no spare group within 20 um of the west edge
+     - d611a46
+     - routed, flow report
+     - 0 (flow +35.4)
+     - 0
+     - +29.8 / +8.2 (flow)
+     - not checked
+     - not checked
+     - 71,113
+     - not read
+
+   * - 54
+     - pme_top, groups in a fence join its group
+     - 544837e
+     - routed; sign-off slack only
+     - 0 (+19.6)
+     - 0
+     - +27.0 / +8.2
+     - not checked
+     - not checked
+     - 72,844
+     - not read
+
+   * - 55
+     - pme_top and ECO top, 48 unit groups, ECO reserves for the touched paths (record)
+     - 3766aa4, ECO at the record commit
+     - routed, sign-off record
+     - 0 (+25.0, ECO see record)
+     - 0
+     - +29.9 / +7.6
+     - not checked
+     - not run
+     - 70,857
+     - 122,825 (74.8%)
+
 Records
 -------
 
@@ -607,4 +655,5 @@ Records
 * ``19_release_1_2.rst``: release 1.2, the port skew that failed the first record, late port leaves hung one level higher, runs 41 and 42, and the release run
 * ``20_top_hold_recovery.rst``: clock gates split by bins, a region for the register port's tables and the tiles' clock pins kept together, runs 43 to 49, and what still keeps hold buffers, cells and setup from release 1.1's
 * ``21_corner_timing.rst``: release 1.2's top timed with both corners in one session and with each alone, which agree at every clock pin, why the gating trace read slow delays at FF, and run 51, which rebuilt run 42 from the clock stage byte for byte
+* ``22_spare_cells.rst``: release 1.3's spare groups at the top, runs 52 to 55, the trial mappings of release 1.4's change onto them, the leakage ECO's reserves for the paths it touches, and the record runs of run 55
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence

@@ -23,7 +23,7 @@ and the M8 and M9 supply mesh over all of it.
 | 1.0 | 028c6e3 | first release of both levels and their leakage ECOs | all four `SIGNOFF PASS` (run 26) |
 | 1.1 | b88943e | area and power recovery at the top | all four `SIGNOFF PASS` (run 35) |
 | 1.2 | d6ee50d | SRAM clock gates at the top | all four `SIGNOFF PASS` (run 42) |
-| 1.3 | in work | spare cells in the top's base layout, each corner timed with its own views in the flow | no release run |
+| 1.3 | in work | spare cells in the top's base layout, each corner timed with its own views in the flow | record runs of run 55 pass every check but `drc`; no release run |
 | 1.4 | in work | ERROR_LINE register as a metal-only ECO on release 1.3's ECO top (`pme_top-meco`) | no release run |
 
 Release 1.2, at its ECO levels, is the one to integrate (integration
@@ -74,22 +74,19 @@ DRC (no error class beyond a stock block's), LVS, slew and load,
 equivalence and routing pass on all four levels in both runs, and by the
 router's log the top's global routes leave no overflow on the tracks.
 
-The sign-off command adds each SRAM's stated power from the limits (2.5 mW a
-line SRAM, 7.0 mW a row store) beside its Liberty power, so its total counts
-the SRAMs twice. Both power targets of release 1.2 are met: the SRAMs draw
-13.15 mW, and the top 74.7 mW (ECO 74.4 mW) less than in release 1.1. The
-gates cost hold buffers, cells and setup margin (see Open).
+Sign-off adds each SRAM's stated power (2.5 mW a line SRAM, 7.0 mW a row
+store) beside its Liberty power, so its total counts the SRAMs twice. Both
+power targets of release 1.2 are met; the gates cost hold buffers, cells
+and setup margin (see Open).
 
 ## Closed
 
-For release 1.2, the specification, interface, design review, integration
-notes and the reference model with its vectors are done. The RTL was frozen at commit
-fee2233 and changed since for the tile scan chains (00eed6c) and the SRAM
-clock gates (7176e2e, 1ec2625). The testbenches run with coverage on both
-levels in CI. The flow takes both levels from RTL to GDS under func and
-shift constraints, with scan chains, the top's clock tree, power grid and
-test trees, the leakage ECO, flat timing, hand-off views and its own checks.
-Releases 1.0, 1.1 and 1.2 are signed off.
+Releases 1.0, 1.1 and 1.2 are signed off, with their specification,
+interface, design review, integration notes and reference model. The RTL,
+frozen at fee2233, changed since for the tile scan chains (00eed6c) and the
+SRAM clock gates (7176e2e, 1ec2625). The testbenches run with coverage on
+both levels in CI. The flow takes both levels from RTL to GDS, spare cells,
+leakage ECO and hand-off views included, with its own checks.
 
 ## Open
 
@@ -97,18 +94,21 @@ The first four items are rows of signoff/pending, under the names given.
 
 - **Hold buffers and setup of the gated top** (`top_hold_buffers`). Release
   1.2 has 6,546 hold buffers, 71,676 cells and +24.4 ps at SS (run 42),
-  against 3,568, 66,635 and +33.5 ps in release 1.1 (run 35). The trace of
-  runs 34 and 40 puts the cause in a clock tree balanced about 51 ps later,
-  to one wide copy of the register port's active configuration gate. The
-  best fix (run 48) reached 5,435, 69,781 and +22.1 ps against at most
-  3,600, at most 67,000 and at least +28 ps, so main keeps release 1.2's
-  flow.
+  against 3,568, 66,635 and +33.5 ps in release 1.1 (run 35) and targets of
+  at most 3,600, 67,000 and at least +28 ps. Run 55 of release 1.3 reached
+  4,313, 70,857 and +25.0 ps. The trace of runs 34 and 40 puts the cause in
+  a clock tree balanced about 51 ps later to one wide clock gate copy.
 - **Releases 1.3 and 1.4** (`release_1_3`, `release_1_4`) have no release
-  run. The flow's stages still load both corners in one session, where tile
-  10's clock pin read 380.8 ps at FF against 264.8 ps with the fast corner
-  alone (run 34), so its hold repair does not see what sign-off sees.
-  Release 1.3 times each corner on its own. Findings R18 to R24 of the
-  design review bear on both releases.
+  run. Release 1.3's top (run 55, record runs on the commit that holds
+  runs/signoff.csv) carries 62 spare groups, 1,116 cells or 1.6% of the top,
+  with 96 spare flops within 30 um of the registers that ERROR_LINE touches.
+  It has +25.0 ps of setup at SS, +7.6 ps of hold at FF, 4,313 hold buffers
+  and 70,857 cells, and draws 235.6 mW at TT (the run record, *Spare cells
+  at the top*). The flow's two-corner sessions were found to give each
+  corner's own figures, so the flow is unchanged there (run
+  record *Both corners in one timing session*). Release 1.4's stage, patch and
+  testbench exist; its own timing of the change on run 55 is not settled.
+  Findings R18 to R24 of the design review bear on both releases.
 - **Mutant survivors** (`mutant_proofs`). Three mutants survive the top's
   draw (the check passes at 29 of 30 and 18 of 20 in run 42). Each is
   proved harmless at its module's scope (testbench notes, *Proofs at module
@@ -123,9 +123,8 @@ The first four items are rows of signoff/pending, under the names given.
   the tile's 81 (run 42). A second draw was made on release 1.0 only (run
   26), and windows that no draw took are unchecked.
 - **Flow.** The port clock step judges skew on the flow's extraction, 30.7
-  ps off sign-off's but within 2.5 ps for every leaf (a trial on run 41's
-  placement). The gate split's header reads as if each copy kept within 120 um,
-  which its equal-count split does not do.
+  ps off sign-off's but within 2.5 ps a leaf (run 41). The gate split's
+  header claims 120 um copies; the split is by equal counts.
 
 ## How to build and test
 
