@@ -46,8 +46,8 @@ pme_top-eco,exceptions,9
 pme_top-eco,hold_slack_ns,0.007647
 pme_top-eco,max_delays_ns,6.743
 pme_top-eco,period_ns,0.943
-pme_top-eco,power_mw,234.7
-pme_top-eco,setup_slack_ns,0.016999
+pme_top-eco,power_mw,234.704
+pme_top-eco,setup_slack_ns,0.0246
 pme_top-eco,synth_cells,44741
 pme_top-eco,timed_endpoints,71175
 pme_top-eco,wire_length_um,1.92103e+06
