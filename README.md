@@ -99,8 +99,7 @@ The first four items are rows of signoff/pending, under the names given.
   4,313, 70,857 and +25.0 ps. The trace of runs 34 and 40 puts the cause in
   a clock tree balanced about 51 ps later to one wide clock gate copy.
 - **Releases 1.3 and 1.4** (`release_1_3`, `release_1_4`) have no release
-  run. Release 1.3's top (run 55, record runs on the commit that holds
-  runs/signoff.csv) carries 62 spare groups, 1,116 cells or 1.6% of the top,
+  run. Release 1.3's top (run 55, recorded in commit bf44858) carries 62 spare groups, 1,116 cells or 1.6% of the top,
   with 96 spare flops within 30 um of the registers that ERROR_LINE touches.
   It has +25.0 ps of setup at SS, +7.6 ps of hold at FF, 4,313 hold buffers
   and 70,857 cells, and draws 235.6 mW at TT (the run record, *Spare cells
