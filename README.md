@@ -99,15 +99,16 @@ The first four items are rows of signoff/pending, under the names given.
   4,313, 70,857 and +25.0 ps. The trace of runs 34 and 40 puts the cause in
   a clock tree balanced about 51 ps later to one wide clock gate copy.
 - **Releases 1.3 and 1.4** (`release_1_3`, `release_1_4`) have no release
-  run. Release 1.3's top (run 55, recorded in commit bf44858) carries 62 spare groups, 1,116 cells or 1.6% of the top,
-  with 96 spare flops within 30 um of the registers that ERROR_LINE touches.
-  It has +25.0 ps of setup at SS, +7.6 ps of hold at FF, 4,313 hold buffers
-  and 70,857 cells, and draws 235.6 mW at TT (the run record, *Spare cells
-  at the top*). The flow's two-corner sessions were found to give each
-  corner's own figures, so the flow is unchanged there (run
-  record *Both corners in one timing session*). Release 1.4's stage, patch and
-  testbench exist; its own timing of the change on run 55 is not settled.
-  Findings R18 to R24 of the design review bear on both releases.
+  run. Release 1.3's top (run 55, recorded in commit bf44858) carries 62
+  spare groups, 1,116 cells or 1.6% of the top, with 96 spare flops within
+  30 um of the registers that ERROR_LINE touches. It has +25.0 ps of setup
+  at SS, +7.6 ps of hold at FF, 4,313 hold buffers and 70,857 cells, and
+  draws 235.6 mW at TT (the run record, *Spare cells at the top*). The
+  flow's two-corner sessions were found to give each corner's own figures,
+  so the flow is unchanged there (run record *Both corners in one timing
+  session*). Release 1.4's stage, patch and testbench exist; its own timing
+  of the change on run 55 is not settled. Findings R18 to R24 of the design
+  review bear on both releases.
 - **Mutant survivors** (`mutant_proofs`). Three mutants survive the top's
   draw (the check passes at 29 of 30 and 18 of 20 in run 42). Each is
   proved harmless at its module's scope (testbench notes, *Proofs at module
