@@ -62,14 +62,24 @@ $(TOP_MECO)/6_final.def: $(TOP_MECO)/6_2_route.def $(FLOW)/meco/splice.py
 	python3 $(FLOW)/meco/splice.py $(TOP_MECO)/6_1_spares.def $(TOP_MECO)/6_2_route.def \
 	  $(TOP_MECO)/touched_nets.txt $@
 
-$(TOP_MECO)/6_final.odb: $(TOP_MECO)/6_final.def $(FLOW)/meco/final.tcl
+# Database and parasitics, each from the DEF; the parasitics by OpenROAD's
+# extraction (extract.tcl)
+# $(call extract_def,LOG,ENVIRONMENT)
+define extract_def
+	@echo "extract.tcl into $(notdir $(1))"
+	@$(2) openroad -threads $(THREADS) -exit -no_splash $(FLOW)/meco/extract.tcl > $(1) 2>&1 \
+	  || { tail -20 $(1); exit 1; }
+endef
+$(TOP_MECO)/6_final.odb: $(TOP_MECO)/6_final.def $(FLOW)/meco/final.tcl $(FLOW)/meco/extract.tcl
 	$(call place_and_route,$(FLOW)/meco/final.tcl,$(TOP_MECO)/6_final.log)
+	$(call extract_def,$(TOP_MECO)/6_final_extract.log)
 
 # Base from its DEF, as the timing compares it
-$(TOP_MECO)/base/6_final.sum: $(FLOW)/meco/final.tcl FORCE
+$(TOP_MECO)/base/6_final.sum: $(FLOW)/meco/final.tcl $(FLOW)/meco/extract.tcl FORCE
 	$(call built_stamp,$(TOP_ECO)/6_final.def)
 $(TOP_MECO)/base/6_final.odb: $(TOP_MECO)/base/6_final.sum
 	$(call place_and_route,$(FLOW)/meco/final.tcl,$(TOP_MECO)/base_final.log,MECO_DEF=$(TOP_ECO)/6_final.def)
+	$(call extract_def,$(TOP_MECO)/base_extract.log,MECO_DEF=$(TOP_ECO)/6_final.def)
 
 # GDS through the frozen levels' merge, with the ECO tile
 $(TOP_MECO)/gds.sum: $(TOP_MECO)/6_final.def $(FLOW)/common/gds.py FORCE
@@ -77,23 +87,29 @@ $(TOP_MECO)/gds.sum: $(TOP_MECO)/6_final.def $(FLOW)/common/gds.py FORCE
 $(TOP_MECO)/pme_top.gds: $(TOP_MECO)/gds.sum
 	$(call merge_gds,pme_top_meco,$(CELL_LEFS) $(SRAM_LEFS) $(TILE_ECO)/views/pme_tile.lef,$(CELL_LAYOUTS) $(TILE_ECO)/pme_tile.gds)
 
-# Views, one corner a session
-$(TOP_MECO_VIEWS) &: $(TOP_MECO)/6_final.odb $(FLOW)/meco/views.tcl
-	$(call place_and_route,$(FLOW)/meco/views.tcl,$(TOP_MECO)/views_slow.log,VIEW_CORNER=slow)
-	$(call place_and_route,$(FLOW)/meco/views.tcl,$(TOP_MECO)/views_typical.log,VIEW_CORNER=typical)
-	$(call place_and_route,$(FLOW)/meco/views.tcl,$(TOP_MECO)/views_fast.log,VIEW_CORNER=fast)
+# Views, one corner a session, by the leakage ECO's script
+$(TOP_MECO_VIEWS) &: $(TOP_MECO)/6_final.odb $(FLOW)/eco/views.tcl
+	$(call place_and_route,$(FLOW)/eco/views.tcl,$(TOP_MECO)/views_slow.log,LEVEL=pme_top ECO_RESULTS=$(TOP_MECO) VIEW_CORNER=slow)
+	$(call place_and_route,$(FLOW)/eco/views.tcl,$(TOP_MECO)/views_typical.log,LEVEL=pme_top ECO_RESULTS=$(TOP_MECO) VIEW_CORNER=typical)
+	$(call place_and_route,$(FLOW)/eco/views.tcl,$(TOP_MECO)/views_fast.log,LEVEL=pme_top ECO_RESULTS=$(TOP_MECO) VIEW_CORNER=fast)
 
-# Timing of the base and the ECO in func and shift at SS and FF, one session
-# each. Any miss of the ECO fails; the base's figures are for comparison.
-top-meco-timing: $(TOP_MECO)/6_final.odb $(TOP_MECO)/base/6_final.odb $(FLOW)/meco/timing.tcl
+# Timing in func and shift at SS and FF, one session each, of the ECO top,
+# of the base from its DEF, and of the base's own database as the leakage
+# ECO left it (flow, through links). Any miss of the ECO fails; the base's
+# figures are for comparison.
+MECO_TIMING_STAGES := meco base flow
+top-meco-timing: $(TOP_MECO)/6_final.odb $(TOP_MECO)/base/6_final.odb $(FLOW)/meco/timing.tcl $(FLOW)/eco/timing.tcl
+	@mkdir -p $(TOP_MECO)/flow
+	@ln -sf $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.spef $(TOP_MECO)/flow/
 	@status=0; \
-	for stage in base meco; do for mode in func shift; do for corner in slow fast; do \
+	for stage in $(MECO_TIMING_STAGES); do for mode in func shift; do for corner in slow fast; do \
 	  log=$(TOP_MECO)/timing_$${stage}_$${mode}_$$corner.log; \
 	  MECO_STAGE=$$stage TIMING_MODE=$$mode TIMING_CORNER=$$corner \
 	    $(call layout_command,$(FLOW)/meco/timing.tcl) > $$log 2>&1 || { tail -20 $$log; status=1; }; \
-	  grep -E "^(PASS|FAIL) " $$log || { echo "FAIL $$stage $$mode $$corner: no figures in $$log"; status=1; }; \
+	  grep -E "^(PASS|FAIL) $$stage " $$log || { echo "FAIL $$stage $$mode $$corner: no figures in $$log"; status=1; }; \
 	done; done; done; \
-	cat $(TOP_MECO)/timing_*_*_*.rpt | grep -E "^(PASS|FAIL|touched|join) " > $(TOP_MECO)/6_final_timing.rpt || status=1; \
+	cat $(foreach stage,$(MECO_TIMING_STAGES),$(TOP_MECO)/timing_$(stage)_*_*.rpt) \
+	  | grep -E "^(PASS|FAIL|touched|join) " > $(TOP_MECO)/6_final_timing.rpt || status=1; \
 	if ! grep -q "^PASS meco " $(TOP_MECO)/6_final_timing.rpt || grep -q "^FAIL meco " $(TOP_MECO)/6_final_timing.rpt; then status=1; fi; \
 	grep "^touched" $(TOP_MECO)/6_final_timing.rpt; \
 	exit $$status

@@ -1,5 +1,6 @@
-# Database, netlist and parasitics from a DEF: the metal ECO's spliced DEF,
-# or with MECO_DEF the base's, which the timing step compares against
+# Database and netlist from a DEF: the metal ECO's spliced DEF, or with
+# MECO_DEF the base's, which the timing step compares against. extract.tcl
+# gives the parasitics of the same DEF.
 source [file join [file dirname [info script]] .. pme_top setup.tcl]
 source $root/flow/meco/setup.tcl
 
@@ -13,10 +14,5 @@ file mkdir $folder
 
 read_views {{slow SS}} $macro_views
 read_def $def
-
-# The database is the make target, so it is written last, after an
-# extraction that stops on any open or short.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $folder/6_final.spef
 write_verilog $folder/6_final.v
 write_db $folder/6_final.odb

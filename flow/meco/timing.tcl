@@ -1,25 +1,26 @@
-# Timing of the base or the metal ECO in one mode at one corner, as sign-off
-# reads it: MECO_STAGE (base or meco), TIMING_MODE (func or shift) and
-# TIMING_CORNER (slow or fast). Both come from their DEF with a fresh
-# extraction (final.tcl), since the DEF alone moves the base's slack by a
-# few picoseconds against its own database.
+# Timing of the metal ECO top in one mode at one corner: MECO_STAGE (meco,
+# base or flow), TIMING_MODE (func or shift) and TIMING_CORNER (slow or fast).
+#   meco  the ECO top, from its spliced DEF (final.tcl)
+#   base  the leakage ECO top, from its DEF in the same way (final.tcl with
+#         MECO_DEF), which the change is judged against
+#   flow  the leakage ECO top's own database and parasitics, as the leakage
+#         ECO left them (build/pme_top_meco/flow holds links to them)
+# The leakage ECO's timing script reads the level and gives its figures, so
+# both stages time alike. This adds the paths through the touched nets, each
+# ERROR_LINE bit through its join, and every endpoint's worst slack, which
+# compare_timing.py sets beside sign-off's.
 source [file join [file dirname [info script]] .. pme_top setup.tcl]
 source $root/flow/meco/setup.tcl
 
-set stage $::env(MECO_STAGE)
-set mode $::env(TIMING_MODE)
-set corner $::env(TIMING_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
-set folder [dict get [list base $results/base meco $results] $stage]
+set meco_stage $::env(MECO_STAGE)
+set meco_results $results
+set folder [dict get [list meco $results base $results/base flow $results/flow] $meco_stage]
 
-read_views [list [list $corner $tag]] $macro_views
-read_db $folder/6_final.odb
-read_spef $folder/6_final.spef
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set ::env(LEVEL) pme_top
+set ::env(ECO_STAGE) eco
+set ::env(ECO_RESULTS) $folder
+source $root/flow/eco/timing.tcl
+set stage $meco_stage
 
 proc worst {side args} {
     set paths [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
@@ -30,31 +31,28 @@ proc worst {side args} {
 }
 
 # Touched paths
-# Those through a frozen net that the change loads or cuts, and into the
-# read data registers. The ECO's new nets are on no base path.
+# Those through a frozen net that the change loads or cuts. The ECO's new
+# nets are on no base path.
 set names {}
-foreach name [split [read [open $results/touched_nets.txt]] \n] {
+foreach name [split [read [open $meco_results/touched_nets.txt]] \n] {
     if {$name ne "" && [llength [get_nets -quiet $name]]} {
         lappend names $name
     }
 }
+if {![llength $names]} {
+    error "timing: no touched net of $meco_results/touched_nets.txt is in the $stage database"
+}
 set nets [get_nets $names]
 set read_pins [get_pins {u_csr.read_data*/D}]
 
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
-set passed [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0}]
 set lines [list \
     [format "%s %s %s %s: setup %.1f ps (tns %.1f), hold %.1f ps, slew %d, capacitance %d" \
-        [expr {$passed ? "PASS" : "FAIL"}] $stage $mode $tag $setup [sta::total_negative_slack -max] \
-        $hold $slew $capacitance] \
+        [expr {$passed ? "PASS" : "FAIL"}] $stage $mode $tag $setup $tns $hold $slew $capacitance] \
     "touched $stage $mode $tag: through the touched nets setup [worst max -through $nets] ps, hold [worst min -through $nets] ps" \
     "touched $stage $mode $tag: into the read data registers setup [worst max -to $read_pins] ps, hold [worst min -to $read_pins] ps"]
 
 # Each ERROR_LINE bit through its frozen read mux, which the join follows
-foreach line [split [read [open $results/frozen_nets.txt]] \n] {
+foreach line [split [read [open $meco_results/frozen_nets.txt]] \n] {
     lassign $line kind port net register
     if {$kind eq "join"} {
         set pin [get_pins [string map {\\ {}} $register]/D]
@@ -62,12 +60,31 @@ foreach line [split [read [open $results/frozen_nets.txt]] \n] {
     }
 }
 
-set report $results/timing_${stage}_${mode}_$tag.rpt
+set report $meco_results/timing_${stage}_${mode}_$tag.rpt
 set file [open $report w]
 puts $file [join $lines \n]
 close $file
 puts [join [lrange $lines 0 2] \n]
 report_checks -path_delay max -through $nets -format full_clock_expanded >> $report
 report_checks -path_delay min -through $nets >> $report
-report_checks -path_delay max -group_path_count 3 >> $report
-report_checks -path_delay min -group_path_count 3 >> $report
+
+# Every endpoint's worst slack, and the endpoints of the paths through the
+# touched nets, in ps: side, slack, endpoint, startpoint, touched (0 or 1)
+proc path_ends {side args} {
+    find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint {*}$args
+}
+set file [open $meco_results/endpoints_${stage}_${mode}_$tag.tsv w]
+foreach side {max min} {
+    set touched [dict create]
+    foreach path [path_ends $side -through $nets] {
+        dict set touched [get_full_name [get_property $path endpoint]] 1
+    }
+    foreach path [path_ends $side] {
+        set end [get_full_name [get_property $path endpoint]]
+        set start [get_full_name [get_property $path startpoint]]
+        puts $file [format "%s\t%.2f\t%s\t%s\t%d" $side [get_property $path slack] $end $start \
+            [dict exists $touched $end]]
+    }
+}
+close $file
