@@ -21,6 +21,8 @@ def main():
     parser.add_argument("top", help="netlist of pme_top")
     parser.add_argument("tile", help="netlist of pme_tile")
     parser.add_argument("bench", nargs="*", help="bench files to bind")
+    parser.add_argument("--alone", action="store_true",
+                        help="the bench files are the whole testbench: pme_tb, its cases and +test stay out")
     arguments = parser.parse_args()
 
     out = Path(arguments.out).resolve()
@@ -38,10 +40,12 @@ def main():
     # The cell models bring the kit's clock gate, so the project's own model
     # of it stays out.
     files += [ROOT / "sim" / name for name in MODELS]
-    files += [ROOT / "tb" / name for name in BENCH]
+    if not arguments.alone:
+        files += [ROOT / "tb" / name for name in BENCH]
     files += [Path(path).resolve() for path in arguments.bench]
     lines = [str(path) for path in files]
-    lines += [f"+case_dir={ROOT / 'tests' / 'cases'}", f"+test={arguments.test}"]
+    if not arguments.alone:
+        lines += [f"+case_dir={ROOT / 'tests' / 'cases'}", f"+test={arguments.test}"]
     (out / "run.f").write_text("\n".join(lines) + "\n")
     print(f"{out / 'run.f'}: {arguments.test} on {netlists[0]} with {netlists[1]}")
     return 0

@@ -107,6 +107,40 @@ def read_mapping(path):
     return counts
 
 
+def read_taken(path):
+    """Counts by type, totals and rows of the metal ECO stage's spares.rpt."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    counts, rows = {}, []
+    total = buffers = None
+    in_rows = False
+    for number, line in enumerate(lines, 1):
+        if in_rows:
+            match = re.fullmatch(r"(spare_\d+_([a-z0-9]+)_\d+) (\S+) (\d+\.\d+) ?(\S*)", line)
+            if not match:
+                raise Unreadable(f"{path}:{number}: cannot read '{line}'")
+            rows.append({"spare": match.group(1), "type": match.group(2), "cell": match.group(3),
+                         "farthest": float(match.group(4)), "pin": match.group(5)})
+            continue
+        match = re.fullmatch(r"([a-z0-9]+) (\d+)", line)
+        summary = re.fullmatch(r"spares: (\d+) cells taken, \d+ of them flops and (\d+) buffers on long nets", line)
+        if match:
+            counts[match.group(1)] = int(match.group(2))
+        elif summary:
+            total, buffers = int(summary.group(1)), int(summary.group(2))
+        elif line == "spare, cell, distance to the mean, farthest pin":
+            in_rows = True
+        elif line and not line.startswith(("distance from a spare", "frozen cells", "nets touched")):
+            raise Unreadable(f"{path}:{number}: cannot read '{line}'")
+    if not counts or total is None or not in_rows:
+        raise Unreadable(f"{path}: no type counts, summary or rows")
+    if sum(counts.values()) != total:
+        raise Unreadable(f"{path}: the types add up to {sum(counts.values())}, the summary says {total}")
+    return counts, total, buffers, rows
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
