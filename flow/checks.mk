@@ -498,3 +498,175 @@ spares-bad: $(TOP)/6_final.def $(TOP)/3_place_spares.txt
 	  || { cat $(BAD_SPARES).txt; echo "the spare check failed for another reason"; exit 1; }
 	@grep "^FAIL" $(BAD_SPARES).txt
 
+
+# Metal ECO top
+# The checks of build/pme_top_meco, the ERROR_LINE change on the spares of
+# the leakage ECO top, with the ECO tile. They read what the build folder
+# holds and are kept apart from own-checks.
+.PHONY: own-checks-meco own-checks-meco-bad scan-sim-meco scan-sim-meco-bad reset-x-meco reset-x-meco-bad \
+	flat-timing-meco vt-mix-meco spares-meco spares-meco-bad
+MECO_TOP := $(BUILD)/pme_top_meco
+MECO_TILE := $(BUILD)/pme_tile_eco
+MECO_OUT := $(CHECKS_OUT)/meco
+MECO_SPARES_REPORT := $(MECO_TOP)/spares.rpt
+
+own-checks-meco: scan-sim-meco reset-x-meco flat-timing-meco vt-mix-meco spares-meco
+own-checks-meco-bad: scan-sim-meco-bad reset-x-meco-bad spares-meco-bad
+
+# Flat timing
+# Every mode and corner, as for the leakage ECO top, whose bad case
+# (flat-timing-eco-bad) stands for this one too.
+flat-timing-meco:
+	@$(call flat_sessions,meco,$(MECO_TOP)/6_final.v,$(MECO_TILE)/6_final.v,$(MECO_TOP)/6_final.spef,$(MECO_TILE)/6_final.spef,propagated,$(FLAT_MODES),$(FLAT_CORNERS)); \
+	exit $$status
+
+# Threshold-voltage mix
+# The final DEF with the leakage ECO's bars (vt-mix-eco-bad fails the same
+# script). The report goes to the check's folder, because the ECO stage keeps
+# its own vt_mix.rpt beside the DEF.
+vt-mix-meco:
+	@mkdir -p $(MECO_OUT)
+	@[ -f $(MECO_TOP)/6_final.def ] || { echo "FAIL read: no $(MECO_TOP)/6_final.def"; exit 1; }
+	@$(VT_MIX_ECO) $(MECO_TOP)/6_final.def > $(MECO_OUT)/vt_mix.rpt; status=$$?; cat $(MECO_OUT)/vt_mix.rpt; exit $$status
+
+# Spares used
+# The spares that the change takes, found by their connections in the final
+# DEF, counted by type against the stage's spares.rpt and the trial mapping,
+# with each one's distance from the cells on its nets. The bad case is the
+# same DEF with one taken inverter cut from its nets, which must fail on the
+# inverter count.
+SPARES_USED := python3 $(CHECKS)/spares_used.py --spec $(ROOT)/doc/specification.rst \
+	--report $(MECO_SPARES_REPORT) --mapping $(SPARE_MAPPING) --tile-lef $(MECO_TILE)/views/pme_tile.lef
+BAD_SPARES_USED := $(MECO_OUT)/spares_bad
+
+spares-meco:
+	@mkdir -p $(MECO_OUT)
+	@$(SPARES_USED) $(MECO_TOP)/6_final.def > $(MECO_OUT)/spares.rpt; status=$$?; cat $(MECO_OUT)/spares.rpt; exit $$status
+
+spares-meco-bad:
+	@mkdir -p $(MECO_OUT)
+	@[ -f $(MECO_SPARES_REPORT) ] || { echo "FAIL read: no $(MECO_SPARES_REPORT)"; exit 1; }
+	@spare=$$(awk '$$1 ~ /^spare_[0-9]+_inv_[0-9]+$$/ { print $$1; exit }' $(MECO_SPARES_REPORT)); \
+	[ -n "$$spare" ] || { echo "no taken inverter in $(MECO_SPARES_REPORT)"; exit 1; }; \
+	awk -v spare="$$spare" '$$1 == "NETS" { inside = 1 } $$1 == "END" && $$2 == "NETS" { inside = 0 } \
+	  inside { gsub("\\( " spare " [A-Z0-9]+ \\) ?", "") } { print }' $(MECO_TOP)/6_final.def > $(BAD_SPARES_USED).def; \
+	[ $$(grep -c "( $$spare " $(BAD_SPARES_USED).def) -eq 0 ] && ! cmp -s $(MECO_TOP)/6_final.def $(BAD_SPARES_USED).def \
+	  || { echo "$$spare was not cut from its nets"; exit 1; }; \
+	echo "spares used in an ECO top with $$spare cut from its nets, which must fail"
+	@if $(SPARES_USED) $(BAD_SPARES_USED).def > $(BAD_SPARES_USED).txt; then \
+	  cat $(BAD_SPARES_USED).txt; echo "the spare use check passed a top with a taken inverter cut off"; exit 1; \
+	fi
+	@grep "^FAIL\|^  " $(BAD_SPARES_USED).txt
+	@grep -q "^FAIL spares: .*47 inv used in the DEF, 48 in " $(BAD_SPARES_USED).txt \
+	  && grep -q "47 inv used in the DEF, 48 in .*trial_mapping.txt" $(BAD_SPARES_USED).txt \
+	  && grep -q "is listed in .* and not used in the DEF" $(BAD_SPARES_USED).txt \
+	  && ! grep -q "^FAIL read" $(BAD_SPARES_USED).txt \
+	  || { echo "the spare use check failed for another reason"; exit 1; }
+
+# Scan shift simulation
+# Every chain of the ECO top with the ECO tiles, against the chain lengths of
+# the placed top, and every spare flop that the change takes, which must
+# follow exactly one chain's scan input at a fixed position. The simulator's
+# log is capped at 50 MB (ulimit) so that a run gone wrong cannot fill the
+# disk. The bad case ties the scan enable of the first taken spare flop low
+# in a copy of the netlist, which must fail that flop, the taken flops after
+# it on its chain and that chain alone.
+MECO_SCAN := $(MECO_OUT)/scan_sim
+MECO_SCAN_CHAINS := $(TOP)/3_place_scan.txt
+MECO_SCAN_INPUTS := $(MECO_TOP)/6_final.v $(MECO_TILE)/6_final.v $(MECO_SCAN_CHAINS) $(MECO_SPARES_REPORT)
+SPARE_FLOPS := python3 $(ROOT)/tb/spare_flops.py
+LOG_LIMIT_KB := 51200
+
+# $(call meco_scan_run,FOLDER,TOP NETLIST): a shell command whose status is
+# that of the simulator
+meco_scan_run = $(SCAN_PREPARE) prepare pme_top $(2) $(MECO_SCAN_CHAINS) $(1) $(MECO_TILE)/6_final.v > /dev/null \
+	&& $(SPARE_FLOPS) $(MECO_SPARES_REPORT) pme_top_scan_tb.dut $(1) > /dev/null \
+	&& { cat $(1)/run.f; echo $(ROOT)/tb/scan_spare_check.sv; cat $(1)/spare_flops.f; } > $(1)/run_meco.f \
+	&& ( ulimit -f $(LOG_LIMIT_KB); $(call scan_simulate,$(1)/run_meco.f,pme_top_scan_tb,$(1)/sim.log) )
+
+scan-sim-meco:
+	@for file in $(MECO_SCAN_INPUTS); do [ -f $$file ] || { echo "FAIL read: no $$file"; exit 1; }; done
+	@echo "scan shift simulation of $(MECO_TOP)/6_final.v with $(MECO_TILE)/6_final.v"
+	@$(call meco_scan_run,$(MECO_SCAN),$(MECO_TOP)/6_final.v); status=$$?; \
+	flops=$$(awk '$$1 == "flop" { print $$2 }' $(MECO_SPARES_REPORT)); \
+	grep -E "^(chain|SCAN|spare flop|SPARE FLOPS) " $(MECO_SCAN)/sim.log; \
+	[ $$status -eq 0 ] && grep -q "^SCAN PASS" $(MECO_SCAN)/sim.log \
+	  && grep -q "^SPARE FLOPS PASS: $$flops of $$flops " $(MECO_SCAN)/sim.log \
+	  || { tail -5 $(MECO_SCAN)/sim.log; echo "FAIL scan_sim: the ECO top's shift run (log $(MECO_SCAN)/sim.log)"; exit 1; }
+
+# The good run is repeated beside the bad one, because the flops that must
+# fail are the tied one and those after it on its chain.
+scan-sim-meco-bad:
+	@for file in $(MECO_SCAN_INPUTS); do [ -f $$file ] || { echo "FAIL read: no $$file"; exit 1; }; done
+	@mkdir -p $(MECO_SCAN)_bad
+	@spare=$$(awk '$$1 ~ /^spare_[0-9]+_flop_[0-9]+$$/ { print $$1; exit }' $(MECO_SPARES_REPORT)); \
+	awk -v spare="$$spare" '$$2 == spare { inside = 1 } inside && sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)") { inside = 0 } \
+	  { print }' $(MECO_TOP)/6_final.v > $(MECO_SCAN)_bad/pme_top.v; \
+	[ $$(diff $(MECO_TOP)/6_final.v $(MECO_SCAN)_bad/pme_top.v | grep -c "^>") -eq 1 ] \
+	  || { echo "the scan enable of $$spare was not found"; exit 1; }; \
+	echo "$$spare" > $(MECO_SCAN)_bad/spare.txt
+	@$(call meco_scan_run,$(MECO_SCAN)_bad/good,$(MECO_TOP)/6_final.v) \
+	  && grep -q "^SPARE FLOPS PASS" $(MECO_SCAN)_bad/good/sim.log \
+	  || { echo "the good run beside the bad case fails (log $(MECO_SCAN)_bad/good/sim.log)"; exit 1; }
+	@echo "scan shift simulation of the ECO top with the scan enable of $$(cat $(MECO_SCAN)_bad/spare.txt) tied low, which must fail"
+	@if $(call meco_scan_run,$(MECO_SCAN)_bad,$(MECO_SCAN)_bad/pme_top.v); then \
+	  echo "the scan shift simulation passed a spare flop that does not shift"; exit 1; \
+	fi
+	@grep -E "^(chain .*FAIL|SCAN|spare flop .*FAIL|SPARE FLOPS)" $(MECO_SCAN)_bad/sim.log
+	@spare=$$(cat $(MECO_SCAN)_bad/spare.txt); \
+	awk -v spare="$$spare" '/^spare flop .*: PASS$$/ { split($$3, name, ":"); chain[name[1]] = $$5 + 0; place[name[1]] = $$7 + 0 } \
+	  END { for (flop in chain) if (chain[flop] == chain[spare] && place[flop] >= place[spare]) print flop; \
+	    print "chain", chain[spare] }' $(MECO_SCAN)_bad/good/sim.log | sort > $(MECO_SCAN)_bad/expected.txt; \
+	{ sed -n 's/^spare flop \([^:]*\):.*: FAIL$$/\1/p' $(MECO_SCAN)_bad/sim.log; \
+	  sed -n 's/^chain \([0-9]*\) .*: FAIL .*/chain \1/p' $(MECO_SCAN)_bad/sim.log; } | sort > $(MECO_SCAN)_bad/failed.txt; \
+	echo "expected to fail: $$(tr '\n' ' ' < $(MECO_SCAN)_bad/expected.txt)"; \
+	grep -q "^$$spare$$" $(MECO_SCAN)_bad/failed.txt && cmp -s $(MECO_SCAN)_bad/expected.txt $(MECO_SCAN)_bad/failed.txt \
+	  || { echo "the shift run failed for another reason (failed: $$(tr '\n' ' ' < $(MECO_SCAN)_bad/failed.txt))"; exit 1; }
+
+# Four-state reset run of ERROR_LINE
+# The ECO top's netlist with the ECO tiles, run as the netlist benches run
+# (from an unknown state, without specify blocks). After both resets every
+# spare flop that ERROR_LINE takes must be known, and a read of ERROR_LINE
+# through the register port must return known data, zero after core reset.
+# The bad case cuts the core reset from the spares in a copy of the netlist
+# (the frozen net that the stage took as rst_n, tied high on every spare
+# pin), so that the 13 flops of u_error_line keep their unknown start and
+# ERROR_LINE's 13 bits read unknown.
+MECO_RESET_X := $(MECO_OUT)/reset_x
+MECO_RESET_X_BENCH := $(ROOT)/tb/pme_error_line_reset_x_tb.sv
+MECO_RESET_X_INPUTS := $(MECO_TOP)/6_final.v $(MECO_TILE)/6_final.v $(MECO_SPARES_REPORT)
+
+# $(call meco_reset_x_run,FOLDER,TOP NETLIST): a shell command whose status
+# is that of the simulator
+meco_reset_x_run = $(NETLIST_BENCH) --alone $(1) reset $(2) $(MECO_TILE)/6_final.v $(MECO_RESET_X_BENCH) > /dev/null \
+	&& $(SPARE_FLOPS) $(MECO_SPARES_REPORT) pme_error_line_reset_x_tb.dut $(1) > /dev/null \
+	&& cat $(1)/run.f $(1)/spare_flops.f > $(1)/run_meco.f \
+	&& ( ulimit -f $(LOG_LIMIT_KB); $(call scan_simulate,$(1)/run_meco.f,pme_error_line_reset_x_tb,$(1)/sim.log) )
+
+reset-x-meco:
+	@for file in $(MECO_RESET_X_INPUTS); do [ -f $$file ] || { echo "FAIL read: no $$file"; exit 1; }; done
+	@echo "four-state reset run of ERROR_LINE on $(MECO_TOP)/6_final.v with $(MECO_TILE)/6_final.v"
+	@$(call meco_reset_x_run,$(MECO_RESET_X),$(MECO_TOP)/6_final.v); status=$$?; \
+	grep -E "^(resets|flops|unknown|no csr_ack|csr_ack|ERROR_LINE)" $(MECO_RESET_X)/sim.log; \
+	[ $$status -eq 0 ] && grep -q "^ERROR_LINE_X PASS" $(MECO_RESET_X)/sim.log \
+	  || { tail -5 $(MECO_RESET_X)/sim.log; echo "FAIL reset_x: the ERROR_LINE reset run (log $(MECO_RESET_X)/sim.log)"; exit 1; }
+
+reset-x-meco-bad:
+	@for file in $(MECO_RESET_X_INPUTS) $(MECO_TOP)/frozen_nets.txt; do [ -f $$file ] || { echo "FAIL read: no $$file"; exit 1; }; done
+	@mkdir -p $(MECO_RESET_X)_bad
+	@net=$$(awk '$$1 == "input" && $$2 == "rst_n" { print $$3 }' $(MECO_TOP)/frozen_nets.txt); \
+	[ -n "$$net" ] || { echo "no rst_n in $(MECO_TOP)/frozen_nets.txt"; exit 1; }; \
+	awk -v net="$$net" '$$2 ~ /^spare_[0-9]+_/ { inside = 1 } inside { gsub("\\(" net "\\)", "(1'"'"'b1)") } \
+	  /;$$/ { inside = 0 } { print }' $(MECO_TOP)/6_final.v > $(MECO_RESET_X)_bad/pme_top.v; \
+	cut=$$(diff $(MECO_TOP)/6_final.v $(MECO_RESET_X)_bad/pme_top.v | grep -c "^>"); \
+	[ $$cut -gt 0 ] || { echo "no spare pin on $$net was found"; exit 1; }; \
+	echo "four-state reset run with the core reset ($$net) cut from $$cut spare pins, which must fail"
+	@if $(call meco_reset_x_run,$(MECO_RESET_X)_bad,$(MECO_RESET_X)_bad/pme_top.v); then \
+	  echo "the reset run passed ERROR_LINE without its reset"; exit 1; \
+	fi
+	@grep -E "^(flops|unknown read|ERROR_LINE)" $(MECO_RESET_X)_bad/sim.log
+	@grep "^unknown flop .*:u_error_line\..* before the read" $(MECO_RESET_X)_bad/sim.log
+	@grep -q "^unknown read data: .*unknown bits 000037ff" $(MECO_RESET_X)_bad/sim.log \
+	  && [ $$(grep -c "^unknown flop .*:u_error_line\..* before the read" $(MECO_RESET_X)_bad/sim.log) -eq 13 ] \
+	  && grep -q "^ERROR_LINE_X FAIL" $(MECO_RESET_X)_bad/sim.log \
+	  || { echo "the reset run failed for another reason"; exit 1; }
