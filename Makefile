@@ -277,25 +277,29 @@ floorplan-check: place
 place-all:
 	$(FLOW) all
 
-# Every level to GDS, the leakage ECO of each, the sign-off command on all
-# four configurations, and the project's own checks on the routed layouts.
-# Each step runs even when an earlier one failed, and the target fails if any
-# did. A tile's run comes before its top's, because the top's check of its
-# levels reads it. SIGNOFF_FLAGS=--release makes the runs the release runs.
+# Every level to GDS, the leakage ECO of each, the metal ECO of the top, the
+# sign-off command on all five configurations, and the project's own checks
+# on the routed layouts. Each step runs even when an earlier one failed, and
+# the target fails if any did. A tile's run comes before its top's, because
+# the top's check of its levels reads it. SIGNOFF_FLAGS=--release makes the
+# runs the release runs.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 ROUTED_SCAN := TILE_SCAN_NETLIST=$(ROOT)/build/pme_tile/6_final.v TOP_SCAN_NETLIST=$(ROOT)/build/pme_top/6_final.v
-SIGNOFF_LEVELS := pme_tile pme_top pme_tile_eco pme_top_eco
+SIGNOFF_LEVELS := pme_tile pme_top pme_tile_eco pme_top_eco pme_top_meco
 signoff:
 	@status=0; \
 	$(FLOW) all handoff eco eco-handoff || status=1; \
+	$(MAKE) -C $(ROOT) meco-project meco-synth || status=1; \
+	$(FLOW) top-meco top-meco-handoff top-meco-timing || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/$$level || status=1; \
 	done; \
-	$(FLOW) -k own-checks own-checks-bad || status=1; \
+	$(FLOW) -k own-checks own-checks-bad own-checks-meco own-checks-meco-bad top-meco-compare top-meco-compare-bad \
+	  || status=1; \
 	$(FLOW) -k scan-sim $(ROUTED_SCAN) || status=1; \
 	$(FLOW) -k sram-clocks-netlist sram-clocks-netlist-bad || status=1; \
-	$(MAKE) -C $(ROOT) -k sram-access sram-access-bad sram-access-enable-bad || status=1; \
+	$(MAKE) -C $(ROOT) -k sram-access sram-access-bad sram-access-enable-bad meco-bench-bad || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed or missed; see above"; fi; \
 	exit $$status
 

@@ -93,21 +93,34 @@ $(TOP_MECO_VIEWS) &: $(TOP_MECO)/6_final.odb $(FLOW)/eco/views.tcl
 	$(call place_and_route,$(FLOW)/eco/views.tcl,$(TOP_MECO)/views_typical.log,LEVEL=pme_top ECO_RESULTS=$(TOP_MECO) VIEW_CORNER=typical)
 	$(call place_and_route,$(FLOW)/eco/views.tcl,$(TOP_MECO)/views_fast.log,LEVEL=pme_top ECO_RESULTS=$(TOP_MECO) VIEW_CORNER=fast)
 
-# Timing in func and shift at SS and FF, one session each, of the ECO top,
-# of the base from its DEF, and of the base's own database as the leakage
-# ECO left it (flow, through links). Any miss of the ECO fails; the base's
-# figures are for comparison.
+# Timing in func and shift at SS and FF, one session each, of the ECO top
+# and of the base, from their DEFs with OpenROAD's parasitics, and of the
+# base's own database and parasitics as the leakage ECO left them (flow,
+# through links). The first two run in OpenROAD's timer, which sign-off
+# runs, and the flow's in the router's. Any miss of the ECO fails; the
+# base's figures are for comparison.
 MECO_TIMING_STAGES := meco base flow
-top-meco-timing: $(TOP_MECO)/6_final.odb $(TOP_MECO)/base/6_final.odb $(FLOW)/meco/timing.tcl $(FLOW)/eco/timing.tcl
+top-meco-timing: $(TOP_MECO)/6_final.odb $(TOP_MECO)/base/6_final.odb $(FLOW)/meco/timing.tcl \
+		$(FLOW)/common/level_timing.tcl
 	@mkdir -p $(TOP_MECO)/flow
 	@ln -sf $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.spef $(TOP_MECO)/flow/
 	@status=0; \
-	for stage in $(MECO_TIMING_STAGES); do for mode in func shift; do for corner in slow fast; do \
-	  log=$(TOP_MECO)/timing_$${stage}_$${mode}_$$corner.log; \
-	  MECO_STAGE=$$stage TIMING_MODE=$$mode TIMING_CORNER=$$corner \
-	    $(call layout_command,$(FLOW)/meco/timing.tcl) > $$log 2>&1 || { tail -20 $$log; status=1; }; \
-	  grep -E "^(PASS|FAIL) $$stage " $$log || { echo "FAIL $$stage $$mode $$corner: no figures in $$log"; status=1; }; \
-	done; done; done; \
+	for stage in $(MECO_TIMING_STAGES); do \
+	  if [ $$stage = flow ]; then timer="$(call layout_command,$(FLOW)/meco/timing.tcl)"; \
+	  else timer="openroad -threads $(THREADS) -exit -no_splash $(FLOW)/meco/timing.tcl"; fi; \
+	  sessions=; \
+	  for mode in func shift; do for corner in slow fast; do \
+	    MECO_STAGE=$$stage TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	      $$timer > $(TOP_MECO)/timing_$${stage}_$${mode}_$$corner.log 2>&1 & \
+	    sessions="$$sessions $$!:$$mode:$$corner"; \
+	  done; done; \
+	  for session in $$sessions; do \
+	    pid=$${session%%:*}; mode=$${session#*:}; corner=$${mode#*:}; mode=$${mode%%:*}; \
+	    log=$(TOP_MECO)/timing_$${stage}_$${mode}_$$corner.log; \
+	    wait $$pid || { tail -20 $$log; echo "FAIL $$stage $$mode $$corner: the session failed (log $$log)"; status=1; }; \
+	    grep -E "^(PASS|FAIL) $$stage " $$log || { echo "FAIL $$stage $$mode $$corner: no figures in $$log"; status=1; }; \
+	  done; \
+	done; \
 	cat $(foreach stage,$(MECO_TIMING_STAGES),$(TOP_MECO)/timing_$(stage)_*_*.rpt) \
 	  | grep -E "^(PASS|FAIL|touched|join) " > $(TOP_MECO)/6_final_timing.rpt || status=1; \
 	if ! grep -q "^PASS meco " $(TOP_MECO)/6_final_timing.rpt || grep -q "^FAIL meco " $(TOP_MECO)/6_final_timing.rpt; then status=1; fi; \
@@ -128,3 +141,48 @@ top-meco-handoff: $(TOP_MECO)/pme_top.gds $(TOP_MECO_VIEWS) top-meco-vt-mix
 	cp $(TOP_MECO)/6_final.v $(TOP_MECO)/handoff/pme_top.v
 	cp $(TOP_MECO)/6_final.spef $(TOP_MECO)/handoff/pme_top.spef
 	@ls $(TOP_MECO)/handoff
+
+# The stage's timing beside sign-off's slack check, endpoint by endpoint:
+# the base against the run of pme_top-eco and the ECO top against that of
+# pme_top-meco, in each mode at SS and FF, with the flow's reading of the
+# base beside them. Any endpoint that the comparison shows where the stage
+# and sign-off differ by more than MECO_COMPARE_LIMIT ps fails it. The bad
+# case compares the flow's reading of the base, from the router's own
+# extraction, which must fail.
+MECO_COMPARE_LIMIT ?= 3
+MECO_SIGNOFF_BASE ?= $(BUILD)/signoff/pme_top_eco
+MECO_SIGNOFF ?= $(BUILD)/signoff/pme_top_meco
+COMPARE_TIMING := python3 $(FLOW)/meco/compare_timing.py $(MECO_COMPARE_LIMIT)
+.PHONY: top-meco-compare top-meco-compare-bad
+top-meco-compare:
+	@status=0; \
+	for stage in base meco; do \
+	  signoff=$(MECO_SIGNOFF); [ $$stage = base ] && signoff=$(MECO_SIGNOFF_BASE); \
+	  for mode in func shift; do for tag in SS FF; do \
+	    flow=; [ $$stage = base ] && flow=$(TOP_MECO)/endpoints_flow_$${mode}_$$tag.tsv; \
+	    report=$(TOP_MECO)/compare_$${stage}_$${mode}_$$tag.txt; \
+	    $(COMPARE_TIMING) $(TOP_MECO)/endpoints_$${stage}_$${mode}_$$tag.tsv $$signoff/timing/$$mode/$$tag/sta.tsv \
+	      $$flow > $$report || status=1; \
+	    echo "$$stage $$mode $$tag: $$(tail -1 $$report)"; \
+	  done; done; \
+	done; \
+	exit $$status
+
+top-meco-compare-bad:
+	@echo "the flow's reading of the base beside sign-off's, which must fail"
+	@if $(COMPARE_TIMING) $(TOP_MECO)/endpoints_flow_func_SS.tsv $(MECO_SIGNOFF_BASE)/timing/func/SS/sta.tsv \
+	    > $(TOP_MECO)/compare_bad.txt; then \
+	  tail -1 $(TOP_MECO)/compare_bad.txt; echo "the comparison passed the router's own extraction"; exit 1; \
+	fi
+	@tail -1 $(TOP_MECO)/compare_bad.txt
+	@grep -q "^FAIL compare: .* endpoints, largest difference" $(TOP_MECO)/compare_bad.txt \
+	  || { echo "the comparison failed for another reason"; exit 1; }
+
+# The routed ECO top with a ring round each spare group and a dot on each
+# spare that the change takes, 800 pixels wide for the documents
+MECO_ROUTE_IMAGE ?= $(ROOT)/doc/images/pme_top_meco_route.png
+.PHONY: doc-meco-picture
+doc-meco-picture: $(TOP_MECO)/6_final.def $(FLOW)/common/picture.tcl $(FLOW)/common/spare_marks.py
+	QT_QPA_PLATFORM=offscreen LEVEL=pme_top STAGE=6_final PICTURE=$(TOP_MECO)/6_final.png PICTURE_DEF=$< \
+	  openroad -exit -no_splash $(FLOW)/common/picture.tcl > $(TOP_MECO)/6_final_picture.log 2>&1
+	python3 $(FLOW)/common/spare_marks.py --taken $(TOP_MECO)/spares.rpt $< $(TOP_MECO)/6_final.png $(MECO_ROUTE_IMAGE)

@@ -1,5 +1,6 @@
 # Picture of a stage from its DEF
-# LEVEL, STAGE and PICTURE name the level, the stage and the PNG file.
+# LEVEL, STAGE and PICTURE name the level, the stage and the PNG file;
+# PICTURE_DEF names another DEF of the level, such as the metal ECO top's.
 source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,7 +10,11 @@ foreach vt $lef_flavours {
 dict for {macro view} $macro_views {
     read_lef [dict get $view lef]
 }
-read_def $results/$::env(STAGE).def
+set def $results/$::env(STAGE).def
+if {[info exists ::env(PICTURE_DEF)]} {
+    set def $::env(PICTURE_DEF)
+}
+read_def $def
 
 # The picture covers the die exactly, so that marks can be drawn on it by place
 set die [[ord::get_db_block] getDieArea]

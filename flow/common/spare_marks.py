@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Rings round the spare groups of a DEF on a picture that covers its die exactly."""
+"""Rings round the spare groups of a DEF on a picture that covers its die exactly,
+and with --taken a dot on each spare that a metal ECO's spares.rpt lists."""
 
 import argparse
 import re
@@ -19,6 +20,7 @@ def main():
     parser.add_argument("picture", metavar="IN.png")
     parser.add_argument("output", metavar="OUT.png")
     parser.add_argument("--width", type=int, default=800, help="width of the output in pixels")
+    parser.add_argument("--taken", metavar="SPARES_RPT", help="the metal ECO's spares.rpt")
     arguments = parser.parse_args()
     try:
         design = read_def(arguments.def_file)
@@ -44,8 +46,31 @@ def main():
         y = sum(point[1] for point in points) / len(points)
         px, py = (x - x0) * scale, (y1 - y) * scale
         draws += ["-draw", f"circle {px:.1f},{py:.1f} {px + radius:.1f},{py:.1f}"]
+    dots = []
+    if arguments.taken:
+        taken = set()
+        try:
+            for line in open(arguments.taken):
+                fields = line.split()
+                if fields and re.fullmatch(r"spare_\d+_[a-z0-9]+_\d+", fields[0]):
+                    taken.add(fields[0])
+        except OSError as error:
+            print(f"spare marks: {error}")
+            return 1
+        missing = sorted(name for name in taken if name not in design.components)
+        if not taken or missing:
+            print(f"spare marks: {arguments.taken} lists no spare, or spares not in the DEF: {missing[:5]}")
+            return 1
+        for name in sorted(taken):
+            x, y = design.components[name]["location"]
+            px, py = (x - x0) * scale, (y1 - y) * scale
+            dots += ["-draw", f"circle {px:.1f},{py:.1f} {px + 1.5:.1f},{py:.1f}"]
+        print(f"spare marks: {len(groups)} groups ringed, {len(taken)} taken spares dotted")
     command = ["convert", arguments.picture, "-resize", f"{arguments.width}x", "-fill", "none",
-               "-stroke", "#00ff40", "-strokewidth", "2", *draws, "-colors", "256", arguments.output]
+               "-stroke", "#00ff40", "-strokewidth", "2", *draws]
+    if dots:
+        command += ["-fill", "#ff2020", "-stroke", "#ff2020", "-strokewidth", "1", *dots]
+    command += ["-colors", "256", arguments.output]
     return subprocess.run(command).returncode
 
 

@@ -16,28 +16,5 @@ if {$stage eq "frozen"} {
     set macro_views $frozen_views
 }
 
-read_views [list [list $corner $tag]] $macro_views
-read_db $folder/6_final.odb
-read_spef $folder/6_final.spef
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-
-# Figures
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-set tns [sta::total_negative_slack -max]
-set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
-set passed [expr {$setup >= 0 && $hold >= 0 && $slew == 0 && $capacitance == 0}]
-set line [format "%s %s %s %s: setup %.1f ps (tns %.1f), hold %.1f ps, slew %d, capacitance %d" \
-    [expr {$passed ? "PASS" : "FAIL"}] $stage $mode $tag $setup $tns $hold $slew $capacitance]
-puts $line
-set file [open $results/timing_${stage}_${mode}_$tag.rpt w]
-puts $file $line
-close $file
-report_power -corner $corner >> $results/timing_${stage}_${mode}_$tag.rpt
-report_checks -path_delay max -group_path_count 3 >> $results/timing_${stage}_${mode}_$tag.rpt
-report_checks -path_delay min -group_path_count 3 >> $results/timing_${stage}_${mode}_$tag.rpt
+set layout $folder/6_final.odb
+source $root/flow/common/level_timing.tcl

@@ -9,6 +9,9 @@ sta.tsv of one mode and corner of a sign-off run, whose 'slack' rows give
 each endpoint's worst slack in ns. Each table may hold an endpoint more than
 once (one row a path group); the worst row counts.
 
+Sign-off's output rows ('output setup', 'output hold') count the port
+budgets on sign-off's own terms and read about 52 ps apart from the timer's
+slack at every output port, so the output ports are left out on both sides.
 For setup (max) and hold (min) it prints, with the slack of each reading:
   - the worst endpoint of each path class, by sign-off's startpoint and
     endpoint, in the order of the leakage ECO's classes;
@@ -71,8 +74,10 @@ def read_stage(path):
 
 
 def read_signoff(path):
-    """sta.tsv: slack rows, ns, to {side: {endpoint: (slack_ps, startpoint)}}"""
+    """sta.tsv: slack rows, ns, to {side: {endpoint: (slack_ps, startpoint)}},
+    and the output ports, whose rows are left out"""
     table = {"max": {}, "min": {}}
+    outputs = set()
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -88,12 +93,15 @@ def read_signoff(path):
         except ValueError:
             fail(f"{path}:{number}: unread slack: {line[:120]}")
         end, start = fields[5], fields[6]
+        if fields[2].startswith("output "):
+            outputs.add(end)
+            continue
         old = table[fields[1]].get(end)
         if old is None or slack < old[0]:
             table[fields[1]][end] = (slack, start)
     if not table["max"] or not table["min"]:
         fail(f"{path}: no setup or no hold slack rows")
-    return table
+    return table, outputs
 
 
 def main():
@@ -108,8 +116,12 @@ def main():
         sys.exit(2)
     limit = float(args[0])
     stage = read_stage(args[1])
-    signoff = read_signoff(args[2])
+    signoff, outputs = read_signoff(args[2])
     flow = read_stage(args[3]) if len(args) == 4 else None
+    for table in (stage, flow) if flow is not None else (stage,):
+        for side in table:
+            for end in outputs:
+                table[side].pop(end, None)
     worst_difference = 0.0
     compared = 0
 
@@ -160,6 +172,10 @@ def main():
               f"{sum(d > limit for d in differences)} over {limit:g} ps; the {show} worst by sign-off:")
         for end in sorted(touched, key=lambda end: signoff[side][end][0])[:show]:
             print(row("touched", side, end))
+        every = max(abs(stage[side][end][0] - signoff[side][end][0]) for end in signoff[side])
+        worst_difference = max(worst_difference, every)
+        compared += len(signoff[side])
+        print(f"  every endpoint: {len(signoff[side])}, largest difference {every:.1f} ps")
     verdict = "PASS" if worst_difference <= limit else "FAIL"
     print(f"{verdict} compare: {compared} endpoints, largest difference between the stage and sign-off "
           f"{worst_difference:.1f} ps, limit {limit:g} ps")

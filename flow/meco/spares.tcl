@@ -335,6 +335,7 @@ proc clusters {loads} {
 
 set buffer_master [dict get [dict create {*}[concat {*}[lmap {type master count} $spare_group {list $type $master}]]] buf]
 set buffers 0
+set buffer_rows {}
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
     if {[string match spare_*_tie_low $name] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -392,6 +393,7 @@ foreach name [lsort [dict keys $touched]] {
         }
         dict set touched [$branch getName] 1
         lappend distances [list [distance [center $buffer] $centre] [$buffer getName] [$branch getName]]
+        lappend buffer_rows [$buffer getName] [$branch getName]
     }
 }
 foreach group_net [$block getNets] {
@@ -443,10 +445,7 @@ foreach name [dict keys $touched] {
 }
 
 # Reach: the largest distance from a spare taken to any pin of its nets
-set reach {}
-foreach cell $cells {
-    lassign $cell name master pins
-    set inst [lindex [dict get $place $name] 0]
+proc farthest {inst} {
     lassign [center $inst] x y
     set far 0.0
     set far_pin {}
@@ -464,14 +463,25 @@ foreach cell $cells {
             if {!$found} {
                 lassign [center [$other getInst]] ox oy
             }
-            set distance [expr {(abs($ox - $x) + abs($oy - $y)) / $dbu}]
+            set distance [expr {(abs($ox - $x) + abs($oy - $y)) / $::dbu}]
             if {$distance > $far} {
                 set far $distance
-                set far_pin [$other getInst]
+                set far_pin [[$other getInst] getName]
             }
         }
     }
-    lappend reach [list $far [$inst getName] $name [expr {$far_pin eq {} ? "" : [$far_pin getName]}]]
+    list $far $far_pin
+}
+set reach {}
+foreach cell $cells {
+    lassign $cell name master pins
+    set inst [lindex [dict get $place $name] 0]
+    lassign [farthest $inst] far far_pin
+    lappend reach [list $far [$inst getName] $name $far_pin]
+}
+foreach {buffer branch} $buffer_rows {
+    lassign [farthest [$block findInst $buffer]] far far_pin
+    lappend reach [list $far $buffer $branch $far_pin]
 }
 set reach [lsort -real -decreasing -index 0 $reach]
 set distances [lsort -real -decreasing -index 0 $distances]
@@ -488,7 +498,7 @@ lappend lines "frozen cells freed and tied: [llength $freed] [join $freed]"
 lappend lines "nets touched: [dict size $touched]"
 set file [open $results/spares.rpt w]
 puts $file [join $lines \n]
-puts $file "\nspare, cell, distance to the mean, farthest pin"
+puts $file "\nspare, cell or buffered net, distance to the farthest pin (um), that pin's cell"
 foreach entry $reach {
     lassign $entry far inst name far_pin
     puts $file [format "%s %s %.1f %s" $inst $name $far $far_pin]

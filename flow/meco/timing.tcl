@@ -1,26 +1,26 @@
 # Timing of the metal ECO top in one mode at one corner: MECO_STAGE (meco,
 # base or flow), TIMING_MODE (func or shift) and TIMING_CORNER (slow or fast).
-#   meco  the ECO top, from its spliced DEF (final.tcl)
-#   base  the leakage ECO top, from its DEF in the same way (final.tcl with
-#         MECO_DEF), which the change is judged against
+#   meco  the ECO top from its spliced DEF, with extract.tcl's parasitics
+#   base  the leakage ECO top from its DEF in the same way, which the change
+#         is judged against
 #   flow  the leakage ECO top's own database and parasitics, as the leakage
 #         ECO left them (build/pme_top_meco/flow holds links to them)
-# The leakage ECO's timing script reads the level and gives its figures, so
-# both stages time alike. This adds the paths through the touched nets, each
-# ERROR_LINE bit through its join, and every endpoint's worst slack, which
-# compare_timing.py sets beside sign-off's.
+# The ECO stages share level_timing.tcl for the figures. This adds the paths
+# through the touched nets, each ERROR_LINE bit through its join, and every
+# endpoint's worst slack, which compare_timing.py sets beside sign-off's.
 source [file join [file dirname [info script]] .. pme_top setup.tcl]
 source $root/flow/meco/setup.tcl
 
-set meco_stage $::env(MECO_STAGE)
-set meco_results $results
-set folder [dict get [list meco $results base $results/base flow $results/flow] $meco_stage]
-
-set ::env(LEVEL) pme_top
-set ::env(ECO_STAGE) eco
-set ::env(ECO_RESULTS) $folder
-source $root/flow/eco/timing.tcl
-set stage $meco_stage
+set stage $::env(MECO_STAGE)
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
+set folder [dict get [list meco $results base $results/base flow $results/flow] $stage]
+set layout [dict get [list meco $results/6_final.def base $base/6_final.def flow $folder/6_final.odb] $stage]
+if {$stage ne "flow"} {
+    set gates_held_open 1
+}
+source $root/flow/common/level_timing.tcl
 
 proc worst {side args} {
     set paths [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
@@ -34,25 +34,23 @@ proc worst {side args} {
 # Those through a frozen net that the change loads or cuts. The ECO's new
 # nets are on no base path.
 set names {}
-foreach name [split [read [open $meco_results/touched_nets.txt]] \n] {
+foreach name [split [read [open $results/touched_nets.txt]] \n] {
     if {$name ne "" && [llength [get_nets -quiet $name]]} {
         lappend names $name
     }
 }
 if {![llength $names]} {
-    error "timing: no touched net of $meco_results/touched_nets.txt is in the $stage database"
+    error "timing: no touched net of $results/touched_nets.txt is in the $stage database"
 }
 set nets [get_nets $names]
 set read_pins [get_pins {u_csr.read_data*/D}]
 
 set lines [list \
-    [format "%s %s %s %s: setup %.1f ps (tns %.1f), hold %.1f ps, slew %d, capacitance %d" \
-        [expr {$passed ? "PASS" : "FAIL"}] $stage $mode $tag $setup $tns $hold $slew $capacitance] \
     "touched $stage $mode $tag: through the touched nets setup [worst max -through $nets] ps, hold [worst min -through $nets] ps" \
     "touched $stage $mode $tag: into the read data registers setup [worst max -to $read_pins] ps, hold [worst min -to $read_pins] ps"]
 
 # Each ERROR_LINE bit through its frozen read mux, which the join follows
-foreach line [split [read [open $meco_results/frozen_nets.txt]] \n] {
+foreach line [split [read [open $results/frozen_nets.txt]] \n] {
     lassign $line kind port net register
     if {$kind eq "join"} {
         set pin [get_pins [string map {\\ {}} $register]/D]
@@ -60,11 +58,11 @@ foreach line [split [read [open $meco_results/frozen_nets.txt]] \n] {
     }
 }
 
-set report $meco_results/timing_${stage}_${mode}_$tag.rpt
-set file [open $report w]
+set report $results/timing_${stage}_${mode}_$tag.rpt
+set file [open $report a]
 puts $file [join $lines \n]
 close $file
-puts [join [lrange $lines 0 2] \n]
+puts [join [lrange $lines 0 1] \n]
 report_checks -path_delay max -through $nets -format full_clock_expanded >> $report
 report_checks -path_delay min -through $nets >> $report
 
@@ -74,7 +72,7 @@ proc path_ends {side args} {
     find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
         -unique_paths_to_endpoint {*}$args
 }
-set file [open $meco_results/endpoints_${stage}_${mode}_$tag.tsv w]
+set file [open $results/endpoints_${stage}_${mode}_$tag.tsv w]
 foreach side {max min} {
     set touched [dict create]
     foreach path [path_ends $side -through $nets] {
