@@ -10,6 +10,15 @@ if {[info exists ::env(MECO_RESULTS)]} {
     set results $::env(MECO_RESULTS)
 }
 
+# DEF of the final database and parasitics: the ECO's spliced DEF, or with
+# MECO_DEF the base's, which the timing compares against
+set final_def $results/6_final.def
+set final_folder $results
+if {[info exists ::env(MECO_DEF)]} {
+    set final_def $::env(MECO_DEF)
+    set final_folder $results/base
+}
+
 # The top times its tiles by the views of the ECO tile
 set eco_tile_views $root/build/pme_tile_eco/views
 dict set macro_views pme_tile [dict create lef $eco_tile_views/pme_tile.lef \
