@@ -4,10 +4,33 @@ Atria-PME integration notes
 These notes are for the team that places the engine in the SoC. The
 behaviour at the ports and registers is in the interface document
 (*Atria-PME interface*), and the design behind it in the specification
-(*Atria-PME specification*). Figures come from release 1.2 (commit d6ee50d,
-run 42): the hand-off folders that its ``make signoff`` wrote, and its
+(*Atria-PME specification*). Figures come from release 1.3 (commit 8f7994c,
+run 56): the hand-off folders that its ``make signoff`` wrote, and its
 release sign-off runs of the ECO levels, unless a line says otherwise.
-Release 1.2 is the one to integrate.
+Release 1.3's ECO top (``pme_top-eco``) is the level to integrate.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 keeps release 1.2's RTL, ports, pins, outline and tile, byte for
+byte. The top's base layout carries spare cells for a later change in the
+metal layers alone:
+
+- 62 spare groups, 1,116 cells (1.6% of the top's cells): 48 unit groups
+  around the register port and the stream inputs, and 14 groups along the
+  spine (specification, section *Spare cells*). Each group's inputs are
+  tied low to a tie cell of its own, and its outputs are open.
+- The 124 spare flops are scan flops on ``core_clk``, and each sits on a
+  core chain. Chains 0 to 14 are now 3,358 or 3,359 flops long (release
+  1.2: 3,350 or 3,351); chain 15 is unchanged at 62.
+- The leakage ECO keeps setup reserves at SS on the paths that the later
+  change touches: 90 ps into the read data registers, 60 ps on the row
+  counters, line error, write strobe and holding registers, 40 ps on the
+  port paths and 30 ps on the SRAM paths. It swapped 4,634 cells to RVT
+  (77.0% RVT).
+- The hand-off SPEF, Liberty and LEF are those of the new layout. Port
+  skew at SS fell from 34.7 to 24.0 ps, and the port registers are clocked
+  at a mean of 517 ps after the pin (550 ps in release 1.2).
 
 What is delivered
 -----------------
@@ -57,8 +80,8 @@ Clocks and resets
 ``core_clk`` must run at 1.06 GHz or slower and ``cfg_clk`` at 250 MHz or
 slower. The two are asynchronous, and the only path between them is the
 register port's handshake inside the block. At SS the 462 ``core_clk``
-port registers are clocked at a mean of 550 ps after the pin, none more than
-34.7 ps from that mean (sign-off), which the port budgets below already
+port registers are clocked at a mean of 517 ps after the pin, none more than
+24.0 ps from that mean (sign-off), which the port budgets below already
 count from. The SoC's
 tree should reach the ``core_clk`` pin with no more skew against the DMA's
 flops than the port budgets leave.
@@ -91,8 +114,9 @@ Scan
 In shift both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high,
 and ``test_mode`` holds both internal resets released. There are 16 chains.
 Chains 0 to 14 shift on ``core_clk``: each enters through two plain head
-stages, passes four tile chains and ends on the top's own flops, 3,350 or
-3,351 flops long. Chain 15 holds the 62 ``cfg_clk`` flops. A chain returns
+stages, passes four tile chains and ends on the top's own flops, 3,358 or
+3,359 flops long, the spare flops of the base layout included. Chain 15
+holds the 62 ``cfg_clk`` flops. A chain returns
 its input inverted when it holds an odd number of scan flops; the flow's
 ``3_place_scan.txt`` gives each chain's length and polarity. ``scan_en``
 reaches its loads through a buffer tree of about 1,300 buffers, and it is

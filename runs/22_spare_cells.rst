@@ -8,7 +8,7 @@ specification, section *Spare cells*. The tile and the RTL do not change:
 the tile and ECO tile DEFs of run 55 are byte for byte release 1.2's. This
 record covers the layout runs, the trial mapping of the change onto the
 spares, and the record runs of the sign-off command. The release run of
-release 1.3 has not been made.
+release 1.3 is run 56 (run record *Release 1.3*).
 
 The other item of the release, each corner timed with its own views, is in
 *Both corners in one timing session* (run 51). The flow needed no change there: the

@@ -632,6 +632,17 @@ below the table say what each deciding run showed.
      - not run
      - 70,857
      - 122,825 (74.8%)
+   * - 56
+     - pme_tile, pme_top and their ECOs; release 1.3 (release run)
+     - 8f7994c
+     - GDS, ECO, release runs
+     - 0 (sign-off +25.0, ECO +24.6)
+     - 0
+     - +29.9 / +7.6 (sign-off)
+     - not checked
+     - sign-off DRC clean (release run)
+     - 70,857
+     - 122,825 (74.8%)
 
 Records
 -------
@@ -656,4 +667,5 @@ Records
 * ``20_top_hold_recovery.rst``: clock gates split by bins, a region for the register port's tables and the tiles' clock pins kept together, runs 43 to 49, and what still keeps hold buffers, cells and setup from release 1.1's
 * ``21_corner_timing.rst``: release 1.2's top timed with both corners in one session and with each alone, which agree at every clock pin, why the gating trace read slow delays at FF, and run 51, which rebuilt run 42 from the clock stage byte for byte
 * ``22_spare_cells.rst``: release 1.3's spare groups at the top, runs 52 to 55, the trial mappings of release 1.4's change onto them, the leakage ECO's reserves for the paths it touches, and the record runs of run 55
+* ``23_release_1_3.rst``: release 1.3's release run, its duration, memory and figures beside release 1.2's, and its layouts against run 55's
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence

@@ -1,9 +1,40 @@
 Sign-off report excerpts
 ========================
 
-Lines from the sign-off command's runs: the release runs of releases 1.0 and 1.1,
+Lines from the sign-off command's runs: the release runs of releases 1.0 to 1.3,
 the partial runs of the CI sequence, and the whole runs that came before the
 release. Only a ``SIGNOFF PASS`` line is signed off.
+
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 8f7994c
+(run 56, run record *Release 1.3*), one level after the other:
+
+.. code-block:: text
+
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.1118 period_ns=0.943 setup_slack_ns=0.023003 hold_slack_ns=0.008054 timed_endpoints=12206 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: bench_cycles_per_pixel=5 synth_cells=44741 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10569 wire_length_um=1.921e+06 power_mw=235.64 period_ns=0.943 setup_slack_ns=0.025036 hold_slack_ns=0.007647 timed_endpoints=71175 exceptions=9 excepted_endpoints=2614 max_delays_ns=6.743
+   SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.0567 period_ns=0.943 setup_slack_ns=0.015832 hold_slack_ns=0.008054 timed_endpoints=12206 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   figures: bench_cycles_per_pixel=5 synth_cells=44741 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10569 wire_length_um=1.921e+06 power_mw=234.7 period_ns=0.943 setup_slack_ns=0.0246 hold_slack_ns=0.007647 timed_endpoints=71175 exceptions=9 excepted_endpoints=2614 max_delays_ns=6.743
+   SIGNOFF PASS pme_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Some lines of the ECO top's release run:
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 523 s
+   PASS  power        4 of 4 items passed, 1143 s
+           note: each pme_tile counts with the 8.057 mW of its own run
+   PASS  ir           2 of 2 items passed, 1627 s
+           note: static, with ideal supplies: VDD over its 67 pin shapes on M9; VSS over its 68 pin shapes on M9
+   PASS  drc          3 of 3 items passed, 3412 s
+           note: the deck ran on 341 of the die's 1705 windows; --seed draws others
+           note: 178973 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  record       16 of 16 items passed, 0 s
 
 Release 1.1
 -----------

@@ -9,12 +9,14 @@ top (`pme_top`) holds the tiles, 26 line SRAMs and 4 row store SRAMs along a
 horizontal spine. Each level also has a leakage ECO (`pme_tile-eco`,
 `pme_top-eco`).
 
-<img src="doc/images/pme_top_route_1_2.png" width="480" alt="Routed top of release 1.2">
+<img src="doc/images/pme_top_route_1_3.png" width="480" alt="Routed top of release 1.3">
 
-The routed top of release 1.2, from its release build (run 42, commit
-d6ee50d): two rows of six tiles, the line SRAMs in facing pairs from the
+The routed top of release 1.3, from its release build (run 56, commit
+8f7994c): two rows of six tiles, the line SRAMs in facing pairs from the
 west-end logic, the row stores at the east end of the spine beside the loop,
-and the M8 and M9 supply mesh over all of it.
+and the M8 and M9 supply mesh over all of it. Green rings mark the 62 spare
+groups, most of them around the register port and the stream inputs at the
+west end.
 
 ## Releases
 
@@ -23,56 +25,59 @@ and the M8 and M9 supply mesh over all of it.
 | 1.0 | 028c6e3 | first release of both levels and their leakage ECOs | all four `SIGNOFF PASS` (run 26) |
 | 1.1 | b88943e | area and power recovery at the top | all four `SIGNOFF PASS` (run 35) |
 | 1.2 | d6ee50d | SRAM clock gates at the top | all four `SIGNOFF PASS` (run 42) |
-| 1.3 | in work | spare cells in the top's base layout, each corner timed with its own views in the flow | record runs of run 55 pass every check but `drc`; no release run |
+| 1.3 | 8f7994c | spare cells in the top's base layout | all four `SIGNOFF PASS` (run 56) |
 | 1.4 | in work | ERROR_LINE register as a metal-only ECO on release 1.3's ECO top (`pme_top-meco`) | no release run |
 
-Release 1.2, at its ECO levels, is the one to integrate (integration
+Release 1.3, at its ECO levels, is the one to integrate (integration
 notes). A release is
 signed off by one `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-its commit, which still builds as it is. Each of runs 26, 35 and 42 passed
-28 checks on `pme_tile`, 30 on `pme_top`, 29 on `pme_tile-eco` and 31 on
-`pme_top-eco`. The run records in runs/ tell the story of each release.
+its commit, which still builds as it is. Each of runs 26, 35, 42 and 56
+passed 28 checks on `pme_tile`, 30 on `pme_top`, 29 on `pme_tile-eco` and
+31 on `pme_top-eco`. The run records in runs/ tell the story of each
+release.
 
 ## Targets and results
 
-Every figure below comes from a release run: run 35 on commit b88943e
-(release 1.1) and run 42 on commit d6ee50d (release 1.2), from the
+Every figure below comes from a release run: run 42 on commit d6ee50d
+(release 1.2) and run 56 on commit 8f7994c (release 1.3), from the
 sign-off command's reports and the project's own checks (named in brackets)
 on the same layouts. The tile's layout and figures are the same in both.
 Slacks are in ps at SS and FF with 5% OCV, 28 ps setup and 8 ps hold
 uncertainty, on extracted parasitics after routing, worst over func and
 shift unless a mode is named.
 
-| target | requirement | tile | tile ECO | top 1.1, run 35 | top 1.2, run 42 | top ECO 1.1, run 35 | top ECO 1.2, run 42 |
+| target | requirement | tile | tile ECO | top 1.2, run 42 | top 1.3, run 56 | top ECO 1.2, run 42 | top ECO 1.3, run 56 |
 |---|---|---|---|---|---|---|---|
-| setup, func, SS | 943 ps (1.06 GHz) | +23.0 | +15.8 | +33.5 | +24.4 | +28.8 | +24.4 |
-| setup, func, FF | met | +333.7 | +333.7 | +288.6 | +278.3 | +288.4 | +271.6 |
-| setup, shift, SS | 10 ns | +4,748.5 | +4,748.5 | +439.0 | +411.9 | +311.0 | +411.9 |
-| hold, SS | met | +24.8 | +24.8 | +26.6 | +26.9 | +26.6 | +29.1 |
-| hold, FF | met | +8.1 | +8.1 | +9.0 | +8.4 | +9.0 | +8.4 |
-| top with twelve tiles, setup SS / hold FF (`flat-timing`) | met | | | +16.7 / +8.5 | +16.5 / +8.5 | +10.0 / +8.5 | +10.0 / +8.5 |
-| RVT / LVT / SLVT, % (`vt-mix`) | SLVT at most 28, RVT at least 32 after the ECO | 59.6 / 31.8 / 8.6 | 74.6 / 19.0 / 6.4 | 75.7 / 12.3 / 11.9 | 72.3 / 14.7 / 13.1 | 82.7 / 9.0 / 8.4 | 74.4 / 13.3 / 12.3 |
-| cells swapped by the ECO | | | 3,718 | | | 4,607 | 1,518 |
-| leakage at TT, SRAMs included | lower after ECO | 28.5 uW | 23.3 uW | 3.97 mW | 3.99 mW | 3.95 mW | 3.98 mW |
-| SRAMs, Liberty power (`sram-power`) | at most 25 mW | | | 89.62 mW | 13.15 mW | 89.62 mW | 13.15 mW |
-| power at TT, workload | 1.2 at least 55 mW below 1.1 | 8.11 mW | 8.06 mW | 310.5 mW | 235.8 mW | 309.4 mW | 235.1 mW |
-| the same less the SRAMs' stated 93.0 mW | | | | 217.5 mW | 142.8 mW | 216.4 mW | 142.1 mW |
-| static IR drop, VDD / VSS, % | tile 0.5, top 1.5 | 0.18 / 0.18 | 0.18 / 0.18 | 0.49 / 0.76 | 0.59 / 0.76 | 0.49 / 0.75 | 0.59 / 0.75 |
-| port skew, core_clk, SS | at most 47.2 | 7.3 | 7.3 | 34.7 | 34.7 | 34.7 | 34.7 |
-| clock insertion of port registers, SS | | 224 | 224 | 502 | 550 | 502 | 550 |
-| cells, routed (hold buffers) | | 24,821 | 24,821 | 66,635 (3,568) | 71,676 (6,546) | 66,635 | 71,676 |
-| cells, synthesized | at most 1.5 times the locked `cells` setting (60,000, 90,000) | 22,364 | 22,364 | 44,797 | 44,741 | 44,797 | 44,741 |
+| setup, func, SS | 943 ps (1.06 GHz); 1.3 at least +20 | +23.0 | +15.8 | +24.4 | +25.0 | +24.4 | +24.6 |
+| setup, func, FF | met | +333.7 | +333.7 | +278.3 | +128.3 | +271.6 | +128.3 |
+| setup, shift, SS | 10 ns | +4,748.5 | +4,748.5 | +411.9 | +389.5 | +411.9 | +389.7 |
+| hold, SS | met | +24.8 | +24.8 | +26.9 | +29.9 | +29.1 | +29.9 |
+| hold, FF | met | +8.1 | +8.1 | +8.4 | +7.6 | +8.4 | +7.6 |
+| top with twelve tiles, setup SS / hold FF (`flat-timing`) | met | | | +16.5 / +8.5 | +16.7 / +8.5 | +10.0 / +8.5 | +10.0 / +8.5 |
+| RVT / LVT / SLVT, % (`vt-mix`) | SLVT at most 28, RVT at least 32 after the ECO; 1.3 at least 74.4 | 59.6 / 31.8 / 8.6 | 74.6 / 19.0 / 6.4 | 72.3 / 14.7 / 13.1 | 70.5 / 16.1 / 13.4 | 74.4 / 13.3 / 12.3 | 77.0 / 12.5 / 10.4 |
+| cells swapped by the ECO | | | 3,718 | | | 1,518 | 4,634 |
+| leakage at TT, SRAMs included | lower after ECO | 28.5 uW | 23.3 uW | 3.99 mW | 3.99 mW | 3.98 mW | 3.97 mW |
+| SRAMs, Liberty power (`sram-power`) | at most 25 mW; 1.3 within 2% of 1.2 | | | 13.15 mW | 13.15 mW | 13.15 mW | 13.15 mW |
+| power at TT, workload | 1.3 within 2% of 1.2 | 8.11 mW | 8.06 mW | 235.8 mW | 235.6 mW | 235.1 mW | 234.7 mW |
+| the same less the SRAMs' stated 93.0 mW | | | | 142.8 mW | 142.6 mW | 142.1 mW | 141.7 mW |
+| static IR drop, VDD / VSS, % | tile 0.5, top 1.5 | 0.18 / 0.18 | 0.18 / 0.18 | 0.59 / 0.76 | 0.59 / 0.76 | 0.59 / 0.75 | 0.59 / 0.75 |
+| port skew, core_clk, SS | at most 47.2 | 7.3 | 7.3 | 34.7 | 24.0 | 34.7 | 24.0 |
+| clock insertion of port registers, SS | | 224 | 224 | 550 | 517 | 550 | 517 |
+| cells, routed (hold buffers) | | 24,821 | 24,821 | 71,676 (6,546) | 70,857 (4,313) | 71,676 | 70,857 |
+| spare groups, cells (`spares`) | specification, *Spare cells* | | | | 62, 1,116 | | 62, 1,116 |
+| cells, synthesized | at most 1.5 times the locked `cells` setting (60,000, 90,000) | 22,364 | 22,364 | 44,741 | 44,741 | 44,741 | 44,741 |
 | outline (`outline-check`) | tile at most 6,905 um2, top 165,500 um2 | 83.00 x 83.16 um | same | 542.81 x 304.83 um, channels 8.15 um | same | same | same |
-| utilization | tile 54% | 54.1% | same | 74.6% | 74.8% | same | same |
+| utilization | tile 54% | 54.1% | same | 74.8% | 74.8% | same | same |
 | throughput, workload bench | 5.0 cycles per pixel | | | 5.000 | same | same | same |
 | coverage, lines / branches, % | 90 | 100 / 100 | 100 / 100 | 99.7 / 99.6 | same | same | same |
 | mutants killed, all / control | 85% / 70% | 30/30, 20/20 | 30/30, 20/20 | 29/30, 18/20 | same | same | same |
-| scan shift (`scan-sim`) | 5 chains in the tile, 16 at the top | 5 of 603 or 604 flops | | 15 of 3,350 or 3,351, one of 62 | same | | |
+| scan shift (`scan-sim`) | 5 chains in the tile, 16 at the top | 5 of 603 or 604 flops | | 15 of 3,350 or 3,351, one of 62 | 15 of 3,358 or 3,359, one of 62 | | |
 | four-state reset (`reset-x`) | no control output unknown after reset, no SRAM clock or ce_in after the first reset cycle | none | | none | none | | |
 
 DRC (no error class beyond a stock block's), LVS, slew and load,
 equivalence and routing pass on all four levels in both runs, and by the
 router's log the top's global routes leave no overflow on the tracks.
+Release 1.1's figures are in its run record.
 
 Sign-off adds each SRAM's stated power (2.5 mW a line SRAM, 7.0 mW a row
 store) beside its Liberty power, so its total counts the SRAMs twice. Both
@@ -81,7 +86,7 @@ and setup margin (see Open).
 
 ## Closed
 
-Releases 1.0, 1.1 and 1.2 are signed off, with their specification,
+Releases 1.0 to 1.3 are signed off, with their specification,
 interface, design review, integration notes and reference model. The RTL,
 frozen at fee2233, changed since for the tile scan chains (00eed6c) and the
 SRAM clock gates (7176e2e, 1ec2625). The testbenches run with coverage on
@@ -93,24 +98,16 @@ leakage ECO and hand-off views included, with its own checks.
 The first four items are rows of signoff/pending, under the names given.
 
 - **Hold buffers and setup of the gated top** (`top_hold_buffers`). Release
-  1.2 has 6,546 hold buffers, 71,676 cells and +24.4 ps at SS (run 42),
+  1.3 has 4,313 hold buffers, 70,857 cells and +25.0 ps at SS (run 56),
   against 3,568, 66,635 and +33.5 ps in release 1.1 (run 35) and targets of
-  at most 3,600, 67,000 and at least +28 ps. Run 55 of release 1.3 reached
-  4,313, 70,857 and +25.0 ps. The trace of runs 34 and 40 puts the cause in
-  a clock tree balanced about 51 ps later to one wide clock gate copy.
-- **Releases 1.3 and 1.4** (`release_1_3`, `release_1_4`) have no release
-  run. Release 1.3's top (run 55, recorded in commit bf44858) carries 62
-  spare groups, 1,116 cells or 1.6% of the top, with 96 spare flops within
-  30 um of the registers that ERROR_LINE touches. It has +25.0 ps of setup
-  at SS, +7.6 ps of hold at FF, 4,313 hold buffers and 70,857 cells, and
-  draws 235.6 mW at TT (the run record, *Spare cells at the top*). The
-  flow's two-corner sessions were found to give each corner's own figures,
-  so the flow is unchanged there (run record *Both corners in one timing
-  session*). Release 1.4's stage, patch and testbench exist; its own timing
-  of the change on run 55 is not settled. Findings R18 to R24 of the design
-  review bear on both releases.
+  at most 3,600, 67,000 and at least +28 ps. The trace of runs 34 and 40
+  puts the cause in a clock tree balanced about 51 ps later to one wide
+  clock gate copy.
+- **Release 1.4** (`release_1_4`), the ERROR_LINE register as a metal-only
+  ECO on release 1.3's ECO top, has no release run. Its stage, patch and
+  testbench exist. Findings R18 to R24 of the design review bear on it.
 - **Mutant survivors** (`mutant_proofs`). Three mutants survive the top's
-  draw (the check passes at 29 of 30 and 18 of 20 in run 42). Each is
+  draw (the check passes at 29 of 30 and 18 of 20 in runs 42 and 56). Each is
   proved harmless at its module's scope (testbench notes, *Proofs at module
   scope*), but the proofs of the whole top end without an answer.
 - **Own top equivalence run** (`top_equiv`), inconclusive at its 1,800 s
@@ -120,7 +117,7 @@ The first four items are rows of signoff/pending, under the names given.
   only, and misses a fault upstream of a line SRAM's data register (run
   record of release 1.2, *What was not done*).
 - **DRC sample.** Each run checks 341 of the top's 1,705 windows and 36 of
-  the tile's 81 (run 42). A second draw was made on release 1.0 only (run
+  the tile's 81 (run 56). A second draw was made on release 1.0 only (run
   26), and windows that no draw took are unchecked.
 - **Flow.** The port clock step judges skew on the flow's extraction, 30.7
   ps off sign-off's but within 2.5 ps a leaf (run 41). The gate split's
@@ -148,12 +145,12 @@ levels, and the floorplan and scan check.
 
 builds both levels to GDS with their leakage ECOs and collects each level's
 GDS, LEF, Liberty, netlist, SPEF and constraints in `build/LEVEL/handoff`
-(9 min on 8 threads in run 42).
+(7 min on 8 threads in run 56).
 
     make signoff
 
 rebuilds every level, runs the sign-off command whole on the four levels
 one at a time, and the project's own checks on the routed layouts with
-their bad cases. `SIGNOFF_FLAGS=--release` makes them release runs. Run 42
-took 2 h 15 min on 8 threads, 55 and 53 min of it for the top and the ECO
-top, and its largest process held 21.8 GB.
+their bad cases. `SIGNOFF_FLAGS=--release` makes them release runs. Run 56
+took 2 h 20 min on 8 threads, 54 and 57 min of it for the top and the ECO
+top, and its largest process held 21.3 GB.
