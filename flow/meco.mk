@@ -179,10 +179,14 @@ top-meco-compare-bad:
 	  || { echo "the comparison failed for another reason"; exit 1; }
 
 # The routed ECO top with a ring round each spare group and a dot on each
-# spare that the change takes, 800 pixels wide for the documents
+# spare that the change takes, 800 pixels wide for the documents, and its
+# west end, where the taken spares lie, 600 pixels wide
 MECO_ROUTE_IMAGE ?= $(ROOT)/doc/images/pme_top_meco_route.png
+MECO_WEST_IMAGE ?= $(ROOT)/doc/images/pme_top_meco_west.png
 .PHONY: doc-meco-picture
 doc-meco-picture: $(TOP_MECO)/6_final.def $(FLOW)/common/picture.tcl $(FLOW)/common/spare_marks.py
 	QT_QPA_PLATFORM=offscreen LEVEL=pme_top STAGE=6_final PICTURE=$(TOP_MECO)/6_final.png PICTURE_DEF=$< \
 	  openroad -exit -no_splash $(FLOW)/common/picture.tcl > $(TOP_MECO)/6_final_picture.log 2>&1
 	python3 $(FLOW)/common/spare_marks.py --taken $(TOP_MECO)/spares.rpt $< $(TOP_MECO)/6_final.png $(MECO_ROUTE_IMAGE)
+	python3 $(FLOW)/common/spare_marks.py --taken $(TOP_MECO)/spares.rpt --area 0,80,100,180 --width 600 \
+	  $< $(TOP_MECO)/6_final.png $(MECO_WEST_IMAGE)

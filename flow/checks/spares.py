@@ -130,7 +130,7 @@ def read_taken(path):
             counts[match.group(1)] = int(match.group(2))
         elif summary:
             total, buffers = int(summary.group(1)), int(summary.group(2))
-        elif line == "spare, cell, distance to the mean, farthest pin":
+        elif line == "spare, cell or buffered net, distance to the farthest pin (um), that pin's cell":
             in_rows = True
         elif line and not line.startswith(("distance from a spare", "frozen cells", "nets touched")):
             raise Unreadable(f"{path}:{number}: cannot read '{line}'")

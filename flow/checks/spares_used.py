@@ -79,7 +79,7 @@ def main():
 
     try:
         _, limits, _ = read_spec(arguments.spec)
-        taken, taken_total, long_buffers, rows = read_taken(arguments.report)
+        taken, taken_total, _, rows = read_taken(arguments.report)
         mapping = read_mapping(arguments.mapping)
         design = read_def(arguments.def_file)
         macros, _ = read_views(design, arguments.tile_lef)
@@ -160,9 +160,8 @@ def main():
     for name in sorted(listed - used):
         faults.append(f"{name} is listed in {arguments.report} and not used in the DEF")
     unlisted = sorted(used - listed)
-    if any(SPARE.match(name).group(2) != "buf" for name in unlisted) or len(unlisted) != long_buffers:
-        faults.append(f"{len(unlisted)} used spares have no row in {arguments.report} "
-                      f"({', '.join(unlisted[:4])}), {long_buffers} buffers on long nets expected")
+    if unlisted:
+        faults.append(f"{len(unlisted)} used spares have no row in {arguments.report} ({', '.join(unlisted[:4])})")
     drift = max(((abs(distances[row["spare"]][1] - row["farthest"]), row["spare"])
                  for row in rows if row["spare"] in distances), default=(0.0, "none"))
 

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("output", metavar="OUT.png")
     parser.add_argument("--width", type=int, default=800, help="width of the output in pixels")
     parser.add_argument("--taken", metavar="SPARES_RPT", help="the metal ECO's spares.rpt")
+    parser.add_argument("--area", metavar="X0,Y0,X1,Y1", help="the part of the die to keep, in um")
     arguments = parser.parse_args()
     try:
         design = read_def(arguments.def_file)
@@ -38,6 +39,17 @@ def main():
         return 1
 
     x0, y0, x1, y1 = design.die
+    crop = []
+    if arguments.area:
+        full = subprocess.run(["identify", "-format", "%w", arguments.picture], capture_output=True, text=True)
+        if full.returncode != 0 or not full.stdout.strip().isdigit():
+            print(f"spare marks: cannot read the width of {arguments.picture}")
+            return 1
+        pixels = int(full.stdout) / (x1 - x0)
+        a0, b0, a1, b1 = (float(value) * design.units for value in arguments.area.split(","))
+        crop = ["-crop", f"{(a1 - a0) * pixels:.0f}x{(b1 - b0) * pixels:.0f}+{(a0 - x0) * pixels:.0f}+{(y1 - b1) * pixels:.0f}",
+                "+repage"]
+        x0, y0, x1, y1 = a0, b0, a1, b1
     scale = arguments.width / (x1 - x0)
     radius = 5
     draws = []
@@ -66,7 +78,7 @@ def main():
             px, py = (x - x0) * scale, (y1 - y) * scale
             dots += ["-draw", f"circle {px:.1f},{py:.1f} {px + 1.5:.1f},{py:.1f}"]
         print(f"spare marks: {len(groups)} groups ringed, {len(taken)} taken spares dotted")
-    command = ["convert", arguments.picture, "-resize", f"{arguments.width}x", "-fill", "none",
+    command = ["convert", arguments.picture, *crop, "-resize", f"{arguments.width}x", "-fill", "none",
                "-stroke", "#00ff40", "-strokewidth", "2", *draws]
     if dots:
         command += ["-fill", "#ff2020", "-stroke", "#ff2020", "-strokewidth", "1", *dots]
