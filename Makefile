@@ -290,7 +290,7 @@ SIGNOFF_LEVELS := pme_tile pme_top pme_tile_eco pme_top_eco pme_top_meco
 signoff:
 	@status=0; \
 	$(FLOW) all handoff eco eco-handoff || status=1; \
-	$(MAKE) -C $(ROOT) meco-project meco-synth || status=1; \
+	$(MAKE) -C $(ROOT) meco-project meco-synth meco-bench-tb || status=1; \
 	$(FLOW) top-meco top-meco-handoff top-meco-timing || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(OUT)/$$level || status=1; \
@@ -309,7 +309,10 @@ signoff:
 # naming the patched files, so that the sign-off command's bench, coverage and
 # mutants run there on the patched RTL with the locked testbench as it is.
 # The lock check stays with make function, because it compares the
-# repository and not the copy.
+# repository and not the copy. The level pme_top-meco is signed off from the
+# root by designs/pme_top_meco.json, whose bench is the testbench with its
+# ERROR_LINE patch and runs (build/meco/bench), so that the mutant draw on
+# the new logic meets a test that reads ERROR_LINE.
 MECO := $(ROOT)/build/meco
 MECO_PATCH := $(ROOT)/eco/error_line.patch
 MECO_RTL := $(MECO)/rtl/lib/*.sv $(MECO)/rtl/tile/*.sv $(MECO)/rtl/top/*.sv

@@ -53,8 +53,8 @@
   "bench": {
     "top": "pme_tb",
     "files": [
-      "build/meco/tb/pme_tb_source.sv",
-      "build/meco/tb/pme_tb.sv"
+      "build/meco/bench/tb/pme_tb_source.sv",
+      "build/meco/bench/tb/pme_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -70,7 +70,9 @@
       "+test=cfg_reset",
       "+test=reset_sweep",
       "+test=reset_random",
-      "+test=registers"
+      "+test=registers",
+      "+test=error_line",
+      "+test=error_line_tall"
     ]
   },
   "spec": "doc/specification.rst",

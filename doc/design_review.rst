@@ -335,8 +335,10 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
        touches keep a setup reserve at SS in the base layout and in the
        leakage ECO, sized from the trial mapping.
      - the reserves' figures are in the run record *Spare cells at the
-       top*. Planned: sign-off setup of ``pme_top-meco`` at SS and FF, with
-       the worst slack of the ERROR_LINE paths
+       top*. Run 58's record run of ``pme_top-meco`` passes setup at SS
+       and FF; the read data registers keep +135.7 ps at SS and the worst
+       touched path +33.2 ps (run record *The metal ECO top*, with each
+       class against sign-off's slack check in run 57)
    * - R20
      - A line error arrives in the cycle of the write that clears
        LINE_ERROR. The set wins and LINE_ERROR stays 1, but a capture gated
@@ -358,10 +360,10 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
      - The ECO keeps the frozen logic and maps only the new logic, with the
        spare masters as its library. The patched RTL is synthesized for the
        equivalence check alone.
-     - planned: sign-off equivalence of ``pme_top-meco`` against the netlist
-       of the patched RTL (``make meco-synth``), and the sign-off check that
-       its base layers are release 1.3's. Both passed with ``--only`` on a
-       trial build
+     - run 58: the sign-off command's equivalence of ``pme_top-meco``
+       against the netlist of the patched RTL (``make meco-synth``) and its
+       check that the base layers, pins, pin order and outline are release
+       1.3's ECO top's, both in the whole record run
    * - R22
      - The gate count took the resets as asynchronous at the flops, which a
        spare flop without a reset pin could not follow. The design's flops
@@ -371,8 +373,12 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
      - ERROR_LINE resets synchronously, and the reset term is counted among
        the change's gates.
      - ``make meco-bench``: core reset alone and with ``cfg_rst_n`` while
-       ERROR_LINE holds an error, and the mutant ``no_core_clear``. Planned:
-       the four-state reset run with ERROR_LINE's bits
+       ERROR_LINE holds an error, and the mutant ``no_core_clear``.
+       ``make -f flow/Makefile reset-x-meco`` on the ECO netlist of run 58:
+       ERROR_LINE reads 0 after both resets, and its bad case, the core
+       reset cut from the spares, leaves ERROR_LINE's 13 bits unknown. The
+       22 row copies stay unknown until the first frame
+       (``reset-x-meco-all`` fails, a listed miss)
    * - R23
      - A frame of 2,160 rows would wrap the 11-bit ROW field.
      - minor
@@ -391,5 +397,8 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
      - on release 1.3 (run 55): the scan shift simulation through all 16
        chains of the routed top, whose stitch deals 8 or 9 spare flops to
        each core chain, and the floorplan and scan check of the placed top
-       (chains of 942 to 944 top flops besides their tile chains). Planned:
-       both on release 1.4's ECO netlist
+       (chains of 942 to 944 top flops besides their tile chains). On
+       release 1.4's ECO netlist (run 58), ``make -f flow/Makefile
+       scan-sim-meco`` shifts all 16 chains at those lengths, with the 37
+       spare flops that the change takes each on one chain; its bad case
+       ties one taken flop's scan enable low

@@ -32,6 +32,33 @@ metal layers alone:
   skew at SS fell from 34.7 to 24.0 ps, and the port registers are clocked
   at a mean of 517 ps after the pin (550 ps in release 1.2).
 
+Release 1.4, the metal ECO top
+------------------------------
+
+Release 1.4 is not yet released: it has a record run (run 58) and no
+release run. Until it has one, release 1.3's ``pme_top-eco`` remains the
+level to integrate. Once released, ``pme_top-meco`` replaces it and is built
+into ``build/pme_top_meco/handoff`` with the same views. It differs from
+``pme_top-eco`` in three ways:
+
+- Register map. ERROR_LINE (0x07, read only, reset 0) gives the row of the
+  first line error since LINE_ERROR was last cleared, with a bit for the
+  stream that carried it (interface, *ERROR_LINE*). In ``pme_top-eco``
+  address 0x07 reads zero. Nothing else in the register map changes.
+- Spare cells. The change takes 174 of the 1,116 spare cells (37 flops, 34
+  NAND2, 11 NOR2, 48 inverters, 4 AO22, 34 OAI21 and 6 buffers), all at the
+  west end, and reroutes 265 nets. Every cell keeps its master and place,
+  and the pins, pin order, outline and base layers are ``pme_top-eco``'s.
+  The taken spare flops stay on their chains, so the chain lengths do not
+  change. The GDS, netlist and SPEF are the new ones; the SPEF comes from
+  OpenROAD's extraction, as sign-off's does.
+- Timing. The paths that the change touches keep at least +33.2 ps of
+  setup at SS (the core reset into the mask registers, +57.2 ps before)
+  and the read data registers +135.7 ps. The write strobe into the mask
+  registers' clock gates is at +55.2 ps. Setup at SS (+24.6 ps), hold at FF
+  (+7.6 ps), the port budgets and port skew are those of ``pme_top-eco``.
+  The RVT share stays at 77.0%.
+
 What is delivered
 -----------------
 

@@ -137,8 +137,9 @@ frozen nets            flow/meco/frozen_nets.tcl   ``frozen_nets.txt``, budgets 
 logic on the spares    synthesis (see tools/)      ``error_line_logic.v``
 spares taken           flow/meco/spares.tcl        ``6_1_spares.def``, ``spares.rpt``
 held route             flow/meco/held_route.tcl    ``6_2_route.def``
-splice and extraction  flow/meco/splice.py,        ``6_final.def``, ``.odb``, ``.v``,
-                       final.tcl                   ``.spef``
+splice                 flow/meco/splice.py         ``6_final.def``
+database, extraction   flow/meco/final.tcl,        ``6_final.odb``, ``.v``, ``.spef``
+                       extract.tcl (OpenROAD)
 =====================  ==========================  ==========================================
 
 The frozen nets are found by the pins of the registers around the change,
@@ -193,14 +194,19 @@ From the repository root, with release 1.3's levels in ``build``::
 
    make -f flow/Makefile THREADS=4 top-meco top-meco-timing
    make -f flow/Makefile THREADS=4 top-meco-handoff
-   make meco-synth
-   signoff run signoff/pme_top_meco.toml --only frozen --out build/signoff/meco_frozen
+   make meco-project meco-synth
+   signoff run signoff/pme_top_meco.toml -j 8 --out build/signoff/pme_top_meco
+   make -f flow/Makefile THREADS=4 own-checks-meco own-checks-meco-bad top-meco-compare
 
-``top-meco-timing`` times the base and the ECO, both read from their DEF
-with a fresh extraction, in func and shift at SS and FF, and fails on any
-miss of the ECO. ``6_final_timing.rpt`` also gives the touched paths and
-each joined bit through its frozen read mux. ``make meco-synth`` gives the
-reference of the equivalence check. The sign-off configuration
+``make signoff`` runs all of these as its fifth level. ``top-meco-timing``
+times the ECO and the base from their DEFs with OpenROAD's extraction and
+timer, which sign-off runs, and the base's own database as the leakage ECO
+left it, in func and shift at SS and FF, and fails on any miss of the ECO.
+``6_final_timing.rpt`` also gives the touched paths and each joined bit
+through its frozen read mux. ``top-meco-compare`` sets every endpoint of
+the stage beside sign-off's slack check of ``pme_top-eco`` and
+``pme_top-meco`` (run record *The metal ECO top*). ``make meco-synth``
+gives the reference of the equivalence check. The sign-off configuration
 ``signoff/pme_top_meco.toml`` names the patched RTL and testbench in
 ``build/meco`` through ``designs/pme_top_meco.json``, and the testbench
 patch for ERROR_LINE goes onto that copy.
@@ -208,8 +214,11 @@ patch for ERROR_LINE goes onto that copy.
 Results on the trial build
 --------------------------
 
-Release 1.3's trial build (``trial13a``), base and metal ECO both timed
-from their DEF:
+These are from release 1.3's trial build (``trial13a``), base and metal ECO
+both timed from their DEF before the stage took the cut resistances and
+OpenROAD's extraction and timer (run record *The metal ECO top*), so they
+read some paths lower than sign-off does. The results on release 1.3
+itself are in that run record.
 
 ==================================  ==================  ==================
 figure                              base                metal ECO
@@ -245,5 +254,5 @@ sees no wire, had put that path at +27 ps. The patch now keeps both rows
 and lets ``error_line`` choose by the registered stream bits, for 11 more
 flops.
 
-The testbench, the whole sign-off run and the routing DRC of the ECO at
-sign-off have not been run on this level.
+The testbench and the whole sign-off run of the level on release 1.3 are in
+the run record *The metal ECO top*.

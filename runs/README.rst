@@ -643,6 +643,28 @@ below the table say what each deciding run showed.
      - sign-off DRC clean (release run)
      - 70,857
      - 122,825 (74.8%)
+   * - 57
+     - pme_top-meco on release 1.3's ECO top: the stage's timer against sign-off's slack check
+     - 49119e7
+     - metal ECO, ``--only slack`` on both levels
+     - 0 (stage and sign-off +24.6, touched +33.2)
+     - 0
+     - +30.5 / +7.6
+     - not checked
+     - not run
+     - 70,857
+     - 122,825 (74.8%)
+   * - 58
+     - pme_top-meco, the same layout (record)
+     - 49119e7
+     - metal ECO, sign-off record, own checks
+     - 0 (sign-off +24.6)
+     - 0
+     - +30.5 / +7.6 (sign-off)
+     - not checked
+     - sign-off DRC clean (record)
+     - 70,857
+     - 122,825 (74.8%)
 
 Records
 -------
@@ -668,4 +690,5 @@ Records
 * ``21_corner_timing.rst``: release 1.2's top timed with both corners in one session and with each alone, which agree at every clock pin, why the gating trace read slow delays at FF, and run 51, which rebuilt run 42 from the clock stage byte for byte
 * ``22_spare_cells.rst``: release 1.3's spare groups at the top, runs 52 to 55, the trial mappings of release 1.4's change onto them, the leakage ECO's reserves for the paths it touches, and the record runs of run 55
 * ``23_release_1_3.rst``: release 1.3's release run, its duration, memory and figures beside release 1.2's, and its layouts against run 55's
+* ``24_metal_eco_top.rst``: release 1.4's metal ECO top, why the stage's timing disagreed with the flow and sign-off, the stage timed as sign-off times it, the change mapped again on release 1.3, runs 57 and 58
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence

@@ -51,3 +51,17 @@ pme_top-eco,setup_slack_ns,0.0246
 pme_top-eco,synth_cells,44741
 pme_top-eco,timed_endpoints,71175
 pme_top-eco,wire_length_um,1.92103e+06
+pme_top-meco,bench_cycles_per_pixel,5
+pme_top-meco,cell_area_um2,10569.3
+pme_top-meco,core_area_um2,164550
+pme_top-meco,die_area_um2,165464
+pme_top-meco,excepted_endpoints,2666
+pme_top-meco,exceptions,9
+pme_top-meco,hold_slack_ns,0.007647
+pme_top-meco,max_delays_ns,6.743
+pme_top-meco,period_ns,0.943
+pme_top-meco,power_mw,234.706
+pme_top-meco,setup_slack_ns,0.0246
+pme_top-meco,synth_cells,44859
+pme_top-meco,timed_endpoints,71249
+pme_top-meco,wire_length_um,1.92251e+06

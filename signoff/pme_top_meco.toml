@@ -5,9 +5,9 @@ patience = 3
 
 # ERROR_LINE as a metal-only change of the leakage ECO top: the new logic is
 # synthesized on the spare masters and mapped onto the spare cells, and only
-# the touched nets are routed again. The design names the patched RTL and the
-# testbench in build/meco (make meco-rtl, make meco-project), where the
-# testbench patch of ERROR_LINE goes.
+# the touched nets are routed again. The design names the patched RTL in
+# build/meco (make meco-rtl, make meco-project) and the testbench with its
+# ERROR_LINE patch and runs in build/meco/bench (make meco-bench-tb).
 [files]
 synth = "build/meco/synth/1_synth.v"
 def = "build/pme_top_meco/6_final.def"

@@ -7,7 +7,8 @@ patch sampled at stride 2, and keeps the cheapest, at one pixel every five
 cycles. The tile (`pme_tile`) is hardened once and placed twelve times. The
 top (`pme_top`) holds the tiles, 26 line SRAMs and 4 row store SRAMs along a
 horizontal spine. Each level also has a leakage ECO (`pme_tile-eco`,
-`pme_top-eco`).
+`pme_top-eco`), and release 1.4 adds the ERROR_LINE register to the top as a
+metal-only ECO of its leakage ECO (`pme_top-meco`).
 
 <img src="doc/images/pme_top_route_1_3.png" width="480" alt="Routed top of release 1.3">
 
@@ -26,7 +27,7 @@ west end.
 | 1.1 | b88943e | area and power recovery at the top | all four `SIGNOFF PASS` (run 35) |
 | 1.2 | d6ee50d | SRAM clock gates at the top | all four `SIGNOFF PASS` (run 42) |
 | 1.3 | 8f7994c | spare cells in the top's base layout | all four `SIGNOFF PASS` (run 56) |
-| 1.4 | in work | ERROR_LINE register as a metal-only ECO on release 1.3's ECO top (`pme_top-meco`) | no release run |
+| 1.4 | in work | ERROR_LINE register as a metal-only ECO on release 1.3's ECO top (`pme_top-meco`) | record run of `pme_top-meco` (run 58) passes; no release run |
 
 Release 1.3, at its ECO levels, is the one to integrate (integration
 notes). A release is
@@ -91,7 +92,8 @@ interface, design review, integration notes and reference model. The RTL,
 frozen at fee2233, changed since for the tile scan chains (00eed6c) and the
 SRAM clock gates (7176e2e, 1ec2625). The testbenches run with coverage on
 both levels in CI. The flow takes both levels from RTL to GDS, spare cells,
-leakage ECO and hand-off views included, with its own checks.
+leakage ECO and hand-off views included, with its own checks, and makes the
+metal ECO top on the spares with its own checks.
 
 ## Open
 
@@ -104,8 +106,14 @@ The first four items are rows of signoff/pending, under the names given.
   puts the cause in a clock tree balanced about 51 ps later to one wide
   clock gate copy.
 - **Release 1.4** (`release_1_4`), the ERROR_LINE register as a metal-only
-  ECO on release 1.3's ECO top, has no release run. Its stage, patch and
-  testbench exist. Findings R18 to R24 of the design review bear on it.
+  ECO on release 1.3's ECO top, has no release run. Its record run (run 58)
+  passes every check with +24.6 ps of setup at SS and +7.6 ps of hold at
+  FF, the touched paths at +33.2 ps or more, and 174 spares taken (run
+  record *The metal ECO top*). The stage now extracts and times as sign-off
+  does and agrees with its slack check to 0.0 ps at every endpoint. The 22
+  row copies of ERROR_LINE stay unknown after reset until the first frame
+  (`reset-x-meco-all` fails, a listed miss), and a line error before the
+  first frame would capture an unknown row.
 - **Mutant survivors** (`mutant_proofs`). Three mutants survive the top's
   draw (the check passes at 29 of 30 and 18 of 20 in runs 42 and 56). Each is
   proved harmless at its module's scope (testbench notes, *Proofs at module
@@ -149,8 +157,9 @@ GDS, LEF, Liberty, netlist, SPEF and constraints in `build/LEVEL/handoff`
 
     make signoff
 
-rebuilds every level, runs the sign-off command whole on the four levels
-one at a time, and the project's own checks on the routed layouts with
-their bad cases. `SIGNOFF_FLAGS=--release` makes them release runs. Run 56
-took 2 h 20 min on 8 threads, 54 and 57 min of it for the top and the ECO
-top, and its largest process held 21.3 GB.
+rebuilds every level and the metal ECO top, runs the sign-off command
+whole on the five levels one at a time, and the project's own checks on
+the routed layouts with their bad cases. `SIGNOFF_FLAGS=--release` makes
+them release runs. Run 56, on the four levels of release 1.3, took 2 h 20
+min on 8 threads, 54 and 57 min of it for the top and the ECO top, and its
+largest process held 21.3 GB.
