@@ -223,8 +223,12 @@ ERROR_LINE:
    note: survivor 18 (all): .../rtl/top/error_line.sv:25: the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_csr.u_error_line.ref_error
 
 The level's bench is now the testbench with its ERROR_LINE patch and its
-two ERROR_LINE runs (``designs/pme_top_meco.json``), and the bench,
-coverage and mutants were run again on it (below).
+two ERROR_LINE runs (``designs/pme_top_meco.json``). The sign-off command
+with ``--only bench,coverage,mutants`` on it passed all 11 runs (69 s of
+simulation) and killed both: the mutant check now passes at 29 of 30 and
+18 of 20, and its survivors are the three of release 1.3 (``mutant_proofs``
+in signoff/pending). Lines and branches stay at 99.7% and 99.6%. Gate-level
+simulation was not run again with the new bench; the release run will.
 
 Own checks of the level
 -----------------------
@@ -265,6 +269,8 @@ What was not checked
 - The mapping's own figures of distance in ``spares.rpt`` measure to the
   point that the stage aimed for, not to the pins; ``spares-meco`` measures
   to the cells' centres. They agree within 0.7 um on the farthest pin.
+- The record run's memory was not measured, and its gate-level simulation
+  ran with the bench before its ERROR_LINE runs.
 - Flat timing and the threshold-voltage mix of the ECO top have no bad case
   of their own. Their scripts and bars are those of the leakage ECO top,
   whose bad cases fail.
