@@ -106,8 +106,8 @@ The first four items are rows of signoff/pending, under the names given.
   puts the cause in a clock tree balanced about 51 ps later to one wide
   clock gate copy.
 - **Release 1.4** (`release_1_4`), the ERROR_LINE register as a metal-only
-  ECO on release 1.3's ECO top, has no release run. Its record run (run 58)
-  passes every check with +24.6 ps of setup at SS and +7.6 ps of hold at
+  ECO on release 1.3's ECO top, has no release run. Its record run (run 58,
+  the flow of commit 49119e7, recorded in commit 7f48c91) passes every check with +24.6 ps of setup at SS and +7.6 ps of hold at
   FF, the touched paths at +33.2 ps or more, and 174 spares taken (run
   record *The metal ECO top*). The stage now extracts and times as sign-off
   does and agrees with its slack check to 0.0 ps at every endpoint. The 22
