@@ -360,10 +360,11 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
      - The ECO keeps the frozen logic and maps only the new logic, with the
        spare masters as its library. The patched RTL is synthesized for the
        equivalence check alone.
-     - run 58: the sign-off command's equivalence of ``pme_top-meco``
+     - runs 58 and 59: the sign-off command's equivalence of ``pme_top-meco``
        against the netlist of the patched RTL (``make meco-synth``) and its
        check that the base layers, pins, pin order and outline are release
-       1.3's ECO top's, both in the whole record run
+       1.3's ECO top's, both in the whole record run and again in the
+       release run
    * - R22
      - The gate count took the resets as asynchronous at the flops, which a
        spare flop without a reset pin could not follow. The design's flops
@@ -374,7 +375,8 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
        the change's gates.
      - ``make meco-bench``: core reset alone and with ``cfg_rst_n`` while
        ERROR_LINE holds an error, and the mutant ``no_core_clear``.
-       ``make -f flow/Makefile reset-x-meco`` on the ECO netlist of run 58:
+       ``make -f flow/Makefile reset-x-meco`` on the ECO netlist of runs 58
+       and 59:
        ERROR_LINE reads 0 after both resets, and its bad case, the core
        reset cut from the spares, leaves ERROR_LINE's 13 bits unknown. The
        22 row copies stay unknown until the first frame
@@ -398,7 +400,7 @@ Spare cells and the ERROR_LINE ECO (releases 1.3 and 1.4)
        chains of the routed top, whose stitch deals 8 or 9 spare flops to
        each core chain, and the floorplan and scan check of the placed top
        (chains of 942 to 944 top flops besides their tile chains). On
-       release 1.4's ECO netlist (run 58), ``make -f flow/Makefile
+       release 1.4's ECO netlist (runs 58 and 59), ``make -f flow/Makefile
        scan-sim-meco`` shifts all 16 chains at those lengths, with the 37
        spare flops that the change takes each on one chain; its bad case
        ties one taken flop's scan enable low

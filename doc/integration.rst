@@ -4,10 +4,13 @@ Atria-PME integration notes
 These notes are for the team that places the engine in the SoC. The
 behaviour at the ports and registers is in the interface document
 (*Atria-PME interface*), and the design behind it in the specification
-(*Atria-PME specification*). Figures come from release 1.3 (commit 8f7994c,
-run 56): the hand-off folders that its ``make signoff`` wrote, and its
+(*Atria-PME specification*). Figures come from release 1.4 (commit f6392e2,
+run 59): the hand-off folders that its ``make signoff`` wrote, and its
 release sign-off runs of the ECO levels, unless a line says otherwise.
-Release 1.3's ECO top (``pme_top-eco``) is the level to integrate.
+Release 1.4's metal ECO top (``pme_top-meco``), with the ECO tile
+(``pme_tile-eco``), is the level to integrate. Where a figure is given
+once, it holds for both ``pme_top-eco`` and ``pme_top-meco``; run 59
+repeated every figure of release 1.3's levels.
 
 Changes from release 1.2
 ------------------------
@@ -32,19 +35,22 @@ metal layers alone:
   skew at SS fell from 34.7 to 24.0 ps, and the port registers are clocked
   at a mean of 517 ps after the pin (550 ps in release 1.2).
 
-Release 1.4, the metal ECO top
-------------------------------
+Changes from release 1.3
+------------------------
 
-Release 1.4 is not yet released: it has a record run (run 58) and no
-release run. Until it has one, release 1.3's ``pme_top-eco`` remains the
-level to integrate. Once released, ``pme_top-meco`` replaces it and is built
-into ``build/pme_top_meco/handoff`` with the same views. It differs from
-``pme_top-eco`` in three ways:
+Release 1.4 is release 1.3's ECO top (``pme_top-eco``) with the ERROR_LINE
+register added in the metal layers alone, on the spare cells of its base
+layout. The tile, the ECO tile and the frozen top are release 1.3's. The
+metal ECO top is built into ``build/pme_top_meco/handoff`` with the same
+views as the ECO top. It differs from ``pme_top-eco`` in three ways:
 
 - Register map. ERROR_LINE (0x07, read only, reset 0) gives the row of the
   first line error since LINE_ERROR was last cleared, with a bit for the
   stream that carried it (interface, *ERROR_LINE*). In ``pme_top-eco``
-  address 0x07 reads zero. Nothing else in the register map changes.
+  address 0x07 reads zero. Nothing else in the register map changes. The
+  row bits are unknown after reset until the first frame start; they are
+  read only while LINE_ERROR is set, which reset clears, so a line error
+  before the first frame start would report an unknown row.
 - Spare cells. The change takes 174 of the 1,116 spare cells (37 flops, 34
   NAND2, 11 NOR2, 48 inverters, 4 AO22, 34 OAI21 and 6 buffers), all at the
   west end, and reroutes 265 nets. Every cell keeps its master and place,
@@ -53,29 +59,40 @@ into ``build/pme_top_meco/handoff`` with the same views. It differs from
   change. The GDS, netlist and SPEF are the new ones; the SPEF comes from
   OpenROAD's extraction, as sign-off's does.
 - Timing. The paths that the change touches keep at least +33.2 ps of
-  setup at SS (the core reset into the mask registers, +57.2 ps before)
-  and the read data registers +135.7 ps. The write strobe into the mask
-  registers' clock gates is at +55.2 ps. Setup at SS (+24.6 ps), hold at FF
-  (+7.6 ps), the port budgets and port skew are those of ``pme_top-eco``.
-  The RVT share stays at 77.0%.
+  setup at SS (the core reset into the mask registers, +57.2 ps before),
+  and the joins of ERROR_LINE's bits into the read data registers +157.4
+  ps. The write strobe into the mask registers' clock gates is at +55.2
+  ps. Setup at SS (+24.6 ps) and hold at FF (+7.6 ps) are those of
+  ``pme_top-eco``; setup in shift at SS fell from +389.7 to +249.0 ps on
+  the read data registers. Port skew at SS is 22.7 ps (24.0 ps in
+  ``pme_top-eco``), with the port registers clocked at a mean of 518 ps
+  after the pin. The RVT share stays at 77.0%, and workload power at TT is
+  234.7 mW in both.
 
 What is delivered
 -----------------
 
 ``make -f flow/Makefile handoff eco-handoff`` collects the views of each
-level in a folder of its own. The ECO levels are the ones to integrate; the
-frozen levels are kept so that the ECO can be rebuilt from them.
+level in a folder of its own, and ``make -f flow/Makefile
+top-meco-handoff`` those of the metal ECO top, after ``make meco-project
+meco-synth`` (``make signoff`` runs all of them). The metal ECO top and the
+ECO tile are the ones to integrate; the other levels are kept so that the
+ECOs can be rebuilt from them.
 
 ==========================  ==================================================
 folder                      contents
 ==========================  ==================================================
+build/pme_top_meco/handoff  the metal ECO top, to integrate: ``pme_top.gds`` (the
+                            tiles merged in), ``pme_top.lef``, Liberty at SS, TT
+                            and FF, ``pme_top.v``, ``pme_top.spef``, both SDCs
+                            and ``vt_mix.rpt``, as for the ECO top below
 build/pme_top_eco/handoff   ``pme_top.gds`` (the tiles merged in), ``pme_top.lef``,
                             Liberty at SS, TT and FF (``pme_top_slow.lib``,
                             ``_typical``, ``_fast``), ``pme_top.v``, ``pme_top.spef``,
                             ``pme_top_func.sdc``, ``pme_top_shift.sdc`` and the
                             threshold-voltage report ``vt_mix.rpt``
-build/pme_tile_eco/handoff  the same for the tile, for flat timing of the top
-build/pme_top/handoff       the frozen top, as above without ``vt_mix.rpt``
+build/pme_tile_eco/handoff  the same for the ECO tile, for flat timing of the top
+build/pme_top/handoff       the frozen top, as the ECO top without ``vt_mix.rpt``
 build/pme_tile/handoff      the frozen tile
 ==========================  ==================================================
 
@@ -106,10 +123,11 @@ Clocks and resets
 
 ``core_clk`` must run at 1.06 GHz or slower and ``cfg_clk`` at 250 MHz or
 slower. The two are asynchronous, and the only path between them is the
-register port's handshake inside the block. At SS the 462 ``core_clk``
-port registers are clocked at a mean of 517 ps after the pin, none more than
-24.0 ps from that mean (sign-off), which the port budgets below already
-count from. The SoC's
+register port's handshake inside the block. At SS the 464 ``core_clk``
+port registers of the metal ECO top are clocked at a mean of 518 ps after
+the pin, none more than 22.7 ps from that mean (sign-off; 462 registers, a
+mean of 517 ps and 24.0 ps in the ECO top), which the port budgets below
+already count from. The SoC's
 tree should reach the ``core_clk`` pin with no more skew against the DMA's
 flops than the port budgets leave.
 

@@ -665,6 +665,17 @@ below the table say what each deciding run showed.
      - sign-off DRC clean (record)
      - 70,857
      - 122,825 (74.8%)
+   * - 59
+     - pme_tile, pme_top, their ECOs and pme_top-meco; release 1.4 (release run)
+     - f6392e2
+     - GDS, ECOs, metal ECO, release runs
+     - 0 (sign-off +24.6, touched +33.2)
+     - 0
+     - +30.5 / +7.6 (sign-off)
+     - not checked
+     - sign-off DRC clean (release run)
+     - 70,857
+     - 122,825 (74.8%)
 
 Records
 -------
@@ -691,4 +702,5 @@ Records
 * ``22_spare_cells.rst``: release 1.3's spare groups at the top, runs 52 to 55, the trial mappings of release 1.4's change onto them, the leakage ECO's reserves for the paths it touches, and the record runs of run 55
 * ``23_release_1_3.rst``: release 1.3's release run, its duration, memory and figures beside release 1.2's, and its layouts against run 55's
 * ``24_metal_eco_top.rst``: release 1.4's metal ECO top, why the stage's timing disagreed with the flow and sign-off, the stage timed as sign-off times it, the change mapped again on release 1.3, runs 57 and 58
+* ``25_release_1_4.rst``: release 1.4's release run on five levels, its duration, memory, own checks and figures beside release 1.3's, and the hashes of its layouts
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence

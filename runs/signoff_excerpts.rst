@@ -1,9 +1,45 @@
 Sign-off report excerpts
 ========================
 
-Lines from the sign-off command's runs: the release runs of releases 1.0 to 1.3,
+Lines from the sign-off command's runs: the release runs of releases 1.0 to 1.4,
 the partial runs of the CI sequence, and the whole runs that came before the
 release. Only a ``SIGNOFF PASS`` line is signed off.
+
+Release 1.4
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit f6392e2
+(run 59, run record *Release 1.4*), one level after the other:
+
+.. code-block:: text
+
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.1118 period_ns=0.943 setup_slack_ns=0.023003 hold_slack_ns=0.008054 timed_endpoints=12206 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: bench_cycles_per_pixel=5 synth_cells=44741 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10569 wire_length_um=1.921e+06 power_mw=235.64 period_ns=0.943 setup_slack_ns=0.025036 hold_slack_ns=0.007647 timed_endpoints=71175 exceptions=9 excepted_endpoints=2614 max_delays_ns=6.743
+   SIGNOFF PASS pme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.0567 period_ns=0.943 setup_slack_ns=0.015832 hold_slack_ns=0.008054 timed_endpoints=12206 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   figures: bench_cycles_per_pixel=5 synth_cells=44741 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10569 wire_length_um=1.921e+06 power_mw=234.7 period_ns=0.943 setup_slack_ns=0.0246 hold_slack_ns=0.007647 timed_endpoints=71175 exceptions=9 excepted_endpoints=2614 max_delays_ns=6.743
+   SIGNOFF PASS pme_top-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   figures: bench_cycles_per_pixel=5 synth_cells=44859 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10569 wire_length_um=1.9225e+06 power_mw=234.71 period_ns=0.943 setup_slack_ns=0.0246 hold_slack_ns=0.007647 timed_endpoints=71249 exceptions=9 excepted_endpoints=2666 max_delays_ns=6.743
+   SIGNOFF PASS pme_top-meco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Some lines of the metal ECO top's release run, with the mutant check's
+survivors (their paths shortened to the build folder):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 304 s
+   PASS  frozen       4 of 4 items passed, 576 s
+   PASS  gatesim      22 of 22 items passed, 1247 s
+   PASS  slack        42 of 42 items passed, 1257 s
+   PASS  mutants      2 of 2 items passed, 3209 s
+           note: all: set aside by rule, without proof, and redrawn: 13, 15. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: survivor 29 (all): build/meco/rtl/top/window_loader.sv:261: u_window_loader.u_head_gate.enable stuck at 1
+           note: survivor 93 (control): build/meco/rtl/top/ref_patch.sv:179: '!rst_n || frame_start' stuck at 0 as the condition of 'if (!rst_n || frame_start) begin', in the logic of u_ref_patch.read_wait
+           note: survivor 109 (control): build/meco/rtl/top/window_loader.sv:1082: bit 4 of the value after 'ring_load[fetch_stage[5].beat] = 1'b1;' inverted in 'if (fetch_stage[6].extra_high) begin', in the logic of u_window_loader.ring_load
+   PASS  drc          3 of 3 items passed, 4044 s
+   PASS  record       16 of 16 items passed, 0 s
 
 Release 1.3
 -----------

@@ -10,14 +10,16 @@ horizontal spine. Each level also has a leakage ECO (`pme_tile-eco`,
 `pme_top-eco`), and release 1.4 adds the ERROR_LINE register to the top as a
 metal-only ECO of its leakage ECO (`pme_top-meco`).
 
-<img src="doc/images/pme_top_route_1_3.png" width="480" alt="Routed top of release 1.3">
+<img src="doc/images/pme_top_meco_route.png" width="480" alt="Routed metal ECO top of release 1.4">
 
-The routed top of release 1.3, from its release build (run 56, commit
-8f7994c): two rows of six tiles, the line SRAMs in facing pairs from the
-west-end logic, the row stores at the east end of the spine beside the loop,
-and the M8 and M9 supply mesh over all of it. Green rings mark the 62 spare
-groups, most of them around the register port and the stream inputs at the
-west end.
+The routed metal ECO top of release 1.4, from its release build (run 59,
+commit f6392e2; the same pixels as the picture from run 58's build): two
+rows of six tiles, the line SRAMs in facing pairs from the west-end logic,
+the row stores at the east end of the spine beside the loop, and the M8 and
+M9 supply mesh over all of it. Green rings mark the 62 spare groups of the
+base layout, and red dots the 174 spares that the ERROR_LINE change takes,
+all at the west end beside the register port (close-up in
+doc/images/pme_top_meco_west.png).
 
 ## Releases
 
@@ -27,56 +29,59 @@ west end.
 | 1.1 | b88943e | area and power recovery at the top | all four `SIGNOFF PASS` (run 35) |
 | 1.2 | d6ee50d | SRAM clock gates at the top | all four `SIGNOFF PASS` (run 42) |
 | 1.3 | 8f7994c | spare cells in the top's base layout | all four `SIGNOFF PASS` (run 56) |
-| 1.4 | in work | ERROR_LINE register as a metal-only ECO on release 1.3's ECO top (`pme_top-meco`) | record run of `pme_top-meco` (run 58) passes; no release run |
+| 1.4 | f6392e2 | ERROR_LINE register as a metal-only ECO on release 1.3's ECO top (`pme_top-meco`) | all five `SIGNOFF PASS` (run 59) |
 
-Release 1.3, at its ECO levels, is the one to integrate (integration
-notes). A release is
-signed off by one `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-its commit, which still builds as it is. Each of runs 26, 35, 42 and 56
-passed 28 checks on `pme_tile`, 30 on `pme_top`, 29 on `pme_tile-eco` and
-31 on `pme_top-eco`. The run records in runs/ tell the story of each
-release.
+Release 1.4's metal ECO top (`pme_top-meco`), with the ECO tile, is the one
+to integrate (integration notes). A release is signed off by one `make
+signoff SIGNOFF_FLAGS=--release` on a clean clone of its commit, which still
+builds as it is. Each of runs 26, 35, 42, 56 and 59 passed 28 checks on
+`pme_tile`, 30 on `pme_top`, 29 on `pme_tile-eco` and 31 on `pme_top-eco`,
+and run 59 also 31 on `pme_top-meco`. The run records in runs/ tell the
+story of each release.
 
 ## Targets and results
 
 Every figure below comes from a release run: run 42 on commit d6ee50d
-(release 1.2) and run 56 on commit 8f7994c (release 1.3), from the
-sign-off command's reports and the project's own checks (named in brackets)
-on the same layouts. The tile's layout and figures are the same in both.
+(release 1.2), run 56 on commit 8f7994c (release 1.3) and run 59 on commit
+f6392e2 (release 1.4, the metal ECO top), from the sign-off command's
+reports and the project's own checks (named in brackets) on the same
+layouts. The tile's layout and figures are the same in all three, and run
+59 repeats run 56's figures of release 1.3's four levels.
 Slacks are in ps at SS and FF with 5% OCV, 28 ps setup and 8 ps hold
 uncertainty, on extracted parasitics after routing, worst over func and
 shift unless a mode is named.
 
-| target | requirement | tile | tile ECO | top 1.2, run 42 | top 1.3, run 56 | top ECO 1.2, run 42 | top ECO 1.3, run 56 |
-|---|---|---|---|---|---|---|---|
-| setup, func, SS | 943 ps (1.06 GHz); 1.3 at least +20 | +23.0 | +15.8 | +24.4 | +25.0 | +24.4 | +24.6 |
-| setup, func, FF | met | +333.7 | +333.7 | +278.3 | +128.3 | +271.6 | +128.3 |
-| setup, shift, SS | 10 ns | +4,748.5 | +4,748.5 | +411.9 | +389.5 | +411.9 | +389.7 |
-| hold, SS | met | +24.8 | +24.8 | +26.9 | +29.9 | +29.1 | +29.9 |
-| hold, FF | met | +8.1 | +8.1 | +8.4 | +7.6 | +8.4 | +7.6 |
-| top with twelve tiles, setup SS / hold FF (`flat-timing`) | met | | | +16.5 / +8.5 | +16.7 / +8.5 | +10.0 / +8.5 | +10.0 / +8.5 |
-| RVT / LVT / SLVT, % (`vt-mix`) | SLVT at most 28, RVT at least 32 after the ECO; 1.3 at least 74.4 | 59.6 / 31.8 / 8.6 | 74.6 / 19.0 / 6.4 | 72.3 / 14.7 / 13.1 | 70.5 / 16.1 / 13.4 | 74.4 / 13.3 / 12.3 | 77.0 / 12.5 / 10.4 |
-| cells swapped by the ECO | | | 3,718 | | | 1,518 | 4,634 |
-| leakage at TT, SRAMs included | lower after ECO | 28.5 uW | 23.3 uW | 3.99 mW | 3.99 mW | 3.98 mW | 3.97 mW |
-| SRAMs, Liberty power (`sram-power`) | at most 25 mW; 1.3 within 2% of 1.2 | | | 13.15 mW | 13.15 mW | 13.15 mW | 13.15 mW |
-| power at TT, workload | 1.3 within 2% of 1.2 | 8.11 mW | 8.06 mW | 235.8 mW | 235.6 mW | 235.1 mW | 234.7 mW |
-| the same less the SRAMs' stated 93.0 mW | | | | 142.8 mW | 142.6 mW | 142.1 mW | 141.7 mW |
-| static IR drop, VDD / VSS, % | tile 0.5, top 1.5 | 0.18 / 0.18 | 0.18 / 0.18 | 0.59 / 0.76 | 0.59 / 0.76 | 0.59 / 0.75 | 0.59 / 0.75 |
-| port skew, core_clk, SS | at most 47.2 | 7.3 | 7.3 | 34.7 | 24.0 | 34.7 | 24.0 |
-| clock insertion of port registers, SS | | 224 | 224 | 550 | 517 | 550 | 517 |
-| cells, routed (hold buffers) | | 24,821 | 24,821 | 71,676 (6,546) | 70,857 (4,313) | 71,676 | 70,857 |
-| spare groups, cells (`spares`) | specification, *Spare cells* | | | | 62, 1,116 | | 62, 1,116 |
-| cells, synthesized | at most 1.5 times the locked `cells` setting (60,000, 90,000) | 22,364 | 22,364 | 44,741 | 44,741 | 44,741 | 44,741 |
-| outline (`outline-check`) | tile at most 6,905 um2, top 165,500 um2 | 83.00 x 83.16 um | same | 542.81 x 304.83 um, channels 8.15 um | same | same | same |
-| utilization | tile 54% | 54.1% | same | 74.8% | 74.8% | same | same |
-| throughput, workload bench | 5.0 cycles per pixel | | | 5.000 | same | same | same |
-| coverage, lines / branches, % | 90 | 100 / 100 | 100 / 100 | 99.7 / 99.6 | same | same | same |
-| mutants killed, all / control | 85% / 70% | 30/30, 20/20 | 30/30, 20/20 | 29/30, 18/20 | same | same | same |
-| scan shift (`scan-sim`) | 5 chains in the tile, 16 at the top | 5 of 603 or 604 flops | | 15 of 3,350 or 3,351, one of 62 | 15 of 3,358 or 3,359, one of 62 | | |
-| four-state reset (`reset-x`) | no control output unknown after reset, no SRAM clock or ce_in after the first reset cycle | none | | none | none | | |
+| target | requirement | tile | tile ECO | top 1.2, run 42 | top 1.3, run 56 | top ECO 1.2, run 42 | top ECO 1.3, run 56 | top metal ECO 1.4, run 59 |
+|---|---|---|---|---|---|---|---|---|
+| setup, func, SS | 943 ps (1.06 GHz); 1.3 at least +20 | +23.0 | +15.8 | +24.4 | +25.0 | +24.4 | +24.6 | +24.6 |
+| setup, func, FF | met | +333.7 | +333.7 | +278.3 | +128.3 | +271.6 | +128.3 | +128.3 |
+| setup, shift, SS | 10 ns | +4,748.5 | +4,748.5 | +411.9 | +389.5 | +411.9 | +389.7 | +249.0 |
+| hold, SS | met | +24.8 | +24.8 | +26.9 | +29.9 | +29.1 | +29.9 | +30.5 |
+| hold, FF | met | +8.1 | +8.1 | +8.4 | +7.6 | +8.4 | +7.6 | +7.6 |
+| top with twelve tiles, setup SS / hold FF (`flat-timing`) | met | | | +16.5 / +8.5 | +16.7 / +8.5 | +10.0 / +8.5 | +10.0 / +8.5 | +10.0 / +7.6 |
+| RVT / LVT / SLVT, % (`vt-mix`) | SLVT at most 28, RVT at least 32 after the ECO; 1.3 at least 74.4 | 59.6 / 31.8 / 8.6 | 74.6 / 19.0 / 6.4 | 72.3 / 14.7 / 13.1 | 70.5 / 16.1 / 13.4 | 74.4 / 13.3 / 12.3 | 77.0 / 12.5 / 10.4 | 77.0 / 12.5 / 10.4 |
+| cells swapped by the ECO | | | 3,718 | | | 1,518 | 4,634 | none: 174 spares taken, 265 nets rerouted |
+| leakage at TT, SRAMs included | lower after ECO | 28.5 uW | 23.3 uW | 3.99 mW | 3.99 mW | 3.98 mW | 3.97 mW | 3.97 mW |
+| SRAMs, Liberty power (`sram-power`) | at most 25 mW; 1.3 within 2% of 1.2 | | | 13.15 mW | 13.15 mW | 13.15 mW | 13.15 mW | 13.15 mW |
+| power at TT, workload | 1.3 within 2% of 1.2 | 8.11 mW | 8.06 mW | 235.8 mW | 235.6 mW | 235.1 mW | 234.7 mW | 234.7 mW |
+| the same less the SRAMs' stated 93.0 mW | | | | 142.8 mW | 142.6 mW | 142.1 mW | 141.7 mW | 141.7 mW |
+| static IR drop, VDD / VSS, % | tile 0.5, top 1.5 | 0.18 / 0.18 | 0.18 / 0.18 | 0.59 / 0.76 | 0.59 / 0.76 | 0.59 / 0.75 | 0.59 / 0.75 | 0.59 / 0.75 |
+| port skew, core_clk, SS | at most 47.2 | 7.3 | 7.3 | 34.7 | 24.0 | 34.7 | 24.0 | 22.7 |
+| clock insertion of port registers, SS | | 224 | 224 | 550 | 517 | 550 | 517 | 518 |
+| cells, routed (hold buffers) | | 24,821 | 24,821 | 71,676 (6,546) | 70,857 (4,313) | 71,676 | 70,857 | 70,857 |
+| spare groups, cells (`spares`) | specification, *Spare cells* | | | | 62, 1,116 | | 62, 1,116 | 62, 1,116; 174 taken (`spares-meco`) |
+| cells, synthesized | at most 1.5 times the locked `cells` setting (60,000, 90,000) | 22,364 | 22,364 | 44,741 | 44,741 | 44,741 | 44,741 | 44,859 |
+| outline (`outline-check`) | tile at most 6,905 um2, top 165,500 um2 | 83.00 x 83.16 um | same | 542.81 x 304.83 um, channels 8.15 um | same | same | same | same |
+| utilization | tile 54% | 54.1% | same | 74.8% | 74.8% | same | same | same |
+| throughput, workload bench | 5.0 cycles per pixel | | | 5.000 | same | same | same | same |
+| coverage, lines / branches, % | 90 | 100 / 100 | 100 / 100 | 99.7 / 99.6 | same | same | same | 99.7 / 99.6 |
+| mutants killed, all / control | 85% / 70% | 30/30, 20/20 | 30/30, 20/20 | 29/30, 18/20 | same | same | same | same |
+| scan shift (`scan-sim`) | 5 chains in the tile, 16 at the top | 5 of 603 or 604 flops | | 15 of 3,350 or 3,351, one of 62 | 15 of 3,358 or 3,359, one of 62 | | | 15 of 3,358 or 3,359, one of 62; 37 of 37 taken spare flops shift (`scan-sim-meco`) |
+| four-state reset (`reset-x`) | no control output unknown after reset, no SRAM clock or ce_in after the first reset cycle | none | | none | none | | | ERROR_LINE reads 0; its 22 row copies unknown until the first frame (`reset-x-meco`; `reset-x-meco-all` fails, a listed miss) |
 
 DRC (no error class beyond a stock block's), LVS, slew and load,
-equivalence and routing pass on all four levels in both runs, and by the
+equivalence and routing pass on all four levels in runs 42 and 56, and on
+all five in run 59, and by the
 router's log the top's global routes leave no overflow on the tracks.
 Release 1.1's figures are in its run record.
 
@@ -87,7 +92,7 @@ and setup margin (see Open).
 
 ## Closed
 
-Releases 1.0 to 1.3 are signed off, with their specification,
+Releases 1.0 to 1.4 are signed off, with their specification,
 interface, design review, integration notes and reference model. The RTL,
 frozen at fee2233, changed since for the tile scan chains (00eed6c) and the
 SRAM clock gates (7176e2e, 1ec2625). The testbenches run with coverage on
@@ -97,7 +102,7 @@ metal ECO top on the spares with its own checks.
 
 ## Open
 
-The first four items are rows of signoff/pending, under the names given.
+The first three items are rows of signoff/pending, under the names given.
 
 - **Hold buffers and setup of the gated top** (`top_hold_buffers`). Release
   1.3 has 4,313 hold buffers, 70,857 cells and +25.0 ps at SS (run 56),
@@ -105,21 +110,16 @@ The first four items are rows of signoff/pending, under the names given.
   at most 3,600, 67,000 and at least +28 ps. The trace of runs 34 and 40
   puts the cause in a clock tree balanced about 51 ps later to one wide
   clock gate copy.
-- **Release 1.4** (`release_1_4`), the ERROR_LINE register as a metal-only
-  ECO on release 1.3's ECO top, has no release run. Its record run (run 58,
-  the flow of commit 49119e7, recorded in commit 7f48c91) passes every check with +24.6 ps of setup at SS and +7.6 ps of hold at
-  FF, the touched paths at +33.2 ps or more, and 174 spares taken (run
-  record *The metal ECO top*). The stage now extracts and times as sign-off
-  does and agrees with its slack check to 0.0 ps at every endpoint. The 22
-  row copies of ERROR_LINE stay unknown after reset until the first frame
-  (`reset-x-meco-all` fails, a listed miss), and a line error before the
-  first frame would capture an unknown row.
 - **Mutant survivors** (`mutant_proofs`). Three mutants survive the top's
-  draw (the check passes at 29 of 30 and 18 of 20 in runs 42 and 56). Each is
+  draw (the check passes at 29 of 30 and 18 of 20 in runs 42, 56 and 59). Each is
   proved harmless at its module's scope (testbench notes, *Proofs at module
   scope*), but the proofs of the whole top end without an answer.
 - **Own top equivalence run** (`top_equiv`), inconclusive at its 1,800 s
   budget. The sign-off command's proof of the same netlist passes.
+- **ERROR_LINE after reset.** The 22 row copies of ERROR_LINE in release
+  1.4 stay unknown after reset until the first frame (`reset-x-meco-all`
+  fails, a listed miss; run 59), and a line error before the first frame
+  would capture an unknown row. No run covers that case.
 - **SRAM checks.** An enable raised in cycles with no access passes the
   clock check. `make sram-access` fails it, on the RTL of two bench runs
   only, and misses a fault upstream of a line SRAM's data register (run
@@ -153,13 +153,16 @@ levels, and the floorplan and scan check.
 
 builds both levels to GDS with their leakage ECOs and collects each level's
 GDS, LEF, Liberty, netlist, SPEF and constraints in `build/LEVEL/handoff`
-(7 min on 8 threads in run 56).
+(7 min on 8 threads in run 56). `make meco-project meco-synth` and then
+`make -f flow/Makefile top-meco top-meco-handoff` make the metal ECO top
+from the patched RTL and put its views in `build/pme_top_meco/handoff`.
+In run 59 the build of all five levels took 26 min.
 
     make signoff
 
 rebuilds every level and the metal ECO top, runs the sign-off command
 whole on the five levels one at a time, and the project's own checks on
 the routed layouts with their bad cases. `SIGNOFF_FLAGS=--release` makes
-them release runs. Run 56, on the four levels of release 1.3, took 2 h 20
-min on 8 threads, 54 and 57 min of it for the top and the ECO top, and its
-largest process held 21.3 GB.
+them release runs. Run 59, on the five levels of release 1.4, took 4 h 10
+min on 8 threads, 62, 68 and 67 min of it for the top, the ECO top and the
+metal ECO top, and its largest process held 21.1 GiB.
