@@ -132,8 +132,15 @@ tree should reach the ``core_clk`` pin with no more skew against the DMA's
 flops than the port budgets leave.
 
 Both resets are active low, asynchronous, and must stay low for at least
-20 ns while both clocks run. Each is synchronized inside the block, so the
-SoC needs no reset synchronizer of its own for them.
+20 ns, five ``cfg_clk`` cycles and 21 ``core_clk`` cycles, whichever is
+longest, with both clocks running. Each is synchronized inside the block, so
+the SoC needs no reset synchronizer of its own for them.
+
+The three ``s_axis_*_tready`` outputs and ``m_axis_field_tvalid`` are gated
+by the synchronized core reset, which asserts asynchronously. They therefore
+fall between ``core_clk`` edges when ``core_rst_n`` is asserted. The DMA's
+stream interfaces must be reset together with the engine, or must treat
+these four outputs as asynchronous while ``core_rst_n`` is low.
 
 Port budgets
 ------------

@@ -145,20 +145,28 @@ access is performed at its access edge, the third ``core_clk`` edge after
 the ``cfg_clk`` edge that takes its request. A read samples every register
 there, a write changes its register there, and ``csr_ack`` rises at the
 third ``cfg_clk`` edge after it. The port takes a request at the first
-``cfg_clk`` edge at which ``csr_req`` is high and ``csr_ack`` is low, but no
-earlier than the third edge after the previous ``csr_ack`` rose, and only
-while the port sees the core out of reset. A line error reaches LINE_ERROR
-and ERROR_LINE at its error edge, the ``core_clk`` edge after the one at
-which the beat with the wrong ``tlast`` transfers. These counts hold in the
-RTL, where a synchronizer takes exactly two edges. In silicon its first
-stage can take one edge more, which moves an access edge or the rise of
+``cfg_clk`` edge at which ``csr_req`` is high, ``csr_ack`` is low and the
+core's done flop, seen through its ``cfg_clk`` synchronizer, is low, and only
+while the port sees the core out of reset. At the rated clocks (``core_clk``
+at 1.06 GHz, ``cfg_clk`` at 250 MHz) that is no earlier than the third edge
+after the previous ``csr_ack`` rose. It comes later when ``core_clk`` runs at
+less than about three times the ``cfg_clk`` frequency. A line error reaches
+LINE_ERROR and ERROR_LINE at its error edge, the ``core_clk`` edge after the
+one at which the beat with the wrong ``tlast`` transfers. These counts hold
+in the RTL, where a synchronizer takes exactly two edges. In silicon its
+first stage can take one edge more, which moves an access edge or the rise of
 ``csr_ack`` one cycle of the receiving clock later.
 
 =======================================================  ==============================================================
 case                                                     outcome
 =======================================================  ==============================================================
 register write during a frame                            stored at once, used from the next frame start
-register write in the cycle that a frame starts          the order is free: the frame uses the old or the new value
+register write near a frame start                        a frame starts at the ``core_clk`` edge at which the three
+                                                         input streams raise ``tready``. It uses the configuration as
+                                                         written at access edges before that edge. Whether it starts
+                                                         depends on ENABLE as written at access edges up to two edges
+                                                         before it, because ENABLE is sampled one edge before the
+                                                         configuration is copied
 weight table write while a frame runs                    as any configuration register: next frame
 read of a configuration register during a frame          the last written value
 write to CTRL.ENABLE during a frame                      takes effect at the next frame start
@@ -168,7 +176,7 @@ beat offered in the first cycle after core reset ends     not taken: ``tready`` 
 beat offered while ENABLE is set but before ``tuser``     taken and dropped
 ``tuser`` beat of frame N+1 while frame N still runs      not taken until frame N has left the pipeline
 register access that core reset interrupts               ``cfg_clk`` sees core reset through a two-flop synchronizer, so
-                                                         ``csr_ack`` can still rise at the first three ``cfg_clk`` edges
+                                                         ``csr_ack`` can still rise at the first two ``cfg_clk`` edges
                                                          after ``core_rst_n`` falls, for an access that the core finished
                                                          before the reset (the reset then clears the configuration as
                                                          usual). From the third edge on, ``csr_ack`` is low until the
@@ -199,7 +207,7 @@ read of ERROR_LINE or STATUS meeting a line error        the read returns one wh
                                                          falls between their access edges
 core reset, alone or with ``cfg_rst_n``, while           LINE_ERROR and ERROR_LINE clear at the first ``core_clk``
 ERROR_LINE holds an error                                edge after ``core_rst_n`` falls. A read whose ``csr_ack``
-                                                         rises at one of the first three ``cfg_clk`` edges of the
+                                                         rises at one of the first two ``cfg_clk`` edges of the
                                                          reset returns the value from before it, and every read
                                                          performed after the reset returns zero until a new error
 ``cfg_rst_n`` alone while ERROR_LINE holds an error      LINE_ERROR and ERROR_LINE keep their values, and errors are
@@ -219,7 +227,8 @@ cycle after ``cfg_rst_n`` alone ends                     rises, when the port's 
 Resets
 ------
 
-Each reset must stay low for at least 20 ns with both clocks running. A
+Each reset must stay low for at least 20 ns, five ``cfg_clk`` cycles and 21
+``core_clk`` cycles, whichever is longest, with both clocks running. A
 reset of one domain alone leaves the other's state as the table above says.
 Core reset clears the configuration registers, so software configures the
 engine again before it sets ENABLE.

@@ -331,8 +331,10 @@ until the next frame starts: W/8 beats a line and H lines on each pixel
 stream, and W x H beats on the field stream. Beats that arrive before a
 stream's first beat with ``tuser`` set are taken and dropped, so every stream
 starts its frame at a frame start. Within a frame, ``tuser`` and ``tlast``
-are not used to count beats. A ``tlast`` that is missing from the last beat
-of a line, or present on another beat, sets STATUS.LINE_ERROR.
+are not used to count beats. On the reference and target streams, a
+``tlast`` that is missing from the last beat of a line, or present on another
+beat, sets STATUS.LINE_ERROR. The field stream's ``tlast`` is not checked,
+and neither are the beats dropped before a stream's first ``tuser`` beat.
 
 The frame ends when the last pixel's winner has entered the output FIFO. A
 new frame then starts if ENABLE is still set. Because frames do not overlap,
@@ -403,8 +405,9 @@ Register port crossing
    the next request can start.
 
    Only ``cfg_rst_n`` clears the ``cfg_clk`` flops asynchronously. Core reset
-   reaches them through a two-flop ``cfg_clk`` synchronizer and clears them
-   synchronously, so ``csr_ack`` changes only after a ``cfg_clk`` edge unless
+   reaches them through a two-flop ``cfg_clk`` synchronizer and clears the
+   request and acknowledge flops synchronously, while ``csr_rdata`` keeps its
+   word. ``csr_ack`` therefore changes only after a ``cfg_clk`` edge unless
    ``cfg_rst_n`` is asserted. While the core is in reset (as that synchronizer
    sees it) the request flop does not set.
 
@@ -426,10 +429,11 @@ Resets
                                                                           seen, or never sees it; nothing else changes
    ===================  ================================================  ================================================
 
-   A reset must be held low for at least 20 ns, which is five ``cfg_clk``
-   cycles and 21 ``core_clk`` cycles. That covers the ``cfg_clk`` view of core
-   reset (three cycles), the tiles' registered reset (four ``core_clk``
-   cycles) and the two-flop release of each reset synchronizer.
+   A reset must be held low for at least 20 ns, five ``cfg_clk`` cycles and
+   21 ``core_clk`` cycles, whichever is longest, with both clocks running.
+   That covers the ``cfg_clk`` view of core reset (three cycles), the tiles'
+   registered reset (four ``core_clk`` cycles) and the two-flop release of
+   each reset synchronizer.
 
 Modes and scan
    There are two modes: func (``scan_en`` and ``test_mode`` low) and shift
