@@ -17,8 +17,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test mode
-# scan_en is static in each mode: low in func, high in shift.
-set_case_analysis $shift [get_ports scan_en]
+# scan_en is low in func. In shift it switches and is timed like the other
+# ports, to the scan flops' enable pins and the clock gates' test enables.
+if {!$shift} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 # Block views are written without the driver, because the timing model would

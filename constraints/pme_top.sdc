@@ -29,9 +29,15 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # Test mode
-# scan_en and test_mode are static in each mode: both low in func, both high
-# in shift, where test_mode also holds the reset synchronizers released.
-set_case_analysis $shift [get_ports {scan_en test_mode}]
+# test_mode is static in each mode: low in func, high in shift, where it
+# holds the reset synchronizers released. scan_en is low in func and switches
+# in shift, where it is timed like the other ports, to the scan flops' enable
+# pins, the clock gates' test enables and the tiles' scan_en pins.
+if {$shift} {
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # Drivers and loads
 # Views for the chip are written without the driver, because the timing
@@ -73,6 +79,13 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_input_delay {*}$core -max [expr {$shift ? 4000 : 377}] $core_test_inputs
 set_input_delay {*}$core -min 0 $core_test_inputs
+# In shift scan_en also reaches the cfg_clk flops of chain 15, so it takes
+# the same budget against cfg_clk too. Its paths from either budget into the
+# other clock's flops are crossings and take the crossing bound below.
+if {$shift} {
+    set_input_delay {*}$cfg -max 4000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
+}
 set_output_delay {*}$core -max [expr {$shift ? 4000 : 424}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$cfg -max [expr {$shift ? 4000 : 2000}] [get_ports {scan_in[15]}]
@@ -94,8 +107,9 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # two core_clk edges after the request reaches its synchronizer. Read data and
 # the done flop go the other way under the same handshake. Every path between
 # the clocks therefore gets two core_clk periods less 86 ps for the two
-# trees, 1800 ps, and no hold check.
-set_max_delay 1800 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# trees, 1800 ps in func and 19,914 ps in shift, and no hold check.
+set crossing [expr {2 * ($shift ? 10000 : 943) - 86}]
+set_max_delay $crossing -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-set_max_delay 1800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_max_delay $crossing -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

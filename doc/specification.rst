@@ -437,10 +437,12 @@ Resets
 
 Modes and scan
    There are two modes: func (``scan_en`` and ``test_mode`` low) and shift
-   (both high, both clocks at 10 ns). In shift every flop on a chain takes its
-   scan input on each edge. ``test_mode`` holds both reset synchronizers
-   released, at their clear inputs and at their outputs, so no asynchronous
-   clear acts in shift and the flops that have one shift like the others.
+   (``test_mode`` high, both clocks at 10 ns). In shift ``scan_en`` is high
+   while the chains shift, when every flop on a chain takes its scan input on
+   each edge, and low for a capture edge. ``test_mode`` holds both reset
+   synchronizers released, at their clear inputs and at their outputs, so no
+   asynchronous clear acts in shift and the flops that have one shift like
+   the others.
 
    The scan ports stand in the RTL, with ``scan_out`` tied low. At the top
    the RTL also carries each core chain's path through the tiles: from
@@ -545,7 +547,9 @@ Modes and scan
 
    In func the scan ports keep the budgets of the other ports of their clock,
    and in shift every port has its shift budget, so both modes time the
-   chains. The floorplan check traces every chain from its ``scan_in`` to its
+   chains. In shift ``scan_en`` is timed as a port too, against each clock,
+   to every scan flop's enable, scan mux, clock gate test enable and tile
+   ``scan_en`` pin. The floorplan check traces every chain from its ``scan_in`` to its
    own ``scan_out`` through buffers, scan muxes and tile chains, and the scan
    shift simulation flushes zeros, a 0011 walk and a random sequence through
    every chain of the stitched netlist at 100 MHz.
@@ -616,9 +620,9 @@ Timing and clock tree
    the table holds for every SRAM.
 
 Shift
-   In shift ``scan_en`` opens every gate, so the SRAMs are clocked on every
-   shift edge with whatever ``ce_in``, ``we_in`` and address the chains
-   happen to give. Their contents are undefined after shift, as they were
+   While ``scan_en`` is high it opens every gate, so the SRAMs are clocked
+   on every shift edge with whatever ``ce_in``, ``we_in`` and address the
+   chains happen to give. Their contents are undefined after shift, as they were
    without the gates.
 
 Reset and power-up

@@ -395,7 +395,7 @@ for mode in $(7); do for corner in $(8); do \
   FLAT_TOP_NETLIST=$(2) FLAT_TILE_NETLIST=$(3) \
   FLAT_TOP_SPEF=$$(echo "$(4)" | sed "s/%/$$tag/") FLAT_TILE_SPEF=$$(echo "$(5)" | sed "s/%/$$tag/") \
   FLAT_REPORT=$$run.rpt $(call layout_command,$(CHECKS)/flat_timing.tcl) > $$run.log 2>&1 || status=1; \
-  grep -E "^(PASS|FAIL|NOTE|flat timing|  )" $$run.log || tail -20 $$run.log; \
+  grep -E "^(PASS|FAIL|NOTE|flat timing|scan_en|  )" $$run.log || tail -20 $$run.log; \
   grep -q "^flat timing .*: PASS" $$run.log || status=1; \
 done; done
 endef

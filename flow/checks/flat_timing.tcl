@@ -228,6 +228,35 @@ foreach {side check} {max setup min hold} {
     }
 }
 
+# Settling of scan_en
+# In shift the longest delay from the port to a timed pin at SS, and the
+# shortest at FF, bound when scan_en may change ahead of a capture edge.
+if {$mode eq "shift"} {
+    set side [expr {$corner eq "slow" ? "max" : "min"}]
+    set ends {}
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $side \
+            -group_path_count 1000000 -endpoint_path_count 1] {
+        set points [get_property $path points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set end [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $ends $end] || ($side eq "max" ? $delay > [lindex [dict get $ends $end] 0] \
+                : $delay < [lindex [dict get $ends $end] 0])} {
+            dict set ends $end [list $delay $slack]
+        }
+    }
+    if {![dict size $ends]} {
+        verdict 0 "scan_en $label" "no timed path from scan_en"
+    } else {
+        set ranked [lsort -real -index 1 [lmap {end figures} $ends {list $end {*}$figures}]]
+        set extreme [lindex $ranked [expr {$side eq "max" ? "end" : 0}]]
+        set worst [tcl::mathfunc::min {*}[lmap item $ranked {lindex $item 2}]]
+        puts [format "scan_en %s: %d endpoints, %s delay from the port %.1f ps (%s), worst %s slack %.1f ps" \
+            $label [dict size $ends] [expr {$side eq "max" ? "longest" : "shortest"}] [lindex $extreme 1] \
+            [lindex $extreme 0] [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+    }
+}
+
 # Report
 set handle [open $report w]
 puts $handle "flat timing of pme_top in $mode at $tag, clocks $clocks, parasitics [expr {$parasitics ? "read" : "none"}]"

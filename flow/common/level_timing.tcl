@@ -1,7 +1,6 @@
 # Timing of one level in one mode at one corner, shared by the ECO stages:
 # the caller sets folder (its parasitics), layout (a database or a DEF),
-# stage, mode, corner, tag, macro_views and results (the report's folder),
-# and gates_held_open where OpenROAD's timer runs it
+# stage, mode, corner, tag, macro_views and results (the report's folder)
 read_views [list [list $corner $tag]] $macro_views
 if {[file extension $layout] eq ".def"} {
     read_def $layout
@@ -14,18 +13,6 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# Clock gates held open
-# OpenROAD's own timer passes no clock edge through an ICG whose SE is held
-# at 1, so in shift every register behind a gate would go untimed. With
-# gates_held_open set, SE is taken as 0 on the gates alone, which leaves
-# their clock arcs as they are, and the constraints are read again so that
-# the port budgets count from every register's clock arrival.
-if {$mode eq "shift" && [info exists gates_held_open]} {
-    set gates [get_cells -filter "ref_name =~ ICG*" *]
-    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-    read_sdc $sdc
-    set_propagated_clock [all_clocks]
-}
 source $platform/setRC.tcl
 
 # Figures

@@ -17,9 +17,6 @@ set corner $::env(TIMING_CORNER)
 set tag [dict get {slow SS fast FF} $corner]
 set folder [dict get [list meco $results base $results/base flow $results/flow] $stage]
 set layout [dict get [list meco $results/6_final.def base $base/6_final.def flow $folder/6_final.odb] $stage]
-if {$stage ne "flow"} {
-    set gates_held_open 1
-}
 source $root/flow/common/level_timing.tcl
 
 proc worst {side args} {
