@@ -231,13 +231,23 @@ foreach {side check} {max setup min hold} {
 # Settling of scan_en
 # In shift the longest delay from the port to a timed pin at SS, and the
 # shortest at FF, bound when scan_en may change ahead of a capture edge.
+# scan_en has a budget against each clock, and the paths from one clock's
+# budget into the other clock's flops only carry the crossing bound. They
+# are left out, since the same pins are timed against their own clock.
 if {$mode eq "shift"} {
     set side [expr {$corner eq "slow" ? "max" : "min"}]
     set ends {}
+    set port_arrivals {}
     foreach path [find_timing_paths -from [get_ports scan_en] -path_delay $side \
             -group_path_count 1000000 -endpoint_path_count 1] {
-        set points [get_property $path points]
-        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set clock [get_full_name [get_property $path startpoint_clock]]
+        if {$clock ne [get_full_name [get_property $path endpoint_clock]]} {
+            continue
+        }
+        if {![dict exists $port_arrivals $clock]} {
+            dict set port_arrivals $clock [get_property [lindex [get_property $path points] 0] arrival]
+        }
+        set delay [expr {[get_property $path arrival] - [dict get $port_arrivals $clock]}]
         set end [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
         if {![dict exists $ends $end] || ($side eq "max" ? $delay > [lindex [dict get $ends $end] 0] \
