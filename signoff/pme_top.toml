@@ -47,7 +47,7 @@ reason = "each reset asserts asynchronously and releases through its own domain'
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.done", "u_csr.request"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the register port's four-phase handshake: request enters core_clk and done enters cfg_clk through two-flop synchronizers (specification, Register port crossing)"
 
 [[crossing]]
@@ -60,13 +60,13 @@ reason = "the synchronized core reset reaches the cfg_clk flops through a two-fl
 scheme = "qualified"
 from = ["u_csr.read_data"]
 to = ["u_csr.csr_rdata"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "read data is held in core_clk flops until done has passed its cfg_clk synchronizer, which enables the capture into csr_rdata"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.hold_addr", "u_csr.hold_wdata", "u_csr.hold_we"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "the holding flops are written only while request is low and are read by core_clk only after request has passed its synchronizer"
 
 # Scan ports in func keep the budgets of the other ports of their clock:
