@@ -69,6 +69,20 @@ views as the ECO top. It differs from ``pme_top-eco`` in three ways:
   after the pin. The RVT share stays at 77.0%, and workload power at TT is
   234.7 mW in both.
 
+Changes after release 1.4
+-------------------------
+
+The constraints time ``scan_en`` in shift, which release 1.4's held
+constant there (section *Scan*). The layouts of all five levels are
+release 1.4's, byte for byte, and run 61 (commit d9cc745) signed them off
+again with the new constraints. The hand-off's ``pme_top_shift.sdc`` and
+``pme_tile_shift.sdc`` now leave ``scan_en`` free and give it the shift
+budget, at the top against both clocks. In shift the register port's
+crossing bound is two ``core_clk`` periods less 86 ps at the shift period
+(19.9 ns), so setup in shift at SS is now set by the reset bound of
+``core_rst_n`` (+910.6 ps) and no longer by the read data registers. Every
+other figure in these notes is unchanged.
+
 What is delivered
 -----------------
 
@@ -156,23 +170,35 @@ ports                         mode    input delay  output delay
 every port                    shift   4.0 ns       4.0 ns
 ============================  ======  ===========  ============
 
-The scan ports take the budgets of their clock's other ports in func.
+The scan ports take the budgets of their clock's other ports in func. In
+shift ``scan_en`` has its budget against both clocks, because it reaches
+flops of both.
 
 The frame DMA must sit beside the west edge to meet the stream budgets.
 
 Scan
 ----
 
-In shift both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high,
-and ``test_mode`` holds both internal resets released. There are 16 chains.
+In shift both clocks run at 10 ns and ``test_mode`` is high, which holds
+both internal resets released. ``scan_en`` is high while the chains shift
+and low for a capture edge. There are 16 chains.
 Chains 0 to 14 shift on ``core_clk``: each enters through two plain head
 stages, passes four tile chains and ends on the top's own flops, 3,358 or
 3,359 flops long, the spare flops of the base layout included. Chain 15
 holds the 62 ``cfg_clk`` flops. A chain returns
 its input inverted when it holds an odd number of scan flops; the flow's
-``3_place_scan.txt`` gives each chain's length and polarity. ``scan_en``
-reaches its loads through a buffer tree of about 1,300 buffers, and it is
-timed in shift like the other ports, with 4.0 ns of input delay at 10 ns.
+``3_place_scan.txt`` gives each chain's length and polarity.
+
+``scan_en`` reaches its loads through a buffer tree of about 1,300 buffers.
+In shift it is timed like the other ports, with 4.0 ns of input delay at
+10 ns against each clock, to every scan flop's enable, scan mux, clock gate
+test enable and tile ``scan_en`` pin (51,123 endpoints with the tiles
+flat). At SS a change reaches the last of them 3.31 ns after the port,
+with 2.48 ns of setup slack, and at FF the first of them 0.36 ns after the
+port, with 0.34 ns of hold slack (flat timing of the metal ECO top, run
+61). The tester must therefore change ``scan_en`` between the clock edge
+and 4.0 ns after it, both counted from the mean clock arrival at the
+registers like every port budget.
 
 Software
 --------

@@ -40,7 +40,7 @@ csr_addr[7:0]                  in     cfg_clk    word address
 csr_wdata[31:0]                in     cfg_clk
 csr_rdata[31:0]                out    cfg_clk    valid while csr_ack is high after a read
 csr_ack                        out    cfg_clk    acknowledge, held high until csr_req falls
-scan_en                        in     static     scan shift enable
+scan_en                        in     both       scan shift enable, low in func, timed against both clocks in shift
 test_mode                      in     static     test mode: holds the resets released
 scan_in[15:0]                  in     core_clk   scan chain inputs (chain 15 on cfg_clk)
 scan_out[15:0]                 out    core_clk   scan chain outputs

@@ -676,6 +676,28 @@ below the table say what each deciding run showed.
      - sign-off DRC clean (release run)
      - 70,857
      - 122,825 (74.8%)
+   * - 60
+     - pme_tile, pme_top, their ECOs and pme_top-meco; ``scan_en`` timed in shift (record)
+     - d6258a8
+     - sign-off with ``--record``, stopped in pme_top's run (crossings failed in shift)
+     - pme_tile +23.0
+     - 0
+     - pme_tile +24.8 / +8.1 (sign-off)
+     - not checked
+     - pme_tile sign-off DRC clean
+     - pme_tile 24,821
+     - pme_tile 3,511 (54.1%)
+   * - 61
+     - pme_tile, pme_top, their ECOs and pme_top-meco; ``scan_en`` timed in shift (record)
+     - d9cc745
+     - GDS, ECOs, metal ECO, sign-off with ``--record``, own checks
+     - 0 (sign-off +24.6; shift +910.6)
+     - 0
+     - +30.5 / +7.6 (sign-off)
+     - not checked
+     - sign-off DRC clean
+     - 70,857
+     - 122,825 (74.8%)
 
 Records
 -------
@@ -703,4 +725,5 @@ Records
 * ``23_release_1_3.rst``: release 1.3's release run, its duration, memory and figures beside release 1.2's, and its layouts against run 55's
 * ``24_metal_eco_top.rst``: release 1.4's metal ECO top, why the stage's timing disagreed with the flow and sign-off, the stage timed as sign-off times it, the change mapped again on release 1.3, runs 57 and 58
 * ``25_release_1_4.rst``: release 1.4's release run on five levels, its duration, memory, own checks and figures beside release 1.3's, and the hashes of its layouts
+* ``26_scan_enable_timing.rst``: ``scan_en`` timed in shift at both levels, the crossing bound at the shift period, the crossings listed in shift, and runs 60 and 61, which signed off release 1.4's layouts with the new constraints
 * ``signoff_excerpts.rst``: the sign-off command's lines from the release runs and the CI sequence

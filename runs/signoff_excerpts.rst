@@ -1,9 +1,30 @@
 Sign-off report excerpts
 ========================
 
-Lines from the sign-off command's runs: the release runs of releases 1.0 to 1.4,
-the partial runs of the CI sequence, and the whole runs that came before the
-release. Only a ``SIGNOFF PASS`` line is signed off.
+Lines from the sign-off command's runs: run 61 on the current constraints,
+the release runs of releases 1.0 to 1.4, the partial runs of the CI
+sequence, and the whole runs that came before the release. Only a
+``SIGNOFF PASS`` line is signed off.
+
+Run 61, scan_en timed in shift
+------------------------------
+
+Run 61 on a clean clone of commit d9cc745 (run record *scan_en timed in
+shift*): the tile and the ECO tile by ``signoff run --record``, the three top
+levels by ``make signoff SIGNOFF_FLAGS=--record`` beside them:
+
+.. code-block:: text
+
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.1118 period_ns=0.943 setup_slack_ns=0.023003 hold_slack_ns=0.008054 timed_endpoints=15268 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=22364 die_area_um2=6902.1 core_area_um2=6547.9 cell_area_um2=3510.9 wire_length_um=1.3674e+05 power_mw=8.0567 period_ns=0.943 setup_slack_ns=0.015832 hold_slack_ns=0.008054 timed_endpoints=15268 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS pme_tile-eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   figures: bench_cycles_per_pixel=5 synth_cells=44741 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10569 wire_length_um=1.921e+06 power_mw=235.64 period_ns=0.943 setup_slack_ns=0.025036 hold_slack_ns=0.007647 timed_endpoints=85528 exceptions=10 excepted_endpoints=31396 max_delays_ns=26.657
+   SIGNOFF PASS pme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_cycles_per_pixel=5 synth_cells=44741 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10569 wire_length_um=1.921e+06 power_mw=234.7 period_ns=0.943 setup_slack_ns=0.0246 hold_slack_ns=0.007647 timed_endpoints=85528 exceptions=10 excepted_endpoints=31396 max_delays_ns=26.657
+   SIGNOFF PASS pme_top-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: bench_cycles_per_pixel=5 synth_cells=44859 die_area_um2=1.6546e+05 core_area_um2=1.6455e+05 cell_area_um2=10569 wire_length_um=1.9225e+06 power_mw=234.71 period_ns=0.943 setup_slack_ns=0.0246 hold_slack_ns=0.007647 timed_endpoints=85602 exceptions=10 excepted_endpoints=31448 max_delays_ns=26.657
+   SIGNOFF PASS pme_top-meco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Release 1.4
 -----------

@@ -39,51 +39,62 @@ builds as it is. Each of runs 26, 35, 42, 56 and 59 passed 28 checks on
 and run 59 also 31 on `pme_top-meco`. The run records in runs/ tell the
 story of each release.
 
+Since release 1.4 only the constraints have changed: they time `scan_en`
+in shift, where release 1.4's held it constant, and the sign-off
+configuration lists the register port's crossings in shift too (commits
+471b838, d6258a8 and d9cc745). The layouts of all five levels are release
+1.4's, byte for byte. Run 61 signed them off with the new constraints on
+commit d9cc745, by the commands of `make signoff SIGNOFF_FLAGS=--record`,
+some of them side by side (run record *scan_en timed in shift*):
+`SIGNOFF PASS` on every level, with 27, 29, 28, 30 and 30 checks
+passed, since a run that writes the record does not check it, and every
+own check and bad case as required. No release has been made of this
+state.
+
 ## Targets and results
 
-Every figure below comes from a release run: run 42 on commit d6ee50d
-(release 1.2), run 56 on commit 8f7994c (release 1.3) and run 59 on commit
-f6392e2 (release 1.4, the metal ECO top), from the sign-off command's
-reports and the project's own checks (named in brackets) on the same
-layouts. The tile's layout and figures are the same in all three, and run
-59 repeats run 56's figures of release 1.3's four levels.
-Slacks are in ps at SS and FF with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty, on extracted parasitics after routing, worst over func and
-shift unless a mode is named.
+Every figure below comes from run 61 on commit d9cc745, from the sign-off
+command's reports and the project's own checks (named in brackets). Its
+layouts are those of release 1.4, byte for byte, signed off with the
+current constraints, which time `scan_en` in shift; the top and the ECO top
+are release 1.3's. Releases 1.2 and 1.3 have their figures in their run
+records. Slacks are in ps at SS and FF with 5% OCV, 28 ps setup and 8 ps
+hold uncertainty, on extracted parasitics after routing, worst over func
+and shift unless a mode is named.
 
-| target | requirement | tile | tile ECO | top 1.2, run 42 | top 1.3, run 56 | top ECO 1.2, run 42 | top ECO 1.3, run 56 | top metal ECO 1.4, run 59 |
-|---|---|---|---|---|---|---|---|---|
-| setup, func, SS | 943 ps (1.06 GHz); 1.3 at least +20 | +23.0 | +15.8 | +24.4 | +25.0 | +24.4 | +24.6 | +24.6 |
-| setup, func, FF | met | +333.7 | +333.7 | +278.3 | +128.3 | +271.6 | +128.3 | +128.3 |
-| setup, shift, SS | 10 ns | +4,748.5 | +4,748.5 | +411.9 | +389.5 | +411.9 | +389.7 | +249.0 |
-| hold, SS | met | +24.8 | +24.8 | +26.9 | +29.9 | +29.1 | +29.9 | +30.5 |
-| hold, FF | met | +8.1 | +8.1 | +8.4 | +7.6 | +8.4 | +7.6 | +7.6 |
-| top with twelve tiles, setup SS / hold FF (`flat-timing`) | met | | | +16.5 / +8.5 | +16.7 / +8.5 | +10.0 / +8.5 | +10.0 / +8.5 | +10.0 / +7.6 |
-| RVT / LVT / SLVT, % (`vt-mix`) | SLVT at most 28, RVT at least 32 after the ECO; 1.3 at least 74.4 | 59.6 / 31.8 / 8.6 | 74.6 / 19.0 / 6.4 | 72.3 / 14.7 / 13.1 | 70.5 / 16.1 / 13.4 | 74.4 / 13.3 / 12.3 | 77.0 / 12.5 / 10.4 | 77.0 / 12.5 / 10.4 |
-| cells swapped by the ECO | | | 3,718 | | | 1,518 | 4,634 | none: 174 spares taken, 265 nets rerouted |
-| leakage at TT, SRAMs included | lower after ECO | 28.5 uW | 23.3 uW | 3.99 mW | 3.99 mW | 3.98 mW | 3.97 mW | 3.97 mW |
-| SRAMs, Liberty power (`sram-power`) | at most 25 mW; 1.3 within 2% of 1.2 | | | 13.15 mW | 13.15 mW | 13.15 mW | 13.15 mW | 13.15 mW |
-| power at TT, workload | 1.3 within 2% of 1.2 | 8.11 mW | 8.06 mW | 235.8 mW | 235.6 mW | 235.1 mW | 234.7 mW | 234.7 mW |
-| the same less the SRAMs' stated 93.0 mW | | | | 142.8 mW | 142.6 mW | 142.1 mW | 141.7 mW | 141.7 mW |
-| static IR drop, VDD / VSS, % | tile 0.5, top 1.5 | 0.18 / 0.18 | 0.18 / 0.18 | 0.59 / 0.76 | 0.59 / 0.76 | 0.59 / 0.75 | 0.59 / 0.75 | 0.59 / 0.75 |
-| port skew, core_clk, SS | at most 47.2 | 7.3 | 7.3 | 34.7 | 24.0 | 34.7 | 24.0 | 22.7 |
-| clock insertion of port registers, SS | | 224 | 224 | 550 | 517 | 550 | 517 | 518 |
-| cells, routed (hold buffers) | | 24,821 | 24,821 | 71,676 (6,546) | 70,857 (4,313) | 71,676 | 70,857 | 70,857 |
-| spare groups, cells (`spares`) | specification, *Spare cells* | | | | 62, 1,116 | | 62, 1,116 | 62, 1,116; 174 taken (`spares-meco`) |
-| cells, synthesized | at most 1.5 times the locked `cells` setting (60,000, 90,000) | 22,364 | 22,364 | 44,741 | 44,741 | 44,741 | 44,741 | 44,859 |
-| outline (`outline-check`) | tile at most 6,905 um2, top 165,500 um2 | 83.00 x 83.16 um | same | 542.81 x 304.83 um, channels 8.15 um | same | same | same | same |
-| utilization | tile 54% | 54.1% | same | 74.8% | 74.8% | same | same | same |
-| throughput, workload bench | 5.0 cycles per pixel | | | 5.000 | same | same | same | same |
-| coverage, lines / branches, % | 90 | 100 / 100 | 100 / 100 | 99.7 / 99.6 | same | same | same | 99.7 / 99.6 |
-| mutants killed, all / control | 85% / 70% | 30/30, 20/20 | 30/30, 20/20 | 29/30, 18/20 | same | same | same | same |
-| scan shift (`scan-sim`) | 5 chains in the tile, 16 at the top | 5 of 603 or 604 flops | | 15 of 3,350 or 3,351, one of 62 | 15 of 3,358 or 3,359, one of 62 | | | 15 of 3,358 or 3,359, one of 62; 37 of 37 taken spare flops shift (`scan-sim-meco`) |
-| four-state reset (`reset-x`) | no control output unknown after reset, no SRAM clock or ce_in after the first reset cycle | none | | none | none | | | ERROR_LINE reads 0; its 22 row copies unknown until the first frame (`reset-x-meco`; `reset-x-meco-all` fails, a listed miss) |
+| target | requirement | tile | tile ECO | top | top ECO | top metal ECO |
+|---|---|---|---|---|---|---|
+| setup, func, SS | 943 ps (1.06 GHz); 1.3 at least +20 | +23.0 | +15.8 | +25.0 | +24.6 | +24.6 |
+| setup, func, FF | met | +333.7 | +333.7 | +128.3 | +128.3 | +128.3 |
+| setup, shift, SS | 10 ns | +4,584.7 | +4,584.7 | +910.6 | +910.6 | +910.6 |
+| hold, SS | met | +24.8 | +24.8 | +29.9 | +29.9 | +30.5 |
+| hold, FF | met | +8.1 | +8.1 | +7.6 | +7.6 | +7.6 |
+| top with twelve tiles, setup SS / hold FF (`flat-timing`) | met | | | +16.7 / +8.5 | +10.0 / +8.5 | +10.0 / +7.6 |
+| `scan_en` in shift with the tiles flat: longest delay at SS (setup), shortest at FF (hold) (`flat-timing`) | met | | | 3,427.7 ps (+2,359.4) / 374.6 ps (+357.6) | 3,427.7 ps (+2,359.4) / 374.6 ps (+357.6) | 3,306.3 ps (+2,484.3) / 363.8 ps (+342.3) |
+| RVT / LVT / SLVT, % (`vt-mix`) | SLVT at most 28, RVT at least 32 after the ECO; 1.3 at least 74.4 | 59.6 / 31.8 / 8.6 | 74.6 / 19.0 / 6.4 | 70.5 / 16.1 / 13.4 | 77.0 / 12.5 / 10.4 | 77.0 / 12.5 / 10.4 |
+| cells swapped by the ECO | | | 3,718 | | 4,634 | none: 174 spares taken, 265 nets rerouted |
+| leakage at TT, SRAMs included | lower after ECO | 28.5 uW | 23.3 uW | 3.99 mW | 3.97 mW | 3.97 mW |
+| SRAMs, Liberty power (`sram-power`) | at most 25 mW; 1.3 within 2% of 1.2 | | | 13.15 mW | 13.15 mW | 13.15 mW |
+| power at TT, workload | 1.3 within 2% of 1.2 | 8.11 mW | 8.06 mW | 235.6 mW | 234.7 mW | 234.7 mW |
+| the same less the SRAMs' stated 93.0 mW | | | | 142.6 mW | 141.7 mW | 141.7 mW |
+| static IR drop, VDD / VSS, % | tile 0.5, top 1.5 | 0.18 / 0.18 | 0.18 / 0.18 | 0.59 / 0.76 | 0.59 / 0.75 | 0.59 / 0.75 |
+| port skew, core_clk, func, SS | at most 47.2 | 7.3 | 7.3 | 24.0 | 24.0 | 22.7 |
+| clock insertion of port registers, SS | | 224 | 224 | 517 | 517 | 518 |
+| cells, routed (hold buffers) | | 24,821 | 24,821 | 70,857 (4,313) | 70,857 | 70,857 |
+| spare groups, cells (`spares`) | specification, *Spare cells* | | | 62, 1,116 | 62, 1,116 | 62, 1,116; 174 taken (`spares-meco`) |
+| cells, synthesized | at most 1.5 times the locked `cells` setting (60,000, 90,000) | 22,364 | 22,364 | 44,741 | 44,741 | 44,859 |
+| outline (`outline-check`) | tile at most 6,905 um2, top 165,500 um2 | 83.00 x 83.16 um | same | 542.81 x 304.83 um, channels 8.15 um | same | same |
+| utilization | tile 54% | 54.1% | same | 74.8% | same | same |
+| throughput, workload bench | 5.0 cycles per pixel | | | 5.000 | same | same |
+| coverage, lines / branches, % | 90 | 100 / 100 | 100 / 100 | 99.7 / 99.6 | same | 99.7 / 99.6 |
+| mutants killed, all / control | 85% / 70% | 30/30, 20/20 | 30/30, 20/20 | 29/30, 18/20 | same | same |
+| scan shift (`scan-sim`) | 5 chains in the tile, 16 at the top | 5 of 603 or 604 flops | | 15 of 3,358 or 3,359, one of 62 | | 15 of 3,358 or 3,359, one of 62; 37 of 37 taken spare flops shift (`scan-sim-meco`) |
+| four-state reset (`reset-x`) | no control output unknown after reset, no SRAM clock or ce_in after the first reset cycle | none | | none | | ERROR_LINE reads 0; its 22 row copies unknown until the first frame (`reset-x-meco`; `reset-x-meco-all` fails, a listed miss) |
 
 DRC (no error class beyond a stock block's), LVS, slew and load,
-equivalence and routing pass on all four levels in runs 42 and 56, and on
-all five in run 59, and by the
-router's log the top's global routes leave no overflow on the tracks.
-Release 1.1's figures are in its run record.
+equivalence and routing pass on all five levels in run 61, as in the
+release runs 42, 56 and 59, and by the router's log the top's global
+routes leave no overflow on the tracks.
 
 Sign-off adds each SRAM's stated power (2.5 mW a line SRAM, 7.0 mW a row
 store) beside its Liberty power, so its total counts the SRAMs twice. Both
@@ -98,7 +109,8 @@ frozen at fee2233, changed since for the tile scan chains (00eed6c) and the
 SRAM clock gates (7176e2e, 1ec2625). The testbenches run with coverage on
 both levels in CI. The flow takes both levels from RTL to GDS, spare cells,
 leakage ECO and hand-off views included, with its own checks, and makes the
-metal ECO top on the spares with its own checks.
+metal ECO top on the spares with its own checks. Since run 61 `scan_en`
+is timed in shift on every level, against both clocks at the top.
 
 ## Open
 
@@ -111,7 +123,7 @@ The first three items are rows of signoff/pending, under the names given.
   puts the cause in a clock tree balanced about 51 ps later to one wide
   clock gate copy.
 - **Mutant survivors** (`mutant_proofs`). Three mutants survive the top's
-  draw (the check passes at 29 of 30 and 18 of 20 in runs 42, 56 and 59). Each is
+  draw (the check passes at 29 of 30 and 18 of 20 in runs 42, 56, 59 and 61). Each is
   proved harmless at its module's scope (testbench notes, *Proofs at module
   scope*), but the proofs of the whole top end without an answer.
 - **Own top equivalence run** (`top_equiv`), inconclusive at its 1,800 s
